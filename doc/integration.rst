@@ -196,7 +196,9 @@ names are the same in both folders.
      - Notes
    * - Layout
      - ``chitose_sdh.gds``
-     - merged with the macros' layout
+     - standard cells and wiring; the ten macros are empty cells named after their LEF macros
+       (``fakeram_256x128``, ``fakeregfile_64x64``), because the kit gives them no layout. The chip
+       merge must supply their layout.
    * - Abstract
      - ``chitose_sdh.lef``
      - outline, pins and obstructions, the same for both databases

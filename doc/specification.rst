@@ -13,9 +13,9 @@ every rule that can be seen at them are given in *Chitose-SDH interface*, and th
 between them in *Chitose-SDH microarchitecture*. Where this page and the interface description differ,
 the interface description holds.
 
-Figures on this page are plan estimates unless a run is named. No run has been made yet. Figures that
-rest on the macros' timing views are also marked as estimates, because both macros have a typical view
-only.
+Figures on this page are plan estimates unless a run is named. The runs are recorded in the project's
+run records (*Runs*). Figures that rest on the macros' timing views are also marked as estimates,
+because both macros have a typical view only.
 
 Function
 --------
@@ -395,6 +395,23 @@ counting the synthesized cells and the ten macros over the core. With a first es
 cells, the core area is (5,500 + 11,704) / 0.53, or about 32,460 um2. A 3:2 rectangle of that area is
 about 221 um by 147 um. The first synthesis replaces the cell estimate and so the outline.
 
+Derived outline
+~~~~~~~~~~~~~~~
+
+The floorplan stage derives the outline from the synthesized netlist at ``FENCE_DEPTH`` 48 (its log
+prints both areas):
+
+- Cell area of the synthesized cells: 5,856.1 um2. Macro area: 11,704.0 um2.
+- Core area at 53%: (5,856.1 + 11,704.0) / 0.53 = 33,132.3 um2.
+- Core height: the square root of 33,132.3 / 1.5, or 148.62 um, rounded to a multiple of eight 0.270 um
+  rows (2.160 um), 149.040 um (552 rows).
+- Core width: 33,132.3 / 149.040 = 222.30 um, rounded to the 0.054 um site, 222.318 um. The core is
+  33,134.3 um2, and the starting utilization 17,560.1 / 33,134.3 = 53.0%.
+- Die: the core and a margin of 2.160 um on each side, 226.638 um by 153.360 um, or **34,757 um2**.
+
+The die area of 34,757 um2 is a goal of the sign-off configuration (``die_area_um2`` at most
+34,758 um2), so that a later change that grows the outline fails sign-off.
+
 Placement
 ~~~~~~~~~
 
@@ -607,6 +624,14 @@ need a depth of about 86, outside the accepted range. ``FENCE_DEPTH`` is therefo
 nearest value in range. Scan, the clock trees, hold buffers and repair bring the routed design to about
 45,000 cells (see the run records). The planned size of 50,000 cells is corrected to this figure, and
 nothing was padded or cut to approach it.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit b834b1f, the commit of the first whole sign-off run at ``FENCE_DEPTH``
+48. The files under ``rtl/`` and ``macros/`` have not changed since. A later RTL change needs a reason
+from a sign-off report, a review finding or a failing test, named in its commit message and in
+*Chitose-SDH design review*.
 
 Verification
 ------------
