@@ -120,7 +120,10 @@ puts [read [set channel [open $report_dir/cts_skew.rpt]]]
 close $channel
 
 # repair slew, setup and hold
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# scan_en's tree is repaired too, with the port free of its case analysis.
+with_scan_enable_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_connect

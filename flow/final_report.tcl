@@ -24,7 +24,10 @@ stage_note "extracted with $extraction_rules into $stage_dir/$report_tag.spef"
 # report setup, hold, skew and limits
 report_clock_skew > $report_dir/${report_tag}_skew.rpt
 report_clock_skew -hold >> $report_dir/${report_tag}_skew.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_tag}_limits.rpt
+# The limits are checked with scan_en free, so that its tree is judged.
+with_scan_enable_free {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_tag}_limits.rpt
+}
 report_checks -path_delay max -corner slow -path_group clk -fields {input_pin fanout} -digits 1 \
   > $report_dir/${report_tag}_worst_setup.rpt
 report_checks -path_delay min -corner fast -path_group clk -fields {input_pin fanout} -digits 1 \

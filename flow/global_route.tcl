@@ -18,13 +18,18 @@ estimate_parasitics -global_routing
 timing_summary global_route_before_repair
 
 # repair what the routes changed
-# Slews on the nets that setup repair rebuffers came out 3% over the limit
-# after extraction, so slew and load are repaired again after setup repair,
-# with a margin.
+# Slew and load are repaired again after setup repair, with a margin, and
+# both repairs see scan_en's tree with the port free of its case analysis.
+# Held at its level, that tree had no slew in the timer, and its routed
+# slews came out 3% over the limit at sign-off.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -setup -setup_margin $setup_margin
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+with_scan_enable_free {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt

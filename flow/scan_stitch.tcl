@@ -199,11 +199,11 @@ global_connect
 
 # buffer scan_en and the chain nets
 # scan_en reaches every scan flop and clock gate. Case analysis hides it from
-# repair, so it is lifted for this one call.
-unset_case_analysis [get_ports $scan_enable_port]
+# repair, so it is lifted for this call.
 estimate_parasitics -placement
-repair_design
-set_case_analysis 0 [get_ports $scan_enable_port]
+with_scan_enable_free {
+  repair_design
+}
 global_connect
 set enable_loads [llength [[[$block findBTerm $scan_enable_port] getNet] getITerms]]
 stage_note "$scan_enable_port drives $enable_loads pins after repair"

@@ -74,6 +74,12 @@ set tap_reach 30
 set pin_layer_vertical_edges M4
 set pin_layer_horizontal_edges M5
 
+# ECO on the routed database
+# The margins are kept in hand on the kit's extraction, which read the
+# worst slew within 3% of sign-off's.
+set eco_slew_margin 10
+set eco_cap_margin 10
+
 # routing
 set signal_layers M1-M7
 set clock_layers M4-M7
