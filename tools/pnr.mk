@@ -152,9 +152,15 @@ $(PNR_DIR)/12_detail_route.stamp: PNR_STEP = detail_route
 $(PNR_DIR)/12_detail_route.stamp: $(PNR_DIR)/11_scan_hold.stamp $(PNR_SHARED) flow/detail_route.tcl
 	$(pnr_stage)
 
+# Slew and load repair on the extracted routes, as an ECO on the routed
+# database; it keeps the database unchanged when nothing is near a limit.
+$(PNR_DIR)/12_route_eco.stamp: PNR_STEP = route_eco
+$(PNR_DIR)/12_route_eco.stamp: $(PNR_DIR)/12_detail_route.stamp $(PNR_SHARED) flow/route_eco.tcl
+	$(pnr_stage)
+
 $(PNR_DIR)/13_finish.stamp: PNR_STEP = finish
 $(PNR_DIR)/13_finish.stamp: PNR_PRODUCT = $(PNR_DIR)/final.odb
-$(PNR_DIR)/13_finish.stamp: $(PNR_DIR)/12_detail_route.stamp $(PNR_SHARED) flow/finish.tcl
+$(PNR_DIR)/13_finish.stamp: $(PNR_DIR)/12_route_eco.stamp $(PNR_SHARED) flow/finish.tcl
 	$(pnr_stage)
 
 $(PNR_DIR)/14_report.stamp: PNR_STEP = final_report
