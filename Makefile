@@ -27,7 +27,7 @@ ci:
 	.ci/checks
 
 # Full rebuild to GDS and sign-off, outside CI
-signoff: final handoff check-floorplan check-scan xcheck scan-flush slvt-share layout-summary
+signoff: final handoff check-floorplan check-scan xcheck xcheck-final scan-flush slvt-share layout-summary
 	signoff run $(CONFIG)
 
 clean:

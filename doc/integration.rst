@@ -184,7 +184,7 @@ block's power.
 Hand-off views
 --------------
 
-``make handoff`` will build the views below under ``build/handoff/``, one set for the database signed
+``make handoff`` builds the views below under ``build/handoff/``, one set for the database signed
 off on the original kit (``signoff/``) and one for the ECO database on the updated kit (``eco/``). The
 names are the same in both folders.
 
@@ -210,7 +210,8 @@ names are the same in both folders.
      - final routed netlist
    * - Parasitics
      - ``chitose_sdh_ss.spef``, ``chitose_sdh_tt.spef``, ``chitose_sdh_ff.spef``
-     - from sign-off extraction
+     - from the router's extraction with the kit's rules (one rule set, so the three files hold the
+       same wires), not from the sign-off command's own extraction
    * - Constraints
      - ``chitose_sdh_func.sdc``, ``chitose_sdh_shift.sdc``
      - one per mode

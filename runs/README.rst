@@ -62,3 +62,12 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 57.6% utilization, 45,704 cells
      - *Scan port gates and the register file grid*; slew margins 10% and 20% and a repair round on
        extracted wires each left 7 pins at 0.3223 ns against 0.32 ns (signoff/pending)
+   * - Depth 48, scan enable tree repaired, whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +42.1
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 57.2% utilization, 45,771 cells
+     - *Slew on the scan enable tree*; *First sign-off*

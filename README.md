@@ -12,27 +12,27 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: not signed off.** The whole sign-off (run on the layout of commit b834b1f, `runs/signoff.csv`) passes every class except electrical: seven pins of one rebuffered net are up to 0.7% over the 320 ps slew limit, listed in [signoff/pending](signoff/pending). RTL is frozen at commit b834b1f; later RTL changes need a reason from a report, a review or a failing test. The kit-update ECO has not been started.
+**Status: signed off.** The whole sign-off gives SIGNOFF PASS on the layout of commit 95736b7 (record in `runs/signoff.csv`, run record *First sign-off* in [runs/](runs/)). RTL is frozen at commit b834b1f; later RTL changes need a reason from a report, a review or a failing test. The kit-update ECO is not yet signed off.
 
 ## Targets
 
-Measured at commit b834b1f by the run named in the last column (records in [runs/](runs/)).
+Measured on the signed-off layout by the run named in the last column (records in [runs/](runs/)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Interconnect clock, SS, func | 1.0 GHz | setup +66 ps, hold +12.8 ps (FF) | whole sign-off, *Scan port gates and the register file grid* |
-| Fabric clock, SS, func | 250 MHz | met (+1.7 ns) | whole sign-off |
-| Scan shift, SS | 100 MHz | setup +249 ps, hold +12.8 ps | whole sign-off |
-| SLVT share of cells | at most 32% | 2.8% of 45,704 | `make slvt-share-final` |
-| Static IR drop per rail | at most 3% | 2.61% (VSS, at the upper register file) | whole sign-off, ir |
+| Interconnect clock, SS, func | 1.0 GHz | setup +42.1 ps, hold +13.4 ps (FF) | whole sign-off, *First sign-off* |
+| Fabric clock, SS, func | 250 MHz | met (+1.73 ns in the flow's final report) | whole sign-off |
+| Scan shift, SS | 100 MHz | setup +743 ps, hold +13.4 ps (FF) | whole sign-off |
+| SLVT share of cells | at most 32% | 1.9% of 45,771 | `make slvt-share-final` |
+| Static IR drop per rail | at most 3% | 2.62% (VSS, at the upper register file) | whole sign-off, ir |
 | Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` |
 | Fence blocks next-cycle lookup and insert | next cycle | asserted, passes | `+test=fence`, pipeline model |
 | Migration in | at least 2.0 entries/cycle | 2.769 | `+test=workload` |
 | Migration out | at least 2.0 entries/cycle | 2.408 | `+test=workload` |
 | Snoop accept ratio during streams | 1.0 | 1.000 | `+test=workload` |
-| Slew, capacitance, fanout | Liberty limits | 7 pins up to 0.3223 ns against 0.32 ns (open) | whole sign-off, electrical |
-| Die area at 53% starting utilization, 3:2 | derived | 34,757 um2 (226.64 x 153.36 um; core 222.32 x 149.04 um) | floorplan stage |
-| Cells | planned 50,000 | 37,829 synthesized, 45,704 placed (FENCE_DEPTH 48, the largest allowed) | synthesis, layout summary |
+| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.2349 ns against 0.32 ns | whole sign-off, electrical |
+| Die area at 53% starting utilization, 3:2 | 34,757 um2 (derived, a goal) | 34,757 um2 (226.64 x 153.36 um; core 222.32 x 149.04 um) | floorplan stage, goals |
+| Cells | planned 50,000 | 37,829 synthesized, 45,771 placed (FENCE_DEPTH 48, the largest allowed) | synthesis, layout summary |
 
 ## Using the project
 
