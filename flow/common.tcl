@@ -129,6 +129,115 @@ proc with_scan_enable_free {body} {
   return -options $options $result
 }
 
+# ECO steps on a routed database
+
+# Extract the routed wires with the kit's rules, one file read for each
+# corner.
+proc extract_routed {tag} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $::stage_dir/$tag.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::stage_dir/$tag.spef
+  }
+}
+
+# Count the pins over a slew, load or fanout limit, with scan_en free.
+proc limit_report {file} {
+  with_scan_enable_free {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  }
+  set channel [open $file]
+  set count [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+  close $channel
+  return $count
+}
+
+proc placement_snapshot {} {
+  set snapshot [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $snapshot
+}
+
+# Write every instance added, resized or moved since the snapshot, and
+# every one removed, to the report; return the first group.
+proc changed_instances {snapshot report} {
+  set block [ord::get_db_block]
+  set changed {}
+  set present [dict create]
+  set channel [open $report w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+      continue
+    }
+    set name [$inst getName]
+    dict set present $name 1
+    set now [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+    if {![dict exists $snapshot $name]} {
+      lappend changed $inst
+      puts $channel "added $name $now"
+    } elseif {[dict get $snapshot $name] ne $now} {
+      lappend changed $inst
+      puts $channel "changed $name [dict get $snapshot $name] -> $now"
+    }
+  }
+  set removed 0
+  dict for {name was} $snapshot {
+    if {![dict exists $present $name]} {
+      puts $channel "removed $name $was"
+      incr removed
+    }
+  }
+  close $channel
+  set ::removed_instances $removed
+  return $changed
+}
+
+# Route the nets of the changed instances again, inside the incremental
+# global route that the caller opened, and fail on any router violation.
+proc reroute_instances {insts tag} {
+  set nets [dict create]
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  set destroyed 0
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  stage_note "[dict size $nets] nets to route again, $destroyed of them had wires"
+  global_connect
+  check_supplies
+  set report_dir $::stage_dir/reports
+  global_route -end_incremental -congestion_report_file $report_dir/congestion_$tag.rpt
+  set_thread_count $::route_thread_count
+  detailed_route -output_drc $report_dir/${tag}_drc.rpt \
+    -bottom_routing_layer $::route_bottom_layer -top_routing_layer $::route_top_layer -verbose 1
+  set_thread_count $::thread_count
+  set violations 0
+  if {[file exists $report_dir/${tag}_drc.rpt]} {
+    set channel [open $report_dir/${tag}_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $channel]]
+    close $channel
+  }
+  if {$violations} {
+    stage_fail "$violations routing violations left, see $report_dir/${tag}_drc.rpt"
+  }
+  stage_note "routed again with no violations"
+}
+
 proc find_macros {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

@@ -2,7 +2,7 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-load_corner_stage 12_route_eco
+load_corner_stage $finish_source
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 set block [ord::get_db_block]

@@ -47,6 +47,19 @@ lappend fast_libs $platform_dir/lib/NLDM/$bank_master.lib $platform_dir/lib/NLDM
 set shift_sdc_file constraints/shift.sdc
 set extraction_rules $platform_dir/rcx_patterns.rules
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
+
+# banned cells of an updated kit, one name a line with its reason
+set banned_cells {}
+if {[file exists $platform_dir/banned_cells.txt]} {
+  set channel [open $platform_dir/banned_cells.txt]
+  foreach line [split [read $channel] \n] {
+    if {[string trim $line] ne ""} {
+      lappend banned_cells [lindex $line 0]
+    }
+  }
+  close $channel
+  lappend dont_use_cells {*}$banned_cells
+}
 set asynchronous_inputs {rst_n}
 
 # floorplan
@@ -154,6 +167,10 @@ set route_bottom_layer M2
 set route_top_layer M7
 set route_adjustment 0.25
 set route_thread_count 8
+
+# finish
+# The kit update ECO finishes its own routed database the same way.
+set finish_source [setting_from_env PNR_FINISH_FROM 12_route_eco]
 
 # filler
 # Each Vt has its own implant, so each gets its own filler.

@@ -1,0 +1,42 @@
+# Kit update ECO: timing repair on the new wire load
+
+source flow/settings.tcl
+source flow/common.tcl
+load_corner_stage 1_eco_swap
+set report_dir $stage_dir/reports
+file mkdir $report_dir
+
+# time the routes with the raised capacitance
+extract_routed eco_repair_before
+timing_summary eco_repair_before
+set before [limit_report $report_dir/eco_repair_limits_before.rpt]
+stage_note "$before pins over a slew, load or fanout limit before repair"
+
+# repair slew, setup and hold
+# The timer holds the extracted wires; new and resized cells get estimated
+# ones. The margins are those of the layout flow, so that the ECO closes to
+# the same standard.
+set snapshot [placement_snapshot]
+global_route -start_incremental
+with_scan_enable_free {
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+set changed [changed_instances $snapshot $report_dir/eco_repair_changes.rpt]
+stage_note "[llength $changed] instances added, resized or moved and $removed_instances removed"
+
+# route what the repair touched
+reroute_instances $changed eco_repair
+
+# time and check the new routes
+extract_routed eco_repair_after
+timing_summary eco_repair_after
+set after [limit_report $report_dir/eco_repair_limits_after.rpt]
+save_stage 2_eco_repair
+if {$after} {
+  stage_fail "$after pins over a limit after repair, see $report_dir/eco_repair_limits_after.rpt"
+}
+stage_note "no pin over a slew, load or fanout limit"
