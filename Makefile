@@ -27,8 +27,14 @@ ci:
 	.ci/checks
 
 # Full rebuild to GDS and sign-off, outside CI
-signoff: final handoff check-floorplan check-scan xcheck xcheck-final scan-flush slvt-share layout-summary
+# The signed-off layout and the kit update ECO are each judged whole, one
+# run after the other.
+ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+
+signoff: final handoff check-floorplan check-scan xcheck xcheck-final scan-flush slvt-share layout-summary \
+         eco eco-handoff check-banned-cases
 	signoff run $(CONFIG)
+	signoff run $(ECO_CONFIG)
 
 clean:
 	rm -rf $(BUILD)/*

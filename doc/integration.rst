@@ -226,13 +226,31 @@ Kit update
 After first sign-off a kit update arrives. It bans SLVT flip-flops and every four-input AOI and OAI
 cell, and raises wire capacitance by 8% on M1 to M4 and by 5% on M5 to M7, in both the placement
 estimates and the extraction. The block treats every SLVT sequential cell (flip-flops, scan flops,
-latches and clock gates) as banned.
+latches and clock gates) as banned. A four-input AOI or OAI is a cell of either family whose
+Liberty view has four inputs (AOI22, AOI31, AOI211, OAI22, OAI31, OAI211 and the compound
+A2O1A1I and O2A1O1I cells), in every flavour. ``make kit-update`` applies the update to a copy of
+the installed platform under ``build/kit_update/asap7``: the banned cells are marked ``dont_use`` in
+its Liberty files and listed in ``banned_cells.txt``, and the capacitance of its wire estimates and
+extraction rules is raised. Every other file of the copy is a link to the installed kit.
 
-The block is re-closed by an ECO on the signed-off database with the outline, pins and macro placement
-fixed. Banned instances are swapped or remapped, timing is repaired on the new parasitics, the routing
-is changed incrementally and a new GDS is written. No banned instance may remain, and every target must
-still hold.
+The block is re-closed by an ECO on the signed-off database (``make eco``), with the outline, pins
+and macro placement fixed:
+
+1. Each SLVT sequential cell is swapped for its LVT twin, which has the same pin shapes, so its
+   wires stay as routed.
+2. Each four-input AOI or OAI becomes its non-inverting AO or OA cell of the same flavour and an
+   INVx2, on the same nets. The new cells are legalized and their nets routed again.
+3. Slew, setup and hold are repaired on the extraction with the updated rules, with the margins
+   of the layout flow, and the touched nets are routed again.
+4. The database is filled, reported in both modes, streamed and compared with the signed-off one.
+
+No banned instance may remain (``make check-banned``), and every target must still hold. The ECO's
+sign-off configuration judges the new layout on the updated platform's Liberty and extraction
+rules, with the outline, ports and pins frozen against the signed-off layout.
 
 For you, the LEF does not change, so the chip floorplan stays as it is. The GDS, netlist, Liberty and
-SPEF views change and must be taken from ``build/handoff/eco/``. The ECO lists every changed instance
-with its timing before and after.
+SPEF views change and must be taken from ``build/handoff/eco/`` (``make eco-handoff``). The same
+folder holds ``chitose_sdh_eco_changes.csv``, which lists every instance that the ECO added,
+removed, swapped, resized or moved, with its worst setup and hold slack before (signed-off
+database, installed kit) and after (ECO database, updated kit). A removed instance is timed after
+at the new driver of its output net.

@@ -47,3 +47,14 @@ lib = ["build/kit_update/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz
        "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
        "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
 rcx = "build/kit_update/asap7/rcx_patterns.rules"
+
+# the ECO's own targets
+# Only banned cells are removed, and the signed-off placement stays: at
+# most 1% of the 45,771 placed cells may move.
+[[goal]]
+figure = "cells_removed"
+max = 634
+
+[[goal]]
+figure = "cells_moved"
+max = 457
