@@ -161,9 +161,13 @@ Chitose-SDH interface document that the run covers, and the cases of its section
    * - ``throttle``
      - ``FENCE_DEPTH`` - 1 allocations, then allocations every cycle until the home node sees the
        throttle, one allocation into the full table, every retire, and an allocation and a retire in every
-       cycle at ``FENCE_DEPTH`` - 1 entries.
-     - Fence table (throttle, spare entries, overflow), Registers (fence_count, fence_overflow,
-       retire_miss).
+       cycle at ``FENCE_DEPTH`` - 1 entries. Then, for each of the 34 bits of the line address, the table
+       is filled up to its spare entries with one line, and the last allocation is a line that first
+       differs from it in that bit, once higher and once lower, with equal and with opposite bits below
+       it. Every occupied entry then compares the same pair. After every entry has been retired, lookups
+       of both lines must be answered unfenced.
+     - Fence table (ascending order, throttle, spare entries, overflow), Registers (fence_count,
+       fence_overflow, retire_miss). Case: two allocations of one line.
    * - ``parity``
      - An entry with a parity error streamed into a set held by clusters 0 and 2, a merge into that set
        with the same tag and one entry too many, a bad copy of a good entry, lookups, a walk, and
@@ -174,9 +178,12 @@ Chitose-SDH interface document that the run covers, and the cases of its section
        for 1,000 cycles, lookups of that row in every cycle around its write, and COMMIT tried while the
        back-invalidate waits. Then a kept entry retired into a full set with no match while ``FENCE_DEPTH``
        entries are held and the sink is held off for 300 cycles. STATUS.fence_count and ``fn_throttle``
-       must stay up until the transfer is taken, and fall within 40 cycles after it.
-     - Migration (inbound steps 3 to 5), Registers (phase). Case: lookup and inbound merge of the same
-       set.
+       must stay up until the transfer is taken, and fall within 40 cycles after it. Last, three beats that
+       each drop one entry and a kept entry that finds its set full, with the sink held off, so that the
+       kept entry's transfer waits behind three others. Its fence entry must stay while the transfers
+       wait and leave the table once they have been taken.
+     - Migration (inbound steps 3 to 5), Fence table (kept entries), Registers (phase, fence_count).
+       Case: lookup and inbound merge of the same set.
    * - ``closing``
      - COMMIT with a drain time of 40 cycles while snoops arrive every other cycle and the home node
        fences every line that they name and retires it 3 to 12 cycles later. The kept entries fill the
@@ -253,8 +260,36 @@ The runs print these figures, which the sign-off reads.
      - Longest cycle count from acceptance to response of an unfenced lookup
      - at most 5
 
+Mutants
+-------
+
+The sign-off command plants 30 mutants in the whole RTL and 20 in its control logic, and every run
+above must kill them. Three mutants of the control draw survive. None of them was removed from the
+draw, and the design was not changed for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - Reset value of the settle counter in the control, 0 changed to 2
+     - Equivalent. The counter is read only in the inbound, drain and invalidate phases, and every
+       entry into them passes through IDLE, which loads it with 4. After a reset the phase stays in INIT
+       for at least the 256 cycles of the directory clear, so the reset value is overwritten before it
+       is read.
+   * - Command payload loaded while the synchronized request is low, rather than when it is high
+     - Equivalent. The hold register is written only at a launch and holds its value until well after
+       the command is taken, and the request's synchronizer is reset with the ``clk`` end of the
+       crossing, so the payload is loaded with the same value one edge earlier. The payload is used
+       only with ``cmd_valid``. All twelve runs pass on a copy of the RTL with this change.
+   * - Merge head always checks its front job again
+     - Not equivalent, but only slower. The head then passes one job every second cycle, and the
+       workload's inbound rate falls from 2.769 to 2.060 entries per cycle, which still meets the goal of
+       2.0. No other rule at the ports changes, and the interface sets no merge rate beyond that goal,
+       so no run can fail on it without a tighter requirement.
+
 Open items
 ----------
 
-A run that fails on a design fault stays in place and is listed in ``tb/pending`` with its reason, until
-the fault is mended.
+A run that fails on a design fault stays in place and is listed in the pending list with its reason,
+until the fault is mended.

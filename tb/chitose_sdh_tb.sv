@@ -1225,6 +1225,43 @@ module chitose_sdh_tb;
     t = cycle + 2;
     for (int i = 40; i < depth + 41; i++) retire(lines[i], t + i - 40);
     wait_fences_done();
+    check_status(PHASE_IDLE, "after steady allocation and retire");
+
+    // Fill the table with one line and allocate a line that first differs from it in one bit, so that
+    // every occupied entry compares the same pair. An entry that sorts the pair wrongly leaves the
+    // table with one copy too few of the held line and one too many of the placed line, which the
+    // lookups after the retires show.
+    $display("test throttle: allocations into a table of one line, for every bit of the line address");
+    for (int position = 0; position < 34; position++)
+      for (int variant = 0; variant < 4; variant++) begin
+        bit [33:0] low = 34'(rng.next());
+        bit [33:0] high;
+        bit [33:0] held;
+        bit [33:0] placed;
+        low[position] = 0;
+        high = low;
+        high[position] = 1;
+        if (variant[0]) high = (high & ~((34'd1 << position) - 1)) | (~low & ((34'd1 << position) - 1));
+        held = variant[1] ? low : high;
+        placed = variant[1] ? high : low;
+
+        // fill to the spare entries
+        t = cycle + 2;
+        for (int i = 0; i <= depth; i++) alloc(held, t + i);
+        alloc(placed, t + depth + 1);
+        wait_fences_done();
+        if (!fn_throttle) model.fail($sformatf("fn_throttle low with %0d entries of one line", depth + 2));
+
+        // retire and look up both lines
+        t = cycle + 2;
+        retire(placed, t);
+        look(placed, t + 2);
+        for (int i = 0; i <= depth; i++) retire(held, t + 1 + i);
+        look(held, t + depth + 4);
+        look(placed, t + depth + 5);
+        wait_fences_done();
+        wait_lookups_done();
+      end
     check_status(PHASE_IDLE, "end of throttle");
   endtask
 
@@ -1453,6 +1490,70 @@ module chitose_sdh_tb;
       lines.push_back(kept_line);
       lines_of_set(lines, full_set[0]);
       for (int i = 0; i < 4; i++) lines.push_back(others[i]);
+      probe(lines);
+      migrate_out(1);
+      sets = used;
+      foreach (other_sets[i]) sets.push_back(other_sets[i]);
+    end
+
+    // The kept entry's transfer queues behind those of beats, so it reaches the port from the queue.
+    $display("test backinv: a dropped kept entry queued behind the back-invalidates of beats");
+    begin
+      int full_sets[$];
+      int last_set[$];
+      bit [33:0] kept_line;
+      bit [33:0] extra_lines[$];
+      sdh_beat_t beats[$];
+      pick_sets(full_sets, 4, sets);
+      pick_sets(last_set, 1, {sets, full_sets});
+      make_image(beats, 1, full_sets, 4, 0);
+      foreach (beats[i]) beats[i].last = 0;
+
+      // three sets overfilled
+      for (int i = 0; i < 3; i++) begin
+        sdh_beat_t beat;
+        bit [22:0] tag = 23'(rng.next());
+        beat.data = {64'b0, make_entry(tag, 2'd1, 2'd1, 4'(i + 1)), 32'b0};
+        beat.index = 11'(full_sets[i]);
+        beat.last = 0;
+        beats.push_back(beat);
+        extra_lines.push_back(make_line(tag, 11'(full_sets[i])));
+      end
+      do kept_line = make_line(23'(rng.next()), 11'(full_sets[3]));
+      while (line_tag(kept_line) inside {entry_tag(slot_of(beats[3].data, 0)), entry_tag(slot_of(beats[3].data, 1)),
+                                         entry_tag(slot_of(beats[3].data, 2)), entry_tag(slot_of(beats[3].data, 3))});
+
+      bi_mode = 2;
+      command(CMD_START_IN, 1);
+      send_image(beats);
+      wait_inbound_sent();
+      wait_cycles(60);
+      alloc(kept_line, cycle + 2);
+      retire(kept_line, cycle + 8);
+      send_beat(11'(last_set[0]), '0, 1, cycle + 12);
+      wait_fences_done();
+      wait_inbound_sent();
+
+      // four transfers held
+      wait_cycles(150);
+      read_status(status);
+      if (status[21:16] != 6'd1 || !(status[10:8] inside {PHASE_IN_STREAM, PHASE_IN_DRAIN}))
+        model.fail($sformatf("STATUS %08h while four back-invalidates wait, expected one fence entry and phase IN_STREAM or IN_DRAIN",
+                             status));
+      if (model.back_invalidates.size() != 4)
+        model.fail($sformatf("bench: %0d back-invalidates expected, planned 4", model.back_invalidates.size()));
+
+      // release the sink
+      bi_mode = 0;
+      wait_status(32'h003F_0000, 32'h0, "the dropped kept entry to leave the fence table", 60);
+      wait_phase(PHASE_WAIT_COMMIT);
+      check_status(PHASE_WAIT_COMMIT, "after the queued back-invalidates");
+      command(CMD_COMMIT, 0, 0);
+      wait_cluster(1, RESIDENT);
+      lines.delete();
+      lines.push_back(kept_line);
+      foreach (extra_lines[i]) lines.push_back(extra_lines[i]);
+      foreach (full_sets[i]) lines_of_set(lines, full_sets[i]);
       probe(lines);
       migrate_out(1);
     end
