@@ -31,8 +31,8 @@ ci:
 # run after the other.
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 
-signoff: final handoff check-floorplan check-scan xcheck xcheck-final scan-flush slvt-share layout-summary \
-         eco eco-handoff check-banned-cases
+signoff: final handoff check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final scan-flush slvt-share layout-summary \
+         eco eco-handoff eco-checks check-banned-cases
 	signoff run $(CONFIG)
 	signoff run $(ECO_CONFIG)
 

@@ -326,6 +326,44 @@ proc is_link {inst iterm} {
   }
   return 0
 }
+# Follow a scan output through buffers, inverters and the scan enable
+# gates, which repair may have branched, to the one scan input or scan_out
+# port that it reaches. The result is {flop INST}, {port NAME}, or a fault.
+proc chain_successor {net} {
+  set found {}
+  set front [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next_front {}
+    foreach current $front {
+      if {[dict exists $seen [$current getName]]} {
+        continue
+      }
+      dict set seen [$current getName] 1
+      foreach bterm [$current getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+          lappend found [list port [$bterm getName]]
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+          lappend found [list flop $inst]
+        } elseif {[is_link $inst $iterm]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend next_front $output
+          }
+        }
+      }
+    }
+    set front $next_front
+  }
+  if {[llength $found] == 1} {
+    return [lindex $found 0]
+  }
+  return [list "[llength $found] successors" {}]
+}
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -411,24 +449,14 @@ if {$scan_state eq "hooked"} {
     set clocks {}
     set end ""
     while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-          set next $inst
-        } elseif {[is_link $inst $iterm]} {
-          set next [list buffer $inst]
-        }
-      }
-      if {$next eq ""} {
-        foreach bterm [$net getBTerms] {
-          set end [$bterm getName]
-        }
+      lassign [chain_successor $net] kind next
+      if {$kind eq "port"} {
+        set end $next
         break
       }
-      if {[lindex $next 0] eq "buffer"} {
-        set net [[[lindex $next 1] findITerm Y] getNet]
-        continue
+      if {$kind ne "flop"} {
+        set end "$kind at [$net getName]"
+        break
       }
       if {[is_kept $next]} {
         lappend chain_faults "chain $chain passes [$next getName]"
