@@ -10,7 +10,7 @@ PNR_CHECK    = CHECK_DEF=$(PNR_DIR)/5_detail_place.def CHECK_FLOORPLAN_DEF=$(PNR
                CHECK_SCAN=$(CHECK_SCAN) PNR_DIR=$(PNR_DIR)
 
 .PHONY: floorplan global-place place picture check-floorplan check-floorplan-cases check-stage-cases \
-        stitch check-scan clock-tree global-route route final
+        stitch check-scan check-scan-final check-scan-cases clock-tree global-route route final
 
 floorplan: $(PNR_DIR)/3_swap.stamp
 global-place: $(PNR_DIR)/4_global_place.stamp
@@ -183,6 +183,25 @@ check-scan: $(PNR_DIR)/8_stitch.stamp
 	@$(PNR_CHECK) CHECK_DEF=$(PNR_DIR)/8_stitch.def CHECK_SCAN=stitched bash -o pipefail -c \
 	   'openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
 	   | tee $(PNR_DIR)/check_scan.log | grep -E "^(PASS|FAIL|--|[0-9]+ passed)"'
+
+# The chains are traced again on the routed layout, through the buffers
+# that repair put on them, and the trace must fail on a chain with one scan
+# input unhooked.
+check-scan-final: $(PNR_DIR)/13_finish.stamp
+	@echo "check-scan-final: $(PNR_DIR)/final.def, scan stitched"
+	@$(PNR_CHECK) CHECK_DEF=$(PNR_DIR)/final.def CHECK_SCAN=stitched bash -o pipefail -c \
+	   'openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
+	   | tee $(PNR_DIR)/check_scan_final.log | grep -E "^(PASS scan|FAIL|[0-9]+ passed)"'
+
+check-scan-cases: $(PNR_DIR)/13_finish.stamp
+	@mkdir -p $(PNR_CASES)
+	@python3 tests/cases/unhook_scan_input.py $(PNR_DIR)/final.def $(PNR_CASES)/unhooked.def
+	@$(PNR_CHECK) CHECK_DEF=$(PNR_CASES)/unhooked.def CHECK_SCAN=stitched \
+	   openroad -exit -no_splash scripts/check_floorplan.tcl > $(PNR_CASES)/unhooked.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(PNR_CASES)/unhooked.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL scan_chains" $(PNR_CASES)/unhooked.log; then \
+	   echo "check-scan-cases: PASS, the unhooked scan input fails the check (exit $$rc)"; \
+	 else echo "check-scan-cases: FAIL, the unhooked scan input was not caught (exit $$rc)"; exit 1; fi
 
 # KLayout streams the GDS from the final DEF and the kit's cell layouts.
 $(PNR_DIR)/final.gds: $(PNR_DIR)/13_finish.stamp scripts/stream_gds.py

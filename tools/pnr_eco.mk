@@ -6,7 +6,7 @@ ECO_PLATFORM  = $(ECO_KIT_DIR)/asap7
 ECO_KIT       = $(ECO_KIT_DIR)/kit.stamp
 ECO_SHARED    = $(ECO_KIT) $(PNR_SHARED)
 
-.PHONY: kit-update eco eco-route eco-changes eco-handoff check-banned check-banned-cases
+.PHONY: kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases
 
 kit-update: $(ECO_KIT)
 eco-route: $(ECO_DIR)/2_eco_repair.stamp
@@ -115,3 +115,14 @@ eco-handoff: eco
 	   HANDOFF_PLATFORM=$(ECO_PLATFORM)
 	@cp $(ECO_DIR)/reports/eco_changes.csv $(BUILD)/handoff/eco/$(TOP)_eco_changes.csv
 	@echo "eco-handoff: PASS, views and the list of changed instances in $(BUILD)/handoff/eco"
+
+# The own checks on the ECO layout: floorplan and chains, outputs after
+# reset, the scan flush, the SLVT share and the layout summary.
+eco-checks: eco
+	@echo "eco-checks: floorplan and scan on $(ECO_DIR)/final.def"
+	@$(PNR_CHECK) CHECK_DEF=$(ECO_DIR)/final.def CHECK_SCAN=stitched bash -o pipefail -c \
+	   'openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
+	   | tee $(ECO_DIR)/check_floorplan.log | grep -E "^(FAIL|[0-9]+ passed)"'
+	@$(MAKE) --no-print-directory xcheck-final scan-flush slvt-share-final layout-summary \
+	   CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FINAL=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def
+	@echo "eco-checks: PASS"
