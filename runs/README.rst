@@ -71,3 +71,12 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 57.2% utilization, 45,771 cells
      - *Slew on the scan enable tree*; *First sign-off*
+   * - Kit update ECO on the signed-off database, updated kit, whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +10.2
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 57.7% utilization, 47,798 cells
+     - *Kit update ECO*

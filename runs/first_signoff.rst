@@ -58,8 +58,9 @@ Every check passed or had nothing to judge, and the figures are in ``runs/signof
      -
 
 The flow's own extraction read the worst setup slack 10.7 ps lower (+31.4 ps) than sign-off did, so
-the flow is the more pessimistic of the two on this layout. The six surviving mutants had no test
-that catches them at this run; that work is recorded with the testbench.
+the flow is the more pessimistic of the two on this layout. Six mutants survived this run. Bench
+cases added afterwards catch three of them, and the verification plan gives the reasons for the
+other three (section Mutants).
 
 The own checks on the same layout passed: the floorplan and scan checks, the four-state simulation
 of the routed netlist, the scan flush through all eight chains (1,253 flops in each of chains 0 to

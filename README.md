@@ -12,7 +12,7 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: signed off.** The whole sign-off gives SIGNOFF PASS on the layout of commit 95736b7 (record in `runs/signoff.csv`, run record *First sign-off* in [runs/](runs/)). RTL is frozen at commit b834b1f; later RTL changes need a reason from a report, a review or a failing test. The kit-update ECO is not yet signed off.
+**Status: signed off.** The whole sign-off gives SIGNOFF PASS on the layout of commit 95736b7 (record in `runs/signoff.csv`, run record *First sign-off* in [runs/](runs/)). RTL is frozen at commit b834b1f; later RTL changes need a reason from a report, a review or a failing test. After the kit update, the ECO database also gives SIGNOFF PASS on the updated kit (see *Kit update* below).
 
 ## Targets
 
@@ -34,6 +34,25 @@ Measured on the signed-off layout by the run named in the last column (records i
 | Die area at 53% starting utilization, 3:2 | 34,757 um2 (derived, a goal) | 34,757 um2 (226.64 x 153.36 um; core 222.32 x 149.04 um) | floorplan stage, goals |
 | Cells | planned 50,000 | 37,829 synthesized, 45,771 placed (FENCE_DEPTH 48, the largest allowed) | synthesis, layout summary |
 
+## Kit update
+
+A late kit update bans SLVT sequential cells and four-input AOI and OAI cells and raises wire
+capacitance by 8% on M1 to M4 and 5% on M5 to M7. The block was re-closed by an ECO on the signed-off
+database with its outline, pins and macros fixed (`make eco`, run record *Kit update ECO* in
+[runs/](runs/)).
+
+| Figure | Signed-off layout, installed kit | ECO layout, updated kit |
+|---|---|---|
+| Banned instances | 634 | 0 (`make check-banned`) |
+| Setup, func, SS | +42.1 ps | +10.2 ps |
+| Hold, FF | +13.4 ps | +16.4 ps |
+| Static IR drop, worst rail | 2.62% | 2.62% |
+| Standard cells | 45,771 | 47,798 |
+| Instances changed | | 3,537: 96 swapped, 538 remapped to two cells each, 330 resized, 1,489 hold buffers, 8 moved |
+
+The hand-off views of both databases, and the list of changed instances with their slack before
+and after, are built by `make handoff` and `make eco-handoff` (see [doc/integration.rst](doc/integration.rst)).
+
 ## Using the project
 
 | Command | What it does |
@@ -41,7 +60,9 @@ Measured on the signed-off layout by the run named in the last column (records i
 | `make ci` | The landing checks that CI runs (`.ci/run` installs what they need and calls this) |
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
-| `make signoff` | Rebuild every result from a clean checkout to GDS and run the whole sign-off and the own checks |
+| `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, and run both sign-offs and the own checks |
+| `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout |
+| `make handoff`, `make eco-handoff` | The hand-off views of the signed-off and the ECO database |
 | `make model` | The two Murphi protocol models (outside CI; needs the `rumur` package) |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
