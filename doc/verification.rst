@@ -292,4 +292,14 @@ Open items
 ----------
 
 A run that fails on a design fault stays in place and is listed in the pending list with its reason,
-until the fault is mended.
+until the fault is mended. None is listed now.
+
+Known limits of the bench:
+
+- The reference model takes a written kept entry as freed about 32 cycles after it becomes the
+  oldest written one. A full inbound stream can delay kept writes for longer. A trial run in which
+  the home node fences snoops during such a stream made the model flag ``fn_throttle`` high as an
+  error on the design, so the model and not the design is wrong there. No run drives that case now,
+  and a run that adds it needs a model that follows the kept writes themselves.
+- The branch of ``sdh_migrate_in`` that guards against a pointer past the last entry (lines 488 to
+  490) is never taken, so branch coverage stays at 98.9%.
