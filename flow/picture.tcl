@@ -12,7 +12,9 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $picture_def
 
 # draw cells, macros and pins without the supply straps
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# The resolution is in microns a pixel.
+set picture_resolution [setting_from_env PICTURE_RESOLUTION 0.1]
+save_image -resolution $picture_resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $picture_file
 if {![file exists $picture_file]} {
   puts "FAIL: no picture written to $picture_file"
