@@ -6,7 +6,7 @@ ECO_PLATFORM  = $(ECO_KIT_DIR)/asap7
 ECO_KIT       = $(ECO_KIT_DIR)/kit.stamp
 ECO_SHARED    = $(ECO_KIT) $(PNR_SHARED)
 
-.PHONY: kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases
+.PHONY: doc-pictures kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases
 
 kit-update: $(ECO_KIT)
 eco-route: $(ECO_DIR)/2_eco_repair.stamp
@@ -126,3 +126,14 @@ eco-checks: eco
 	@$(MAKE) --no-print-directory xcheck-final scan-flush slvt-share-final layout-summary \
 	   CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FINAL=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def
 	@echo "eco-checks: PASS"
+
+# Small pictures of both routed layouts for the documents, drawn from the
+# final DEFs.
+doc-pictures: $(PNR_DIR)/13_finish.stamp $(ECO_DIR)/13_finish.stamp flow/picture.tcl
+	@for pair in $(PNR_DIR):chitose_sdh_routed $(ECO_DIR):chitose_sdh_eco_routed; do \
+	   dir=$${pair%%:*}; name=$${pair##*:}; \
+	   QT_QPA_PLATFORM=offscreen PICTURE_DEF=$$dir/final.def PICTURE_FILE=doc/images/$$name.png \
+	     PICTURE_RESOLUTION=0.4 PNR_DIR=$$dir openroad -exit -no_splash flow/picture.tcl > $$dir/doc_picture.log 2>&1 \
+	     && test -s doc/images/$$name.png || { echo "doc-pictures: FAIL, see $$dir/doc_picture.log"; exit 1; }; \
+	   echo "doc-pictures: doc/images/$$name.png"; \
+	 done
