@@ -31,6 +31,9 @@ On the updated extraction alone, the layout flow's own worst setup slack fell fr
 What the ECO did
 ----------------
 
+.. image:: ../doc/images/chitose_sdh_eco_routed.png
+   :alt: The ECO layout, routed (drawn by make doc-pictures)
+
 - ``eco_swap``: the 96 SLVT sequential cells became their LVT twins in place. The 538 AOI and OAI
   cells each became an AO or OA cell and an INVx2 on the same nets. Legalization moved 8 other
   cells, and 1,859 nets were routed again with no violation. Setup in the flow fell to +13.6 ps,
