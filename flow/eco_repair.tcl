@@ -14,15 +14,16 @@ stage_note "$before pins over a slew, load or fanout limit before repair"
 
 # repair slew, setup and hold
 # The timer holds the extracted wires; new and resized cells get estimated
-# ones. The margins are those of the layout flow, so that the ECO closes to
-# the same standard.
+# ones. Hold repair keeps the setup margin, and setup is repaired again
+# after it for what the hold buffers took.
 set snapshot [placement_snapshot]
 global_route -start_incremental
 with_scan_enable_free {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement -verbose
 set changed [changed_instances $snapshot $report_dir/eco_repair_changes.rpt]

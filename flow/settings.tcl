@@ -93,6 +93,12 @@ set pin_layer_horizontal_edges M5
 set eco_slew_margin 10
 set eco_cap_margin 10
 
+# The kit update ECO aims its setup repair higher than the layout flow,
+# because its swaps and hold buffers land on paths that repair cannot
+# rebuild, and because the flow read the ECO layout 3 ps more optimistic
+# than sign-off did.
+set eco_setup_margin 30
+
 # routing
 set signal_layers M1-M7
 set clock_layers M4-M7
