@@ -79,4 +79,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 0
      - 57.7% utilization, 47,798 cells
+     - *Kit update ECO*; setup repair aimed at 10 ps did nothing
+   * - Second kit update ECO, setup repair aimed at 30 ps, whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +37.8
+     - 0
+     - +16.4
+     - 0
+     - 0
+     - 57.7% utilization, 47,798 cells
      - *Kit update ECO*

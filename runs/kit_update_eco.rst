@@ -38,9 +38,12 @@ What the ECO did
   cells each became an AO or OA cell and an INVx2 on the same nets. Legalization moved 8 other
   cells, and 1,859 nets were routed again with no violation. Setup in the flow fell to +13.6 ps,
   mostly where a clock gate's enable arrives late: the LVT gate needs more setup time.
-- ``eco_repair``: no slew or load repair was needed and setup stayed above the flow's 10 ps margin.
-  Hold repair added 1,489 buffers and resized 331 cells to bring fast-corner hold from +11.5 ps to
-  the 15 ps margin (+17.3 ps).
+- ``eco_repair``: no slew or load repair was needed. Hold repair added 1,489 buffers and resized 331
+  cells to bring fast-corner hold from +11.5 ps to the 15 ps margin (+17.3 ps). In the first ECO,
+  setup repair aimed at the layout flow's 10 ps and did nothing, because the flow read +13.6 ps.
+  Sign-off then read +10.2 ps on that layout (below). The second ECO aims setup repair at 30 ps,
+  before and after hold repair, and hold repair keeps that margin. It resized 18 cells (13 of them
+  to another threshold flavour) and the flow read +31.2 ps.
 
 .. code-block:: text
 
@@ -48,7 +51,7 @@ What the ECO did
    -- 538 four-input AOI and OAI cells remapped
    -- 1859 nets to route again, 1321 of them had wires
    -- routed again with no violations
-   -- 3537 instances changed (moved 8 swapped 96 resized 330 added 2565 removed 538)
+   -- 3555 instances changed (swapped 109 resized 335 moved 8 added 2565 removed 538)
 
 The list of changed instances with their slack before and after is
 ``build/eco/reports/eco_changes.csv`` (``make eco-changes``). Its worst entries are the swapped
@@ -58,11 +61,10 @@ to +13.6 ps.
 Sign-off
 --------
 
-The first whole run of the ECO configuration passed every check but ``record``, because
-``runs/signoff.csv`` had no figures for it yet. The run with ``--record`` on the same layout (commit
-6226f48, 18 minutes) then gave ``SIGNOFF PASS chitose_sdh-eco: 29 passed; not applicable: antenna,
-rebuilt, levels, faults, record``, with the ECO's goals (at most 634 cells removed and 457 moved)
-among its passes. The lines below are from the first run.
+The first ECO's whole run passed every check but ``record``, because ``runs/signoff.csv`` had no
+figures for it yet, and a run with ``--record`` on the same layout (commit 6226f48) then gave SIGNOFF
+PASS with setup +10.2 ps. The second ECO, with the 30 ps setup aim, was judged by
+``signoff run signoff/chitose_sdh_eco.toml --record`` at commit 1cd28d7 (11 minutes):
 
 .. code-block:: text
 
@@ -72,42 +74,49 @@ among its passes. The lines below are from the first run.
    PASS  ir           2 of 2 items passed
    PASS  drc          3 of 3 items passed
    PASS  lvs          7 of 7 items passed
-   FAIL  record       (no figures recorded yet for chitose_sdh-eco)
+   PASS  goals        7 of 7 items passed           (at most 634 cells removed and 457 moved)
+   SIGNOFF PASS chitose_sdh-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Signed-off layout, installed kit
-     - ECO layout, updated kit
+     - First ECO, updated kit
+     - Second ECO, updated kit
    * - Banned instances
      - 634
+     - 0
      - 0
    * - Setup, func, SS
      - +42.1 ps
      - +10.2 ps (``bi_ready`` to the enable of the back-invalidate clock gate)
+     - +37.8 ps (``u_migrate_in.await_head[1]`` to ``u_migrate_in.ready_q``)
    * - Hold, FF
      - +13.4 ps
+     - +16.4 ps
      - +16.4 ps
    * - Static drop, VSS
      - 2.62%
      - 2.62%
+     - 2.62%
    * - Standard cells
      - 45,771
+     - 47,798
      - 47,798 (57.7% of the core)
    * - SLVT share
      - 1.9%
      - 1.6%
+     - 1.6%
    * - Cells added, removed, resized, moved (sign-off's frozen check)
-     - 
+     -
      - 2,565, 538, 426, 8
+     - 2,565, 538, 444, 8
 
-The own checks pass on the ECO layout (``make eco-checks``): floorplan and chain trace, outputs
-known after reset, the scan flush through all eight chains, the SLVT share and the layout summary.
-The hand-off views of the ECO database were built with ``make eco-handoff``; its LEF is identical to
-the signed-off one.
+The own checks pass on the second ECO layout (``make eco-checks``): floorplan and chain trace,
+outputs known after reset, the scan flush through all eight chains, the SLVT share and the layout
+summary. ``check-banned`` passes on it. The hand-off views of the second ECO database were built
+with ``make eco-handoff``, and its LEF is identical to the signed-off one.
 
-Left open: the setup slack of +10.2 ps at SS is thin. It sits on the input path from ``bi_ready``
-to a clock gate's enable, which the specification keeps direct so that a beat can leave in every
-cycle. The ECO's setup repair did not act on it, because the flow read it at +13.6 ps, above its
-10 ps margin.
+The signed-off layout was rebuilt after the ECO scripts were added and gave the same DEF and
+netlist, byte for byte.

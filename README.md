@@ -44,11 +44,11 @@ database with its outline, pins and macros fixed (`make eco`, run record *Kit up
 | Figure | Signed-off layout, installed kit | ECO layout, updated kit |
 |---|---|---|
 | Banned instances | 634 | 0 (`make check-banned`) |
-| Setup, func, SS | +42.1 ps | +10.2 ps |
+| Setup, func, SS | +42.1 ps | +37.8 ps |
 | Hold, FF | +13.4 ps | +16.4 ps |
 | Static IR drop, worst rail | 2.62% | 2.62% |
 | Standard cells | 45,771 | 47,798 |
-| Instances changed | | 3,537: 96 swapped, 538 remapped to two cells each, 330 resized, 1,489 hold buffers, 8 moved |
+| Instances changed | | 3,555: 96 swapped to LVT, 538 remapped to two cells each, 348 resized, 1,489 hold buffers, 8 moved |
 
 The hand-off views of both databases, and the list of changed instances with their slack before
 and after, are built by `make handoff` and `make eco-handoff` (see [doc/integration.rst](doc/integration.rst)).
