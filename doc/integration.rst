@@ -240,8 +240,9 @@ and macro placement fixed:
    wires stay as routed.
 2. Each four-input AOI or OAI becomes its non-inverting AO or OA cell of the same flavour and an
    INVx2, on the same nets. The new cells are legalized and their nets routed again.
-3. Slew, setup and hold are repaired on the extraction with the updated rules, with the margins
-   of the layout flow, and the touched nets are routed again.
+3. Slew, setup and hold are repaired on the extraction with the updated rules. Slew, load and hold
+   keep the margins of the layout flow, and setup repair aims at 30 ps, before and after hold
+   repair. The touched nets are routed again.
 4. The database is filled, reported in both modes, streamed and compared with the signed-off one.
 
 No banned instance may remain (``make check-banned``), and every target must still hold. The ECO's
