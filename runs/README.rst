@@ -89,3 +89,12 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 57.7% utilization, 47,798 cells
      - *Kit update ECO*
+   * - ``make signoff`` from a clean clone of commit 11bc97d (both configurations, SIGNOFF PASS each)
+     - GDS of both layouts, both whole sign-offs, own checks, both hand-off sets
+     - +42.1 and +37.8
+     - 0
+     - +13.4 and +16.4
+     - 0
+     - 0
+     - both final DEFs byte-identical to the recorded layouts
+     - *Kit update ECO*; record check compared and passed in both runs

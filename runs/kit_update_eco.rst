@@ -120,3 +120,7 @@ with ``make eco-handoff``, and its LEF is identical to the signed-off one.
 
 The signed-off layout was rebuilt after the ECO scripts were added and gave the same DEF and
 netlist, byte for byte.
+
+A ``make signoff`` from a clean clone of commit 11bc97d then rebuilt both layouts from the committed
+files, byte-identical to the ones recorded here, ran every own check and both hand-off sets, and
+gave SIGNOFF PASS for both configurations, with their figures within the record's bounds.
