@@ -141,8 +141,12 @@ proc extract_routed {tag} {
   }
 }
 
-# Count the pins over a slew, load or fanout limit, with scan_en free.
-proc limit_report {file} {
+# Extract, summarize the slacks and count the pins over a slew, load or
+# fanout limit, with scan_en free.
+proc time_routes {tag} {
+  extract_routed $tag
+  timing_summary $tag
+  set file $::stage_dir/reports/${tag}_limits.rpt
   with_scan_enable_free {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
   }

@@ -7,9 +7,7 @@ set report_dir $stage_dir/reports
 file mkdir $report_dir
 
 # time the routes with the raised capacitance
-extract_routed eco_repair_before
-timing_summary eco_repair_before
-set before [limit_report $report_dir/eco_repair_limits_before.rpt]
+set before [time_routes eco_repair_before]
 stage_note "$before pins over a slew, load or fanout limit before repair"
 
 # repair slew, setup and hold
@@ -33,11 +31,9 @@ stage_note "[llength $changed] instances added, resized or moved and $removed_in
 reroute_instances $changed eco_repair
 
 # time and check the new routes
-extract_routed eco_repair_after
-timing_summary eco_repair_after
-set after [limit_report $report_dir/eco_repair_limits_after.rpt]
+set after [time_routes eco_repair_after]
 save_stage 2_eco_repair
 if {$after} {
-  stage_fail "$after pins over a limit after repair, see $report_dir/eco_repair_limits_after.rpt"
+  stage_fail "$after pins over a limit after repair, see $report_dir/eco_repair_after_limits.rpt"
 }
 stage_note "no pin over a slew, load or fanout limit"

@@ -12,8 +12,7 @@ if {![llength $banned_cells]} {
 }
 
 # time the signed-off routes on the updated kit
-extract_routed eco_swap_before
-timing_summary eco_swap_before
+time_routes eco_swap_before
 
 # open the edit
 set snapshot [placement_snapshot]
@@ -129,6 +128,5 @@ foreach inst $changed {
 reroute_instances $moved eco_swap
 
 # time the new routes
-extract_routed eco_swap_after
-timing_summary eco_swap_after
+time_routes eco_swap_after
 save_stage 1_eco_swap

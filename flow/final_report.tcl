@@ -12,27 +12,19 @@ load_corner_stage final
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
-# extract with the kit's rules, one file read for each corner
+# extract, time and check the limits
 # The kit has one set of rules, so both corners read the same parasitics.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $stage_dir/$report_tag.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/$report_tag.spef
-}
+# The limits are checked with scan_en free, so that its tree is judged.
+time_routes $report_tag
 stage_note "extracted with $extraction_rules into $stage_dir/$report_tag.spef"
 
-# report setup, hold, skew and limits
+# report skew and the worst paths
 report_clock_skew > $report_dir/${report_tag}_skew.rpt
 report_clock_skew -hold >> $report_dir/${report_tag}_skew.rpt
-# The limits are checked with scan_en free, so that its tree is judged.
-with_scan_enable_free {
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${report_tag}_limits.rpt
-}
 report_checks -path_delay max -corner slow -path_group clk -fields {input_pin fanout} -digits 1 \
   > $report_dir/${report_tag}_worst_setup.rpt
 report_checks -path_delay min -corner fast -path_group clk -fields {input_pin fanout} -digits 1 \
   > $report_dir/${report_tag}_worst_hold.rpt
-timing_summary $report_tag
 puts [read [set channel [open $report_dir/${report_tag}_skew.rpt]]]
 close $channel
 puts [read [set channel [open $report_dir/${report_tag}_limits.rpt]]]

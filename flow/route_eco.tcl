@@ -9,9 +9,7 @@ file mkdir $report_dir
 # time and check the extracted routes
 # Estimates can read a routed net's slew a few percent low, so the routed
 # wires are judged here, with scan_en free as sign-off judges it.
-extract_routed route_eco_before
-timing_summary route_eco_before
-set before [limit_report $report_dir/route_eco_limits_before.rpt]
+set before [time_routes route_eco_before]
 stage_note "$before pins over a slew, load or fanout limit on the extracted wires"
 
 # repair within the margins
@@ -36,11 +34,9 @@ stage_note "[llength $changed] instances added, resized or moved and $removed_in
 reroute_instances $changed route_eco
 
 # check the new routes
-extract_routed route_eco_after
-timing_summary route_eco_after
-set after [limit_report $report_dir/route_eco_limits_after.rpt]
+set after [time_routes route_eco_after]
 save_stage 12_route_eco
 if {$after} {
-  stage_fail "$after pins still over a limit after the ECO, see $report_dir/route_eco_limits_after.rpt"
+  stage_fail "$after pins still over a limit after the ECO, see $report_dir/route_eco_after_limits.rpt"
 }
 stage_note "no pin over a slew, load or fanout limit"
