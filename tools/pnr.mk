@@ -76,14 +76,19 @@ $(PNR_DIR)/7_ir.stamp: $(PNR_DIR)/5_detail_place.stamp $(PNR_SHARED) flow/placed
 
 # OpenROAD draws the picture from the DEF, since it cannot read laypnr's
 # database.
+# $(1) DEF, $(2) picture, $(3) log
+define draw_picture
+@echo "picture: $(2)"
+@rm -f $(2)
+@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) PNR_DIR=$(patsubst %/,%,$(dir $(1))) \
+   openroad -exit -no_splash flow/picture.tcl > $(3) 2>&1 \
+   || { echo "picture: FAIL, see $(3)"; exit 1; }
+@test -s $(2) || { echo "picture: FAIL, no $(2)"; exit 1; }
+@echo "picture: PASS"
+endef
+
 $(PNR_DIR)/placed.png: $(PNR_DIR)/5_detail_place.stamp flow/picture.tcl
-	@echo "picture: $@"
-	@rm -f $@
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/5_detail_place.def PICTURE_FILE=$@ PNR_DIR=$(PNR_DIR) \
-	   openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
-	   || { echo "picture: FAIL, see $(PNR_DIR)/picture.log"; exit 1; }
-	@test -s $@ || { echo "picture: FAIL, no $@"; exit 1; }
-	@echo "picture: PASS"
+	$(call draw_picture,$(PNR_DIR)/5_detail_place.def,$@,$(PNR_DIR)/picture.log)
 
 check-floorplan: $(PNR_DIR)/5_detail_place.stamp
 	@echo "check-floorplan: $(PNR_DIR)/5_detail_place.def, scan $(CHECK_SCAN)"
@@ -204,19 +209,18 @@ check-scan-cases: $(PNR_DIR)/13_finish.stamp
 	 else echo "check-scan-cases: FAIL, the unhooked scan input was not caught (exit $$rc)"; exit 1; fi
 
 # KLayout streams the GDS from the final DEF and the kit's cell layouts.
+# $(1) DEF, $(2) GDS
+define stream_gds
+@echo "gds: $(2)"
+@rm -f $(2)
+@$(PYTHON_EXE) scripts/stream_gds.py --def $(1) --top $(TOP) --out $(2) > $(dir $(2))gds.log 2>&1 \
+   || { tail -20 $(dir $(2))gds.log; echo "gds: FAIL, see $(dir $(2))gds.log"; exit 1; }
+@grep -E "^(--|FAIL)" $(dir $(2))gds.log
+@echo "gds: PASS"
+endef
+
 $(PNR_DIR)/final.gds: $(PNR_DIR)/13_finish.stamp scripts/stream_gds.py
-	@echo "gds: $@"
-	@rm -f $@
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(PNR_DIR)/final.def --top $(TOP) --out $@ \
-	   > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; echo "gds: FAIL, see $(PNR_DIR)/gds.log"; exit 1; }
-	@grep -E "^(--|FAIL)" $(PNR_DIR)/gds.log
-	@echo "gds: PASS"
+	$(call stream_gds,$(PNR_DIR)/final.def,$@)
 
 $(PNR_DIR)/routed.png: $(PNR_DIR)/13_finish.stamp flow/picture.tcl
-	@echo "picture: $@"
-	@rm -f $@
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=$@ PNR_DIR=$(PNR_DIR) \
-	   openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/routed_picture.log 2>&1 \
-	   || { echo "picture: FAIL, see $(PNR_DIR)/routed_picture.log"; exit 1; }
-	@test -s $@ || { echo "picture: FAIL, no $@"; exit 1; }
-	@echo "picture: PASS"
+	$(call draw_picture,$(PNR_DIR)/final.def,$@,$(PNR_DIR)/routed_picture.log)

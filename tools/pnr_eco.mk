@@ -67,21 +67,10 @@ $(ECO_DIR)/14_shift_report.stamp: $(ECO_DIR)/13_finish.stamp $(ECO_SHARED) flow/
 # The cell layouts and pin shapes are the installed kit's, so the ECO's GDS
 # streams the same way.
 $(ECO_DIR)/final.gds: $(ECO_DIR)/13_finish.stamp scripts/stream_gds.py
-	@echo "gds: $@"
-	@rm -f $@
-	@$(PYTHON_EXE) scripts/stream_gds.py --def $(ECO_DIR)/final.def --top $(TOP) --out $@ \
-	   > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; echo "gds: FAIL, see $(ECO_DIR)/gds.log"; exit 1; }
-	@grep -E "^(--|FAIL)" $(ECO_DIR)/gds.log
-	@echo "gds: PASS"
+	$(call stream_gds,$(ECO_DIR)/final.def,$@)
 
 $(ECO_DIR)/routed.png: $(ECO_DIR)/13_finish.stamp flow/picture.tcl
-	@echo "picture: $@"
-	@rm -f $@
-	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_FILE=$@ PNR_DIR=$(ECO_DIR) \
-	   openroad -exit -no_splash flow/picture.tcl > $(ECO_DIR)/routed_picture.log 2>&1 \
-	   || { echo "picture: FAIL, see $(ECO_DIR)/routed_picture.log"; exit 1; }
-	@test -s $@ || { echo "picture: FAIL, no $@"; exit 1; }
-	@echo "picture: PASS"
+	$(call draw_picture,$(ECO_DIR)/final.def,$@,$(ECO_DIR)/routed_picture.log)
 
 # Changed instances with setup and hold slack before (signed-off database,
 # installed kit) and after (ECO database, updated kit).
