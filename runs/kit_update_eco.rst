@@ -113,6 +113,20 @@ PASS with setup +10.2 ps. The second ECO, with the 30 ps setup aim, was judged b
      - 2,565, 538, 426, 8
      - 2,565, 538, 444, 8
 
+A failed check on the first ECO layout: the project's chain trace in the floorplan check reported
+all eight chains broken, while the scan flush simulation of the same netlist passed.
+
+.. code-block:: text
+
+   FAIL scan_chains: lengths 229 18 150 199 297 318 223 99, 1533 of 8870 scan flops on chains:
+        {chain 0 ends at ''} {chain 1 ends at ''} ...
+
+The trace had only ever run on the stitched placement. On a routed layout a flop's output can feed
+a functional repair buffer as well as the next scan input, and the trace followed whichever buffer
+came last on the net. It now searches the buffer tree for the one scan input or ``scan_out`` port
+that the net reaches. It then passed on both routed layouts (8,870 flops on 8 chains) and failed on
+a copy of the signed-off DEF with one scan input unhooked (``make check-scan-cases``).
+
 The own checks pass on the second ECO layout (``make eco-checks``): floorplan and chain trace,
 outputs known after reset, the scan flush through all eight chains, the SLVT share and the layout
 summary. ``check-banned`` passes on it. The hand-off views of the second ECO database were built

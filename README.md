@@ -16,7 +16,7 @@ channels, the two inbound buffer macros in the north-east corner, and the logic 
 
 ## Targets
 
-Measured on the signed-off layout by the run named in the last column (records in [runs/](runs/)).
+Measured on the signed-off layout of commit 95736b7 (rebuilt byte-identical at every later commit) by the run named in the last column (records in [runs/](runs/)). Every target is met.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ capacitance by 8% on M1 to M4 and 5% on M5 to M7. The block was re-closed by an 
 database with its outline, pins and macros fixed (`make eco`, run record *Kit update ECO* in
 [runs/](runs/)).
 
-| Figure | Signed-off layout, installed kit | ECO layout, updated kit |
+| Figure | Signed-off layout, installed kit (95736b7) | ECO layout, updated kit (1cd28d7) |
 |---|---|---|
 | Banned instances | 634 | 0 (`make check-banned`) |
 | Setup, func, SS | +42.1 ps | +37.8 ps |
@@ -52,6 +52,16 @@ database with its outline, pins and macros fixed (`make eco`, run record *Kit up
 
 The hand-off views of both databases, and the list of changed instances with their slack before
 and after, are built by `make handoff` and `make eco-handoff` (see [doc/integration.rst](doc/integration.rst)).
+
+## Open points
+
+Nothing is on the pending list. These are known and left open:
+
+- The design has 37,829 synthesized cells against the planned 50,000, at the largest allowed `FENCE_DEPTH` (48). The specification corrects the size.
+- One mutant of the control logic survives because it only slows inbound merges, which still meet their goal (see the verification plan, section Mutants).
+- The testbench's reference model mistimes kept fence entries under a full inbound stream with fenced snoops. No run drives that case.
+- The hand-off Liberty views time `rst_n` and `hresetn` as setup and hold to a clock, which is tighter than the block's own constraints.
+- Sign-off's DRC checks a sample of 74 of the die's 368 windows in each run.
 
 ## Using the project
 
