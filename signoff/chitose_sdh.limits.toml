@@ -94,3 +94,8 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# outline at 53% starting utilization, 3:2, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 34758

@@ -80,7 +80,3 @@ from = ["u_cdc.status_hold", "u_cdc.status_hold_taken"]
 to = ["u_cdc.h_status", "u_cdc.seen_toggle"]
 reason = "the status copy is held until its acknowledge returns, and is taken on the synchronized status request"
 
-# outline derived from the synthesized cells at 53% utilization and 3:2
-[[goal]]
-figure = "die_area_um2"
-max = 34758
