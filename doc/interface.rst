@@ -297,14 +297,22 @@ and retires it when the transaction completes. The table holds line addresses in
   entry is kept, no longer blocking anything, until the unit has written a conservative entry for
   its line (tag, state 3, cluster c, presence 1111) into the directory by the merge rule below. A
   retire at any other time writes nothing and frees the entry at once.
-- Kept entries are written one at a time, lowest line address first. A conservative entry that finds
-  no free way and no match is dropped into a back-invalidate transfer of its own for that set, in
-  slot 0 with the other slots zero, and its fence entry is freed once that transfer is accepted.
+- Each kept entry is written by the bank of its set, and the eight banks write in parallel. A kept
+  entry may be written once every inbound beat of its set that was taken at the port in an earlier
+  cycle than its retire has been merged. Among the kept entries that may be written, the table hands
+  the one with the lowest line address on towards its bank, at most one in each cycle, and the entry
+  leaves the table as it is handed on. A bank writes one kept entry at a time, in the order handed
+  on, so two kept entries of one set are written lowest line address first.
+- A conservative entry that finds no free way and no match is dropped into a back-invalidate
+  transfer of its own for that set, in slot 0 with the other slots zero.
 - The table has ``FENCE_DEPTH`` + 2 entries. ``fn_throttle`` is registered and is high while
-  ``FENCE_DEPTH`` or more entries are occupied (active or kept), counting an allocation that is
-  being placed. The home node sends no allocation in a cycle that follows a cycle in which
-  ``fn_throttle`` was high. The two spare entries take the allocations that it can still send before
-  it sees the throttle.
+  ``FENCE_DEPTH`` or more entries are held in the table (active, or kept and not yet handed on),
+  counting an allocation that is being placed. The home node sends no allocation in a cycle
+  that follows a cycle in which ``fn_throttle`` was high. The two spare entries take the allocations
+  that it can still send before it sees the throttle.
+- The banks write kept entries faster than one retire every other cycle arrives during an inbound
+  stream, so that load raises ``fn_throttle`` only when ``FENCE_DEPTH`` or more transactions are in
+  flight.
 - An allocation into a full table is dropped and sets STATUS.fence_overflow.
 
 Migration
@@ -328,8 +336,9 @@ Inbound (collapse)
    has taken its dirty data, then writes COMMIT with a drain time D (0 to 255 cycles). The home node
    must allocate a fence for any transaction that it starts on a lookup response within D cycles of
    that response.
-6. Closing: ``lk_req_ready`` is held low. Once no lookup is in the pipeline or the replay queue and
-   the fence table is empty, and has stayed so for more than D cycles and for at least four cycles,
+6. Closing: ``lk_req_ready`` is held low. Once no lookup is in the pipeline or the replay queue, the
+   fence table is empty, no kept entry is being written and every back-invalidate has been accepted,
+   and this has lasted for more than D cycles and for at least four cycles,
    cluster c becomes RESIDENT and ``lk_req_ready`` is released.
 
 Merge rule. The entries of a beat are taken in slot order 0 to 3. An empty entry (state 0) is
@@ -346,6 +355,11 @@ STATUS.entry_error. For every other entry E:
 
 Entries of other clusters are never changed or evicted. A way with a parity error is never rewritten
 by a merge.
+
+Merge rate. While no lookup is offered, no fence or kept entry lies in the sets of the stream and
+``bi_ready`` is high, the merge takes five beats in every six cycles. A stream offered one beat per
+cycle into empty sets therefore keeps ``mi_ready`` high until the 64-beat buffer has filled, and from
+then on the buffer takes five beats in every six cycles.
 
 Outbound (wake-up)
 ~~~~~~~~~~~~~~~~~~
@@ -484,7 +498,7 @@ command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT.
      - Sticky: a retire matched no active entry
    * - 21:16
      - fence_count
-     - Occupied fence entries
+     - Entries held in the fence table (active, and kept entries not yet handed on)
    * - 24
      - cmd_pending
      - A command written to COMMAND has not yet been taken (``hclk`` side)
@@ -524,13 +538,18 @@ Where requests meet
      - In the order in which they pass the merge head; a row read and not yet written holds back
        the next access to that row
    * - Kept-retire write and inbound beats of the same set
-     - Beats accepted at the port before the retire are merged first. The order against beats
-       accepted after the retire is free. When the set is full, the entry that comes second is the
-       one dropped into a back-invalidate.
-   * - Retires faster than kept-retire writes drain
-     - Kept-retire writes are done one at a time, each a read-modify-write of about 14 cycles. A
-       faster stream of retires during an inbound migration fills the table with kept entries and
-       raises ``fn_throttle``.
+     - Beats taken at the port in an earlier cycle than the retire are merged first. The order against
+       beats taken in the cycle of the retire or later is free. When the set is full, the entry that
+       comes second is the one dropped into a back-invalidate.
+   * - Two kept entries of one set
+     - Lower line address first
+   * - Kept entries of different sets
+     - Order free, and so is the order of their back-invalidates against each other and against those
+       of beats
+   * - Retires faster than the banks write kept entries
+     - The table hands on at most one kept entry in each cycle, and each write is a read-modify-write
+       in the bank of its set. Retires at a higher rate during an inbound migration fill the table with
+       kept entries and raise ``fn_throttle``.
    * - Allocation and retire at the port in one cycle
      - Retire first
    * - Two allocations of one line

@@ -131,10 +131,18 @@ module chitose_sdh #(
   logic [10:0] hd_index;
   logic        hd_valid;
   logic        hd_fenced;
+  logic        table_empty;
+  logic        retire_behind;
+  logic [5:0]  retire_slot;
+  logic        merged_valid;
+  logic [5:0]  merged_slot;
   logic        kw_valid;
   logic [33:0] kw_line;
   logic        kw_take;
-  logic        kw_done;
+  logic        kept_any;
+  logic        kept_busy;
+  logic        kept_open;
+  logic        bi_busy;
 
   sdh_fence #(
       .FENCE_DEPTH (FENCE_DEPTH)
@@ -156,15 +164,25 @@ module chitose_sdh #(
       .hd_index        (hd_index),
       .hd_fenced       (hd_fenced),
       .inbound_open    (inbound_open),
+      .retire_behind   (retire_behind),
+      .retire_slot     (retire_slot),
+      .merged_valid    (merged_valid),
+      .merged_slot     (merged_slot),
       .kw_valid        (kw_valid),
       .kw_line         (kw_line),
       .kw_take         (kw_take),
-      .kw_done         (kw_done),
-      .empty           (fence_empty),
+      .kept_any        (kept_any),
+      .empty           (table_empty),
       .count           (fence_count),
       .overflow        (fence_overflow),
       .retire_miss     (retire_miss)
   );
+
+  // kept entries in the banks still count for an empty table
+  // So does a back-invalidate that has not been taken, because a dropped kept
+  // entry must reach the cluster before it is made RESIDENT.
+  assign kept_open   = kept_any | kept_busy;
+  assign fence_empty = table_empty & ~kept_busy & ~bi_busy;
 
   // engine row ports, one per engine, shared by the crossbar
   logic         in_rd_valid;
@@ -185,6 +203,12 @@ module chitose_sdh #(
   logic [10:0]  eng_rdata_index;
   logic [127:0] eng_rdata;
   logic         out_select;
+  logic [10:0]  stage_index;
+  logic         stage_listed;
+  logic         kb_valid;
+  logic [10:0]  kb_index;
+  logic [31:0]  kb_entry;
+  logic         kb_take;
 
   // migration control
   logic         in_start;
@@ -221,10 +245,19 @@ module chitose_sdh #(
       .hd_valid     (hd_valid),
       .hd_index     (hd_index),
       .hd_fenced    (hd_fenced),
-      .kw_valid     (kw_valid),
-      .kw_line      (kw_line),
-      .kw_take      (kw_take),
-      .kw_done      (kw_done),
+      .rt_index     (rt_line[10:0]),
+      .retire_behind (retire_behind),
+      .retire_slot  (retire_slot),
+      .merged_valid (merged_valid),
+      .merged_slot  (merged_slot),
+      .stage_index  (stage_index),
+      .stage_listed (stage_listed),
+      .kb_valid     (kb_valid),
+      .kb_index     (kb_index),
+      .kb_entry     (kb_entry),
+      .kb_take      (kb_take),
+      .kept_open    (kept_open),
+      .bi_busy      (bi_busy),
       .rd_valid     (in_rd_valid),
       .rd_index     (in_rd_index),
       .rd_ready     (in_rd_ready),
@@ -294,6 +327,17 @@ module chitose_sdh #(
       .rdata_valid   (eng_rdata_valid),
       .rdata_index   (eng_rdata_index),
       .rdata         (eng_rdata),
+      .cluster       (mig_cluster),
+      .kw_valid      (kw_valid),
+      .kw_line       (kw_line),
+      .kw_take       (kw_take),
+      .stage_index   (stage_index),
+      .stage_listed  (stage_listed),
+      .kb_valid      (kb_valid),
+      .kb_index      (kb_index),
+      .kb_entry      (kb_entry),
+      .kb_take       (kb_take),
+      .kept_busy     (kept_busy),
       .init_done     (init_done)
   );
 

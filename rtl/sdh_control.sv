@@ -123,8 +123,8 @@ module sdh_control (
   assign rejected      = cmd_take & ~legal;
 
   // count the closing drain
-  // The count lasts at least four quiet cycles, so that a kept-retire write
-  // still in the crossbar's write queue reaches its bank before residency.
+  // The count lasts at least four quiet cycles. The fence table only reads
+  // empty once the banks have written every kept entry.
   logic quiet;
   logic closing_done;
   logic [7:0] drain_cycles;
@@ -184,9 +184,8 @@ module sdh_control (
       IN_STREAM:
         if (settled & in_written)
           phase_next = IN_DRAIN;
-      // The fence count does not tell KEPT entries from ACTIVE ones, so this
-      // step requires in_written and in_idle instead. The inbound engine is
-      // never idle while a kept-retire write is queued or in flight.
+      // The inbound engine is never idle while a kept entry waits in the
+      // table or is being written by a bank.
       IN_DRAIN:
         if (settled & in_written & in_idle)
           phase_next = WAIT_COMMIT;

@@ -24,10 +24,14 @@ module sdh_fence #(
     output logic        hd_fenced,
 
     input  logic        inbound_open,
+    input  logic        retire_behind,
+    input  logic [5:0]  retire_slot,
+    input  logic        merged_valid,
+    input  logic [5:0]  merged_slot,
     output logic        kw_valid,
     output logic [33:0] kw_line,
     input  logic        kw_take,
-    input  logic        kw_done,
+    output logic        kept_any,
 
     output logic        empty,
     output logic [5:0]  count,
@@ -40,7 +44,6 @@ module sdh_fence #(
   localparam logic [1:0] FREE   = 2'd0;
   localparam logic [1:0] ACTIVE = 2'd1;
   localparam logic [1:0] KEPT   = 2'd2;
-  localparam logic [1:0] BUSY   = 2'd3;
 
   // set every bit from the lowest set bit up, in log2 steps
   function automatic logic [ENTRIES-1:0] prefix_or(input logic [ENTRIES-1:0] bits);
@@ -89,18 +92,22 @@ module sdh_fence #(
   end
 
   // entries, sorted by line, FREE entries on top
+  // A KEPT entry that is behind waits for the inbound beat in its slot, the
+  // newest beat of its set that was buffered before the retire, to merge.
   logic [1:0]         state [ENTRIES];
   logic [33:0]        line [ENTRIES];
+  logic [ENTRIES-1:0] behind;
+  logic [5:0]         slot [ENTRIES];
   logic [ENTRIES-1:0] occupied;
   logic [ENTRIES-1:0] active;
   logic [ENTRIES-1:0] kept;
-  logic [ENTRIES-1:0] busy;
+  logic [ENTRIES-1:0] ready;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : decode
     assign occupied[i] = (state[i] != FREE);
     assign active[i]   = (state[i] == ACTIVE);
     assign kept[i]     = (state[i] == KEPT);
-    assign busy[i]     = (state[i] == BUSY);
+    assign ready[i]    = kept[i] & ~behind[i];
   end
 
   // find the retire, lowest ACTIVE entry of its line
@@ -125,45 +132,30 @@ module sdh_fence #(
   assign rt_line     = retire_line;
   assign retire_miss = retire_valid & ~retire_hit;
 
-  // present the lowest KEPT entry
-  // Only one entry may be BUSY, so nothing is offered while one is.
-  logic [ENTRIES-1:0] kept_from;
-  logic [ENTRIES-1:0] kept_first;
-  logic               busy_any;
+  // hand on the lowest ready KEPT entry
+  // Entries are KEPT only while inbound_open is high, and a retire then
+  // removes nothing, so a hand-on and a retire never remove in one cycle.
+  logic [ENTRIES-1:0] ready_from;
+  logic [ENTRIES-1:0] ready_first;
+  logic               hand_on;
 
-  assign kept_from  = prefix_or(kept);
-  assign kept_first = kept_from & ~(kept_from << 1);
-  assign busy_any   = |busy;
-  assign kw_valid   = kept_from[ENTRIES-1] & ~busy_any;
+  assign ready_from  = prefix_or(ready);
+  assign ready_first = ready_from & ~(ready_from << 1);
+  assign kw_valid    = ready_from[ENTRIES-1] & inbound_open;
+  assign hand_on     = kw_valid & kw_take;
+  assign kept_any    = |kept;
 
   always_comb begin
     kw_line = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      kw_line = kw_line | (line[i] & {34{kept_first[i]}});
+      kw_line = kw_line | (line[i] & {34{ready_first[i]}});
     end
   end
 
-  // register the kept write done, keep it while a retire removes
-  // The done comes from the east edge, so it removes the BUSY entry one cycle
-  // later. The BUSY entry holds kw_valid low until then.
-  logic done_pending;
-  logic done_remove;
-
-  always_ff @(posedge clk) begin
-    if (rst)
-      done_pending <= 1'b0;
-    else
-      done_pending <= kw_done | (done_pending & retire_remove);
-  end
-
-  assign done_remove = done_pending & ~retire_remove;
-
   // mark the removed entry and every entry above it
-  logic [ENTRIES-1:0] busy_from;
   logic [ENTRIES-1:0] remove_from;
 
-  assign busy_from   = prefix_or(busy);
-  assign remove_from = (retire_from & {ENTRIES{~inbound_open}}) | (busy_from & {ENTRIES{done_remove}});
+  assign remove_from = (retire_from & {ENTRIES{~inbound_open}}) | (ready_from & {ENTRIES{hand_on}});
 
   // place the allocation above every entry of a lower or equal line
   // The table is judged full before this cycle's removal, so a same-cycle
@@ -198,11 +190,22 @@ module sdh_fence #(
   assign move       = take_new | take_lower | take_upper;
 
   // apply the state changes before the shift
+  // A kept entry is behind only while its beat is still buffered, so a beat
+  // that merges in the cycle of the retire leaves it ready.
   logic [1:0] state_changed [ENTRIES];
+  logic       behind_changed [ENTRIES];
+  logic [5:0] slot_changed [ENTRIES];
+  logic       keep_behind;
+
+  assign keep_behind = retire_behind & ~(merged_valid & (merged_slot == retire_slot));
 
   for (genvar i = 0; i < ENTRIES; i++) begin : change
-    assign state_changed[i] = (retire_keep & retire_first[i]) ? KEPT :
-                              (kw_take & kept_first[i]) ? BUSY : state[i];
+    logic keep_here;
+
+    assign keep_here         = retire_keep & retire_first[i];
+    assign state_changed[i]  = keep_here ? KEPT : state[i];
+    assign behind_changed[i] = keep_here ? keep_behind : (behind[i] & ~(merged_valid & (slot[i] == merged_slot)));
+    assign slot_changed[i]   = keep_here ? retire_slot : slot[i];
   end
 
   // shift states and lines
@@ -214,23 +217,37 @@ module sdh_fence #(
     logic [1:0]  state_upper;
     logic [33:0] line_lower;
     logic [33:0] line_upper;
+    logic        behind_lower;
+    logic        behind_upper;
+    logic [5:0]  slot_lower;
+    logic [5:0]  slot_upper;
     logic        line_clk;
     logic [33:0] held_line;
+    logic        slot_clk;
+    logic [5:0]  held_slot;
 
     if (i == 0) begin : bottom
-      assign state_lower = FREE;
-      assign line_lower  = '0;
+      assign state_lower  = FREE;
+      assign line_lower   = '0;
+      assign behind_lower = 1'b0;
+      assign slot_lower   = '0;
     end else begin : middle_low
-      assign state_lower = state_changed[i-1];
-      assign line_lower  = line[i-1];
+      assign state_lower  = state_changed[i-1];
+      assign line_lower   = line[i-1];
+      assign behind_lower = behind_changed[i-1];
+      assign slot_lower   = slot_changed[i-1];
     end
 
     if (i == ENTRIES - 1) begin : top
-      assign state_upper = FREE;
-      assign line_upper  = '0;
+      assign state_upper  = FREE;
+      assign line_upper   = '0;
+      assign behind_upper = 1'b0;
+      assign slot_upper   = '0;
     end else begin : middle_high
-      assign state_upper = state_changed[i+1];
-      assign line_upper  = line[i+1];
+      assign state_upper  = state_changed[i+1];
+      assign line_upper   = line[i+1];
+      assign behind_upper = behind_changed[i+1];
+      assign slot_upper   = slot_changed[i+1];
     end
 
     assign state_next[i] = ({2{take_new[i]}} & ACTIVE) |
@@ -241,11 +258,31 @@ module sdh_fence #(
     assign occupied_next[i] = (state_next[i] != FREE);
 
     always_ff @(posedge clk) begin
-      if (rst)
-        state[i] <= FREE;
-      else
-        state[i] <= state_next[i];
+      if (rst) begin
+        state[i]  <= FREE;
+        behind[i] <= 1'b0;
+      end else begin
+        state[i]  <= state_next[i];
+        behind[i] <= (take_lower[i] & behind_lower) |
+                     (take_upper[i] & behind_upper) |
+                     (~move[i] & behind_changed[i]);
+      end
     end
+
+    sdh_clock_gate u_slot_gate (
+        .clk         (clk),
+        .enable      (move[i] | retire_keep),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      held_slot <= ({6{take_lower[i]}} & slot_lower) |
+                   ({6{take_upper[i]}} & slot_upper) |
+                   ({6{~move[i]}} & slot_changed[i]);
+    end
+
+    assign slot[i] = held_slot;
 
     sdh_clock_gate u_line_gate (
         .clk         (clk),

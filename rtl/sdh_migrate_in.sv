@@ -28,10 +28,19 @@ module sdh_migrate_in (
     output logic [10:0]  hd_index,
     input  logic         hd_fenced,
 
-    input  logic         kw_valid,
-    input  logic [33:0]  kw_line,
-    output logic         kw_take,
-    output logic         kw_done,
+    input  logic [10:0]  rt_index,
+    output logic         retire_behind,
+    output logic [5:0]   retire_slot,
+    output logic         merged_valid,
+    output logic [5:0]   merged_slot,
+    input  logic [10:0]  stage_index,
+    output logic         stage_listed,
+    input  logic         kb_valid,
+    input  logic [10:0]  kb_index,
+    input  logic [31:0]  kb_entry,
+    output logic         kb_take,
+    input  logic         kept_open,
+    output logic         bi_busy,
 
     output logic         rd_valid,
     output logic [10:0]  rd_index,
@@ -207,21 +216,40 @@ module sdh_migrate_in (
     assign side_last[s]  = last;
   end
 
+  // find a buffered beat of the retire's set
+  // A kept entry must follow every beat of its set that was buffered before
+  // its retire. The newest buffered beat is the last of them to merge.
+  logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] slot_match;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLOTS; s++) begin
+      if (rst)
+        slot_held[s] <= 1'b0;
+      else if (port_taken && write_slot == 6'(s))
+        slot_held[s] <= 1'b1;
+      else if (consume && merge_slot == 6'(s))
+        slot_held[s] <= 1'b0;
+    end
+  end
+
+  for (genvar s = 0; s < SLOTS; s++) begin : retire_compare
+    assign slot_match[s] = slot_held[s] & (side_index[s] == rt_index);
+  end
+
+  assign retire_behind = |slot_match;
+  assign retire_slot   = write_slot - 6'd1;
+  assign merged_valid  = consume;
+  assign merged_slot   = merge_slot;
+
   // head state
   logic        front_valid;
-  logic        front_kept;
   logic        front_last;
   logic        front_checked;
   logic [10:0] front_index;
   logic [1:0]  beat_valid;
   logic [10:0] beat_index [2];
   logic [1:0]  beat_last;
-  logic        kept_busy;
-  logic        kept_taken;
-  logic        kept_wait;
-  logic        kept_cool;
-  logic [6:0]  kept_ahead;
-  logic [33:0] kept_line;
   logic        hd_front;
   logic        hd_second;
   logic        fenced_q;
@@ -270,45 +298,12 @@ module sdh_migrate_in (
   assign pass      = eligible & ~front_listed & (~rd_valid | rd_ready) & credit & ~inv_pending;
   assign write_free = ~wr_valid | wr_ready;
 
-  // count the beats that a kept job must let go first
-  // A kept job follows the beats that were buffered when it was taken, which
-  // keeps the merges of a set in the order of their beats and retires.
-  logic       beat_pass;
-  logic [6:0] waiting;
-  logic [6:0] kept_ahead_next;
-  logic       kept_ready;
-
-  assign beat_pass = pass & ~front_kept;
-
-  always_comb begin
-    if (kw_take)
-      kept_ahead_next = waiting - {6'd0, beat_pass};
-    else if (beat_pass && kept_ahead != 7'd0)
-      kept_ahead_next = kept_ahead - 7'd1;
-    else
-      kept_ahead_next = kept_ahead;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      waiting    <= 7'd0;
-      kept_ahead <= 7'd0;
-    end else begin
-      waiting    <= waiting + {6'd0, port_taken} - {6'd0, beat_pass};
-      kept_ahead <= kept_ahead_next;
-    end
-  end
-
-  assign kept_ready = kept_wait & (kept_ahead == 7'd0);
-
   // choose the next front
-  logic take_kept;
   logic take_beat;
   logic front_free;
 
   assign front_free = ~front_valid | pass;
-  assign take_kept  = front_free & kept_ready;
-  assign take_beat  = front_free & ~kept_ready & beat_valid[0];
+  assign take_beat  = front_free & beat_valid[0];
 
   // refill the beat queue from the buffer
   logic [1:0]  beat_valid_next;
@@ -344,22 +339,16 @@ module sdh_migrate_in (
   // While the front waits for its own answer, the job behind it is checked,
   // so that a clean stream passes one job in every cycle.
   logic        front_valid_next;
-  logic        front_kept_next;
   logic [10:0] front_index_next;
   logic        front_checked_next;
-  logic        kept_wait_next;
-  logic        kept_ready_next;
   logic        successor_valid;
   logic [10:0] successor_index;
 
-  assign front_valid_next   = (front_valid & ~pass) | take_kept | take_beat;
-  assign front_kept_next    = front_free ? take_kept : front_kept;
-  assign front_index_next   = ~front_free ? front_index : (take_kept ? kept_line[10:0] : beat_index[0]);
+  assign front_valid_next   = (front_valid & ~pass) | take_beat;
+  assign front_index_next   = front_free ? beat_index[0] : front_index;
   assign front_checked_next = front_valid_next & ((front_valid & ~pass) ? hd_front : hd_second);
-  assign kept_wait_next     = (kept_wait & ~take_kept) | kept_taken;
-  assign kept_ready_next    = kept_wait_next & (kept_ahead_next == 7'd0);
-  assign successor_valid    = kept_ready_next | beat_valid_next[0];
-  assign successor_index    = kept_ready_next ? kept_line[10:0] : beat_index_next[0];
+  assign successor_valid    = beat_valid_next[0];
+  assign successor_index    = beat_index_next[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -388,7 +377,6 @@ module sdh_migrate_in (
   always_ff @(posedge clk) begin
     if (rst) begin
       front_valid   <= 1'b0;
-      front_kept    <= 1'b0;
       front_last    <= 1'b0;
       front_checked <= 1'b0;
       front_index   <= 11'd0;
@@ -396,10 +384,8 @@ module sdh_migrate_in (
       beat_last     <= 2'b00;
       beat_index[0] <= 11'd0;
       beat_index[1] <= 11'd0;
-      kept_wait     <= 1'b0;
     end else begin
       front_valid   <= front_valid_next;
-      front_kept    <= front_kept_next;
       front_last    <= front_free ? (take_beat & beat_last[0]) : front_last;
       front_checked <= front_checked_next;
       front_index   <= front_index_next;
@@ -407,41 +393,6 @@ module sdh_migrate_in (
       beat_last     <= beat_last_next;
       beat_index[0] <= beat_index_next[0];
       beat_index[1] <= beat_index_next[1];
-      kept_wait     <= kept_wait_next;
-    end
-  end
-
-  // take kept retires one at a time
-  // The slot is freed one cycle after kw_done, because the fence table may
-  // hold kw_done over for a cycle when a retire removes an entry.
-  logic kept_written;
-  logic kept_bi_taken;
-  logic kept_clk;
-
-  assign kw_take = kw_valid & ~kept_busy;
-
-  sdh_clock_gate u_kept_gate (
-      .clk         (clk),
-      .enable      (kw_take),
-      .test_enable (scan_en),
-      .gated_clk   (kept_clk)
-  );
-
-  always_ff @(posedge kept_clk) begin
-    kept_line <= kw_line;
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      kept_busy  <= 1'b0;
-      kept_taken <= 1'b0;
-      kept_cool  <= 1'b0;
-      kw_done    <= 1'b0;
-    end else begin
-      kept_busy  <= (kept_busy & ~kept_cool) | kw_take;
-      kept_taken <= kw_take;
-      kept_cool  <= kw_done;
-      kw_done    <= kept_written | kept_bi_taken;
     end
   end
 
@@ -473,19 +424,16 @@ module sdh_migrate_in (
   end
 
   // jobs waiting for read data, in order
-  logic [DEPTH-1:0] await_kept;
   logic [DEPTH-1:0] await_last;
   logic [2:0]       await_row [DEPTH];
   logic [2:0]       await_head;
   logic [2:0]       await_tail;
   logic [2:0]       await_count;
-  logic             head_kept;
   logic             head_last;
   logic [2:0]       head_row;
 
   // Pointers past the last entry never occur; read them as zero so that the
   // logic stays fully defined.
-  assign head_kept = (await_head < 3'(DEPTH)) ? await_kept[await_head] : 1'b0;
   assign head_last = (await_head < 3'(DEPTH)) ? await_last[await_head] : 1'b0;
   assign head_row  = (await_head < 3'(DEPTH)) ? await_row[await_head] : 3'd0;
 
@@ -503,7 +451,6 @@ module sdh_migrate_in (
 
   always_ff @(posedge clk) begin
     if (pass) begin
-      await_kept[await_tail] <= front_kept;
       await_last[await_tail] <= front_last;
       await_row[await_tail]  <= row_free;
     end
@@ -512,16 +459,9 @@ module sdh_migrate_in (
   // read the beat so that it is ready when its row returns
   // The read address moves on with the row return, so the register file
   // output always holds the oldest job still waiting.
-  assign consume      = rdata_valid & ~head_kept;
+  assign consume      = rdata_valid;
   assign rf_read      = (await_count != 3'd0);
   assign rf_read_slot = merge_slot + {5'd0, consume};
-
-  // build the conservative entry of a kept retire
-  logic [30:0]  kept_body;
-  logic [127:0] kept_beat;
-
-  assign kept_body = {kept_line[33:11], 2'd3, cluster_q, 4'hf};
-  assign kept_beat = {96'd0, ^kept_body, kept_body};
 
   // capture the row and the beat
   logic         s2_valid;
@@ -529,7 +469,6 @@ module sdh_migrate_in (
   logic [127:0] s2_row;
   logic [127:0] s2_beat;
   logic [10:0]  s2_index;
-  logic         s2_kept;
   logic         s2_last;
   logic [2:0]   s2_slot;
 
@@ -542,9 +481,8 @@ module sdh_migrate_in (
 
   always_ff @(posedge s2_clk) begin
     s2_row   <= rdata;
-    s2_beat  <= head_kept ? kept_beat : rf_data;
+    s2_beat  <= rf_data;
     s2_index <= rdata_index;
-    s2_kept  <= head_kept;
     s2_last  <= head_last;
     s2_slot  <= head_row;
   end
@@ -667,7 +605,6 @@ module sdh_migrate_in (
   logic [127:0] s3_row;
   logic [127:0] s3_beat;
   logic [10:0]  s3_index;
-  logic         s3_kept;
   logic         s3_last;
   logic [2:0]   s3_slot;
   logic [3:0]   s3_member [4];
@@ -688,7 +625,6 @@ module sdh_migrate_in (
     s3_row       <= s2_row;
     s3_beat      <= s2_beat;
     s3_index     <= s2_index;
-    s3_kept      <= s2_kept;
     s3_last      <= s2_last;
     s3_slot      <= s2_slot;
     s3_member    <= member;
@@ -764,10 +700,8 @@ module sdh_migrate_in (
   logic [2:0]   write_tail;
   logic [127:0] write_queue_data [DEPTH];
   logic [10:0]  write_queue_index [DEPTH];
-  logic         write_queue_kept [DEPTH];
   logic         write_queue_last [DEPTH];
   logic [2:0]   write_queue_slot [DEPTH];
-  logic         wr_kept;
   logic         wr_last;
   logic [2:0]   wr_slot;
   logic         wr_clk;
@@ -783,7 +717,6 @@ module sdh_migrate_in (
     logic         slot_clk;
     logic [127:0] data;
     logic [10:0]  index;
-    logic         kept;
     logic         last;
     logic [2:0]   slot;
 
@@ -797,14 +730,12 @@ module sdh_migrate_in (
     always_ff @(posedge slot_clk) begin
       data  <= new_row;
       index <= s3_index;
-      kept  <= s3_kept;
       last  <= s3_last;
       slot  <= s3_slot;
     end
 
     assign write_queue_data[q]  = data;
     assign write_queue_index[q] = index;
-    assign write_queue_kept[q]  = kept;
     assign write_queue_last[q]  = last;
     assign write_queue_slot[q]  = slot;
   end
@@ -832,19 +763,16 @@ module sdh_migrate_in (
     if (write_from_queue) begin
       wr_data  <= write_queue_data[write_head];
       wr_index <= write_queue_index[write_head];
-      wr_kept  <= write_queue_kept[write_head];
       wr_last  <= write_queue_last[write_head];
       wr_slot  <= write_queue_slot[write_head];
     end else if (inv_issue) begin
       wr_data  <= 128'd0;
       wr_index <= inv_target;
-      wr_kept  <= 1'b0;
       wr_last  <= 1'b0;
       wr_slot  <= row_free;
     end else begin
       wr_data  <= new_row;
       wr_index <= s3_index;
-      wr_kept  <= s3_kept;
       wr_last  <= s3_last;
       wr_slot  <= s3_slot;
     end
@@ -878,7 +806,42 @@ module sdh_migrate_in (
     end
   end
 
-  assign kept_written = write_done & wr_kept;
+  // tell the kept-entry stage whether its row is on the list
+  always_comb begin
+    stage_listed = 1'b0;
+    for (int i = 0; i < ROWS; i++) begin
+      if (row_valid[i] && row_index[i] == stage_index)
+        stage_listed = 1'b1;
+    end
+  end
+
+  // take a bank's dropped kept entry into a register of its own
+  logic         kept_bi_valid;
+  logic         kept_bi_clk;
+  logic [10:0]  kept_bi_index;
+  logic [31:0]  kept_bi_entry;
+  logic         kept_bi_send;
+
+  assign kb_take = kb_valid & ~kept_bi_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      kept_bi_valid <= 1'b0;
+    else
+      kept_bi_valid <= kb_take | (kept_bi_valid & ~kept_bi_send);
+  end
+
+  sdh_clock_gate u_kept_bi_gate (
+      .clk         (clk),
+      .enable      (kb_take),
+      .test_enable (scan_en),
+      .gated_clk   (kept_bi_clk)
+  );
+
+  always_ff @(posedge kept_bi_clk) begin
+    kept_bi_index <= kb_index;
+    kept_bi_entry <= kb_entry;
+  end
 
   // back-invalidate queue
   logic         bi_make;
@@ -886,24 +849,33 @@ module sdh_migrate_in (
   logic         bi_direct;
   logic         bi_from_queue;
   logic         bi_held;
-  logic         bi_kept;
+  logic         beat_bi_ready;
+  logic         kept_bi_turn;
   logic [2:0]   bi_head;
   logic [2:0]   bi_tail;
   logic [127:0] bi_queue_data [DEPTH];
   logic [10:0]  bi_queue_index [DEPTH];
-  logic         bi_queue_kept [DEPTH];
   logic         bi_clk;
 
+  // alternate beats' and kept entries' transfers while both wait
   assign bi_make       = s3_valid & (|s3_drop);
   assign bi_load       = ~bi_held | bi_ready;
-  assign bi_from_queue = bi_load & (bi_count != 3'd0);
-  assign bi_direct     = bi_load & bi_make & (bi_count == 3'd0);
+  assign beat_bi_ready = (bi_count != 3'd0) | bi_make;
+  assign kept_bi_send  = bi_load & kept_bi_valid & (~beat_bi_ready | kept_bi_turn);
+  assign bi_from_queue = bi_load & ~kept_bi_send & (bi_count != 3'd0);
+  assign bi_direct     = bi_load & ~kept_bi_send & bi_make & (bi_count == 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      kept_bi_turn <= 1'b0;
+    else if (kept_bi_send | bi_from_queue | bi_direct)
+      kept_bi_turn <= ~kept_bi_send;
+  end
 
   for (genvar q = 0; q < DEPTH; q++) begin : bi_slot_regs
     logic         slot_clk;
     logic [127:0] data;
     logic [10:0]  index;
-    logic         kept;
 
     sdh_clock_gate u_bi_queue_gate (
         .clk         (clk),
@@ -915,12 +887,10 @@ module sdh_migrate_in (
     always_ff @(posedge slot_clk) begin
       data  <= dropped;
       index <= s3_index;
-      kept  <= s3_kept;
     end
 
     assign bi_queue_data[q]  = data;
     assign bi_queue_index[q] = index;
-    assign bi_queue_kept[q]  = kept;
   end
 
   always_ff @(posedge clk) begin
@@ -940,7 +910,7 @@ module sdh_migrate_in (
   // every cycle. The data keep the last transfer while the valid is low.
   sdh_clock_gate u_bi_gate (
       .clk         (clk),
-      .enable      (rst | bi_from_queue | bi_direct),
+      .enable      (rst | bi_from_queue | bi_direct | kept_bi_send),
       .test_enable (scan_en),
       .gated_clk   (bi_clk)
   );
@@ -949,15 +919,15 @@ module sdh_migrate_in (
     if (rst) begin
       bi_data  <= 128'd0;
       bi_index <= 11'd0;
-      bi_kept  <= 1'b0;
+    end else if (kept_bi_send) begin
+      bi_data  <= {96'd0, kept_bi_entry};
+      bi_index <= kept_bi_index;
     end else if (bi_from_queue) begin
       bi_data  <= bi_queue_data[bi_head];
       bi_index <= bi_queue_index[bi_head];
-      bi_kept  <= bi_queue_kept[bi_head];
     end else begin
       bi_data  <= dropped;
       bi_index <= s3_index;
-      bi_kept  <= s3_kept;
     end
   end
 
@@ -965,33 +935,18 @@ module sdh_migrate_in (
     if (rst)
       bi_held <= 1'b0;
     else if (bi_load)
-      bi_held <= bi_from_queue | bi_direct;
+      bi_held <= bi_from_queue | bi_direct | kept_bi_send;
   end
 
   assign bi_valid = bi_held & ~rst;
-
-  // see a kept entry's back-invalidate taken, one cycle late
-  logic bi_ready_seen;
-  logic bi_kept_shown;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bi_ready_seen <= 1'b0;
-      bi_kept_shown <= 1'b0;
-    end else begin
-      bi_ready_seen <= bi_ready;
-      bi_kept_shown <= bi_held & bi_kept;
-    end
-  end
-
-  assign kept_bi_taken = bi_ready_seen & bi_kept_shown;
+  assign bi_busy  = bi_held | kept_bi_valid | (bi_count != 3'd0);
 
   // report progress to the control
   logic busy;
   logic quiet;
 
-  assign busy = start | open_q | port_taken | (held != 7'd0) | front_valid | kept_busy | inv_start | inv_pending |
-                (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_held | kw_valid;
+  assign busy = start | open_q | port_taken | (held != 7'd0) | front_valid | inv_start | inv_pending |
+                (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_held | kept_bi_valid | kept_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1005,6 +960,6 @@ module sdh_migrate_in (
     end
   end
 
-  assign idle = quiet & ~kw_valid;
+  assign idle = quiet & ~kept_open;
 
 endmodule

@@ -35,6 +35,18 @@ module sdh_xbar (
     output logic [10:0]  rdata_index,
     output logic [127:0] rdata,
 
+    input  logic [1:0]   cluster,
+    input  logic         kw_valid,
+    input  logic [33:0]  kw_line,
+    output logic         kw_take,
+    output logic [10:0]  stage_index,
+    input  logic         stage_listed,
+    output logic         kb_valid,
+    output logic [10:0]  kb_index,
+    output logic [31:0]  kb_entry,
+    input  logic         kb_take,
+    output logic         kept_busy,
+
     output logic         init_done
 );
 
@@ -46,6 +58,13 @@ module sdh_xbar (
   logic [3:0]       result_perr [BANKS];
   logic [127:0]     bank_read_data [BANKS];
   logic [BANKS-1:0] bank_done;
+  logic [BANKS-1:0] kept_free;
+  logic [BANKS-1:0] kept_claim;
+  logic [7:0]       kept_row [BANKS];
+  logic [BANKS-1:0] kept_drop;
+  logic [31:0]      kept_entry [BANKS];
+  logic [BANKS-1:0] kept_load;
+  logic [BANKS-1:0] kept_dropped;
 
   // engine select
   logic         read_valid;
@@ -137,10 +156,13 @@ module sdh_xbar (
   // hold a read behind a queued write of its row
   // The head write can stall on a lookup to its bank while the read's bank is
   // free. A write at the head needs no check, because the slice takes it
-  // before a read.
+  // before a read. A read of a row that a slice is writing a kept entry into
+  // waits for that write too.
   logic read_offer;
+  logic kept_row_busy;
 
-  assign read_offer = read_queued[0] & ~(write_queued[1] & (write_second_index == read_head_index));
+  assign kept_row_busy = kept_claim[read_head_index[2:0]] & (kept_row[read_head_index[2:0]] == read_head_index[10:3]);
+  assign read_offer    = read_queued[0] & ~(write_queued[1] & (write_second_index == read_head_index)) & ~kept_row_busy;
 
   // pop when the slice takes the head
   assign read_blocked = (write_queued[0] & (write_head_index[2:0] == read_head_index[2:0])) | (bl_valid & (bl_bank == read_head_index[2:0]));
@@ -170,6 +192,65 @@ module sdh_xbar (
     end
   end
 
+  // stage the next kept entry for its slice
+  // The entry leaves the fence table as it enters the stage. It goes on once
+  // its slice is free and no engine write of its row is listed or queued.
+  logic        stage_valid;
+  logic        stage_clk;
+  logic [33:0] stage_line;
+  logic        stage_queued;
+  logic        stage_go;
+
+  assign stage_index  = stage_line[10:0];
+  assign stage_queued = (write_queued[0] & (write_head_index == stage_line[10:0])) |
+                        (write_queued[1] & (write_second_index == stage_line[10:0]));
+  assign stage_go     = stage_valid & kept_free[stage_line[2:0]] & ~stage_listed & ~stage_queued;
+  assign kw_take      = ~stage_valid | stage_go;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else if (kw_take)
+      stage_valid <= kw_valid;
+  end
+
+  sdh_clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (kw_take & kw_valid),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_line <= kw_line;
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : kept_select
+    assign kept_load[b] = stage_go & (stage_line[2:0] == 3'(b));
+  end
+
+  assign kept_busy = stage_valid | ~&kept_free;
+
+  // pass the dropped kept entries on, lowest bank first
+  logic [BANKS-1:0] drop_first;
+
+  always_comb begin
+    kb_valid   = 1'b0;
+    kb_index   = '0;
+    kb_entry   = '0;
+    drop_first = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (kept_drop[b]) begin
+        kb_valid   = 1'b1;
+        kb_index   = {kept_row[b], 3'(b)};
+        kb_entry   = kept_entry[b];
+        drop_first = BANKS'(1) << b;
+      end
+    end
+  end
+
+  assign kept_dropped = drop_first & {BANKS{kb_take}};
+
   // bank slices
   for (genvar b = 0; b < BANKS; b++) begin : bank
     sdh_bank #(
@@ -191,7 +272,16 @@ module sdh_xbar (
         .rd_valid     (read_offer),
         .rd_index     (read_head_index),
         .read_data    (bank_read_data[b]),
-        .done         (bank_done[b])
+        .done         (bank_done[b]),
+        .kept_cluster (cluster),
+        .kept_load    (kept_load[b]),
+        .kept_line    (stage_line),
+        .kept_free    (kept_free[b]),
+        .kept_claim   (kept_claim[b]),
+        .kept_row     (kept_row[b]),
+        .kept_drop    (kept_drop[b]),
+        .kept_entry   (kept_entry[b]),
+        .kept_dropped (kept_dropped[b])
     );
   end
 
