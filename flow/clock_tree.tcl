@@ -121,7 +121,10 @@ close $channel
 
 # repair slew, setup and hold
 # scan_en's tree is repaired too, with the port free of its case analysis.
+# The estimate is taken again in that window, because a held net gets no
+# wire from it.
 with_scan_enable_free {
+  estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 repair_timing -setup -setup_margin $setup_margin

@@ -12,6 +12,15 @@ load_corner_stage final
 set report_dir $stage_dir/reports
 file mkdir $report_dir
 
+# check the load of scan_en
+# The port must drive its own buffer alone, which the hand-off views give as
+# the port's input.
+set enable_loads [llength [[[[ord::get_db_block] findBTerm $scan_enable_port] getNet] getITerms]]
+stage_note "$scan_enable_port drives $enable_loads pins"
+if {$enable_loads != 1} {
+  stage_fail "$scan_enable_port drives $enable_loads pins, not its buffer alone"
+}
+
 # extract, time and check the limits
 # The kit has one set of rules, so both corners read the same parasitics.
 # The limits are checked with scan_en free, so that its tree is judged.

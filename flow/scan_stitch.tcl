@@ -197,11 +197,25 @@ stage_note "chain lengths $lengths, listed in $stage_dir/scan_chains.txt"
 buffer_ports -inputs -outputs -buffer_cell $scan_port_buffer
 global_connect
 
-# buffer scan_en and the chain nets
+# buffer scan_en at its port
+# The buffer is held against repair, so that the port keeps the load of one
+# small input at the south edge, as the other ports do, whatever tree the
+# repairs build behind it.
+set enable_box [[$block findBTerm $scan_enable_port] getBBox]
+set enable_x [microns [expr {([$enable_box xMin] + [$enable_box xMax]) / 2}]]
+set enable_y [microns [[$block getCoreArea] yMin]]
+set enable_buffer [insert_buffer -net $scan_enable_port -buffer_cell $scan_port_buffer \
+  -location [list $enable_x $enable_y] -buffer_name scan_en_port_buffer -net_name scan_en_port_buffered]
+set_dont_touch [get_nets $scan_enable_port]
+set_dont_touch $enable_buffer
+
+# buffer scan_en's tree and the chain nets
 # scan_en reaches every scan flop and clock gate. Case analysis hides it from
-# repair, so it is lifted for this call.
-estimate_parasitics -placement
+# repair, so it is lifted for this call. The estimate is taken in the same
+# window, because a held net gets no wire from it, and repair would size the
+# tree on pin loads alone.
 with_scan_enable_free {
+  estimate_parasitics -placement
   repair_design
 }
 global_connect
@@ -215,7 +229,7 @@ set held 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK}
-      || [$bterm getName] in [list clk hclk $scan_enable_port]} {
+      || [$bterm getName] in {clk hclk}} {
     continue
   }
   $net setDoNotTouch 1
