@@ -64,6 +64,31 @@ STATUS.clk_reset reads 0 and STATUS.init_done reads 1, which is the case about 2
 Because a ``clk`` reset forgets which clusters are collapsed, you must wake every collapsed cluster
 (an outbound migration to AWAKE) before you assert ``rst_n``.
 
+The Liberty views carry only those reset arcs that the block's own constraints check against a
+clock, as listed below. ``rst_n`` has no arc, because the block bounds only its own path from the pin
+to the synchronizer and checks no hold on it. Treat ``rst_n`` as asynchronous at the chip level too.
+Its assertion needs no timing, and its release is synchronized inside the block. ``hresetn`` has the
+setup and hold arcs of the AHB slave's registers, which take it as their synchronous reset, and no arc
+for the ``clk`` synchronizer that it also feeds. That path is bounded inside the block on the
+assumption that ``hresetn`` arrives within its input delay of the south edge. The ``hclk`` setup arc
+alone allows a later arrival, so you must keep ``hresetn`` within that budget at the block's pin.
+
+.. list-table:: Reset arcs in the Liberty views
+   :header-rows: 1
+
+   * - Pin
+     - Block constraint
+     - Arcs in the Liberty views
+   * - ``rst_n``
+     - at most 500 ps from the pin to both synchronizer stages, no hold check
+     - none
+   * - ``hresetn``
+     - input delay to ``hclk`` at the AHB slave's registers
+     - ``setup_rising`` and ``hold_rising`` to ``hclk``
+   * - ``hresetn``
+     - at most 3000 ps from the ``hclk`` edge to the ``clk`` synchronizer, no hold check
+     - none
+
 Home node obligations
 ---------------------
 
@@ -217,8 +242,15 @@ names are the same in both folders.
      - one per mode
 
 Each Liberty view is written in a session that holds only its own corner, so that the fast view keeps
-its own clock-to-output and hold is not hidden at the chip level. The macros' figures inside these
-views rest on their typical-only timing and are estimates.
+its own clock-to-output and hold is not hidden at the chip level. The reset pins carry exactly the
+arcs listed under Resets, which ``make handoff`` checks in every view.
+
+No port arc passes through a macro, because every path between a port and a macro has a register on
+it. The macros reach the views through two figures of ``clk``: its minimum period, which counts the
+register paths into and out of them, and its longest clock tree path, which ends at a macro's clock
+pin. ``fakeram_256x128`` and ``fakeregfile_64x64`` have a typical Liberty view only, which every
+corner reads, so these two figures are estimates in every view, and the library comment of each view
+says so.
 
 Kit update
 ----------
@@ -247,7 +279,9 @@ and macro placement fixed:
 
 No banned instance may remain (``make check-banned``), and every target must still hold. The ECO's
 sign-off configuration judges the new layout on the updated platform's Liberty and extraction
-rules, with the outline, ports and pins frozen against the signed-off layout.
+rules, with the outline, ports and pins frozen against the signed-off layout. The macros are not
+among the frozen items, so ``make check-macros`` compares the master, origin and orientation of each
+of the ten macros in the ECO layout with the signed-off one and fails on any difference.
 
 For you, the LEF does not change, so the chip floorplan stays as it is. The GDS, netlist, Liberty and
 SPEF views change and must be taken from ``build/handoff/eco/`` (``make eco-handoff``). The same

@@ -106,6 +106,17 @@ proc slack_summary {} {
 if {"liberty" in $views} {
   set liberty_file $handoff_dir/${design_top}_$corner.lib
   write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $liberty_file
+
+  # mark the macros' share as an estimate
+  set channel [open $liberty_file]
+  set text [read $channel]
+  close $channel
+  set note "The minimum period and the longest clock tree path of clk count $bank_master and $regfile_master,\
+    whose Liberty is typical only at every corner, so both are estimates."
+  if {[regsub {\n  comment : "";\n} $text "\n  comment : \"$note\";\n" text] != 1} {
+    stage_fail "no empty library comment in $liberty_file"
+  }
+  write_text $liberty_file [string trimright $text \n]
   stage_note "wrote $liberty_file from $sdc_file"
 }
 

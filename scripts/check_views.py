@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Pin agreement of the hand-off views
+# Pin and reset arc agreement of the hand-off views
 
 import argparse
 import gzip
@@ -144,7 +144,7 @@ def liberty_pins(path, top):
     cells = [group for group in library["groups"] if group["kind"] == "cell" and group["arguments"] == [top]]
     if len(cells) != 1:
         raise ViewError(f"{path}: {len(cells)} cells named {top}")
-    signal, supply = {}, {}
+    signal, supply, arcs = {}, {}, {}
     for group in cells[0]["groups"]:
         name = group["arguments"][0] if group["arguments"] else ""
         if group["kind"] == "pg_pin":
@@ -153,6 +153,8 @@ def liberty_pins(path, top):
             if "direction" not in group["attributes"]:
                 raise ViewError(f"{path}: pin {name} has no direction")
             signal[name] = group["attributes"]["direction"]
+            arcs[name] = {(arc["attributes"].get("related_pin", ""), arc["attributes"].get("timing_type", ""))
+                          for arc in group["groups"] if arc["kind"] == "timing"}
         elif group["kind"] == "bus":
             bus_type = types.get(group["attributes"].get("bus_type", ""))
             direction = group["attributes"].get("direction")
@@ -162,7 +164,75 @@ def liberty_pins(path, top):
             step = 1 if low >= high else -1
             for index in range(high, low + step, step):
                 signal[f"{name}[{index}]"] = direction
-    return signal, supply
+    return signal, supply, arcs
+
+
+NOTES_TABLE = "Reset arcs in the Liberty views"
+
+
+def noted_arcs(path):
+    """Return {pin: {(related pin, timing type)}} from the reset table of the integration notes."""
+    lines = read_text(path).splitlines()
+    starts = [number for number, line in enumerate(lines) if line.strip() == f".. list-table:: {NOTES_TABLE}"]
+    if len(starts) != 1:
+        raise ViewError(f"{path}: {len(starts)} tables titled '{NOTES_TABLE}'")
+
+    # gather the rows of the table
+    rows = []
+    for line in lines[starts[0] + 1:]:
+        if line and not line[0].isspace():
+            break
+        words = line.strip()
+        if words.startswith("* - "):
+            rows.append([words[4:]])
+        elif words.startswith("- ") and rows:
+            rows[-1].append(words[2:])
+        elif words and rows and not words.startswith(":"):
+            rows[-1][-1] += " " + words
+    if len(rows) < 2:
+        raise ViewError(f"{path}: the table '{NOTES_TABLE}' has no rows")
+    header = rows[0]
+    if "Pin" not in header or "Arcs in the Liberty views" not in header:
+        raise ViewError(f"{path}: the table '{NOTES_TABLE}' lacks the column Pin or Arcs in the Liberty views")
+    pin_column, arc_column = header.index("Pin"), header.index("Arcs in the Liberty views")
+
+    # read each row as its pin and arcs
+    expected = {}
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise ViewError(f"{path}: the row '{' | '.join(row)}' of '{NOTES_TABLE}' has {len(row)} cells")
+        pin = re.fullmatch(r"``(\S+)``", row[pin_column].strip())
+        text = row[arc_column].strip()
+        arcs = re.fullmatch(r"(.*)\bto ``(\w+)``", text)
+        if not pin or not (text == "none" or arcs):
+            raise ViewError(f"{path}: cannot read the row '{' | '.join(row)}' of '{NOTES_TABLE}'")
+        listed = expected.setdefault(pin.group(1), set())
+        if arcs:
+            types = re.findall(r"``(\w+)``", arcs.group(1))
+            if not types:
+                raise ViewError(f"{path}: no timing type in '{text}'")
+            listed.update((arcs.group(2), kind) for kind in types)
+    return expected
+
+
+def compare_arcs(label, expected, arcs):
+    passed = True
+    for pin in sorted(expected):
+        if pin not in arcs:
+            print(f"FAIL {label}: no pin {pin}")
+            passed = False
+            continue
+        for title, found in (("has arcs that the notes do not list", arcs[pin] - expected[pin]),
+                             ("lacks arcs that the notes list", expected[pin] - arcs[pin])):
+            if found:
+                shown = ", ".join(f"{related} {kind}" for related, kind in sorted(found))
+                print(f"FAIL {label}: {pin} {title}: {shown}")
+                passed = False
+    if passed:
+        shown = "; ".join(f"{pin} {', '.join(f'{related} {kind}' for related, kind in sorted(expected[pin])) or 'none'}"
+                          for pin in sorted(expected))
+        print(f"PASS {label}: reset arcs as in the notes ({shown})")
+    return passed
 
 
 def compare(label, view, reference, other):
@@ -182,11 +252,13 @@ def compare(label, view, reference, other):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the abstract, the netlist and the timing models "
-                                                 "of a block have the same pins.")
+                                                 "of a block have the same pins, and that the timing models "
+                                                 "have the reset arcs that the integration notes list.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--notes", required=True, help="integration notes with the table of reset arcs")
     args = parser.parse_args()
 
     # read every view
@@ -199,17 +271,23 @@ def main():
         for path in args.liberty:
             print(f"-- reading {path}")
             models[path] = liberty_pins(path, args.top)
+        print(f"-- reading {args.notes}")
+        expected_arcs = noted_arcs(args.notes)
     except (ViewError, ValueError, KeyError) as error:
         print(f"FAIL views: {error}")
         return 1
 
     # compare each view with the abstract
     passed = compare(f"netlist {args.verilog} against LEF", "netlist", lef_signal, netlist)
-    for path, (signal, supply) in models.items():
+    for path, (signal, supply, arcs) in models.items():
         passed &= compare(f"Liberty {path} against LEF", "Liberty", lef_signal, signal)
         if sorted(supply) != sorted(lef_supply):
             print(f"FAIL Liberty {path}: supply pins {sorted(supply)}, LEF has {sorted(lef_supply)}")
             passed = False
+
+    # compare the reset arcs with the notes
+    for path, (signal, supply, arcs) in models.items():
+        passed &= compare_arcs(f"Liberty {path}", expected_arcs, arcs)
     print(f"check_views: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
