@@ -15,7 +15,7 @@ HANDOFF_SDCS      = $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS     = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
                     $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_CHECK     = python3 scripts/check_views.py --top $(TOP) --verilog $(HANDOFF_DIR)/$(TOP).v \
-                    --liberty $(HANDOFF_LIBS)
+                    --notes doc/integration.rst
 
 .PHONY: handoff check-views check-views-cases
 
@@ -39,14 +39,28 @@ endef
 
 # The timing models are written without the ports' driving cell, which
 # write_timing_model would otherwise count into every arc.
-$(HANDOFF_MODEL_SDC): constraints/func.sdc constraints/common.sdc
+#
+# laypnr's write_timing_model leaves out every exception with -to or -through
+# (LPN-0006), so the resets' bounds into their synchronizers would become
+# setup and hold arcs to clk that the block does not have. It keeps an
+# exception from a port alone and a disabled check, so the model's copy cuts
+# rst_n from every check and disables the checks of the clk synchronizer of
+# hresetn, which leaves the AHB slave's hclk arcs of hresetn.
+HANDOFF_RESET_LINES = '' '\# resets as the block constrains them, for the timing model only' \
+                      'set_false_path -from [get_ports rst_n]' \
+                      'set_disable_timing -from CLK -to D $$host_reset_capture'
+
+$(HANDOFF_MODEL_SDC): constraints/func.sdc constraints/common.sdc tools/handoff.mk
 	@mkdir -p $(@D)
 	@sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
 	@sed -e '/^[[:space:]]*set_driving_cell/d' -e 's|^source constraints/common.sdc$$|source $(@D)/common.sdc|' \
 	   constraints/func.sdc > $@
-	@if grep -q '^source $(@D)/common.sdc$$' $@ && ! grep -q set_driving_cell $@ $(@D)/common.sdc; then \
-	   echo "handoff: $@ written without set_driving_cell"; \
-	 else echo "handoff: FAIL, $@ still sets a driving cell or does not source $(@D)/common.sdc"; rm -f $@; exit 1; fi
+	@printf '%s\n' $(HANDOFF_RESET_LINES) >> $@
+	@if grep -q '^source $(@D)/common.sdc$$' $@ && ! grep -q set_driving_cell $@ $(@D)/common.sdc \
+	   && test "$$(grep -c -e '^set_false_path -from \[get_ports rst_n\]$$' -e '^set_disable_timing ' $@)" -eq 2; then \
+	   echo "handoff: $@ written without set_driving_cell and with the model's reset exceptions"; \
+	 else echo "handoff: FAIL, $@ still sets a driving cell, does not source $(@D)/common.sdc or lacks the reset exceptions"; \
+	   rm -f $@; exit 1; fi
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_MODEL_SDC) $(HANDOFF_FLOW)
 	$(call handoff_session,timing_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_VIEWS="liberty spef",$(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef)
@@ -72,15 +86,23 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_ODB)
 check-views: SHELL := /bin/bash
 check-views: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef 2>&1 | tee $(HANDOFF_WORK)/check_views.log; \
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) 2>&1 | tee $(HANDOFF_WORK)/check_views.log; \
 	 test $${PIPESTATUS[0]} -eq 0 || { echo "check-views: FAIL, see $(HANDOFF_WORK)/check_views.log"; exit 1; }
 
-# The check must fail on an abstract that has lost a pin.
+# The check must fail on an abstract that has lost a pin, and on a timing
+# model whose rst_n has an arc that the integration notes do not list.
 check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/cases/dropped_pin.lef 'lk_req_addr[7]'
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef > $(HANDOFF_WORK)/cases/dropped_pin.log 2>&1; \
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) > $(HANDOFF_WORK)/cases/dropped_pin.log 2>&1; \
 	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/dropped_pin.log; \
 	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*not in the LEF: lk_req_addr\[7\]" $(HANDOFF_WORK)/cases/dropped_pin.log; then \
 	   echo "check-views-cases: PASS, the dropped pin fails the check (exit $$rc)"; \
 	 else echo "check-views-cases: FAIL, the dropped pin was not caught (exit $$rc)"; exit 1; fi
+	@python3 tests/cases/reset_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/cases/reset_arc.lib
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_WORK)/cases/reset_arc.lib \
+	   > $(HANDOFF_WORK)/cases/reset_arc.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/reset_arc.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*rst_n has arcs that the notes do not list: clk setup_rising$$" $(HANDOFF_WORK)/cases/reset_arc.log; then \
+	   echo "check-views-cases: PASS, the extra rst_n arc fails the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, the extra rst_n arc was not caught (exit $$rc)"; exit 1; fi

@@ -6,7 +6,8 @@ ECO_PLATFORM  = $(ECO_KIT_DIR)/asap7
 ECO_KIT       = $(ECO_KIT_DIR)/kit.stamp
 ECO_SHARED    = $(ECO_KIT) $(PNR_SHARED)
 
-.PHONY: doc-pictures kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases
+.PHONY: doc-pictures kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases \
+        check-macros check-macros-cases
 
 kit-update: $(ECO_KIT)
 eco-route: $(ECO_DIR)/2_eco_repair.stamp
@@ -98,6 +99,21 @@ check-banned-cases: $(PNR_DIR)/13_finish.stamp $(ECO_KIT)
 	   > $(ECO_DIR)/cases/check_banned.log 2>&1; \
 	 $(call expect_failure,check-banned-cases,$(ECO_DIR)/cases/check_banned.log,banned instances among)
 
+# Nothing in the ECO's sign-off configuration holds the macros, so each one
+# is compared with the signed-off layout, and a bank moved by one site must
+# fail the same comparison.
+CHECK_MACROS = python3 scripts/check_macros.py --lef $(wildcard $(KIT_LEF_DIR)/*.lef) --reference $(PNR_DIR)/final.def
+
+check-macros: $(ECO_DIR)/13_finish.stamp $(PNR_DIR)/13_finish.stamp
+	@$(CHECK_MACROS) --layout $(PNR_DIR)/final.def
+	@$(CHECK_MACROS) --layout $(ECO_DIR)/final.def
+
+check-macros-cases: $(ECO_DIR)/13_finish.stamp $(PNR_DIR)/13_finish.stamp
+	@mkdir -p $(ECO_DIR)/cases
+	@python3 tests/cases/moved_bank.py $(ECO_DIR)/final.def $(ECO_DIR)/cases/moved_bank.def
+	@$(CHECK_MACROS) --layout $(ECO_DIR)/cases/moved_bank.def > $(ECO_DIR)/cases/check_macros.log 2>&1; \
+	 $(call expect_failure,check-macros-cases,$(ECO_DIR)/cases/check_macros.log,^FAIL .*: fakeram_256x128 moved by)
+
 # Hand-off views of the ECO database, with the updated kit's timing.
 eco-handoff: eco
 	@$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(BUILD)/handoff/eco HANDOFF_ODB=$(ECO_DIR)/final.odb \
@@ -105,13 +121,14 @@ eco-handoff: eco
 	@cp $(ECO_DIR)/reports/eco_changes.csv $(BUILD)/handoff/eco/$(TOP)_eco_changes.csv
 	@echo "eco-handoff: PASS, views and the list of changed instances in $(BUILD)/handoff/eco"
 
-# The own checks on the ECO layout: floorplan and chains, outputs after
-# reset, the scan flush, the SLVT share and the layout summary.
+# The own checks on the ECO layout: floorplan and chains, macro placement,
+# outputs after reset, the scan flush, the SLVT share and the layout summary.
 eco-checks: eco
 	@echo "eco-checks: floorplan and scan on $(ECO_DIR)/final.def"
 	@$(PNR_CHECK) CHECK_DEF=$(ECO_DIR)/final.def CHECK_SCAN=stitched bash -o pipefail -c \
 	   'openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
 	   | tee $(ECO_DIR)/check_floorplan.log | grep -E "^(FAIL|[0-9]+ passed)"'
+	@$(MAKE) --no-print-directory check-macros check-macros-cases
 	@$(MAKE) --no-print-directory xcheck-final scan-flush slvt-share-final layout-summary \
 	   CHECKS_DIR=$(ECO_DIR)/checks CHECKS_FINAL=$(ECO_DIR)/final.v CHECKS_DEF=$(ECO_DIR)/final.def
 	@echo "eco-checks: PASS"
