@@ -34,7 +34,7 @@ foreach inst [$block getInsts] {
 }
 stage_note [format "cell area %.1f um2, macro area %.1f um2" $cell_area $macro_area]
 
-# size the core
+# place the fixed outline
 foreach lib [[ord::get_db] getLibs] {
   if {[set site [$lib findSite $site_name]] ne "NULL"} {
     break
@@ -43,13 +43,15 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set height_step [expr {$row_group * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_height [expr {$height_step * round(sqrt($core_area / $core_aspect) / $height_step)}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-stage_note [format "core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height $die_width $die_height]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+stage_note [format "core %.3f x %.3f um, die %.3f x %.3f um, starting utilization %.1f%%" \
+  $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
+if {abs($core_height / $height_step - round($core_height / $height_step)) > 1e-6
+    || abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+  stage_fail "core $core_width x $core_height um is off the site and row grid"
+}
 
 # check that the bank row and the register files fit
 set bank_width [microns [[[ord::get_db] findMaster $bank_master] getWidth]]

@@ -63,6 +63,11 @@ if {[file exists $platform_dir/banned_cells.txt]} {
 set asynchronous_inputs {rst_n}
 
 # floorplan
+# The outline was derived at RTL freeze from the synthesized cells at 53%
+# starting utilization and 3:2, and is fixed since. The utilization is now
+# checked against it.
+set core_width 222.318
+set core_height 149.040
 set core_utilization 0.53
 set utilization_band 0.015
 set core_aspect 1.5

@@ -1,7 +1,7 @@
 // Chitose-SDH top
 
 module chitose_sdh #(
-    parameter int FENCE_DEPTH = 48
+    parameter int FENCE_DEPTH = 32
 ) (
     input  logic         clk,
     input  logic         rst_n,
