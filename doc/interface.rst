@@ -272,7 +272,10 @@ answered exactly once.
 ``lk_req_ready`` is registered. It is low:
 
 - while the ``clk`` domain is in reset,
-- in the cycle before a woken lookup re-enters,
+- in the cycle before a woken lookup re-enters. A lookup woken in cycle w takes the first cycle
+  after w that either follows a cycle with an accept at the port or comes two cycles after a cycle
+  without one (w itself and the cycle before it count), so a home node that offers a lookup every
+  other cycle never finds ``lk_req_ready`` low for a re-entry,
 - while the replay queue could overflow: the queue's occupancy plus every lookup that could still
   reach it (those in cycles 0, 1 and 2, and one more that may be accepted before the registered ready
   falls) would exceed 8,
@@ -299,7 +302,8 @@ and retires it when the transaction completes. The table holds line addresses in
   retire at any other time writes nothing and frees the entry at once.
 - Each kept entry is written by the bank of its set, and the eight banks write in parallel. A kept
   entry may be written once every inbound beat of its set that was taken at the port in an earlier
-  cycle than its retire has been merged. Among the kept entries that may be written, the table hands
+  cycle than its retire has been merged, and once every other kept entry of its set that was still
+  waiting for such a beat at its retire may be written too. Among the kept entries that may be written, the table hands
   the one with the lowest line address on towards its bank, at most one in each cycle, and the entry
   leaves the table as it is handed on. A bank writes one kept entry at a time, in the order handed
   on, so two kept entries of one set are written lowest line address first.
@@ -535,17 +539,21 @@ Where requests meet
    * - Inbound beat already past the head when the allocation arrives
      - Written first; the retire's conservative write follows and ORs into it
    * - Two writes to one set (beats, kept retires, INVALIDATE_SET)
-     - In the order in which they pass the merge head; a row read and not yet written holds back
-       the next access to that row
+     - Beats and set invalidations in the order in which they pass the merge head, kept entries as
+       the rows below say. A row read and not yet written holds back the next access to that row
    * - Kept-retire write and inbound beats of the same set
      - Beats taken at the port in an earlier cycle than the retire are merged first. The order against
        beats taken in the cycle of the retire or later is free. When the set is full, the entry that
        comes second is the one dropped into a back-invalidate.
    * - Two kept entries of one set
-     - Lower line address first
+     - Lower line address first when both wait in the table, otherwise in the order of their retires
    * - Kept entries of different sets
      - Order free, and so is the order of their back-invalidates against each other and against those
        of beats
+   * - Lookups of one bank in every other cycle during an inbound migration
+     - A kept write needs its bank free in two cycles in a row, so such a stream holds off the kept
+       entries of that bank. They stay in the table, which can fill and raise ``fn_throttle`` until the
+       stream stops.
    * - Retires faster than the banks write kept entries
      - The table hands on at most one kept entry in each cycle, and each write is a read-modify-write
        in the bank of its set. Retires at a higher rate during an inbound migration fill the table with

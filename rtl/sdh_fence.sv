@@ -92,8 +92,9 @@ module sdh_fence #(
   end
 
   // entries, sorted by line, FREE entries on top
-  // A KEPT entry that is behind waits for the inbound beat in its slot, the
-  // newest beat of its set that was buffered before the retire, to merge.
+  // A KEPT entry that is behind waits for the inbound beat in its slot to
+  // merge. The slot holds the newest beat buffered at the retire, which is
+  // no older than the last beat of its set buffered before it.
   logic [1:0]         state [ENTRIES];
   logic [33:0]        line [ENTRIES];
   logic [ENTRIES-1:0] behind;
@@ -190,22 +191,31 @@ module sdh_fence #(
   assign move       = take_new | take_lower | take_upper;
 
   // apply the state changes before the shift
-  // A kept entry is behind only while its beat is still buffered, so a beat
-  // that merges in the cycle of the retire leaves it ready.
-  logic [1:0] state_changed [ENTRIES];
-  logic       behind_changed [ENTRIES];
-  logic [5:0] slot_changed [ENTRIES];
-  logic       keep_behind;
+  // A kept entry is behind only while a beat is still buffered, so a beat
+  // that merges in the cycle of the retire leaves it ready. An entry of the
+  // same set that is still behind takes the new entry's slot, so that both
+  // are handed on together, lowest line first.
+  logic [1:0]         state_changed [ENTRIES];
+  logic               behind_changed [ENTRIES];
+  logic [5:0]         slot_changed [ENTRIES];
+  logic [ENTRIES-1:0] set_behind;
+  logic               keep_behind;
 
-  assign keep_behind = retire_behind & ~(merged_valid & (merged_slot == retire_slot));
+  for (genvar i = 0; i < ENTRIES; i++) begin : same_set
+    assign set_behind[i] = retire_keep & kept[i] & behind[i] & (line[i][10:0] == retire_line[10:0]);
+  end
+
+  assign keep_behind = (retire_behind | (|set_behind)) & ~(merged_valid & (merged_slot == retire_slot));
 
   for (genvar i = 0; i < ENTRIES; i++) begin : change
     logic keep_here;
+    logic restart;
 
     assign keep_here         = retire_keep & retire_first[i];
+    assign restart           = keep_here | set_behind[i];
     assign state_changed[i]  = keep_here ? KEPT : state[i];
-    assign behind_changed[i] = keep_here ? keep_behind : (behind[i] & ~(merged_valid & (slot[i] == merged_slot)));
-    assign slot_changed[i]   = keep_here ? retire_slot : slot[i];
+    assign behind_changed[i] = restart ? keep_behind : (behind[i] & ~(merged_valid & (slot[i] == merged_slot)));
+    assign slot_changed[i]   = restart ? retire_slot : slot[i];
   end
 
   // shift states and lines

@@ -326,6 +326,8 @@ module sdh_lookup (
   logic [3:0] counted;
   logic       fits_idle;
   logic       fits_accept;
+  logic       accept_now;
+  logic       port_quiet;
   logic       reenter_next;
 
   always_comb begin
@@ -338,17 +340,24 @@ module sdh_lookup (
   assign counted      = occupancy + {3'd0, request_valid} + {3'd0, check_valid};
   assign fits_idle    = (counted <= 4'd7);
   assign fits_accept  = (counted <= 4'd6);
-  assign reenter_next = |(slot_valid_next & slot_woken_next);
+  // re-enter in the cycle after an accept
+  // A home node that sends a lookup every other cycle offers none in the
+  // cycle after an accept, so the port cycle that a re-entry takes is free.
+  // After two cycles without an accept the lookup re-enters anyway.
+  assign accept_now   = lk_req_valid & ready;
+  assign reenter_next = |(slot_valid_next & slot_woken_next) & (accept_now | port_quiet);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready      <= 1'b0;
       ready_seen <= 1'b0;
       reenter    <= 1'b0;
+      port_quiet <= 1'b0;
     end else begin
-      ready      <= ~reenter_next & ~hold & ((lk_req_valid & ready) ? fits_accept : fits_idle);
+      ready      <= ~reenter_next & ~hold & (accept_now ? fits_accept : fits_idle);
       ready_seen <= ready;
       reenter    <= reenter_next;
+      port_quiet <= ~accept_now;
     end
   end
 
