@@ -100,15 +100,19 @@ module sdh_cdc (
   assign launch     = h_cmd_valid & ~request & ~request_acked & ~unreported & ~hclk_side_reset;
 
   always_ff @(posedge hclk) begin
-    if (hclk_side_reset) begin
-      request     <= 1'b0;
+    if (hclk_side_reset)
+      request <= 1'b0;
+    else if (launch)
+      request <= 1'b1;
+    else if (request_acked)
+      request <= 1'b0;
+  end
+
+  always_ff @(posedge hclk) begin
+    if (hclk_side_reset)
       sent_toggle <= 1'b0;
-    end else if (launch) begin
-      request     <= 1'b1;
-      sent_toggle <= ~sent_toggle;
-    end else if (request_acked) begin
-      request     <= 1'b0;
-    end
+    else
+      sent_toggle <= sent_toggle ^ launch;
   end
 
   // The hold has no reset, so that a reset never changes it under a request
@@ -185,10 +189,8 @@ module sdh_cdc (
   always_ff @(posedge clk) begin
     if (clk_side_reset)
       status_request <= 1'b0;
-    else if (!status_request && !status_acked)
-      status_request <= 1'b1;
-    else if (status_request && status_acked)
-      status_request <= 1'b0;
+    else if (status_request == status_acked)
+      status_request <= ~status_request;
   end
 
   // Load the hold only between handshakes. It has no reset for the same

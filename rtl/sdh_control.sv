@@ -71,6 +71,7 @@ module sdh_control (
   logic [2:0]      settle;
   logic [7:0]      drain;
   logic [7:0]      remaining;
+  logic [7:0]      remaining_next;
 
   // register the directory clear flag
   always_ff @(posedge clk) begin
@@ -134,18 +135,26 @@ module sdh_control (
   assign quiet        = lk_idle & fence_empty;
   assign closing_done = (phase == CLOSING) & quiet & (remaining == 8'd0);
 
+  always_comb begin
+    remaining_next = remaining;
+    if (do_commit)
+      remaining_next = drain_cycles;
+    else if (phase == CLOSING) begin
+      if (!quiet)
+        remaining_next = drain;
+      else if (remaining != 8'd0)
+        remaining_next = remaining - 8'd1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       drain     <= 8'd0;
       remaining <= 8'd0;
-    end else if (do_commit) begin
-      drain     <= drain_cycles;
-      remaining <= drain_cycles;
-    end else if (phase == CLOSING) begin
-      if (!quiet)
-        remaining <= drain;
-      else if (remaining != 8'd0)
-        remaining <= remaining - 8'd1;
+    end else begin
+      if (do_commit)
+        drain <= drain_cycles;
+      remaining <= remaining_next;
     end
   end
 
@@ -223,19 +232,27 @@ module sdh_control (
   end
 
   // update the cluster states
-  always_ff @(posedge clk) begin
+  logic [2:0][1:0] state_next;
+
+  always_comb begin
+    state_next = state;
     for (int c = 0; c < 3; c++) begin
-      if (rst)
-        state[c] <= AWAKE;
-      else if (do_start_in && cmd_cluster == 2'(c))
-        state[c] <= MIGRATING_IN;
+      if (do_start_in && cmd_cluster == 2'(c))
+        state_next[c] = MIGRATING_IN;
       else if (do_start_out && cmd_cluster == 2'(c))
-        state[c] <= MIGRATING_OUT;
+        state_next[c] = MIGRATING_OUT;
       else if (closing_done && mig_cluster == 2'(c))
-        state[c] <= RESIDENT;
+        state_next[c] = RESIDENT;
       else if (walk_finished && mig_cluster == 2'(c))
-        state[c] <= AWAKE;
+        state_next[c] = AWAKE;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      state <= {3{AWAKE}};
+    else
+      state <= state_next;
   end
 
   assign cluster_state = state;

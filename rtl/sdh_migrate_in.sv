@@ -58,6 +58,9 @@ module sdh_migrate_in (
   // Jobs past the head share DEPTH places in each output queue, because read
   // data cannot be held back. The row list then never needs more than
   // DEPTH + 1 entries (the write register holds one more).
+  // Queue reads take entry 4 by the pointer's top bit and entries 0 to 3 by
+  // its low bits, so that no read can pass the last entry. They hold only
+  // for DEPTH 5.
   localparam int SLOTS = 64;
   localparam int DEPTH = 5;
   localparam int ROWS  = DEPTH + 1;
@@ -434,8 +437,8 @@ module sdh_migrate_in (
 
   // Pointers past the last entry never occur; read them as zero so that the
   // logic stays fully defined.
-  assign head_last = (await_head < 3'(DEPTH)) ? await_last[await_head] : 1'b0;
-  assign head_row  = (await_head < 3'(DEPTH)) ? await_row[await_head] : 3'd0;
+  assign head_last = (await_head < 3'(DEPTH)) ? (await_head[2] ? await_last[DEPTH-1] : await_last[{1'b0, await_head[1:0]}]) : 1'b0;
+  assign head_row  = (await_head < 3'(DEPTH)) ? (await_head[2] ? await_row[DEPTH-1] : await_row[{1'b0, await_head[1:0]}]) : 3'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -761,10 +764,10 @@ module sdh_migrate_in (
 
   always_ff @(posedge wr_clk) begin
     if (write_from_queue) begin
-      wr_data  <= write_queue_data[write_head];
-      wr_index <= write_queue_index[write_head];
-      wr_last  <= write_queue_last[write_head];
-      wr_slot  <= write_queue_slot[write_head];
+      wr_data  <= write_head[2] ? write_queue_data[DEPTH-1] : write_queue_data[{1'b0, write_head[1:0]}];
+      wr_index <= write_head[2] ? write_queue_index[DEPTH-1] : write_queue_index[{1'b0, write_head[1:0]}];
+      wr_last  <= write_head[2] ? write_queue_last[DEPTH-1] : write_queue_last[{1'b0, write_head[1:0]}];
+      wr_slot  <= write_head[2] ? write_queue_slot[DEPTH-1] : write_queue_slot[{1'b0, write_head[1:0]}];
     end else if (inv_issue) begin
       wr_data  <= 128'd0;
       wr_index <= inv_target;
@@ -923,8 +926,8 @@ module sdh_migrate_in (
       bi_data  <= {96'd0, kept_bi_entry};
       bi_index <= kept_bi_index;
     end else if (bi_from_queue) begin
-      bi_data  <= bi_queue_data[bi_head];
-      bi_index <= bi_queue_index[bi_head];
+      bi_data  <= bi_head[2] ? bi_queue_data[DEPTH-1] : bi_queue_data[{1'b0, bi_head[1:0]}];
+      bi_index <= bi_head[2] ? bi_queue_index[DEPTH-1] : bi_queue_index[{1'b0, bi_head[1:0]}];
     end else begin
       bi_data  <= dropped;
       bi_index <= s3_index;

@@ -32,6 +32,9 @@ module sdh_migrate_out (
   // Rows read and not yet assembled share DEPTH places in each output queue,
   // because read data cannot be held back. The walk reads every set once, so
   // the row list reduces to this count.
+  // Queue reads take entry 4 by the pointer's top bit and entries 0 to 3 by
+  // its low bits, so that no read can pass the last entry. They hold only
+  // for DEPTH 5.
   localparam int DEPTH = 5;
 
   // advance a queue pointer
@@ -214,9 +217,9 @@ module sdh_migrate_out (
       mo_index <= 11'd0;
       mo_last  <= 1'b0;
     end else if (beat_from_queue) begin
-      mo_data  <= beat_queue_data[beat_head];
-      mo_index <= beat_queue_index[beat_head];
-      mo_last  <= beat_queue_last[beat_head];
+      mo_data  <= beat_head[2] ? beat_queue_data[DEPTH-1] : beat_queue_data[{1'b0, beat_head[1:0]}];
+      mo_index <= beat_head[2] ? beat_queue_index[DEPTH-1] : beat_queue_index[{1'b0, beat_head[1:0]}];
+      mo_last  <= beat_head[2] ? beat_queue_last[DEPTH-1] : beat_queue_last[{1'b0, beat_head[1:0]}];
     end else begin
       mo_data  <= beat;
       mo_index <= row_index;
@@ -289,8 +292,8 @@ module sdh_migrate_out (
 
   always_ff @(posedge wr_clk) begin
     if (write_from_queue) begin
-      wr_data  <= write_queue_data[write_head];
-      wr_index <= write_queue_index[write_head];
+      wr_data  <= write_head[2] ? write_queue_data[DEPTH-1] : write_queue_data[{1'b0, write_head[1:0]}];
+      wr_index <= write_head[2] ? write_queue_index[DEPTH-1] : write_queue_index[{1'b0, write_head[1:0]}];
     end else begin
       wr_data  <= rest;
       wr_index <= row_index;
