@@ -49,6 +49,8 @@ EQ_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF SIMPLE AO OA SEQ, 
 # The checker refuses inputs in its working folder and paths through links,
 # so it runs in the real folder with its inputs in in/. Scan outputs are
 # rewired by the layout and are taken off both designs.
+# The RTL's x are never free: a reference with an x, undriven or case
+# finding fails the proof before it starts.
 eqcheck: $(EQ_NETLIST)
 	@echo "eqcheck: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
 	@rm -rf $(EQ_DIR)
@@ -58,10 +60,9 @@ eqcheck: $(EQ_NETLIST)
 	python3 tools/eqcheck_ports.py $(TOP) scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	@if [ "$(abspath $(EQ_NETLIST))" = "$(abspath $(SYNTH_NET))" ] && [ -d $(SYNTH_DIR)/stages ]; then \
 	   cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; hints="'in/stages'"; else hints=""; fi; \
-	 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
-	   golden_x=dont_care; echo "eqcheck: the RTL leaves values open, so its x may take any value:"; \
-	   grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; else golden_x=free; fi; \
-	 sed -e "s|@TOP@|$(TOP)|g" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@HINTS@|$$hints|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	 if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
+	   echo "eqcheck: FAIL, the RTL leaves the values above open"; exit 1; fi; \
+	 sed -e "s|@TOP@|$(TOP)|g" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@HINTS@|$$hints|" -e "s|@GOLDEN_X@|free|" \
 	     -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml; rc=$$?; \
 	 if [ $$rc = 0 ]; then echo "eqcheck: PASS"; else echo "eqcheck: FAIL (exit $$rc)"; exit 1; fi
