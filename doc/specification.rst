@@ -28,8 +28,8 @@ lookups report the cores that the directory holds for the line and ask for a wak
 
 The home node registers every transaction that it sends to the migrating cluster in the fence table
 and retires it when the transaction completes. A lookup or an insert to a fenced line waits until the
-line retires. Once ``FENCE_DEPTH`` entries are occupied, ``fn_throttle`` stops the home node from
-allocating more.
+line retires. Once ``FENCE_DEPTH`` entries are held in the table, ``fn_throttle`` stops the home node
+from allocating more.
 
 Migration runs in either direction, one at a time, under register commands. The block must sustain
 two migrated entries per cycle while the home node sends a snoop every other cycle, and it must accept
@@ -63,7 +63,7 @@ every one of those snoops in the cycle it is offered.
    * - Snoops during migration
      - every snoop accepted in the cycle it is offered
    * - ``FENCE_DEPTH``
-     - planned 32, accepted range 24 to 48, set to 48 from the first synthesis (see Size)
+     - 32, the planned depth, accepted range 24 to 48 (see Size)
 
 Directory organization
 ----------------------
@@ -116,19 +116,19 @@ are defined in *Chitose-SDH microarchitecture*.
    * - Fence table
      - ``sdh_fence``
      - west
-     - ``FENCE_DEPTH`` + 2 sorted entries, allocate, retire, kept entries, throttle
+     - ``FENCE_DEPTH`` + 2 sorted entries, allocate, retire, kept entries and their hand-on, throttle
    * - Bank slice (eight)
      - ``sdh_bank``
      - north channels
-     - bank arbiter, SRAM, four-way compare, parity check, clear after reset
+     - bank arbiter, SRAM, four-way compare, parity check, clear after reset, kept-entry writer
    * - Crossbar
      - ``sdh_xbar``
      - south band
-     - lookup broadcast, result return, engine read and write queues
+     - lookup broadcast, result return, engine read and write queues, kept stage
    * - Migration in
      - ``sdh_migrate_in``
      - east
-     - inbound buffer, head check, row list, merge, back-invalidates, kept-retire writes
+     - inbound buffer, head check, row list, merge, back-invalidates, retire compare
    * - Migration out
      - ``sdh_migrate_out``
      - east
@@ -212,7 +212,10 @@ arbiter, so their latency never depends on migration traffic.
 
 A fenced lookup leaves the pipeline in cycle 2 and waits in the replay queue of eight entries. The
 retire of its line wakes it, and it re-enters at cycle 1. Its response can overtake those of later
-lookups, which is why the home node must match responses by transaction ID.
+lookups, which is why the home node must match responses by transaction ID. A re-entry takes one
+port cycle, in which ``lk_req_ready`` is low. The woken lookup takes the cycle after an accept, which a
+home node that snoops every other cycle leaves empty, or the next cycle after two cycles without an
+accept. With the cycle taken at once, the fenced workload lost a snoop slot at every re-entry.
 
 Fence table
 -----------
@@ -234,10 +237,22 @@ With an allocation at the port in cycle t, the timing works out as follows:
 - A beat already past the head is written first, and the conservative write of the retire follows it
   and ORs into it.
 
-During an inbound migration a retire does not free its entry. The entry becomes kept, blocks nothing,
-and stays until the merge has written a conservative entry for its line (state 3, all four cores of
-the migrating cluster). Kept entries count toward the throttle and toward an empty table. Outside an
-inbound migration a retire writes nothing and frees its entry at once.
+During an inbound migration a retire does not free its entry at once. The entry becomes kept and
+blocks nothing. A conservative entry for its line (state 3, all four cores of the migrating cluster)
+must then be written into the directory, after every inbound beat of its set that was taken at the
+port in an earlier cycle than the retire. The table marks a kept entry behind when such a beat is
+still in the inbound buffer, and clears the mark once the row of the newest beat buffered before the
+retire has returned for its merge. It hands the lowest kept entry that is not behind on to a one-entry
+stage in the crossbar, at most one in each cycle, and the entry leaves the table as it is handed on.
+The stage passes the entry to the bank slice of its set once that slice's kept-entry writer is free
+and no engine write of the row is outstanding. The writer reads the row in a cycle that no lookup or
+engine access wants, merges the entry into the SRAM output and writes the row back in the next cycle,
+or reads it again when that cycle is taken. An entry that finds neither a matching way nor a free way
+is dropped into a back-invalidate of its own. The eight slices write in parallel.
+
+A kept entry counts toward the throttle and STATUS.fence_count only until it is handed on. The
+closing step still waits for it in the stage and the slices, and for its back-invalidate. Outside
+an inbound migration a retire writes nothing and frees its entry at once.
 
 Table depth
 ~~~~~~~~~~~
@@ -252,11 +267,11 @@ allocation that still finds no free entry is dropped and sets STATUS.fence_overf
 Stalls and bypasses
 -------------------
 
-This is the complete list. The pipeline model uses exactly these, and the RTL adds none without a
-change to this page.
+This is the complete list, and the RTL adds none without a change to this page.
 
 1. A fenced lookup leaves the pipeline in cycle 2 for the replay queue. A woken lookup re-enters at
-   cycle 1 in a slot for which ``lk_req_ready`` was held low in the cycle before.
+   cycle 1 in a slot for which ``lk_req_ready`` was held low in the cycle before. It takes that cycle
+   after a cycle with an accept at the port, or after two cycles without one.
 2. ``lk_req_ready`` is registered, so the rule that drives it counts every lookup that could still
    reach the queue. These are the queue's occupancy, the lookups in cycles 0, 1 and 2, and the one that
    may be accepted while the registered ready is still high. Ready is high only while that total is at
@@ -268,14 +283,27 @@ change to this page.
 5. An inbound beat waits at the head of the merge while an active fence entry, or the line in the
    allocation register, lies in its set (an 11-bit index compare against every entry and the
    register). Later beats wait behind it.
-6. Each engine keeps a list of the rows that it has read and not yet written. Inbound beats, kept-retire
-   writes, set invalidations and outbound walk steps whose row is on the list wait. Row data is never
-   bypassed.
-7. Every engine stalls while ``bi_ready``, ``mo_ready`` or a bank grant holds it. Lookups never wait for
-   the engines.
-8. During the closing step of an inbound migration, ``lk_req_ready`` is held low.
-9. After a ``clk`` reset each slice clears its rows only in cycles in which no lookup takes its bank.
-   Commands wait until every slice is done.
+6. Each engine keeps a list of the rows that it has read and not yet written. Inbound beats, set
+   invalidations and outbound walk steps whose row is on the list wait. Row data is never bypassed.
+7. A kept fence entry whose set had a beat in the inbound buffer at its retire waits in the table
+   until the row of the newest beat buffered before the retire has returned for its merge. Kept
+   entries that do not wait leave the table at most one per cycle, lowest line first.
+8. The crossbar's kept stage holds its entry while the kept-entry writer of its slice is busy, while
+   its set is on the inbound engine's row list (an 11-bit compare against every entry) and while
+   either entry of the crossbar's write queue has its set index. The table hands on no entry while
+   the stage holds one that cannot go on.
+9. An engine read at the head of the crossbar's read queue waits while a slice's kept-entry writer
+   claims its row, from the cycle after the writer takes its entry until it writes the row.
+10. A kept-entry writer uses its SRAM only in cycles in which no lookup and no engine operation takes
+    the bank. When its write cycle is taken, it reads the row again.
+11. A dropped kept entry waits in its slice until the inbound engine's kept back-invalidate register is
+    empty, lowest bank first. While that register and a beat's back-invalidate both wait for the port
+    register, they take turns.
+12. Every engine stalls while ``bi_ready``, ``mo_ready`` or a bank grant holds it. Lookups never wait
+    for the engines or the kept-entry writers.
+13. During the closing step of an inbound migration, ``lk_req_ready`` is held low.
+14. After a ``clk`` reset each slice clears its rows only in cycles in which no lookup takes its bank.
+    Commands wait until every slice is done.
 
 Migration
 ---------
@@ -297,25 +325,28 @@ updates it and writes it back. It takes the entries of a beat in slot order and 
 - Otherwise the entry is dropped. Every entry that one beat drops leaves in a single back-invalidate
   transfer for that set, to the migrating cluster, which is still awake.
 
-Entries of other clusters are never changed or evicted. Kept fence entries become jobs of the same
-engine, each the beat of one conservative entry, and go through the row list like beats.
+Entries of other clusters are never changed or evicted. Kept fence entries are not jobs of the
+merge. The bank slices write them, as described under Fence table.
 
 Closing step
 ~~~~~~~~~~~~
 
 Once the beat with ``mi_last`` has been written, the engine is idle, every back-invalidate has been
-accepted and no kept entry is left, the phase becomes WAIT_COMMIT. An accepted back-invalidate does not
-prove that dirty data has left the cluster, so the block waits for software. Software writes COMMIT
-with a drain time D of 0 to 255 cycles once the cluster reports every back-invalidate complete and the
-home node has taken the dirty data.
+accepted and no kept entry is left in the table, the kept stage or a slice, the phase becomes
+WAIT_COMMIT. An accepted back-invalidate does not prove that dirty data has left the cluster, so the
+block waits for software. Software writes COMMIT with a drain time D of 0 to 255 cycles once the
+cluster reports every back-invalidate complete and the home node has taken the dirty data.
 
 During the closing step ``lk_req_ready`` is held low. The control counts the cycles in which no lookup
-is in the pipeline or the replay queue and the fence table is empty, and any other cycle restarts the
-count. When the count exceeds D, cluster c becomes RESIDENT and ready is released. The home node must
-allocate a fence for any transaction that it starts on a lookup response within D cycles of that
-response. An allocation made after the last response therefore reaches the table before the count can
-exceed D, and restarts it. Without the hold, a steady stream of snoops would keep the table from ever
-emptying, because every lookup reports cluster c present and every snoop becomes a fenced transaction.
+is in the pipeline or the replay queue, the fence table is empty, no kept entry is staged or being
+written and no back-invalidate is pending. Any other cycle restarts the count. When the count exceeds
+D, and is at least four, cluster c becomes RESIDENT and ready is released. A retire during the closing
+step still makes a kept entry, and a dropped one must reach the cluster before it is RESIDENT. The
+home node must allocate a fence for any transaction that it starts on a lookup response within D
+cycles of that response. An allocation made after the last response therefore reaches the table before
+the count can exceed D, and restarts it. Without the hold, a steady stream of snoops would keep the
+table from ever emptying, because every lookup reports cluster c present and every snoop becomes a
+fenced transaction.
 
 Outbound
 ~~~~~~~~
@@ -341,10 +372,15 @@ A beat carries four entries, so 2.0 entries per cycle needs one beat every secon
 direction.
 
 - Inbound, each beat costs one row read and one row write. The crossbar moves one read and one write
-  per cycle, so the merge can approach one beat (4.0 entries) per cycle, twice the need. A snoop every
-  other cycle takes one of the eight banks in half the cycles, which costs the engine about one cycle
-  in sixteen. The workload's back-invalidate on every beat is carried at one transfer per cycle,
-  because ``bi_ready`` drives the enable of the output register directly.
+  per cycle, and the merge takes five beats in every six cycles (*Chitose-SDH interface*, Merge rate),
+  about 3.3 entries per cycle. A snoop every other cycle takes one of the eight banks in half the
+  cycles, which costs the engine about one cycle in sixteen. The workload's back-invalidate on every
+  beat is carried at one transfer per cycle, because ``bi_ready`` drives the enable of the output
+  register directly.
+- Kept entries use only bank cycles that lookups and the engines leave free. A writer needs a load,
+  a read and a write, so each slice takes a kept entry at most every third cycle, and the stage hands
+  on at most one per cycle. A retire every other cycle is therefore absorbed unless its sets crowd
+  into few banks.
 - Outbound, the walk also needs one read and at most one write per row, and ``mo_ready`` drives the
   enable of the output register directly, so a beat can leave in every cycle. A registered
   ``mo_ready`` would allow a beat only every second cycle, which gives 8,192 entries in 4,095 cycles
@@ -376,9 +412,9 @@ synchronized into the other, and both ends of every request and acknowledge pair
 while either side is. A reset of one side alone therefore never creates or repeats a command. What each
 reset alone does is given in *Chitose-SDH interface*, section Resets.
 
-Clock gates (ICGx1 with the test enable on ``scan_en``) sit in front of the wide registers of the fence
-table, the replay queue, each bank slice and each engine's datapath. Valid bits, counters and state stay
-on the free clock.
+Clock gates (ICGx1 with the test enable on ``scan_en``) sit in front of the wide registers of the
+fence table, the replay queue, the crossbar's kept stage, each bank slice and each engine's datapath.
+Valid bits, counters and state stay on the free clock.
 
 Full scan uses eight chains, stitched after placement. Chain 7 holds the ``hclk`` registers and chains
 0 to 6 the ``clk`` registers, balanced within 10%. Synchronizer stages and the reset synchronizer stay
@@ -390,16 +426,16 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 3:2 rectangle with its long edges north and south, at 53% starting utilization,
-counting the synthesized cells and the ten macros over the core. With a first estimate of 5,500 um2 of
-cells, the core area is (5,500 + 11,704) / 0.53, or about 32,460 um2. A 3:2 rectangle of that area is
-about 221 um by 147 um. The first synthesis replaces the cell estimate and so the outline.
+The outline is a 3:2 rectangle with its long edges north and south. It was sized at 53% starting
+utilization, counting the synthesized cells and the ten macros over the core. With a first estimate of
+5,500 um2 of cells, the core area is (5,500 + 11,704) / 0.53, or about 32,460 um2, and a 3:2 rectangle
+of that area is about 221 um by 147 um. The first synthesis replaced the cell estimate.
 
-Derived outline
-~~~~~~~~~~~~~~~
+Frozen outline
+~~~~~~~~~~~~~~
 
-The floorplan stage derives the outline from the synthesized netlist at ``FENCE_DEPTH`` 48 (its log
-prints both areas):
+The outline was derived at the RTL freeze (commit b834b1f) from the synthesized netlist at
+``FENCE_DEPTH`` 48, and has been fixed since:
 
 - Cell area of the synthesized cells: 5,856.1 um2. Macro area: 11,704.0 um2.
 - Core area at 53%: (5,856.1 + 11,704.0) / 0.53 = 33,132.3 um2.
@@ -409,8 +445,12 @@ prints both areas):
   33,134.3 um2, and the starting utilization 17,560.1 / 33,134.3 = 53.0%.
 - Die: the core and a margin of 2.160 um on each side, 226.638 um by 153.360 um, or **34,757 um2**.
 
-The die area of 34,757 um2 is a goal of the sign-off configuration (``die_area_um2`` at most
-34,758 um2), so that a later change that grows the outline fails sign-off.
+The floorplan stage no longer derives the outline. It places this core, 222.318 um by 149.040 um,
+and reports the starting utilization of the netlist, which the floorplan check holds to 53% +- 1.5.
+The RTL at ``FENCE_DEPTH`` 32 starts at 53.1%.
+
+The die area is a locked limit of this specification (``die_area_um2`` at most 34,758 um2). A change
+that needs more area must be fitted into this outline, as the kept-entry writers were (see Size).
 
 Placement
 ~~~~~~~~~
@@ -571,6 +611,15 @@ of its end points.
    * - Allocation register to the merge head check
      - 970 ps less flop overhead
      - about 185 um east and an 11-bit compare
+   * - Kept stage to the fence table's removal
+     - 970 ps less flop overhead
+     - the stage's go (the writer's state from the slice, the row list compare in the east engine and
+       the write queue compare) reaches the west as ``kw_take`` and enters the removal and shift
+       of the placement loop in the same cycle
+   * - SRAM read to kept-entry write in a slice
+     - 970 - 240 - 55 = 675 ps (estimate)
+     - parity and tag compare of four ways, way select, the port request and address, and the
+       128-bit write data mux, all inside the slice
 
 The SRAM figures include the 10% derate on the typical view. Placed timing at SS with scan flops, clock
 gates, OCV and uncertainty must have a worst setup slack no worse than -50 ps (5% of the period)
@@ -619,19 +668,67 @@ scan, clock trees, buffering and repair.
      - 33,553 (flat: 32,476)
      - 38,397 (flat: 37,839)
 
-The count grows by about 326 cells for each step of ``FENCE_DEPTH``, so the planned 50,000 cells would
-need a depth of about 86, outside the accepted range. ``FENCE_DEPTH`` is therefore set to 48, the
-nearest value in range. Scan, the clock trees, hold buffers and repair bring the routed design to about
-45,000 cells (see the run records). The planned size of 50,000 cells is corrected to this figure, and
-nothing was padded or cut to approach it.
+The count grows by about 326 cells for each step of ``FENCE_DEPTH``. The planned 50,000 cells would
+have needed a depth of about 86, outside the accepted range, so depth 48, the nearest value in range,
+was taken at first. For the frozen RTL at depth 48, scan, the clock trees, hold buffers and repair
+brought the routed design to about 45,000 cells (see the run records). The planned size of 50,000
+cells is corrected to that figure, and nothing was padded or cut to approach it.
+
+The kept-entry writers added area after the outline had been frozen. The flat synthesis of each step
+compares as follows, with the starting utilization that the netlist gives at the frozen outline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``FENCE_DEPTH``
+     - Cells
+     - Area (um2)
+     - Starting utilization
+   * - Frozen (b834b1f)
+     - 48
+     - 37,839
+     - 17,322
+     - 53.0%
+   * - Kept-entry writers, merged row held in a register
+     - 48
+     - 45,985
+     - 18,541
+     - 56.7%
+   * - Kept-entry writers, row written from the SRAM output
+     - 48
+     - 44,046
+     - 18,151
+     - 55.6%
+   * - Current (f62b896)
+     - 32
+     - 38,066
+     - 17,345
+     - 53.1%
+
+Depth 48 had been taken only to come near the planned cell count, and with the writers it no longer
+fits the frozen outline. ``FENCE_DEPTH`` is therefore 32, the planned depth, which starts at 53.1%.
+The fenced workload holds at most about 20 transactions in flight, well inside that depth. The routed
+size of the current RTL is not yet recorded.
 
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit b834b1f, the commit of the first whole sign-off run at ``FENCE_DEPTH``
-48. The files under ``rtl/`` and ``macros/`` have not changed since. A later RTL change needs a reason
-from a sign-off report, a review finding or a failing test, named in its commit message and in
-*Chitose-SDH design review*.
+The RTL was frozen at commit b834b1f, the commit of the first whole sign-off run at ``FENCE_DEPTH``
+48. A later RTL change needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit message and in *Chitose-SDH design review*. The files under ``macros/`` have not
+changed since the freeze.
+
+The RTL changed after the freeze at commits e297e43 and f62b896. The reason was the workload run with
+the home node fencing every snoop while cluster 1 migrates in (a snoop every other cycle, each
+retired 20 to 40 cycles after its fence). It held ``fn_throttle`` high in 2,878 of the measured
+cycles, and the kept entries drained only about 20,000 cycles after the stream. Each kept entry was
+then written by the merge as a job of its own, one at a time. It waited behind every beat buffered
+when it was taken and then took a slot of the single merge pipeline, so kept entries arrived at 0.5
+per cycle and left at about 0.01. Commit e297e43 moved the kept writes into the bank slices, and the
+same run then kept ``fn_throttle`` low throughout, with 2.432 inbound and 2.410 outbound entries per
+cycle. Commit f62b896 writes the row straight from the SRAM output and sets ``FENCE_DEPTH`` back to
+32, so that the changed RTL fits the frozen outline.
 
 Verification
 ------------
@@ -639,7 +736,8 @@ Verification
 A transaction-level model in SystemVerilog is the scoreboard of a self-checking testbench. Two Murphi
 models are run by model checking outside CI. The message model covers the home node, the block and the
 cluster. The pipeline model covers the fence table, replay queue and row list, with only the stalls and
-bypasses listed above.
+bypasses listed above. It was built before the kept-entry writers and still writes kept entries as
+jobs at the merge head, so it does not cover items 7 to 11 of that list.
 
 The testbench has twelve runs, selected by ``+test=``: workload, latency, fence, replay, throttle,
 parity, backinv, closing, migrate, regs, reset_clk and reset_hclk. In the workload run, cluster 0 is
