@@ -28,13 +28,14 @@ ci:
 
 # Full rebuild to GDS and sign-off, outside CI
 # The signed-off layout and the kit update ECO are each judged whole, one
-# run after the other.
+# run after the other, at the release bars, and their figures are recorded
+# in runs/signoff.csv.
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 
-signoff: final handoff check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final scan-flush slvt-share layout-summary \
-         eco eco-handoff eco-checks check-banned-cases
-	signoff run $(CONFIG)
-	signoff run $(ECO_CONFIG)
+signoff: final handoff check-views-cases check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
+         scan-flush slvt-share layout-summary eco eco-handoff eco-checks check-banned-cases
+	signoff run $(CONFIG) --release --record
+	signoff run $(ECO_CONFIG) --release --record
 
 clean:
 	rm -rf $(BUILD)/*
