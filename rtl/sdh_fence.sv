@@ -116,7 +116,6 @@ module sdh_fence #(
   logic [ENTRIES-1:0] retire_from;
   logic [ENTRIES-1:0] retire_first;
   logic               retire_hit;
-  logic               retire_remove;
   logic               retire_keep;
 
   for (genvar i = 0; i < ENTRIES; i++) begin : retire_compare
@@ -126,7 +125,6 @@ module sdh_fence #(
   assign retire_from   = prefix_or(retire_match);
   assign retire_first  = retire_from & ~(retire_from << 1);
   assign retire_hit    = |retire_match;
-  assign retire_remove = retire_hit & ~inbound_open;
   assign retire_keep   = retire_hit & inbound_open;
 
   assign rt_valid    = retire_hit;

@@ -849,30 +849,38 @@ module sdh_migrate_in (
   // back-invalidate queue
   logic         bi_make;
   logic         bi_load;
-  logic         bi_direct;
-  logic         bi_from_queue;
   logic         bi_held;
-  logic         beat_bi_ready;
+  logic         send_kept;
+  logic         send_queue;
+  logic         send_merge;
+  logic         send_any;
   logic         kept_bi_turn;
   logic [2:0]   bi_head;
   logic [2:0]   bi_tail;
+  logic [2:0]   count_loaded;
+  logic [2:0]   count_held;
   logic [127:0] bi_queue_data [DEPTH];
   logic [10:0]  bi_queue_index [DEPTH];
   logic         bi_clk;
 
-  // alternate beats' and kept entries' transfers while both wait
-  assign bi_make       = s3_valid & (|s3_drop);
-  assign bi_load       = ~bi_held | bi_ready;
-  assign beat_bi_ready = (bi_count != 3'd0) | bi_make;
-  assign kept_bi_send  = bi_load & kept_bi_valid & (~beat_bi_ready | kept_bi_turn);
-  assign bi_from_queue = bi_load & ~kept_bi_send & (bi_count != 3'd0);
-  assign bi_direct     = bi_load & ~kept_bi_send & bi_make & (bi_count == 3'd0);
+  // choose what the port register takes when it loads
+  // Beats' and kept entries' transfers alternate while both wait. The choice
+  // is made without bi_ready, which arrives late and only decides whether the
+  // register loads, so every next value is ready before it.
+  assign bi_make    = s3_valid & (|s3_drop);
+  assign send_kept  = kept_bi_valid & (~((bi_count != 3'd0) | bi_make) | kept_bi_turn);
+  assign send_queue = ~send_kept & (bi_count != 3'd0);
+  assign send_merge = ~send_kept & bi_make & (bi_count == 3'd0);
+  assign send_any   = send_kept | send_queue | send_merge;
+
+  assign bi_load      = ~bi_held | bi_ready;
+  assign kept_bi_send = bi_load & send_kept;
 
   always_ff @(posedge clk) begin
     if (rst)
       kept_bi_turn <= 1'b0;
-    else if (kept_bi_send | bi_from_queue | bi_direct)
-      kept_bi_turn <= ~kept_bi_send;
+    else if (bi_load & send_any)
+      kept_bi_turn <= ~send_kept;
   end
 
   for (genvar q = 0; q < DEPTH; q++) begin : bi_slot_regs
@@ -896,15 +904,18 @@ module sdh_migrate_in (
     assign bi_queue_index[q] = index;
   end
 
+  assign count_loaded = bi_count + {2'd0, bi_make & ~send_merge} - {2'd0, send_queue};
+  assign count_held   = bi_count + {2'd0, bi_make};
+
   always_ff @(posedge clk) begin
     if (rst) begin
       bi_head  <= 3'd0;
       bi_tail  <= 3'd0;
       bi_count <= 3'd0;
     end else begin
-      bi_head  <= step(bi_head, bi_from_queue);
-      bi_tail  <= step(bi_tail, bi_make & ~bi_direct);
-      bi_count <= bi_count + {2'd0, bi_make & ~bi_direct} - {2'd0, bi_from_queue};
+      bi_head  <= bi_load ? step(bi_head, send_queue) : bi_head;
+      bi_tail  <= bi_load ? step(bi_tail, bi_make & ~send_merge) : step(bi_tail, bi_make);
+      bi_count <= bi_load ? count_loaded : count_held;
     end
   end
 
@@ -913,7 +924,7 @@ module sdh_migrate_in (
   // every cycle. The data keep the last transfer while the valid is low.
   sdh_clock_gate u_bi_gate (
       .clk         (clk),
-      .enable      (rst | bi_from_queue | bi_direct | kept_bi_send),
+      .enable      (rst | (bi_load & send_any)),
       .test_enable (scan_en),
       .gated_clk   (bi_clk)
   );
@@ -922,10 +933,10 @@ module sdh_migrate_in (
     if (rst) begin
       bi_data  <= 128'd0;
       bi_index <= 11'd0;
-    end else if (kept_bi_send) begin
+    end else if (send_kept) begin
       bi_data  <= {96'd0, kept_bi_entry};
       bi_index <= kept_bi_index;
-    end else if (bi_from_queue) begin
+    end else if (send_queue) begin
       bi_data  <= bi_head[2] ? bi_queue_data[DEPTH-1] : bi_queue_data[{1'b0, bi_head[1:0]}];
       bi_index <= bi_head[2] ? bi_queue_index[DEPTH-1] : bi_queue_index[{1'b0, bi_head[1:0]}];
     end else begin
@@ -938,7 +949,7 @@ module sdh_migrate_in (
     if (rst)
       bi_held <= 1'b0;
     else if (bi_load)
-      bi_held <= bi_from_queue | bi_direct | kept_bi_send;
+      bi_held <= send_any;
   end
 
   assign bi_valid = bi_held & ~rst;
