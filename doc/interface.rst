@@ -300,10 +300,12 @@ and retires it when the transaction completes. The table holds line addresses in
   entry is kept, no longer blocking anything, until the unit has written a conservative entry for
   its line (tag, state 3, cluster c, presence 1111) into the directory by the merge rule below. A
   retire at any other time writes nothing and frees the entry at once.
-- Each kept entry is written by the bank of its set, and the eight banks write in parallel. A kept
-  entry may be written once every inbound beat of its set that was taken at the port in an earlier
-  cycle than its retire has been merged, and once every other kept entry of its set that was still
-  waiting for such a beat at its retire may be written too. Among the kept entries that may be written, the table hands
+- Each kept entry is written by the bank of its set, and the eight banks write in parallel. When an
+  inbound beat of its set that was taken at the port in an earlier cycle than its retire is still
+  buffered at the retire, the entry waits until every beat buffered at that time, of any set, has
+  been merged. A retire into a set whose other kept entries still wait in this way makes them all
+  wait for every beat buffered at the later retire. An entry that does not wait may be written at
+  once. Among the kept entries that may be written, the table hands
   the one with the lowest line address on towards its bank, at most one in each cycle, and the entry
   leaves the table as it is handed on. A bank writes one kept entry at a time, in the order handed
   on, so two kept entries of one set are written lowest line address first.
@@ -314,9 +316,11 @@ and retires it when the transaction completes. The table holds line addresses in
   counting an allocation that is being placed. The home node sends no allocation in a cycle
   that follows a cycle in which ``fn_throttle`` was high. The two spare entries take the allocations
   that it can still send before it sees the throttle.
-- The banks write kept entries faster than one retire every other cycle arrives during an inbound
-  stream, so that load raises ``fn_throttle`` only when ``FENCE_DEPTH`` or more transactions are in
-  flight.
+- The banks write kept entries that find a free way or a match faster than one retire every other
+  cycle arrives during an inbound stream, so that load raises ``fn_throttle`` only when
+  ``FENCE_DEPTH`` or more transactions are in flight. Kept entries that are dropped share the
+  back-invalidate port with the beats' drops, one transfer in each cycle, and a stream of them can
+  fill the table sooner.
 - An allocation into a full table is dropped and sets STATUS.fence_overflow.
 
 Migration
@@ -361,9 +365,9 @@ Entries of other clusters are never changed or evicted. A way with a parity erro
 by a merge.
 
 Merge rate. While no lookup is offered, no fence or kept entry lies in the sets of the stream and
-``bi_ready`` is high, the merge takes five beats in every six cycles. A stream offered one beat per
-cycle into empty sets therefore keeps ``mi_ready`` high until the 64-beat buffer has filled, and from
-then on the buffer takes five beats in every six cycles.
+``bi_ready`` is high, the merge takes five beats in every seven cycles. A stream offered one beat per
+cycle into empty sets therefore keeps ``mi_ready`` high until the 64-beat buffer has filled, after
+about 200 beats, and from then on the buffer takes five beats in every seven cycles.
 
 Outbound (wake-up)
 ~~~~~~~~~~~~~~~~~~

@@ -250,7 +250,7 @@ and the stage never holds two. The conditions keep every engine write of the row
 before the entry went on ahead of the kept write.
 
 Read hold. A writer claims its row from the cycle after ``kept_load`` until it writes the row
-(states READ and MERGE, ``kept_claim`` with ``kept_row``). A read at the head of the read queue
+(states READ, MERGE and WRITE, ``kept_claim`` with ``kept_row``). A read at the head of the read queue
 whose bank and row are claimed is not offered to the slices until the claim ends. A beat that
 reads the row after the kept entry went on therefore merges into the written row, and its
 write-back cannot undo the kept write.
@@ -298,11 +298,12 @@ it builds the conservative entry ``kept_entry``: the tag, state 3, the migrating
    * - MERGE
      - The SRAM output holds the row. The target way is the lowest good way of the migrating
        cluster with a state other than 0 and the same tag, or else the lowest good way with state 0.
-       A good way has even parity. With a target, the writer asks for the port to write the row
-       with the target way replaced by ``kept_entry``. The write data come straight from the SRAM
-       output.
-     - IDLE when granted. READ when a lookup or an engine operation takes the port, because the
-       SRAM output then no longer holds the row. DROP when there is no target.
+       A good way has even parity. The writer holds the row with the target way replaced by
+       ``kept_entry`` (128 bits).
+     - WRITE with a target, DROP without.
+   * - WRITE
+     - Asks for the port to write the held row to ``kept_row``.
+     - IDLE when granted.
    * - DROP
      - ``kept_drop`` is high with ``kept_entry`` and ``kept_row``. The row is not claimed.
      - IDLE on ``kept_dropped``.
@@ -328,7 +329,7 @@ neither matching nor free, so the writer never rewrites it.
      - The writer is IDLE.
    * - ``kept_claim``, ``kept_row[7:0]``
      - slice to crossbar
-     - The writer is in READ or MERGE on row ``kept_row``.
+     - The writer is in READ, MERGE or WRITE on row ``kept_row``.
    * - ``kept_drop``, ``kept_entry[31:0]``
      - slice to crossbar
      - The writer is in DROP with this conservative entry.
@@ -339,9 +340,11 @@ neither matching nor free, so the writer never rewrites it.
 Dropped kept entries
 ~~~~~~~~~~~~~~~~~~~~
 
-The crossbar passes the dropped entry of the lowest bank in DROP to the inbound engine, on
-``kb_valid``, ``kb_index[10:0]`` (``kept_row`` and the bank) and ``kb_entry[31:0]``. In a cycle with
-``kb_take``, ``kept_dropped`` returns that bank's writer to IDLE. Other banks in DROP wait.
+The crossbar passes the dropped entry of one bank in DROP to the inbound engine, on ``kb_valid``,
+``kb_index[10:0]`` (``kept_row`` and the bank) and ``kb_entry[31:0]``. The banks are taken in turn:
+the first bank in DROP at or after ``drop_turn`` is passed, and ``drop_turn`` moves past it in a
+cycle with ``kb_take``. In that cycle ``kept_dropped`` returns the bank's writer to IDLE. Other banks
+in DROP wait.
 
 Engines
 -------
@@ -362,9 +365,9 @@ written into the slot and cleared when its row returns for the merge. ``retire_b
 pointer less one, ``merged_valid`` is the row return and ``merged_slot`` the merge pointer.
 ``stage_listed`` compares ``stage_index`` with every valid entry of the row list.
 
-Kept back-invalidates. The engine takes a dropped kept entry into a register of its own, with
-``kb_take`` high while that register is empty. From there the entry is sent as a transfer of its
-own, in slot 0 with the other slots zero, at ``kb_index``. When the kept register and a beat's
+Kept back-invalidates. The engine takes dropped kept entries into a queue of two places of their
+own, with ``kb_take`` high while fewer than two wait, so the take never depends on ``bi_ready``. From there the entry is sent as a transfer of its
+own, in slot 0 with the other slots zero, at ``kb_index``. When the kept queue and a beat's
 drops (from the queue or straight from the merge) both wait for the port register, they take turns.
 A beat's drops that lose the turn go into the queue, which the engine's credits have kept room
 for.

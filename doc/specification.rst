@@ -295,10 +295,10 @@ This is the complete list, and the RTL adds none without a change to this page.
 9. An engine read at the head of the crossbar's read queue waits while a slice's kept-entry writer
    claims its row, from the cycle after the writer takes its entry until it writes the row.
 10. A kept-entry writer uses its SRAM only in cycles in which no lookup and no engine operation takes
-    the bank. When its write cycle is taken, it reads the row again.
-11. A dropped kept entry waits in its slice until the inbound engine's kept back-invalidate register is
-    empty, lowest bank first. While that register and a beat's back-invalidate both wait for the port
-    register, they take turns.
+    the bank, once to read the row and once to write its held row.
+11. A dropped kept entry waits in its slice until the inbound engine's queue of two kept
+    back-invalidates has a free place, the banks taken in turn. While that queue and a beat's
+    back-invalidate both wait for the port register, they take turns.
 12. Every engine stalls while ``bi_ready``, ``mo_ready`` or a bank grant holds it. Lookups never wait
     for the engines or the kept-entry writers.
 13. During the closing step of an inbound migration, ``lk_req_ready`` is held low.
@@ -372,14 +372,14 @@ A beat carries four entries, so 2.0 entries per cycle needs one beat every secon
 direction.
 
 - Inbound, each beat costs one row read and one row write. The crossbar moves one read and one write
-  per cycle, and the merge takes five beats in every six cycles (*Chitose-SDH interface*, Merge rate),
-  about 3.3 entries per cycle. A snoop every other cycle takes one of the eight banks in half the
+  per cycle, and the merge takes five beats in every seven cycles (*Chitose-SDH interface*, Merge
+  rate), about 2.9 entries per cycle. A snoop every other cycle takes one of the eight banks in half the
   cycles, which costs the engine about one cycle in sixteen. The workload's back-invalidate on every
   beat is carried at one transfer per cycle, because ``bi_ready`` drives the enable of the output
   register directly.
 - Kept entries use only bank cycles that lookups and the engines leave free. A writer needs a load,
-  a read and a write, so each slice takes a kept entry at most every third cycle, and the stage hands
-  on at most one per cycle. A retire every other cycle is therefore absorbed unless its sets crowd
+  a read, a merge into its held row and a write, so each slice takes a kept entry at most every fourth
+  cycle, and the stage hands on at most one per cycle. A retire every other cycle is therefore absorbed unless its sets crowd
   into few banks.
 - Outbound, the walk also needs one read and at most one write per row, and ``mo_ready`` drives the
   enable of the output register directly, so a beat can leave in every cycle. A registered
@@ -616,10 +616,10 @@ of its end points.
      - the stage's go (the writer's state from the slice, the row list compare in the east engine and
        the write queue compare) reaches the west as ``kw_take`` and enters the removal and shift
        of the placement loop in the same cycle
-   * - SRAM read to kept-entry write in a slice
-     - 970 - 240 - 55 = 675 ps (estimate)
-     - parity and tag compare of four ways, way select, the port request and address, and the
-       128-bit write data mux, all inside the slice
+   * - SRAM read to the held row of a kept-entry writer
+     - 970 - 240 = 730 ps less flop overhead (estimate)
+     - parity and tag compare of four ways, way select and the 128-bit merge into the held row, all
+       inside the slice
 
 The SRAM figures include the 10% derate on the typical view. Placed timing at SS with scan flops, clock
 gates, OCV and uncertainty must have a worst setup slack no worse than -50 ps (5% of the period)
@@ -727,8 +727,16 @@ then written by the merge as a job of its own, one at a time. It waited behind e
 when it was taken and then took a slot of the single merge pipeline, so kept entries arrived at 0.5
 per cycle and left at about 0.01. Commit e297e43 moved the kept writes into the bank slices, and the
 same run then kept ``fn_throttle`` low throughout, with 2.432 inbound and 2.410 outbound entries per
-cycle. Commit f62b896 writes the row straight from the SRAM output and sets ``FENCE_DEPTH`` back to
-32, so that the changed RTL fits the frozen outline.
+cycle. Commit f62b896 set ``FENCE_DEPTH`` back to 32, so that the changed RTL fits the frozen
+outline, and wrote the row straight from the SRAM output. A review of the change then showed that a
+writer without a held row needs two free cycles of its bank in a row, so lookups of one bank in every
+other cycle held it off and, through the read hold, stopped the merge. The writer holds its merged row
+again. The same review led to the kept entries of one set being handed on
+together (49acc5e), the back-invalidate port's choice without ``bi_ready``, a queue of two for
+dropped kept entries with the banks taken in turn, and the merge rate of five beats in seven cycles.
+Commit 49acc5e also moved the re-entry of a woken lookup to the port's idle cycle, after the power
+activity run of the fenced workload showed a snoop waiting for one, and commit efa66da gave every
+queue read a defined value for the equivalence proof.
 
 Verification
 ------------

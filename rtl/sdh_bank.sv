@@ -40,17 +40,18 @@ module sdh_bank #(
   localparam logic [2:0] BANK_ID = BANK[2:0];
 
   // kept-entry writer states
-  localparam logic [1:0] KEPT_IDLE  = 2'd0;
-  localparam logic [1:0] KEPT_READ  = 2'd1;
-  localparam logic [1:0] KEPT_MERGE = 2'd2;
-  localparam logic [1:0] KEPT_DROP  = 2'd3;
+  localparam logic [2:0] KEPT_IDLE  = 3'd0;
+  localparam logic [2:0] KEPT_READ  = 3'd1;
+  localparam logic [2:0] KEPT_MERGE = 3'd2;
+  localparam logic [2:0] KEPT_WRITE = 3'd3;
+  localparam logic [2:0] KEPT_DROP  = 3'd4;
 
-  logic [1:0]  kept_state;
+  logic [2:0]  kept_state;
   logic        kept_access;
   logic        kept_fits;
   logic [22:0] kept_tag;
 
-  assign kept_access = (kept_state == KEPT_READ) | ((kept_state == KEPT_MERGE) & kept_fits);
+  assign kept_access = (kept_state == KEPT_READ) | (kept_state == KEPT_WRITE);
 
   // arbitrate, lookup first
   // The crossbar pops its queues by the same order. A kept-entry access takes
@@ -89,7 +90,7 @@ module sdh_bank #(
 
   assign sram_address = lookup_grant ? bl_row : queue_row;
   assign sram_enable = lookup_grant | write_grant | read_grant | kept_grant | clear_grant;
-  assign sram_write = write_grant | clear_grant | (kept_grant & (kept_state == KEPT_MERGE));
+  assign sram_write = write_grant | clear_grant | (kept_grant & (kept_state == KEPT_WRITE));
   assign sram_write_data = clear_active ? '0 : (write_mine ? wr_data : kept_data);
 
   sdh_sram_256x128 u_sram (
@@ -139,8 +140,10 @@ module sdh_bank #(
   // A good way of the migrating cluster with the same tag becomes the entry,
   // since the OR of the presences and the higher state give the entry itself.
   // Otherwise the lowest free way takes it, and with neither it is dropped.
-  // The row is written back straight from the SRAM output, so a write that
-  // loses the port to a lookup or an engine access reads the row again.
+  // The merged row is held, so that the read and the write each need only one
+  // cycle of the port that nothing else wants. A writer that had to read
+  // again whenever it lost the cycle after its read was held off for as long
+  // as lookups took its bank in every other cycle.
   logic [3:0] way_match;
   logic [3:0] way_free;
   logic [3:0] match_first;
@@ -162,8 +165,19 @@ module sdh_bank #(
   assign kept_target = (|way_match) ? match_first : free_first;
   assign kept_fits   = |kept_target;
 
-  for (genvar way = 0; way < 4; way++) begin : kept_merge
-    assign kept_data[32*way +: 32] = kept_target[way] ? kept_entry : read_data[32*way +: 32];
+  logic kept_data_clk;
+
+  sdh_clock_gate u_kept_data_gate (
+      .clk         (clk),
+      .enable      (kept_state == KEPT_MERGE),
+      .test_enable (scan_en),
+      .gated_clk   (kept_data_clk)
+  );
+
+  always_ff @(posedge kept_data_clk) begin
+    for (int way = 0; way < 4; way++) begin
+      kept_data[32*way +: 32] <= kept_target[way] ? kept_entry : read_data[32*way +: 32];
+    end
   end
 
   // step the kept-entry writer
@@ -179,15 +193,15 @@ module sdh_bank #(
           if (kept_grant)
             kept_state <= KEPT_MERGE;
         KEPT_MERGE:
-          if (!kept_fits)
-            kept_state <= KEPT_DROP;
-          else if (kept_grant)
+          kept_state <= kept_fits ? KEPT_WRITE : KEPT_DROP;
+        KEPT_WRITE:
+          if (kept_grant)
             kept_state <= KEPT_IDLE;
-          else
-            kept_state <= KEPT_READ;
         KEPT_DROP:
           if (kept_dropped)
             kept_state <= KEPT_IDLE;
+        default:
+          kept_state <= KEPT_IDLE;
       endcase
     end
   end

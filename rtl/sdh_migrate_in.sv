@@ -818,32 +818,59 @@ module sdh_migrate_in (
     end
   end
 
-  // take a bank's dropped kept entry into a register of its own
-  logic         kept_bi_valid;
-  logic         kept_bi_clk;
-  logic [10:0]  kept_bi_index;
-  logic [31:0]  kept_bi_entry;
-  logic         kept_bi_send;
+  // take the banks' dropped kept entries into a queue of two
+  // A place is free whenever fewer than two wait, so the take never waits
+  // for bi_ready.
+  logic [1:0]  kept_bi_valid;
+  logic [1:0]  kept_bi_shifted;
+  logic [10:0] kept_bi_first_index;
+  logic [31:0] kept_bi_first_entry;
+  logic [10:0] kept_bi_second_index;
+  logic [31:0] kept_bi_second_entry;
+  logic        kept_bi_send;
+  logic        kept_bi_move;
+  logic        kept_bi_load_first;
+  logic        kept_bi_load_second;
+  logic        kept_bi_first_clk;
+  logic        kept_bi_second_clk;
 
-  assign kb_take = kb_valid & ~kept_bi_valid;
+  assign kb_take             = kb_valid & ~kept_bi_valid[1];
+  assign kept_bi_move        = kept_bi_send & kept_bi_valid[1];
+  assign kept_bi_shifted     = kept_bi_send ? {1'b0, kept_bi_valid[1]} : kept_bi_valid;
+  assign kept_bi_load_first  = kept_bi_move | (kb_take & ~kept_bi_shifted[0]);
+  assign kept_bi_load_second = kb_take & kept_bi_shifted[0];
 
   always_ff @(posedge clk) begin
     if (rst)
-      kept_bi_valid <= 1'b0;
+      kept_bi_valid <= 2'b00;
+    else if (kb_take)
+      kept_bi_valid <= kept_bi_shifted[0] ? 2'b11 : 2'b01;
     else
-      kept_bi_valid <= kb_take | (kept_bi_valid & ~kept_bi_send);
+      kept_bi_valid <= kept_bi_shifted;
   end
 
-  sdh_clock_gate u_kept_bi_gate (
+  sdh_clock_gate u_kept_bi_first_gate (
       .clk         (clk),
-      .enable      (kb_take),
+      .enable      (kept_bi_load_first),
       .test_enable (scan_en),
-      .gated_clk   (kept_bi_clk)
+      .gated_clk   (kept_bi_first_clk)
   );
 
-  always_ff @(posedge kept_bi_clk) begin
-    kept_bi_index <= kb_index;
-    kept_bi_entry <= kb_entry;
+  always_ff @(posedge kept_bi_first_clk) begin
+    kept_bi_first_index <= kept_bi_move ? kept_bi_second_index : kb_index;
+    kept_bi_first_entry <= kept_bi_move ? kept_bi_second_entry : kb_entry;
+  end
+
+  sdh_clock_gate u_kept_bi_second_gate (
+      .clk         (clk),
+      .enable      (kept_bi_load_second),
+      .test_enable (scan_en),
+      .gated_clk   (kept_bi_second_clk)
+  );
+
+  always_ff @(posedge kept_bi_second_clk) begin
+    kept_bi_second_index <= kb_index;
+    kept_bi_second_entry <= kb_entry;
   end
 
   // back-invalidate queue
@@ -868,7 +895,7 @@ module sdh_migrate_in (
   // is made without bi_ready, which arrives late and only decides whether the
   // register loads, so every next value is ready before it.
   assign bi_make    = s3_valid & (|s3_drop);
-  assign send_kept  = kept_bi_valid & (~((bi_count != 3'd0) | bi_make) | kept_bi_turn);
+  assign send_kept  = kept_bi_valid[0] & (~((bi_count != 3'd0) | bi_make) | kept_bi_turn);
   assign send_queue = ~send_kept & (bi_count != 3'd0);
   assign send_merge = ~send_kept & bi_make & (bi_count == 3'd0);
   assign send_any   = send_kept | send_queue | send_merge;
@@ -934,8 +961,8 @@ module sdh_migrate_in (
       bi_data  <= 128'd0;
       bi_index <= 11'd0;
     end else if (send_kept) begin
-      bi_data  <= {96'd0, kept_bi_entry};
-      bi_index <= kept_bi_index;
+      bi_data  <= {96'd0, kept_bi_first_entry};
+      bi_index <= kept_bi_first_index;
     end else if (send_queue) begin
       bi_data  <= bi_head[2] ? bi_queue_data[DEPTH-1] : bi_queue_data[{1'b0, bi_head[1:0]}];
       bi_index <= bi_head[2] ? bi_queue_index[DEPTH-1] : bi_queue_index[{1'b0, bi_head[1:0]}];
@@ -953,14 +980,14 @@ module sdh_migrate_in (
   end
 
   assign bi_valid = bi_held & ~rst;
-  assign bi_busy  = bi_held | kept_bi_valid | (bi_count != 3'd0);
+  assign bi_busy  = bi_held | (|kept_bi_valid) | (bi_count != 3'd0);
 
   // report progress to the control
   logic busy;
   logic quiet;
 
   assign busy = start | open_q | port_taken | (held != 7'd0) | front_valid | inv_start | inv_pending |
-                (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_held | kept_bi_valid | kept_open;
+                (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_held | (|kept_bi_valid) | kept_open;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -231,22 +231,30 @@ module sdh_xbar (
 
   assign kept_busy = stage_valid | ~&kept_free;
 
-  // pass the dropped kept entries on, lowest bank first
+  // pass the dropped kept entries on, in turn from bank to bank
   logic [BANKS-1:0] drop_first;
+  logic [2:0]       drop_turn;
+  logic [2:0]       drop_bank;
 
   always_comb begin
     kb_valid   = 1'b0;
-    kb_index   = '0;
-    kb_entry   = '0;
-    drop_first = '0;
-    for (int b = BANKS - 1; b >= 0; b--) begin
-      if (kept_drop[b]) begin
-        kb_valid   = 1'b1;
-        kb_index   = {kept_row[b], 3'(b)};
-        kb_entry   = kept_entry[b];
-        drop_first = BANKS'(1) << b;
+    drop_bank  = '0;
+    for (int step = BANKS - 1; step >= 0; step--) begin
+      if (kept_drop[3'(drop_turn + 3'(step))]) begin
+        kb_valid  = 1'b1;
+        drop_bank = 3'(drop_turn + 3'(step));
       end
     end
+    kb_index   = {kept_row[drop_bank], drop_bank};
+    kb_entry   = kept_entry[drop_bank];
+    drop_first = kb_valid ? (BANKS'(1) << drop_bank) : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      drop_turn <= 3'd0;
+    else if (kb_take)
+      drop_turn <= drop_bank + 3'd1;
   end
 
   assign kept_dropped = drop_first & {BANKS{kb_take}};
