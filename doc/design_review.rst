@@ -175,3 +175,111 @@ that covers each case. Every testbench run named here passes, and both protocol 
      - A cluster whose outbound migration was cut treats every filter miss as a possible hit until it
        has been collapsed and woken again.
      - message model (variant fails without the rule)
+
+Closure review
+--------------
+
+Both signed-off layouts were read again with the fenced workload in mind: the home node fences every
+snoop whose response names a core of the migrating cluster, and retires it 20 to 40 cycles later.
+Findings C1 to C6 come from that read and its runs, C7 to C10 from the review of the kept-entry
+writers that fixed C1, and C11 to C13 from the hand-off and the ECO. The RTL changes they call for are listed with their
+commits in the specification, section RTL freeze. Row S2 above no longer holds as written: a kept
+entry now counts for ``fn_throttle`` only until it is handed on to its bank, and the closing step
+waits for the bank's write and for its back-invalidate (C1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Cluster 1 migrates in while the home node fences a snoop every other cycle. Every retire
+       became a kept entry, written one at a time through the merge head behind every buffered beat,
+       so kept entries arrived at 0.5 per cycle and left at about 0.01. ``fn_throttle`` was high in
+       2,878 cycles of the streams.
+     - serious
+     - Each bank slice writes its own kept entries, handed on one per cycle from the table through a
+       stage that checks the slice and the engine's rows (e297e43, 04670b8).
+     - ``+test=workload`` (fenced); ``fn_throttle`` never rises there
+   * - C2
+     - The kept-entry writers added about 1,200 um2 at ``FENCE_DEPTH`` 48, and the floorplan stage,
+       which still derived the outline, grew the die past the frozen 34,758 um2.
+     - medium
+     - ``FENCE_DEPTH`` back to the planned 32, and the floorplan places the frozen core
+       (f62b896). The starting utilization is 54.4% against 53.0% at freeze.
+     - goals (``die_area_um2``), ``make check-floorplan``
+   * - C3
+     - A snoop of a still-fenced line went to the replay queue, and its re-entry took the port cycle
+       in which the next snoop came, so a snoop waited (cycle 4044 of the activity run).
+     - medium
+     - A woken lookup takes the port cycle after an accept, which a home node that snoops every
+       other cycle leaves empty (49acc5e).
+     - ``+test=workload`` (snoop accept ratio), ``+test=replay``, ``+test=fence``
+   * - C4
+     - The mutant in which the merge head checks its front job again halves the merge rate, but the
+       workload still met 2.0 entries per cycle, so no run failed.
+     - low
+     - The interface gives the merge rate (five beats in seven cycles with no lookup), and the bench
+       asserts it. The design is unchanged.
+     - the merge-rate phase of the bench and the mutant run
+   * - C5
+     - The reference for the equivalence proof reported x findings (queue reads through pointers wider
+       than the queue, if-chains without a final branch), so the proof ran with the RTL's x free.
+     - medium
+     - Every queue read and held register has a defined value (efa66da), and the proof fails on any
+       x finding (54090f2).
+     - ``make eqcheck`` in CI with golden_x free
+   * - C6
+     - ``scan_en`` drove 19 pins from the port after stitching, and 5.46 fF in the signed-off layout,
+       a load that depended on which repair first saw the net's wire.
+     - low
+     - One held buffer at the port, and both repairs estimate with ``scan_en`` free (6e8c6eb).
+     - final report (the port drives one pin), run record *Port buffer on scan_en*
+   * - C7
+     - Two kept entries of one set: the lower waited for the newest beat buffered at its retire, the
+       higher, retired after its set's beat had merged, was handed on first.
+     - medium
+     - An entry of the same set that still waits takes the new entry's slot, so both are handed on
+       together, lowest line first (49acc5e). The interface states the wait as it is built.
+     - review simulation of the case; no bench run drives it
+   * - C8
+     - A writer without a held row needed two free cycles of its bank in a row. Lookups of one bank in
+       every other cycle held it off, and the read hold on its row stopped every engine read.
+     - serious
+     - The writer holds its merged row again (04670b8).
+     - review simulation of the case; no bench run drives one bank in every other cycle
+   * - C9
+     - Dropped kept entries drained through a one-entry register that refilled only when empty, with
+       the lowest bank always first. A stream of retires into full sets raised ``fn_throttle`` with
+       10 transactions in flight.
+     - low
+     - A queue of two places, and the banks taken in turn (04670b8). The interface limits the rate
+       claim to kept entries that fit.
+     - ``+test=backinv``
+   * - C10
+     - The interface gave the merge rate as five beats in six cycles. It is five in seven.
+     - low
+     - Interface corrected (04670b8).
+     - the merge-rate phase of the bench
+   * - C11
+     - No check held the ten macros in the ECO, which the requirements fix.
+     - medium
+     - ``make check-macros`` compares every macro's master, origin and orientation with the signed-off
+       layout, on both layouts, and a bank moved by one site fails it (d23126f).
+     - ``make eco-checks``
+   * - C12
+     - The timing views timed ``rst_n`` and ``hresetn`` as setup and hold to ``clk``, which the block
+       bounds with ``set_max_delay`` only.
+     - medium
+     - The views' constraints cut ``rst_n`` and disable the ``clk`` synchronizer's check of
+       ``hresetn`` (d23126f). The integration notes list the arcs that remain.
+     - ``make check-views``, ``make check-views-cases``
+   * - C13
+     - The locked limits gained the die area, which the project's own configuration also held.
+     - low
+     - The lock is copied again and the project's goal dropped (1cc5e8a).
+     - ``signoff run --only lock``
