@@ -167,6 +167,24 @@ proc placement_snapshot {} {
   return $snapshot
 }
 
+# Legalize an edit with every cell of the snapshot that kept its master
+# locked, so that only new and resized cells move.
+proc legalize_edit {snapshot} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $snapshot $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $snapshot $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Write every instance added, resized or moved since the snapshot, and
 # every one removed, to the report; return the first group.
 proc changed_instances {snapshot report} {

@@ -22,7 +22,7 @@ with_scan_enable_free {
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
 repair_timing -setup -setup_margin $eco_setup_margin
-detailed_placement
+legalize_edit $snapshot
 check_placement -verbose
 set changed [changed_instances $snapshot $report_dir/eco_repair_changes.rpt]
 stage_note "[llength $changed] instances added, resized or moved and $removed_instances removed"

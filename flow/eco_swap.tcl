@@ -108,7 +108,7 @@ if {[llength $left]} {
 
 # legalize and route the edit
 global_connect
-detailed_placement
+legalize_edit $snapshot
 check_placement -verbose
 set changed [changed_instances $snapshot $report_dir/eco_swap_changes.rpt]
 stage_note "[llength $changed] instances added, swapped or moved and $removed_instances removed"

@@ -18,7 +18,7 @@ global_route -start_incremental
 with_scan_enable_free {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
-detailed_placement
+legalize_edit $snapshot
 check_placement -verbose
 set changed [changed_instances $snapshot $report_dir/route_eco_changes.rpt]
 if {![llength $changed] && !$removed_instances} {

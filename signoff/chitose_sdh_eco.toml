@@ -49,12 +49,14 @@ lib = ["build/kit_update/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz
 rcx = "build/kit_update/asap7/rcx_patterns.rules"
 
 # the ECO's own targets
-# Only banned cells are removed, and the signed-off placement stays: at
-# most 1% of the 45,771 placed cells may move.
+# Only banned cells are removed: the 1,400 four-input AOI and OAI cells of
+# the signed-off layout (its 66 SLVT flops and clock gates are swapped in
+# place). The signed-off placement stays: at most 1% of its 55,739 placed
+# cells may move.
 [[goal]]
 figure = "cells_removed"
-max = 634
+max = 1400
 
 [[goal]]
 figure = "cells_moved"
-max = 457
+max = 557
