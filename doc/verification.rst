@@ -18,7 +18,9 @@ processor time and the figures, and exits with status 1 when any run fails or an
 The RTL instantiates two kit cells (``ICGx1_ASAP7_75t_R`` and ``DFFASRHQNx1_ASAP7_75t_R``). The kit's own
 Verilog models do not build in Verilator, so you must point ``KIT_MODELS`` at a file with models of these
 two cells written from their Liberty functions (the default is ``build/tb/kit_cells.v``). These models are
-not part of the project, since the sign-off supplies the kit cells itself.
+not part of the project, since the sign-off supplies the kit cells itself. To build the bench against a
+copy of the RTL, point ``RTL_LIST`` at the copy's file list (the default is ``rtl/files.f``) and
+``BUILD_DIR`` at a folder of its own.
 
 To repeat one run by hand, you start ``build/tb/obj/bench +test=NAME +period_ns=1``. A run accepts
 ``+seed=N``; without it each test uses a fixed seed of its own. A run passes when its last line is
@@ -37,14 +39,17 @@ values.
 The home node, the cluster and the AHB-Lite master are simple models inside the bench. The home node
 offers lookups with unique transaction IDs and holds each one until it is accepted, sends allocations and
 retires at planned cycles, and sends no allocation in a cycle that follows a cycle in which
-``fn_throttle`` was high. The cluster offers inbound beats and holds each one until it is taken, and its
-outbound and back-invalidate sinks are always ready, ready at random (60%) or held off, as a test needs.
+``fn_throttle`` was high. In the ``workload`` run it also fences every snoop of the migrating cluster and
+holds back its next snoop while it cannot allocate. The cluster offers inbound beats and holds each one
+until it is taken, and its outbound and back-invalidate sinks are always ready, ready at random (60%) or
+held off, as a test needs.
 The AHB master issues single transfers, and in the ``regs`` and ``reset_hclk`` runs also transfers in
 consecutive cycles.
 
 The reference model steps once per ``clk`` cycle with every port value of that cycle. It holds the
-directory, the cluster states, the fence table, the lookups in flight, the inbound beats at the merge, and
-the expected back-invalidates and outbound beats. The table lists what it checks.
+directory, the cluster states, the fence table, the lookups in flight, the inbound beats at the merge head,
+the writes into each set in every order that the interface allows, and the expected outbound beats. The
+table lists what it checks.
 
 .. list-table::
    :header-rows: 1
@@ -59,15 +64,16 @@ the expected back-invalidates and outbound beats. The table lists what it checks
        cycles after it was accepted, a fenced one only after its line has been cleared. Every field is
        compared. While ``lk_rsp_valid`` is low the fields hold the last response, or zero after a reset.
    * - ``fn_throttle``
-     - Exactly as the rule below, high in reset.
+     - Within the bounds of the rule below, high in reset.
    * - ``mi_ready``
      - Low while no inbound stream is open, in reset and from the cycle after the beat with ``mi_last``.
    * - ``mo_*``
-     - The exact sequence of beats. A valid beat stays valid with the same data until it is taken, and
-       the data hold the last beat taken (zero after a reset) while ``mo_valid`` is low.
+     - The exact sequence of beats, with the slots of a set as one of its remaining orders of writes
+       leaves them. A valid beat stays valid with the same data until it is taken, and the data hold the
+       last beat taken (zero after a reset) while ``mo_valid`` is low.
    * - ``bi_*``
-     - The exact sequence of back-invalidates, held in the same way. None may come before the beat that
-       drops its entries could have merged.
+     - Every transfer, in the order that the rules below allow, held in the same way. None may come
+       before the write that drops its entries could have been done.
    * - ``ahb_readyout``, ``ahb_resp``
      - OKAY with no wait state, or the two-cycle ERROR response. Outside transfers, and in reset, HREADYOUT
        is high and HRESP is OKAY.
@@ -97,26 +103,44 @@ one way. The bench tests them as stated here.
 - A woken lookup may lower ``lk_req_ready`` in any cycle from its wake until its response.
 - ``fn_throttle`` in cycle t+1 is high exactly when ``FENCE_DEPTH`` or more entries are held at the end
   of cycle t, after the retire processed in cycle t has taken its entry out and the allocation from the
-  port in cycle t-1 has been placed.
+  port in cycle t-1 has been placed. Since the bench cannot see a kept entry being handed on, it must be
+  high when the active entries and the kept entries that surely wait reach ``FENCE_DEPTH``, and low when
+  the active entries and every kept entry not yet shown to have left stay below it.
 - An allocation sent in a cycle that follows a cycle with ``fn_throttle`` low always finds room. Any
   other allocation is dropped when the table is full as the cycle of its placement begins.
-- Kept entries are written lowest line address first. The model writes the lowest one no sooner than four
-  cycles after the previous write, and only once no beat of its set waits at the merge head. A kept entry
-  that finds no free way and no match is expected in a back-invalidate of its own and stays in the table
-  until that transfer is taken. A written entry is taken as freed 32 cycles after it became the oldest
-  written one, and the count restarts in every cycle in which a fenced line lies in its set or an inbound
-  beat waits at the merge head. The throttle is judged against the count with and without the kept
-  entries, and STATUS.fence_count only while none is kept.
+- A kept entry surely waits while a beat of its set that was taken before the retire has not passed the
+  merge head. It then also waits for every beat of any set taken before the retire, and so do the other
+  kept entries of its set that surely wait. A kept entry has surely left the table once its own
+  back-invalidate has appeared, once STATUS shows WAIT_COMMIT from a copy taken after the retire, and at
+  the end of the closing step. A STATUS copy is taken as at most 48 cycles (12 ``hclk`` cycles) old, and
+  STATUS.fence_count must lie between the bounds of the throttle over those cycles.
+- The writes into a set are its beats and the conservative entries of its kept fence entries. Beats are
+  merged in the order in which they were taken, and a kept entry after every beat of its set taken in an
+  earlier cycle than its retire, in either order against later beats. Of two kept entries of one set,
+  the one retired first goes first when its line is lower. The lower one goes first when the one retired
+  first still surely waits at the later retire. Any other pair may come in either order.
+- The model follows every order of the writes into a set that these rules allow, and drops an order as
+  soon as a back-invalidate, an outbound beat or STATUS.phase disagrees with it. Lookups may read the row
+  of any remaining order. Orders that leave the same row and owe the same back-invalidates are merged
+  when the migration closes.
+- The back-invalidates of one set come in the order of its writes. Those of beats come in the order of
+  the beats whatever their sets, and those of kept entries in any order against other sets. A beat's
+  transfer may come once the beat has passed the merge head, and a kept entry's once it has been retired
+  and every beat that it waits for has passed the merge head.
 - After ``rst_n`` rises in cycle k, the ports stay forced in cycles k to k+2, and in cycle k+3 they carry
   their first registered values. The sticky bits of STATUS are cleared by the reset.
 - An inbound beat taken in cycle a is held by every fence of its set that was allocated at the port in
   cycle a or before, and by the beats ahead of it. A back-invalidate for it may come no earlier than the
   cycle after the last of these fences is retired.
 - The closing step ends no earlier than D cycles after the last response and the last retire, counting
-  one cycle of slack, and no later than 200 cycles after that.
+  one cycle of slack. It must end within 200 cycles after that, after the last cycle in which a kept
+  entry surely waited and after the last back-invalidate was taken, plus two cycles for each kept entry
+  not yet shown to have left the table.
 - A fence entry counts for the closing step from the cycle after the one in which it is placed, as it does
-  for lookups. When ``lk_req_ready`` rises in cycle t+1 with no lookup in flight, no entry may be held in
-  cycle t, and the table must have been empty in each of the last max(D + 1, 4) cycles up to t.
+  for lookups, and a kept entry while it surely waits. When ``lk_req_ready`` rises in cycle t+1 with no
+  lookup in flight, no entry may be held in cycle t, and the table must have been empty, and no
+  back-invalidate may have waited, in each of the last max(D + 1, 4) cycles up to t. Every
+  back-invalidate must have been sent by then.
 - The first transfer after ``hresetn`` rises is driven in the same cycle as the rising ``hresetn``, and
   its effect is read back by a transfer that starts after it has completed.
 - STATUS.phase may read IN_STREAM or IN_DRAIN between the beat with ``mi_last`` and WAIT_COMMIT, since
@@ -139,8 +163,12 @@ Chitose-SDH interface document that the run covers, and the cases of its section
    * - ``workload``
      - Cluster 0 streams one entry into every set and is made RESIDENT. Cluster 1 then streams four
        entries into every set with a beat offered every cycle, the sink always ready and a snoop offered
-       every other cycle, is committed, and streams out under the same snoops.
-     - Lookup, Cluster states, Migration (inbound, outbound, merge rule), and the figures.
+       every other cycle, is committed, and streams out under the same snoops. During both streams the
+       home node fences every snoop in the cycle after its response and retires the fence 20 to 40 cycles
+       later, and STATUS is read all along. The run fails when ``fn_throttle`` rises after
+       initialization, when a snoop waits or when either stream stays below 2.0 entries per cycle.
+     - Lookup, Cluster states, Fence table (kept entries, throttle), Migration (inbound, outbound, merge
+       rule), and the figures.
    * - ``latency``
      - Single lookups with nothing else in flight, with every cluster awake, migrating in, resident and
        migrating out, including a line held by two clusters and an entry with no presence bit.
@@ -177,21 +205,23 @@ Chitose-SDH interface document that the run covers, and the cases of its section
      - A last beat into a full set shared with clusters 0 and 2, with the back-invalidate sink held off
        for 1,000 cycles, lookups of that row in every cycle around its write, and COMMIT tried while the
        back-invalidate waits. Then a kept entry retired into a full set with no match while ``FENCE_DEPTH``
-       entries are held and the sink is held off for 300 cycles. STATUS.fence_count and ``fn_throttle``
-       must stay up until the transfer is taken, and fall within 40 cycles after it. Last, three beats that
-       each drop one entry and a kept entry that finds its set full, with the sink held off, so that the
-       kept entry's transfer waits behind three others. Its fence entry must stay while the transfers
-       wait and leave the table once they have been taken.
-     - Migration (inbound steps 3 to 5), Fence table (kept entries), Registers (phase, fence_count).
+       entries are held and the sink is held off for 300 cycles. The entry has left the table once its
+       transfer is at the port, so STATUS.fence_count must read ``FENCE_DEPTH`` - 1 and ``fn_throttle``
+       must be low while the transfer waits. Last, three beats that each drop one entry and a kept entry
+       that finds its set full, with the sink held off, so that four transfers wait in any order. The kept
+       entry must have left the table once they have been taken. Then a kept entry that finds its set
+       full is retired as the closing step starts, and the sink is held off for 200 cycles, through which
+       the cluster must stay MIGRATING_IN.
+     - Migration (inbound steps 3 to 6), Fence table (kept entries), Registers (phase, fence_count).
        Case: lookup and inbound merge of the same set.
    * - ``closing``
      - COMMIT with a drain time of 40 cycles while snoops arrive every other cycle and the home node
-       fences every line that they name and retires it 3 to 12 cycles later. The kept entries fill the
-       table, so the home node is throttled. Then, for D of 0, 1 and 5, one fence allocated at every
-       offset from the start of the closing step to two cycles past its end, held two to five cycles,
-       with a lookup waiting for ``lk_req_ready``. These migrations run back to back through all three
-       clusters, each START_IN written as soon as STATUS shows the previous cluster RESIDENT, and STATUS
-       must read IN_STREAM until the new stream's last beat.
+       fences every line that they name and retires it 3 to 12 cycles later, so that kept entries are
+       still being written when the closing step starts. Then, for D of 0, 1 and 5, one fence allocated
+       at every offset from the start of the closing step to two cycles past its end, held two to five
+       cycles, with a lookup waiting for ``lk_req_ready``. These migrations run back to back through all
+       three clusters, each START_IN written as soon as STATUS shows the previous cluster RESIDENT, and
+       STATUS must read IN_STREAM until the new stream's last beat.
      - Migration (inbound steps 2 and 6), Fence table (kept entries), Lookup (``lk_req_ready``).
    * - ``migrate``
      - A beat offered before START_IN, sets in any order, entries of another cluster, a repeated tag in
@@ -199,11 +229,15 @@ Chitose-SDH interface document that the run covers, and the cases of its section
        that matches no entry, the last beat behind others, an outbound walk under back-pressure with
        retires, and an empty image followed by a walk. Then 68 pairs of kept lines that first differ in
        one bit, two pairs for each of the 34 bits, one differing in that bit alone and one with opposite
-       bits below it, allocated in both orders and retired higher first while the write of line 0 is under
-       way. A pair in one set with one free way must leave the lower line in the set and the higher one
-       in a back-invalidate, and a pair in two full sets must give both back-invalidates, lower first.
-     - Migration (inbound, outbound, merge rule), Fence table (kept entries). Cases: beat while no
-       inbound migration is open, inbound beat already past the head, two writes to one set.
+       bits below it, allocated in both orders and retired higher first while a beat of each of their
+       sets waits at the merge head behind the pair's own fences. A pair in one set with one free way must
+       leave the lower line in the set and the higher one in a back-invalidate, and a pair in two full
+       sets must give both back-invalidates. Last, cluster 2 streams 2,048 beats into empty sets, offered
+       one in every cycle, with no lookup or fence and the sink always ready. At least 190 beats must be
+       taken in consecutive cycles, and once the buffer has filled at least five in every seven cycles.
+     - Migration (inbound, outbound, merge rule, merge rate), Fence table (kept entries). Cases: beat
+       while no inbound migration is open, inbound beat already past the head, two writes to one set, two
+       kept entries of one set, kept entries of different sets.
    * - ``regs``
      - Reads and writes of every register, unmapped and read-only words, bad sizes and unaligned
        addresses, two commands back to back, W1C of ERROR, IDLE, BUSY and unselected cycles, SEQ reads
@@ -232,7 +266,9 @@ Chitose-SDH interface document that the run covers, and the cases of its section
 Figures
 -------
 
-The runs print these figures, which the sign-off reads.
+The runs print these figures, which the sign-off reads. The ``workload`` figures are taken with every
+snoop of cluster 1 fenced, and the run also prints the highest STATUS.fence_count that it read, the
+highest number of active entries and the cycles in which ``fn_throttle`` was high.
 
 .. list-table::
    :header-rows: 1
@@ -252,8 +288,8 @@ The runs print these figures, which the sign-off reads.
      - at least 2.0
    * - ``snoop_accept_ratio``
      - ``workload``
-     - Snoops accepted in the cycle in which they were first offered, over snoops offered during both
-       streams
+     - Snoops accepted in the cycle in which they were due, over snoops due during both streams. A snoop
+       that the home node holds back while it cannot allocate is not accepted in that cycle
      - 1.0
    * - ``lookup_latency_cycles``
      - ``latency``
@@ -264,8 +300,8 @@ Mutants
 -------
 
 The sign-off command plants 30 mutants in the whole RTL and 20 in its control logic, and every run
-above must kill them. Three mutants of the control draw survive. None of them was removed from the
-draw, and the design was not changed for them.
+above must kill them. Three mutants of the control draw can survive, and all three are equivalent. None
+was removed from the draw, and the design was not changed for them.
 
 .. list-table::
    :header-rows: 1
@@ -274,19 +310,26 @@ draw, and the design was not changed for them.
      - Why no run fails
    * - Reset value of the settle counter in the control, 0 changed to 2
      - Equivalent. The counter is read only in the inbound, drain and invalidate phases, and every
-       entry into them passes through IDLE, which loads it with 4. After a reset the phase stays in INIT
-       for at least the 256 cycles of the directory clear, so the reset value is overwritten before it
-       is read.
+       command that enters them loads it with 4. From any other value it counts down to zero, so after a
+       reset it reaches zero two cycles later, while the phase stays in INIT for at least the 256 cycles
+       of the directory clear.
    * - Command payload loaded while the synchronized request is low, rather than when it is high
      - Equivalent. The hold register is written only at a launch and holds its value until well after
        the command is taken, and the request's synchronizer is reset with the ``clk`` end of the
        crossing, so the payload is loaded with the same value one edge earlier. The payload is used
        only with ``cmd_valid``. All twelve runs pass on a copy of the RTL with this change.
-   * - Merge head always checks its front job again
-     - Not equivalent, but only slower. The head then passes one job every second cycle, and the
-       workload's inbound rate falls from 2.769 to 2.060 entries per cycle, which still meets the goal of
-       2.0. No other rule at the ports changes, and the interface sets no merge rate beyond that goal,
-       so no run can fail on it without a tighter requirement.
+   * - Queued back-invalidates left out of the inbound engine's busy flag (``bi_count != 0`` stuck at 0)
+     - Equivalent. The port register loads from the queue in every cycle in which it is free, and the
+       queue only takes a transfer in a cycle in which the register holds or takes one, so the queue
+       never holds a transfer while the register is empty and the flag is already high through it. The
+       sign-off proves this itself when the proof ends within its time limit, which it did in one of
+       three runs.
+
+The mutant that makes the merge head always check its front job again survived until the interface set
+a merge rate. It halves the rate, so the stream at the end of the ``migrate`` run is taken in consecutive
+cycles for only 120 beats instead of 204, and then at one beat in every two cycles instead of five in
+seven. The run fails on both, and the ``workload`` run fails as well, with an inbound stream of 1.934
+entries per cycle.
 
 Open items
 ----------
@@ -296,10 +339,13 @@ until the fault is mended. None is listed now.
 
 Known limits of the bench:
 
-- The reference model takes a written kept entry as freed about 32 cycles after it becomes the
-  oldest written one. A full inbound stream can delay kept writes for longer. A trial run in which
-  the home node fences snoops during such a stream made the model flag ``fn_throttle`` high as an
-  error on the design, so the model and not the design is wrong there. No run drives that case now,
-  and a run that adds it needs a model that follows the kept writes themselves.
-- The branch of ``sdh_migrate_in`` that guards against a pointer past the last entry (lines 488 to
-  490) is never taken, so branch coverage stays at 98.9%.
+- The bench cannot see a kept entry being handed on. Until an entry is shown to have left the table, a
+  high ``fn_throttle`` and a high STATUS.fence_count are accepted, so a design that holds written
+  entries too long is caught only by the ``workload`` run's throttle check, by WAIT_COMMIT and by the
+  end of the closing step.
+- Orders of the writes into a set that leave the same back-invalidates but put entries in other ways
+  stay open until the outbound walk shows the set. The model follows at most 720 orders for one set and
+  fails the run as a case that it does not model beyond that.
+- The branches of ``sdh_migrate_in`` that guard against a pointer past the last entry (lines 440 and
+  441) and the default branch of the kept writer's state machine in ``sdh_bank`` (lines 203 and 204)
+  are never taken, so line coverage stays at 99.8% and branch coverage at 99.3%.

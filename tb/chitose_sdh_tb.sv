@@ -136,6 +136,8 @@ module chitose_sdh_tb;
   bit [7:0]   lk_txid_now = '0;
   int         lk_label_now = -1;
   longint     lk_offered_at = 0;
+  longint     lk_driven_at = 0;
+  bit         lk_measured = 0;
   bit [7:0]   next_txid = '0;
   bit [33:0]  txid_line[256];
   int         txid_label[256];
@@ -154,9 +156,22 @@ module chitose_sdh_tb;
 
   // home node fence policy
   bit         home_fences = 0;
+  bit         home_holds = 0;
   int         home_cluster = 1;
   int         home_retire_min = 3;
   int         home_retire_max = 12;
+
+  // workload limits
+  bit         workload_checks = 0;
+  longint     throttle_first = -1;
+  int         throttle_cycles = 0;
+  int         throttle_rises = 0;
+  bit         throttle_prev = 0;
+  longint     wait_first = -1;
+  int         snoops_waited = 0;
+  longint     wait_longest = 0;
+  int         active_peak = 0;
+  int         status_peak = 0;
 
   // cluster side: streams
   typedef struct {
@@ -178,6 +193,9 @@ module chitose_sdh_tb;
   longint     mo_final = -1;
   longint     mo_entries = 0;
   bit         measure = 0;
+  bit         rate_watch = 0;
+  longint     rate_takes[$];
+  bit         rate_trace[$];
   longint     bi_seen[int];
 
   // reset bookkeeping
@@ -228,14 +246,16 @@ module chitose_sdh_tb;
       last_snoop = cycle;
     end
 
-    // lookup request
-    if (!lk_busy && lookups.size() > 0 && lookups[0].at <= cycle) begin
+    // The home node holds back a snoop while it could not fence it.
+    if (!lk_busy && lookups.size() > 0 && lookups[0].at <= cycle && !(home_holds && throttle_seen)) begin
       lookup_t l = lookups.pop_front();
       lk_busy = 1;
       lk_addr_now = l.addr;
       lk_txid_now = fresh_txid();
       lk_label_now = l.label;
-      lk_offered_at = cycle;
+      lk_offered_at = l.at;
+      lk_driven_at = cycle;
+      lk_measured = measure;
       txid_line[lk_txid_now] = l.addr[39:6];
       txid_label[lk_txid_now] = l.label;
       if (measure) snoops_offered++;
@@ -323,7 +343,22 @@ module chitose_sdh_tb;
 
     // lookups
     if (lk_req_valid && lk_req_ready) begin
-      if (measure && lk_offered_at == cycle) snoops_first++;
+      if (lk_measured && lk_offered_at == cycle) snoops_first++;
+      else if (lk_measured && workload_checks) begin
+        snoops_waited++;
+        if (cycle - lk_offered_at > wait_longest) wait_longest = cycle - lk_offered_at;
+        if (wait_first < 0) begin
+          int replaying = 0;
+          foreach (model.outstanding[t]) if (model.outstanding[t].fenced) replaying++;
+          wait_first = cycle;
+          if (lk_driven_at > lk_offered_at)
+            model.fail($sformatf("workload: a snoop offered in cycle %0d was held back by fn_throttle until cycle %0d and taken in cycle %0d",
+                                 lk_offered_at, lk_driven_at, cycle));
+          else
+            model.fail($sformatf("workload: a snoop offered in cycle %0d waited for lk_req_ready until cycle %0d, with %0d fenced lookups in the replay queue",
+                                 lk_offered_at, cycle, replaying));
+        end
+      end
       if (lk_label_now >= 0) label_accept[lk_label_now] = cycle;
       lk_busy = 0;
     end
@@ -341,6 +376,19 @@ module chitose_sdh_tb;
       end
     end
     throttle_seen = fn_throttle;
+    if (workload_checks && rst_n) begin
+      if (model.fences.active_count() > active_peak) active_peak = model.fences.active_count();
+      if (fn_throttle) begin
+        throttle_cycles++;
+        if (!throttle_prev) throttle_rises++;
+        if (throttle_first < 0) begin
+          throttle_first = cycle;
+          model.fail($sformatf("workload: fn_throttle rose after initialization, with %0d active fence entries and %0d kept entries not known to be written",
+                               model.fences.active_count(), model.fences.kept_count()));
+        end
+      end
+      throttle_prev = fn_throttle;
+    end
 
     // streams
     if (mi_valid && mi_ready) begin
@@ -350,6 +398,10 @@ module chitose_sdh_tb;
         mi_final = cycle;
         mi_entries += 4;
       end
+    end
+    if (rate_watch && mi_valid && (mi_ready || rate_takes.size() > 0)) begin
+      rate_trace.push_back(mi_ready);
+      if (mi_ready) rate_takes.push_back(cycle);
     end
     if (mo_valid && mo_ready && measure) begin
       if (mo_first < 0) mo_first = cycle;
@@ -689,13 +741,20 @@ module chitose_sdh_tb;
     expected[6] = 1;
     expected[10:8] = 3'(phase);
     expected[27:26] = {model.migration_aborted, model.cmd_dropped};
-    mask = 32'hFFFF_FFFF;
-    if (model.fences.kept_count() == 0) expected[21:16] = 6'(model.fences.occupied());
-    else mask[21:16] = '0;
+    mask = 32'hFFC0_FFFF;
     if (!model.states_known()) mask[5:0] = '0;
     if (model.aborted_unknown) mask[27] = 0;
     if ((status & mask) != (expected & mask))
       model.fail($sformatf("STATUS %08h at %s, expected %08h (mask %08h)", status, where, expected, mask));
+    check_fence_count(status, where);
+  endtask
+
+  // fence_count lies between the entries surely held and those that may still be held
+  task automatic check_fence_count(input bit [31:0] status, input string where);
+    int least;
+    int most;
+    if (!model.fence_count_fits(int'(status[21:16]), least, most))
+      model.fail($sformatf("STATUS.fence_count %0d at %s, expected %0d to %0d", status[21:16], where, least, most));
   endtask
 
   task automatic check_error_reg(input string where);
@@ -808,10 +867,24 @@ module chitose_sdh_tb;
   // --------------------------------------------------------------------
   // workload
 
+  // Poll STATUS while a stream of cluster 1 runs, for the peak of fence_count.
+  task automatic watch_stream(input bit outbound);
+    int polls = 0;
+    while (outbound ? (model.migration_kind == OUTBOUND || model.outbound_beats.size() > 0) : (mi_beats.size() > 0 || mi_busy)) begin
+      bit [31:0] status;
+      read_status(status);
+      if (int'(status[21:16]) > status_peak) status_peak = int'(status[21:16]);
+      if (++polls > 5000) stop_bench($sformatf("%s stream not finished", outbound ? "outbound" : "inbound"));
+    end
+  endtask
+
   task automatic test_workload();
     sdh_beat_t image[$];
     bit [33:0] probes[$];
+    real rate_in = 0.0;
+    real rate_out = 0.0;
     start_bench();
+    workload_checks = 1;
 
     // one entry per set
     for (int s = 0; s < SETS; s++) begin
@@ -842,15 +915,23 @@ module chitose_sdh_tb;
       end
       image.push_back(beat);
     end
-    $display("test workload: cluster 1 streams in a full image under snoops");
+    // The home node fences every snoop of the migrating cluster and holds back snoops while throttled.
+    $display("test workload: cluster 1 streams in a full image under fenced snoops");
+    home_cluster = 1;
+    home_retire_min = 20;
+    home_retire_max = 40;
+    home_holds = 1;
+    home_fences = 1;
     snoop_gap = 2;
     measure = 1;
     command(CMD_START_IN, 1);
     send_image(image);
-    wait_inbound_sent();
+    watch_stream(0);
     measure = 0;
     snoop_gap = 0;
     wait_lookups_done();
+    home_fences = 0;
+    wait_fences_done();
     wait_phase(PHASE_WAIT_COMMIT);
     command(CMD_COMMIT, 0, 4);
     wait_cluster(1, RESIDENT);
@@ -859,26 +940,40 @@ module chitose_sdh_tb;
     for (int i = 0; i < 48; i++) probes.push_back(snoop_lines[rng.below(snoop_lines.size())]);
     probe(probes);
 
-    $display("test workload: cluster 1 streams out under snoops");
+    $display("test workload: cluster 1 streams out under fenced snoops");
     mo_mode = 0;
     measure = 1;
     snoop_gap = 2;
+    home_fences = 1;
     command(CMD_START_OUT, 1);
-    wait_outbound_done();
+    watch_stream(1);
     measure = 0;
     snoop_gap = 0;
     wait_lookups_done();
+    home_fences = 0;
+    home_holds = 0;
+    wait_fences_done();
     wait_cluster(1, AWAKE);
     check_status(PHASE_IDLE, "end of workload");
 
-    if (mi_final >= mi_first && mi_first >= 0)
-      figures.push_back($sformatf("FIGURE migrate_in_entries_per_cycle %0.3f", real'(mi_entries) / real'(mi_final - mi_first + 1)));
-    if (mo_final >= mo_first && mo_first >= 0)
-      figures.push_back($sformatf("FIGURE migrate_out_entries_per_cycle %0.3f", real'(mo_entries) / real'(mo_final - mo_first + 1)));
+    if (mi_final >= mi_first && mi_first >= 0) begin
+      rate_in = real'(mi_entries) / real'(mi_final - mi_first + 1);
+      figures.push_back($sformatf("FIGURE migrate_in_entries_per_cycle %0.3f", rate_in));
+    end
+    if (mo_final >= mo_first && mo_first >= 0) begin
+      rate_out = real'(mo_entries) / real'(mo_final - mo_first + 1);
+      figures.push_back($sformatf("FIGURE migrate_out_entries_per_cycle %0.3f", rate_out));
+    end
     if (snoops_offered > 0)
       figures.push_back($sformatf("FIGURE snoop_accept_ratio %0.3f", real'(snoops_first) / real'(snoops_offered)));
     $display("test workload: %0d inbound entries over cycles %0d to %0d, %0d outbound entries over cycles %0d to %0d, %0d of %0d snoops taken at once",
              mi_entries, mi_first, mi_final, mo_entries, mo_first, mo_final, snoops_first, snoops_offered);
+    $display("test workload: at most %0d fence entries in STATUS and %0d active entries", status_peak, active_peak);
+    if (throttle_first < 0) $display("test workload: fn_throttle never high after initialization");
+    else $display("test workload: fn_throttle high in %0d cycles, %0d times, first in cycle %0d", throttle_cycles, throttle_rises, throttle_first);
+    $display("test workload: %0d snoops waited, the longest for %0d cycles", snoops_waited, wait_longest);
+    if (rate_in < 2.0) model.fail($sformatf("workload: inbound stream of %0.3f entries per cycle, below 2.0", rate_in));
+    if (rate_out < 2.0) model.fail($sformatf("workload: outbound stream of %0.3f entries per cycle, below 2.0", rate_out));
   endtask
 
   // --------------------------------------------------------------------
@@ -1416,7 +1511,8 @@ module chitose_sdh_tb;
     bi_mode = 0;
     migrate_out(1);
 
-    // A kept entry that finds its set full and no match holds its fence entry until its back-invalidate is taken.
+    // A kept entry leaves the table when its bank takes it, so its fence entry is gone while its own
+    // back-invalidate waits at the port.
     $display("test backinv: a kept entry dropped into a back-invalidate of its own");
     begin
       int depth = model.fence_depth;
@@ -1427,7 +1523,7 @@ module chitose_sdh_tb;
       bit [33:0] kept_line;
       bit [33:0] others[$];
       longint taken;
-      longint fell_at = -1;
+      int waited = 0;
       pick_sets(full_set, 1, used);
       used.push_back(full_set[0]);
       pick_sets(other_sets, depth, used);
@@ -1452,28 +1548,29 @@ module chitose_sdh_tb;
       wait_inbound_sent();
 
       // held transfer
+      while (!bi_seen.exists(full_set[0]) && waited < 300) begin
+        wait_cycles(1);
+        waited++;
+      end
+      if (!bi_seen.exists(full_set[0])) model.fail($sformatf("no back-invalidate for full set %0d", full_set[0]));
+      else $display("test backinv: back-invalidate of the kept entry waits from cycle %0d", bi_seen[full_set[0]]);
       for (int i = 0; i < 6; i++) begin
         bit [31:0] seen;
         wait_cycles(50);
         read_status(seen);
-        if (seen[21:16] != 6'(depth) || !(seen[10:8] inside {PHASE_IN_STREAM, PHASE_IN_DRAIN}))
-          model.fail($sformatf("STATUS %08h while the back-invalidate of a kept entry waits, expected %0d fence entries and phase IN_STREAM or IN_DRAIN",
-                               seen, depth));
-        if (!fn_throttle) model.fail("fn_throttle fell while the dropped kept entry still held its fence entry");
+        if (seen[21:16] != 6'(depth - 1) || !(seen[10:8] inside {PHASE_IN_STREAM, PHASE_IN_DRAIN}))
+          model.fail($sformatf("STATUS %08h while the back-invalidate of a written kept entry waits, expected %0d fence entries and phase IN_STREAM or IN_DRAIN",
+                               seen, depth - 1));
+        if (fn_throttle) model.fail($sformatf("fn_throttle high with %0d active entries while the back-invalidate of a written kept entry waits", depth - 1));
       end
-      if (!bi_seen.exists(full_set[0])) model.fail($sformatf("no back-invalidate for full set %0d", full_set[0]));
 
       // release the sink
       bi_taken_at = -1;
       bi_mode = 0;
-      for (int i = 0; i < 40 && fell_at < 0; i++) begin
-        wait_cycles(1);
-        if (bi_taken_at >= 0 && !fn_throttle) fell_at = cycle;
-      end
+      wait_cycles(8);
       taken = bi_taken_at;
       if (taken < 0) model.fail("back-invalidate of the kept entry not taken");
-      else if (fell_at < 0) model.fail($sformatf("fn_throttle still high 40 cycles after the back-invalidate was taken in cycle %0d", taken));
-      else $display("test backinv: back-invalidate taken in cycle %0d, fn_throttle low in cycle %0d", taken, fell_at);
+      else $display("test backinv: back-invalidate taken in cycle %0d", taken);
       wait_hclk(16);
       read_status(status);
       if (status[21:16] != 6'(depth - 1))
@@ -1496,8 +1593,8 @@ module chitose_sdh_tb;
       foreach (other_sets[i]) sets.push_back(other_sets[i]);
     end
 
-    // The kept entry's transfer queues behind those of beats, so it reaches the port from the queue.
-    $display("test backinv: a dropped kept entry queued behind the back-invalidates of beats");
+    // The kept entry's transfer meets those of three beats of other sets at a held sink, in any order.
+    $display("test backinv: a dropped kept entry among the back-invalidates of beats");
     begin
       int full_sets[$];
       int last_set[$];
@@ -1537,11 +1634,11 @@ module chitose_sdh_tb;
       // four transfers held
       wait_cycles(150);
       read_status(status);
-      if (status[21:16] != 6'd1 || !(status[10:8] inside {PHASE_IN_STREAM, PHASE_IN_DRAIN}))
-        model.fail($sformatf("STATUS %08h while four back-invalidates wait, expected one fence entry and phase IN_STREAM or IN_DRAIN",
-                             status));
-      if (model.back_invalidates.size() != 4)
-        model.fail($sformatf("bench: %0d back-invalidates expected, planned 4", model.back_invalidates.size()));
+      if (!(status[10:8] inside {PHASE_IN_STREAM, PHASE_IN_DRAIN}))
+        model.fail($sformatf("STATUS %08h while four back-invalidates wait, expected phase IN_STREAM or IN_DRAIN", status));
+      check_fence_count(status, "four back-invalidates waiting");
+      if (model.bi_unsent() != 4)
+        model.fail($sformatf("bench: %0d back-invalidates expected, planned 4", model.bi_unsent()));
 
       // release the sink
       bi_mode = 0;
@@ -1554,6 +1651,43 @@ module chitose_sdh_tb;
       lines.push_back(kept_line);
       foreach (extra_lines[i]) lines.push_back(extra_lines[i]);
       foreach (full_sets[i]) lines_of_set(lines, full_sets[i]);
+      probe(lines);
+      migrate_out(1);
+    end
+
+    // The closing step waits until every back-invalidate has been accepted, that of a kept entry too.
+    $display("test backinv: a kept entry dropped as the closing step starts, with the sink held off");
+    begin
+      int full_set[$];
+      bit [127:0] full_data = '0;
+      bit [33:0] kept_line;
+      bit [31:0] seen;
+      pick_sets(full_set, 1, sets);
+      for (int k = 0; k < 4; k++) full_data[32*k +: 32] = make_entry(23'(rng.next()), 2'(rng.range(1, 3)), 2'd1, 4'(rng.range(1, 15)));
+      do kept_line = make_line(23'(rng.next()), 11'(full_set[0]));
+      while (line_tag(kept_line) inside {entry_tag(full_data[31:0]), entry_tag(full_data[63:32]), entry_tag(full_data[95:64]),
+                                         entry_tag(full_data[127:96])});
+      command(CMD_START_IN, 1);
+      send_beat(11'(full_set[0]), full_data, 1);
+      wait_inbound_sent();
+      alloc(kept_line, cycle + 2);
+      wait_fences_done();
+      wait_phase(PHASE_WAIT_COMMIT);
+      bi_mode = 2;
+      command(CMD_COMMIT, 0, 4);
+      retire(kept_line, cycle + 2);
+      wait_fences_done();
+
+      // held transfer
+      wait_cycles(200);
+      read_status(seen);
+      if (seen[3:2] != 2'(MIGRATING_IN))
+        model.fail($sformatf("STATUS %08h while the back-invalidate of a kept entry waits in the closing step, expected cluster 1 MIGRATING_IN", seen));
+      bi_mode = 0;
+      wait_cluster(1, RESIDENT);
+      lines.delete();
+      lines.push_back(kept_line);
+      lines_of_set(lines, full_set[0]);
       probe(lines);
       migrate_out(1);
     end
@@ -1841,15 +1975,15 @@ module chitose_sdh_tb;
     probe(out_lines);
     migrate_out(1);
 
-    // Pairs of kept lines that first differ in every bit of the line address. The lowest line (0) is
-    // retired first so that the write unit is busy while both lines of the pair become kept.
+    // Pairs of kept lines that first differ in every bit of the line address. A beat of each set of the
+    // pair waits at the merge head behind the pair's own fences, so both entries are kept before either
+    // may be written, and the lower one must go first.
     $display("test migrate: kept entries written lowest line address first");
     begin
       bit [33:0] lows[$];
       bit [33:0] highs[$];
+      bit [127:0] rows[$];
       bit used[int];
-      bit [33:0] bottom = '0;
-      used[0] = 1;
       image.delete();
       for (int position = 0; position < 34; position++)
         for (int variant = 0; variant < 2; variant++) begin
@@ -1863,29 +1997,37 @@ module chitose_sdh_tb;
           row.index = line_set(low);
           row.data = filler(line_set(low) == line_set(high) ? 3 : 4, low, high);
           image.push_back(row);
+          rows.push_back(row.data);
           if (line_set(low) != line_set(high)) begin
             row.index = line_set(high);
             row.data = filler(4, low, high);
             image.push_back(row);
           end
+          rows.push_back(row.data);
         end
-      image[image.size() - 1].last = 1;
       command(CMD_START_IN, 1);
       send_image(image);
       wait_inbound_sent();
       wait_cycles(60);
       foreach (lows[i]) begin
         bit low_first = i % 2 == 1;
+        bit one_set = line_set(lows[i]) == line_set(highs[i]);
         t = cycle + 2;
         alloc(low_first ? lows[i] : highs[i], t);
         alloc(low_first ? highs[i] : lows[i], t + 1);
-        alloc(bottom, t + 2);
-        retire(bottom, t + 10);
+
+        // held beats that add presence to a filler entry and take no way
+        send_beat(line_set(lows[i]), {96'b0, make_entry(entry_tag(rows[2 * i][31:0]), 2'd1, 2'd1, 4'b0001)}, 0, t + 3);
+        if (!one_set)
+          send_beat(line_set(highs[i]), {96'b0, make_entry(entry_tag(rows[2 * i + 1][31:0]), 2'd1, 2'd1, 4'b0001)}, 0, t + 3);
         retire(highs[i], t + 11);
         retire(lows[i], t + 12);
         wait_fences_done();
+        wait_inbound_sent();
         wait_cycles(80);
       end
+      send_beat(11'(rng.next()), '0, 1);
+      wait_inbound_sent();
       wait_phase(PHASE_WAIT_COMMIT);
       check_status(PHASE_WAIT_COMMIT, "kept pairs written");
       command(CMD_COMMIT, 0, 0);
@@ -1898,7 +2040,64 @@ module chitose_sdh_tb;
       probe(lines);
       migrate_out(1);
     end
+
+    merge_rate();
     check_status(PHASE_IDLE, "end of migrate");
+  endtask
+
+  // A stream offered one beat per cycle into empty sets, with no lookup, no fence and bi_ready high,
+  // must be taken in consecutive cycles until the 64-beat buffer fills after about 200 beats, and then
+  // at five beats in seven cycles. The first check allows 5% below 200.
+  task automatic merge_rate();
+    sdh_beat_t stream[$];
+    int run = 0;
+    int beats;
+    longint span;
+    longint from;
+    string pattern = "";
+    $display("test migrate: a stream offered every cycle into empty sets, with nothing else running");
+    for (int s = 0; s < SETS; s++) begin
+      sdh_beat_t beat;
+      if (model.directory.rows[s] != 0 || model.plans.exists(s)) stop_bench($sformatf("bench: set %0d not empty before the rate stream", s));
+      beat.index = 11'(s);
+      beat.last = s == SETS - 1;
+      for (int k = 0; k < 4; k++) beat.data[32*k +: 32] = make_entry(23'(rng.next()), 2'(rng.range(1, 3)), 2'd2, 4'(rng.range(1, 15)));
+      stream.push_back(beat);
+    end
+    bi_mode = 0;
+    mo_mode = 0;
+    command(CMD_START_IN, 2);
+    rate_takes.delete();
+    rate_trace.delete();
+    rate_watch = 1;
+    send_image(stream);
+    wait_inbound_sent();
+    rate_watch = 0;
+
+    // beats taken back to back
+    while (run + 1 < rate_takes.size() && rate_takes[run + 1] == rate_takes[run] + 1) run++;
+    run++;
+    if (run < 190)
+      model.fail($sformatf("mi_ready fell after %0d beats taken in consecutive cycles (cycle %0d), expected about 200",
+                           run, rate_takes[0] + run));
+
+    // rate once the buffer is full
+    from = run < rate_takes.size() ? rate_takes[run - 1] : rate_takes[0];
+    beats = rate_takes.size() - run;
+    span = rate_takes[rate_takes.size() - 1] - from;
+    for (int i = 0; i < 36 && run + 64 + i < rate_trace.size(); i++) pattern = {pattern, rate_trace[run + 64 + i] ? "1" : "0"};
+    if (span > 0) begin
+      $display("test migrate: %0d beats in consecutive cycles from cycle %0d, then %0d beats in %0d cycles (%0.4f per cycle), mi_ready %s",
+               run, rate_takes[0], beats, span, real'(beats) / real'(span), pattern);
+      if (7 * (beats + 1) < 5 * span)
+        model.fail($sformatf("inbound stream took %0d beats in %0d cycles once the buffer was full, below five in seven", beats, span));
+    end
+    else $display("test migrate: all %0d beats taken in consecutive cycles from cycle %0d", run, rate_takes[0]);
+
+    wait_phase(PHASE_WAIT_COMMIT);
+    command(CMD_COMMIT, 0, 0);
+    wait_cluster(2, RESIDENT);
+    migrate_out(2);
   endtask
 
   // --------------------------------------------------------------------

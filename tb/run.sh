@@ -7,6 +7,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 build=${BUILD_DIR:-build/tb}
 kit_models=${KIT_MODELS:-build/tb/kit_cells.v}
+rtl_list=${RTL_LIST:-rtl/files.f}
 jobs=${JOBS:-4}
 
 runs=(
@@ -29,8 +30,12 @@ if [ ! -f "$kit_models" ]; then
   echo "FAIL kit cell models not found at $kit_models (set KIT_MODELS)"
   exit 1
 fi
+if [ ! -f "$rtl_list" ]; then
+  echo "FAIL file list not found at $rtl_list (set RTL_LIST)"
+  exit 1
+fi
 missing=0
-for file in $(cat rtl/files.f) macros/*.v tb/sdh_ref_pkg.sv tb/chitose_sdh_tb.sv; do
+for file in $(cat "$rtl_list") macros/*.v tb/sdh_ref_pkg.sv tb/chitose_sdh_tb.sv; do
   [ -f "$file" ] || { echo "FAIL missing $file"; missing=1; }
 done
 [ "$missing" = 0 ] || exit 1
@@ -41,7 +46,7 @@ echo "building the bench in $build"
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
     -j 4 --Mdir "$build/obj" --top-module chitose_sdh_tb -o bench \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-groups 4 --output-split-cfuncs 1000 "$kit_models" macros/*.v $(cat rtl/files.f) tb/sdh_ref_pkg.sv tb/chitose_sdh_tb.sv \
+    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --output-groups 4 --output-split-cfuncs 1000 "$kit_models" macros/*.v $(cat "$rtl_list") tb/sdh_ref_pkg.sv tb/chitose_sdh_tb.sv \
     > "$build/build.log" 2>&1; then
   grep -m 5 "%Error" "$build/build.log"
   echo "FAIL build, see $build/build.log"

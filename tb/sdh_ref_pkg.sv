@@ -25,13 +25,14 @@ package sdh_ref_pkg;
   // A fenced lookup must be answered this many cycles after its line was last cleared.
   localparam longint REPLAY_LIMIT = 64;
 
-  // A written kept entry is taken as freed this many cycles after it became the oldest written one,
-  // while its set holds no fenced line and no beat waits at the merge head.
-  localparam longint KEPT_LIMIT = 32;
+  // STATUS is renewed every six or seven hclk cycles, so a read shows the clk domain as it was at most
+  // 12 hclk cycles earlier.
+  localparam longint STATUS_AGE = 48;
 
-  // The model writes kept entries no closer together than this, well below the read-modify-write time,
-  // so every entry that the unit may still sort against is already kept when the model picks the next.
-  localparam longint KEPT_GAP = 4;
+  // Orders of the writes into one set that the model follows at most.
+  localparam int ORDER_LIMIT = 720;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
 
   typedef bit [127:0] row_list_t[$];
 
@@ -174,6 +175,7 @@ package sdh_ref_pkg;
   class sdh_directory;
     bit [127:0] rows[SETS];
     bit [127:0] older[int][$];
+    bit [127:0] alternatives[int][$];
 
     function new();
       clear();
@@ -182,13 +184,41 @@ package sdh_ref_pkg;
     function void clear();
       for (int s = 0; s < SETS; s++) rows[s] = '0;
       older.delete();
+      alternatives.delete();
+    endfunction
+
+    function void keep_older(int s, bit [127:0] value);
+      row_list_t list;
+      if (older.exists(s)) list = older[s];
+      foreach (list[i]) if (list[i] == value) return;
+      list.push_back(value);
+      older[s] = list;
+    endfunction
+
+    function void keep_alternatives(int s);
+      row_list_t list;
+      if (!alternatives.exists(s)) return;
+      list = alternatives[s];
+      foreach (list[i]) keep_older(s, list[i]);
     endfunction
 
     // The old row stays readable until the write is known to be done.
     function void write_row(int s, bit [127:0] value);
-      if (value == rows[s]) return;
-      older[s].push_back(rows[s]);
+      if (value == rows[s] && !alternatives.exists(s)) return;
+      keep_older(s, rows[s]);
+      keep_alternatives(s);
+      alternatives.delete(s);
       rows[s] = value;
+    endfunction
+
+    // Show every row that the open orders of a set can give, and the rows that they pass through.
+    function void show(int s, row_list_t finals, row_list_t passed);
+      keep_older(s, rows[s]);
+      keep_alternatives(s);
+      foreach (passed[i]) keep_older(s, passed[i]);
+      alternatives.delete(s);
+      rows[s] = finals[0];
+      if (finals.size() > 1) alternatives[s] = finals[1:$];
     endfunction
 
     function void settle(int s);
@@ -202,6 +232,10 @@ package sdh_ref_pkg;
     function row_list_t versions(int s);
       row_list_t list;
       if (older.exists(s)) list = older[s];
+      if (alternatives.exists(s)) begin
+        row_list_t others = alternatives[s];
+        foreach (others[i]) list.push_back(others[i]);
+      end
       list.push_back(rows[s]);
       return list;
     endfunction
@@ -229,34 +263,19 @@ package sdh_ref_pkg;
       return 1;
     endfunction
 
-    // merge a beat
-    function bit [127:0] merge_beat(int s, bit [127:0] data, int cluster, output bit foreign);
-      bit [127:0] row = rows[s];
+    // merge a beat into a row
+    function bit [127:0] merge_data(ref bit [127:0] row, input bit [127:0] data, input int cluster);
       bit [127:0] dropped = '0;
-      foreign = 0;
       for (int k = 0; k < 4; k++) begin
         bit [31:0] entry = slot_of(data, k);
-        if (entry_state(entry) == 0) continue;
-        if (entry_cluster(entry) != 2'(cluster)) begin
-          foreign = 1;
-          continue;
-        end
+        if (entry_state(entry) == 0 || entry_cluster(entry) != 2'(cluster)) continue;
         if (merge_into(row, entry, cluster)) dropped[32*k +: 32] = entry;
       end
-      write_row(s, row);
       return dropped;
     endfunction
 
-    function bit merge_conservative(bit [33:0] line, int cluster);
-      bit [127:0] row = rows[line_set(line)];
-      bit dropped = merge_into(row, make_entry(line_tag(line), 2'd3, 2'(cluster), 4'hF), cluster);
-      write_row(int'(line_set(line)), row);
-      return dropped;
-    endfunction
-
-    // outbound slots of a set
-    function bit [127:0] take_cluster(int s, int cluster);
-      bit [127:0] row = rows[s];
+    // outbound slots of a row
+    function bit [127:0] take_from(ref bit [127:0] row, input int cluster);
       bit [127:0] beat = '0;
       for (int w = 0; w < 4; w++) begin
         bit [31:0] way = slot_of(row, w);
@@ -265,78 +284,159 @@ package sdh_ref_pkg;
           row[32*w +: 32] = '0;
         end
       end
-      write_row(s, row);
       return beat;
+    endfunction
+  endclass
+
+  class sdh_merge_beat;
+    longint    accepted;
+    bit [10:0] index;
+    int        blockers[$];
+    bit        wait_alloc;
+    longint    unblocked;
+
+    function new(longint cycle, bit [10:0] set);
+      accepted = cycle;
+      index = set;
+      wait_alloc = 0;
+      unblocked = -1;
+    endfunction
+  endclass
+
+  // One write into a set: an inbound beat, or the conservative entry of a kept fence entry. For a kept
+  // entry, beat is the last beat of its set that must be merged before it, and also holds the other beats
+  // that it is known to wait for.
+  class sdh_merge_op;
+    int            id;
+    bit            kept;
+    bit [10:0]     index;
+    bit [127:0]    data;
+    bit [33:0]     line;
+    int            cluster;
+    longint        arrived;
+    longint        stream_order;
+    sdh_merge_beat beat;
+    sdh_merge_beat also[$];
+
+    function new();
+      id = 0;
+      kept = 0;
+      index = '0;
+      data = '0;
+      line = '0;
+      cluster = 0;
+      arrived = 0;
+      stream_order = -1;
+      beat = null;
+    endfunction
+
+    // Its back-invalidate can come no earlier than the cycle after this one.
+    function longint earliest();
+      longint at = kept ? arrived : -1;
+      if (beat != null) begin
+        if (beat.unblocked < 0) return NEVER;
+        if (beat.unblocked > at) at = beat.unblocked;
+      end
+      foreach (also[i]) begin
+        if (also[i].unblocked < 0) return NEVER;
+        if (also[i].unblocked > at) at = also[i].unblocked;
+      end
+      return at;
+    endfunction
+
+    // It cannot have left the fence table while a beat that it waits for has not passed the merge head.
+    function bit surely_held();
+      if (beat != null && beat.unblocked < 0) return 1;
+      foreach (also[i]) if (also[i].unblocked < 0) return 1;
+      return 0;
     endfunction
   endclass
 
   typedef struct {
     int         id;
     bit [33:0]  line;
-    bit         kept;
-    bit         written;
-    bit         dropped;
     longint     placed;
-    longint     kept_order;
   } sdh_fence_entry_t;
 
+  class sdh_kept_entry;
+    int          id;
+    bit [33:0]   line;
+    longint      kept_at;
+    sdh_merge_op op;
+  endclass
+
+  // Active entries are known exactly. A kept entry stays in the list until it is shown to have left the
+  // table, by its own back-invalidate, by WAIT_COMMIT or by the end of the closing step.
   class sdh_fence_table;
     sdh_fence_entry_t entries[$];
+    sdh_kept_entry kept[$];
     int next_id;
-    longint next_order;
-    longint head_since;
 
     function new();
       next_id = 1;
-      next_order = 0;
-      head_since = 0;
     endfunction
 
     function void clear();
       entries.delete();
+      kept.delete();
     endfunction
 
-    function int occupied();
+    function int active_count();
       return entries.size();
     endfunction
 
     function int kept_count();
+      return kept.size();
+    endfunction
+
+    function int kept_held();
       int count = 0;
-      foreach (entries[i]) if (entries[i].kept) count++;
+      foreach (kept[i]) if (kept[i].op.surely_held()) count++;
       return count;
     endfunction
 
-    function int active_count();
-      return occupied() - kept_count();
+    function int least_held();
+      return active_count() + kept_held();
+    endfunction
+
+    function int most_held();
+      return active_count() + kept_count();
     endfunction
 
     function bit has_active(bit [33:0] line);
-      foreach (entries[i]) if (!entries[i].kept && entries[i].line == line) return 1;
+      foreach (entries[i]) if (entries[i].line == line) return 1;
       return 0;
     endfunction
 
     function bit is_active(int id);
-      foreach (entries[i]) if (entries[i].id == id) return !entries[i].kept;
+      foreach (entries[i]) if (entries[i].id == id) return 1;
       return 0;
     endfunction
 
-    // retire one entry
-    function int retire(bit [33:0] line, bit keep, longint cycle);
+    // take out the first active entry of a line
+    function int retire(bit [33:0] line);
       for (int i = 0; i < entries.size(); i++)
-        if (!entries[i].kept && entries[i].line == line) begin
+        if (entries[i].line == line) begin
           int id = entries[i].id;
-          entries[i].kept_order = next_order++;
-          if (keep) entries[i].kept = 1;
-          else entries.delete(i);
+          entries.delete(i);
           return id;
         end
       return -1;
     endfunction
 
+    function void keep(int id, bit [33:0] line, longint cycle, sdh_merge_op op);
+      sdh_kept_entry entry = new();
+      entry.id = id;
+      entry.line = line;
+      entry.kept_at = cycle;
+      entry.op = op;
+      kept.push_back(entry);
+    endfunction
+
     function longint oldest_active();
       longint oldest = -1;
       foreach (entries[i])
-        if (!entries[i].kept && (oldest < 0 || entries[i].placed < oldest)) oldest = entries[i].placed;
+        if (oldest < 0 || entries[i].placed < oldest) oldest = entries[i].placed;
       return oldest;
     endfunction
 
@@ -344,53 +444,28 @@ package sdh_ref_pkg;
       sdh_fence_entry_t entry;
       entry.id = next_id++;
       entry.line = line;
-      entry.kept = 0;
-      entry.written = 0;
-      entry.dropped = 0;
       entry.placed = cycle;
       entries.push_back(entry);
       return entry.id;
     endfunction
 
+    function void kept_left(int op_id);
+      for (int i = kept.size() - 1; i >= 0; i--)
+        if (kept[i].op.id == op_id) kept.delete(i);
+    endfunction
+
+    function void kept_left_before(longint cycle);
+      for (int i = kept.size() - 1; i >= 0; i--)
+        if (kept[i].kept_at <= cycle) kept.delete(i);
+    endfunction
+
     function void drop_kept();
-      for (int i = entries.size() - 1; i >= 0; i--)
-        if (entries[i].kept) entries.delete(i);
-    endfunction
-
-    // lowest unwritten kept entry
-    function int next_to_write();
-      int head = -1;
-      foreach (entries[i])
-        if (entries[i].kept && !entries[i].written && (head < 0 || entries[i].line < entries[head].line)) head = i;
-      return head;
-    endfunction
-
-    function void bi_taken(int id);
-      foreach (entries[i]) if (entries[i].id == id) entries[i].dropped = 0;
-    endfunction
-
-    // age kept entries
-    function void age_kept(longint cycle, bit merge_blocked);
-      int head = -1;
-      foreach (entries[i])
-        if (entries[i].kept && entries[i].written && !entries[i].dropped
-            && (head < 0 || entries[i].kept_order < entries[head].kept_order)) head = i;
-      if (head < 0) begin
-        head_since = cycle;
-        return;
-      end
-      foreach (entries[j])
-        if (!entries[j].kept && line_set(entries[j].line) == line_set(entries[head].line)) merge_blocked = 1;
-      if (merge_blocked) head_since = cycle;
-      else if (cycle - head_since > KEPT_LIMIT) begin
-        entries.delete(head);
-        head_since = cycle;
-      end
+      kept.delete();
     endfunction
 
     function void active_ids_in_set(bit [10:0] s, ref int ids[$]);
       foreach (entries[i])
-        if (!entries[i].kept && line_set(entries[i].line) == s) ids.push_back(entries[i].id);
+        if (line_set(entries[i].line) == s) ids.push_back(entries[i].id);
     endfunction
   endclass
 
@@ -426,37 +501,50 @@ package sdh_ref_pkg;
     endfunction
   endclass
 
-  class sdh_merge_beat;
-    longint    accepted;
-    bit [10:0] index;
-    int        blockers[$];
-    bit        wait_alloc;
-    longint    unblocked;
-    int        pending_bi;
+  typedef struct {
+    bit [127:0] data;
+    int         op;
+    bit         kept;
+    longint     earliest;
+  } sdh_bi_t;
 
-    function new(longint cycle, bit [10:0] set);
-      accepted = cycle;
-      index = set;
-      wait_alloc = 0;
-      unblocked = -1;
-      pending_bi = 0;
+  // One order in which the writes into a set may be done, from a row that the set may hold.
+  class sdh_order;
+    bit [127:0] start;
+    sdh_bi_t    carry[$];
+    int         ops[$];
+    bit [127:0] walk_take;
+
+    function sdh_order copy();
+      sdh_order other = new();
+      other.start = start;
+      other.carry = carry;
+      other.ops = ops;
+      other.walk_take = walk_take;
+      return other;
     endfunction
   endclass
 
-  class sdh_expected_bi;
-    bit [10:0]     index;
-    bit [127:0]    data;
-    sdh_merge_beat beat;
-    int            fence_id;
-    longint        written;
+  // The writes into one set that the interface lets the unit order in more than one way, with the
+  // back-invalidates of the set seen so far. Orders that disagree with what was seen are dropped.
+  class sdh_set_plan;
+    int          index;
+    sdh_merge_op ops[$];
+    sdh_order    orders[$];
+    bit [127:0]  seen[$];
+    longint      seen_at[$];
 
-    function new(bit [10:0] set, bit [127:0] dropped, sdh_merge_beat source);
-      index = set;
-      data = dropped;
-      beat = source;
-      fence_id = -1;
-      written = -1;
+    function new();
+      index = 0;
     endfunction
+  endclass
+
+  // An outbound beat with every value that the open orders of its set allow.
+  class sdh_walk_beat;
+    bit [10:0]  index;
+    bit         last;
+    bit         optional;
+    bit [127:0] choices[$];
   endclass
 
   class sdh_model;
@@ -493,8 +581,8 @@ package sdh_ref_pkg;
     longint last_retire;
     longint kept_gone;
     bit closing_late;
-    longint writer_free;
-    int active_prev;
+    int held_prev;
+    longint bi_free_since;
     longint empty_since;
     bit placed_now;
 
@@ -528,11 +616,22 @@ package sdh_ref_pkg;
 
     // streams
     sdh_merge_beat beats[$];
-    sdh_expected_bi back_invalidates[$];
-    sdh_beat_t outbound_beats[$];
+    sdh_walk_beat outbound_beats[$];
     bit mo_pending_prev;
     bit bi_pending_prev;
     bit mi_ready_seen;
+
+    // writes into sets and their order
+    sdh_set_plan plans[int];
+    sdh_merge_op watched[$];
+    sdh_merge_beat last_beat[int];
+    sdh_merge_beat prev_beat[int];
+    int next_op;
+    longint next_stream_order;
+
+    // fence entries held, for STATUS.fence_count
+    int least_hist[128];
+    int most_hist[128];
 
     // held output values
     bit [7:0]   hold_txid;
@@ -611,8 +710,8 @@ package sdh_ref_pkg;
       last_answer = 0;
       last_retire = 0;
       kept_gone = 0;
-      writer_free = 0;
-      active_prev = 0;
+      held_prev = 0;
+      bi_free_since = 0;
       empty_since = 0;
       placed_now = 0;
       outstanding.delete();
@@ -627,8 +726,17 @@ package sdh_ref_pkg;
       throttle_high = 1;
       throttle_low = 0;
       beats.delete();
-      back_invalidates.delete();
       outbound_beats.delete();
+      plans.delete();
+      watched.delete();
+      last_beat.delete();
+      prev_beat.delete();
+      next_op = 1;
+      next_stream_order = 0;
+      for (int i = 0; i < 128; i++) begin
+        least_hist[i] = 0;
+        most_hist[i] = 0;
+      end
       mo_pending_prev = 0;
       bi_pending_prev = 0;
       mi_ready_seen = 0;
@@ -671,6 +779,8 @@ package sdh_ref_pkg;
             start_in_waiting = 1;
             mi_ready_seen = 0;
             wait_commit_seen = 0;
+            last_beat.delete();
+            prev_beat.delete();
             pending_state[cluster] = MIGRATING_IN;
             pending_until[cluster] = -1;
           end
@@ -692,7 +802,7 @@ package sdh_ref_pkg;
           end
           else cmd_rejected = 1;
         CMD_INVALIDATE_SET:
-          if (migration_kind == NO_MIGRATION) directory.write_row(argument & 2047, '0);
+          if (migration_kind == NO_MIGRATION) invalidate_set(argument & 2047);
           else cmd_rejected = 1;
         CMD_CLEAR_ERRORS: begin
           fence_overflow = 0;
@@ -736,15 +846,42 @@ package sdh_ref_pkg;
       migration_cluster = cluster;
       outbound_beats.delete();
       for (int s = 0; s < SETS; s++) begin
-        bit [127:0] data = directory.take_cluster(s, cluster);
-        if (data != 0 || s == SETS - 1) begin
-          sdh_beat_t beat;
-          beat.data = data;
-          beat.index = 11'(s);
-          beat.last = s == SETS - 1;
-          outbound_beats.push_back(beat);
+        sdh_walk_beat beat = new();
+        bit some_empty = 0;
+        beat.index = 11'(s);
+        beat.last = s == SETS - 1;
+        if (plans.exists(s)) begin
+          sdh_set_plan plan = plans[s];
+          if (plan.ops.size() != 0) fail($sformatf("bench case not modelled: set %0d walked with writes still open", s));
+          foreach (plan.orders[i]) begin
+            bit [127:0] row = plan.orders[i].start;
+            bit [127:0] data = directory.take_from(row, cluster);
+            plan.orders[i].start = row;
+            plan.orders[i].walk_take = data;
+            if (data == 0) some_empty = 1;
+            if (data != 0 || beat.last) add_choice(beat, data);
+          end
+          show_plan(plan);
         end
+        else begin
+          bit [127:0] row = directory.rows[s];
+          bit [127:0] data = directory.take_from(row, cluster);
+          directory.write_row(s, row);
+          if (data != 0 || beat.last) add_choice(beat, data);
+        end
+        beat.optional = some_empty && !beat.last;
+        if (beat.choices.size() > 0) outbound_beats.push_back(beat);
       end
+    endfunction
+
+    function bit walk_allows(sdh_walk_beat beat, bit [127:0] data);
+      foreach (beat.choices[i]) if (beat.choices[i] == data) return 1;
+      return 0;
+    endfunction
+
+    function void add_choice(sdh_walk_beat beat, bit [127:0] data);
+      foreach (beat.choices[i]) if (beat.choices[i] == data) return;
+      beat.choices.push_back(data);
     endfunction
 
     // confirm states from STATUS
@@ -760,7 +897,7 @@ package sdh_ref_pkg;
         end
       if (migration_kind == INBOUND && !stream_open && status[10:8] == 3'd3 && !wait_commit_seen) begin
         wait_commit_seen = 1;
-        write_kept(1);
+        commit_ready(cycle - STATUS_AGE);
         directory.settle_all();
       end
     endfunction
@@ -852,8 +989,8 @@ package sdh_ref_pkg;
       save_history();
       advance_states();
       // An entry placed in this cycle counts from the next, as it does for lookups.
-      active_prev = fences.active_count() - int'(placed_now);
-      if (active_prev > 0) empty_since = cycle + 1;
+      held_prev = fences.least_held() - int'(placed_now);
+      if (held_prev > 0) empty_since = cycle + 1;
       alloc_prev = p.fn_alloc_valid;
       alloc_legal = !throttle_seen;
       throttle_seen = p.fn_throttle;
@@ -864,39 +1001,33 @@ package sdh_ref_pkg;
     endfunction
 
     function void check_throttle(sdh_ports_t p);
-      if (throttle_high && !p.fn_throttle) fail("fn_throttle low with FENCE_DEPTH or more entries occupied");
+      if (throttle_high && !p.fn_throttle)
+        fail($sformatf("fn_throttle low with FENCE_DEPTH or more entries held (%0d active, %0d kept and not yet free to be written)",
+                       fences.active_count(), fences.kept_held()));
       if (throttle_low && p.fn_throttle)
-        fail($sformatf("fn_throttle high with fewer than FENCE_DEPTH entries occupied (%0d active, %0d kept)",
+        fail($sformatf("fn_throttle high with fewer than FENCE_DEPTH entries held (%0d active, %0d kept and not shown to have left)",
                        fences.active_count(), fences.kept_count()));
     endfunction
 
     function void fence_cycle(sdh_ports_t p);
-      int held = fences.occupied();
-      int kept_held = fences.kept_count();
+      int least = fences.least_held();
+      int most = fences.most_held();
       bit woke = 0;
-      bit merge_blocked = 0;
       placed_now = 0;
-
-      foreach (beats[i]) if (beats[i].unblocked < 0) merge_blocked = 1;
-      fences.age_kept(cycle, merge_blocked);
-      held = fences.occupied();
-      kept_held = fences.kept_count();
 
       // retire processing
       if (retire_prev) begin
-        bit keep = migration_kind == INBOUND;
-        int id = fences.retire(retire_line_prev, keep, cycle);
+        int id = fences.retire(retire_line_prev);
         last_retire = cycle;
         if (id < 0) retire_miss = 1;
         else begin
           woke = 1;
+          if (migration_kind == INBOUND) keep_entry(id, retire_line_prev);
           foreach (outstanding[t])
             if (outstanding[t].fenced && outstanding[t].line == retire_line_prev && outstanding[t].first_wake < 0)
               outstanding[t].first_wake = cycle;
         end
       end
-
-      write_kept(0);
 
       // fence check and directory read
       to_read = read_next;
@@ -927,9 +1058,9 @@ package sdh_ref_pkg;
 
       // An allocation sent after a low throttle always finds room.
       if (alloc_prev) begin
-        if (!alloc_legal && held - kept_held < fence_depth + 2 && held >= fence_depth + 2)
+        if (!alloc_legal && least < fence_depth + 2 && most >= fence_depth + 2)
           fail("bench case not modelled: an allocation while kept entries may fill the table");
-        else if (!alloc_legal && held >= fence_depth + 2) begin
+        else if (!alloc_legal && least >= fence_depth + 2) begin
           if (retire_prev) fail("bench case not modelled: an allocation and a retire at a full table");
           fence_overflow = 1;
         end
@@ -943,37 +1074,437 @@ package sdh_ref_pkg;
       foreach (beats[i]) beats[i].wait_alloc = 0;
 
       // throttle bounds
-      throttle_high = fences.occupied() - fences.kept_count() >= fence_depth;
-      throttle_low = fences.occupied() < fence_depth;
+      throttle_high = fences.least_held() >= fence_depth;
+      throttle_low = fences.most_held() < fence_depth;
+      least_hist[int'(cycle % 128)] = least < fences.least_held() ? least : fences.least_held();
+      most_hist[int'(cycle % 128)] = most > fences.most_held() ? most : fences.most_held();
     endfunction
 
-    // Write the lowest kept entry, which waits while a beat of its set waits at the merge head.
-    function void write_kept(bit flush);
-      int head;
-      sdh_fence_entry_t entry;
-      sdh_expected_bi expected;
-      if (!flush && cycle < writer_free) return;
-      head = fences.next_to_write();
-      while (head >= 0) begin
-        entry = fences.entries[head];
-        if (!flush)
-          foreach (beats[i])
-            if (beats[i].index == line_set(entry.line) && beats[i].unblocked < 0) return;
-        fences.entries[head].written = 1;
-        if (directory.merge_conservative(entry.line, migration_cluster)) begin
-          // Fill the fields after new, because Verilator 5.046 passed zeros to the constructor here.
-          expected = new(line_set(entry.line), '0, null);
-          expected.data[31:0] = make_entry(line_tag(entry.line), 2'd3, 2'(migration_cluster), 4'hF);
-          expected.index = line_set(entry.line);
-          expected.fence_id = entry.id;
-          expected.written = cycle;
-          back_invalidates.push_back(expected);
-          fences.entries[head].dropped = 1;
-        end
-        writer_free = cycle + KEPT_GAP;
-        if (!flush) return;
-        head = fences.next_to_write();
+    // STATUS.fence_count against the entries held over the age of a STATUS copy
+    function bit fence_count_fits(int value, output int least, output int most);
+      least = least_hist[int'(cycle % 128)];
+      most = most_hist[int'(cycle % 128)];
+      for (longint k = cycle - STATUS_AGE; k <= cycle; k++) begin
+        int h = int'((k < 0 ? 0 : k) % 128);
+        if (least_hist[h] < least) least = least_hist[h];
+        if (most_hist[h] > most) most = most_hist[h];
       end
+      return value >= least && value <= most;
+    endfunction
+
+    // --------------------------------------------------------------
+    // writes into sets
+
+    function sdh_set_plan plan_of(int s);
+      if (!plans.exists(s)) begin
+        sdh_set_plan plan = new();
+        sdh_order order = new();
+        plan.index = s;
+        order.start = directory.rows[s];
+        order.walk_take = '0;
+        plan.orders.push_back(order);
+        plans[s] = plan;
+      end
+      return plans[s];
+    endfunction
+
+    // A retired entry stays until its conservative entry is written after every beat of its set that
+    // was taken before the retire. While such a beat is still buffered, the entry and the other waiting
+    // entries of its set wait for every beat buffered at the retire, of any set.
+    function void keep_entry(int id, bit [33:0] line);
+      sdh_merge_op op = new();
+      sdh_merge_beat newest = null;
+      bit waits;
+      int s = int'(line_set(line));
+      op.id = next_op++;
+      op.kept = 1;
+      op.index = line_set(line);
+      op.line = line;
+      op.cluster = migration_cluster;
+      op.arrived = cycle;
+      if (last_beat.exists(s) && last_beat[s].accepted < cycle - 1) op.beat = last_beat[s];
+      else if (prev_beat.exists(s) && prev_beat[s].accepted < cycle - 1) op.beat = prev_beat[s];
+      foreach (beats[i]) if (beats[i].accepted < cycle - 1) newest = beats[i];
+      waits = op.beat != null && op.beat.unblocked < 0;
+      foreach (fences.kept[i])
+        if (line_set(fences.kept[i].line) == line_set(line) && fences.kept[i].op.surely_held()) begin
+          waits = 1;
+          if (newest != null) fences.kept[i].op.also.push_back(newest);
+          if (fences.kept[i].op.beat != null) op.also.push_back(fences.kept[i].op.beat);
+          foreach (fences.kept[i].op.also[j]) op.also.push_back(fences.kept[i].op.also[j]);
+        end
+      if (waits && newest != null) op.also.push_back(newest);
+      fences.keep(id, line, cycle, op);
+      add_op(plan_of(s), op);
+    endfunction
+
+    function void add_beat(sdh_merge_beat beat, bit [127:0] data);
+      sdh_merge_op op = new();
+      int s = int'(beat.index);
+      op.id = next_op++;
+      op.index = beat.index;
+      op.data = data;
+      op.cluster = migration_cluster;
+      op.arrived = cycle;
+      op.stream_order = next_stream_order++;
+      op.beat = beat;
+      if (last_beat.exists(s)) prev_beat[s] = last_beat[s];
+      last_beat[s] = beat;
+      watched.push_back(op);
+      add_op(plan_of(s), op);
+    endfunction
+
+    // Order of two writes into one set: -1 when the earlier one must stay first, 1 when the new one
+    // must go first, 0 when the interface leaves it free.
+    function int precedence(sdh_merge_op earlier, sdh_merge_op later);
+      if (!later.kept) return earlier.kept ? 0 : -1;
+      if (!earlier.kept) return earlier.arrived < later.arrived - 1 ? -1 : 0;
+      if (earlier.line <= later.line) return -1;
+      // An earlier entry that still waits now waits with the new one, so the lower goes first.
+      if (earlier.surely_held()) return 1;
+      return 0;
+    endfunction
+
+    function void add_op(sdh_set_plan plan, sdh_merge_op op);
+      int rule[$];
+      sdh_order grown[$];
+      foreach (plan.ops[i]) rule.push_back(precedence(plan.ops[i], op));
+      plan.ops.push_back(op);
+      foreach (plan.orders[o]) begin
+        sdh_order order = plan.orders[o];
+        for (int k = 0; k <= order.ops.size(); k++) begin
+          bit allowed = 1;
+          foreach (order.ops[j])
+            if ((j < k && rule[order.ops[j]] == 1) || (j >= k && rule[order.ops[j]] == -1)) allowed = 0;
+          if (allowed) begin
+            sdh_order next = order.copy();
+            next.ops.insert(k, plan.ops.size() - 1);
+            grown.push_back(next);
+          end
+        end
+      end
+      if (grown.size() > ORDER_LIMIT) begin
+        fail($sformatf("bench case not modelled: more than %0d orders of the writes into set %0d", ORDER_LIMIT, plan.index));
+        while (grown.size() > ORDER_LIMIT) void'(grown.pop_back());
+      end
+      plan.orders = grown;
+      if (!keep_consistent(plan))
+        fail($sformatf("bench: no order of the writes into set %0d agrees with its back-invalidates after a new write", plan.index));
+    endfunction
+
+    // replay one order
+    function void run_order(sdh_set_plan plan, sdh_order order, output bit [127:0] row, ref sdh_bi_t bis[$],
+                            ref row_list_t passed);
+      longint ready = -1;
+      row = order.start;
+      bis = order.carry;
+      foreach (order.ops[i]) begin
+        sdh_merge_op op = plan.ops[order.ops[i]];
+        bit [127:0] dropped = '0;
+        longint own = op.earliest();
+        if (own > ready) ready = own;
+        if (op.kept) begin
+          bit [31:0] entry = make_entry(line_tag(op.line), 2'd3, 2'(op.cluster), 4'hF);
+          if (directory.merge_into(row, entry, op.cluster)) dropped[31:0] = entry;
+        end
+        else dropped = directory.merge_data(row, op.data, op.cluster);
+        if (dropped != 0) begin
+          sdh_bi_t bi;
+          bi.data = dropped;
+          bi.op = op.id;
+          bi.kept = op.kept;
+          bi.earliest = ready;
+          bis.push_back(bi);
+        end
+        passed.push_back(row);
+      end
+    endfunction
+
+    function bit order_fits(sdh_set_plan plan, sdh_order order);
+      bit [127:0] row;
+      sdh_bi_t bis[$];
+      row_list_t passed;
+      run_order(plan, order, row, bis, passed);
+      if (bis.size() < plan.seen.size()) return 0;
+      foreach (plan.seen[i])
+        if (bis[i].data != plan.seen[i] || plan.seen_at[i] <= bis[i].earliest) return 0;
+      return 1;
+    endfunction
+
+    // Drop the orders that disagree with the back-invalidates seen. Returns 0 and keeps them all when
+    // none agrees.
+    function bit keep_consistent(sdh_set_plan plan);
+      sdh_order kept_orders[$];
+      foreach (plan.orders[o]) if (order_fits(plan, plan.orders[o])) kept_orders.push_back(plan.orders[o]);
+      if (kept_orders.size() == 0) return 0;
+      plan.orders = kept_orders;
+      show_plan(plan);
+      return 1;
+    endfunction
+
+    function void show_plan(sdh_set_plan plan);
+      row_list_t finals;
+      row_list_t passed;
+      foreach (plan.orders[o]) begin
+        bit [127:0] row;
+        sdh_bi_t bis[$];
+        bit known = 0;
+        run_order(plan, plan.orders[o], row, bis, passed);
+        foreach (finals[i]) if (finals[i] == row) known = 1;
+        if (!known) finals.push_back(row);
+      end
+      directory.show(plan.index, finals, passed);
+    endfunction
+
+    function string expected_bi_text(sdh_set_plan plan);
+      string text = "";
+      int shown = 0;
+      foreach (plan.orders[o]) begin
+        bit [127:0] row;
+        sdh_bi_t bis[$];
+        row_list_t passed;
+        run_order(plan, plan.orders[o], row, bis, passed);
+        if (shown == 3) break;
+        if (bis.size() > plan.seen.size() - 1) begin
+          text = {text, $sformatf(" %032h", bis[plan.seen.size() - 1].data)};
+          if (plan.seen_at[plan.seen.size() - 1] <= bis[plan.seen.size() - 1].earliest) text = {text, " (not yet)"};
+        end
+        else text = {text, " none"};
+        shown++;
+      end
+      return text;
+    endfunction
+
+    // a new back-invalidate transfer at the port
+    function void see_bi(bit [10:0] index, bit [127:0] data);
+      sdh_set_plan plan;
+      int position;
+      int op_id = -1;
+      bit kept = 0;
+      bit agreed = 1;
+      if (!plans.exists(int'(index))) begin
+        fail($sformatf("back-invalidate of set %0d data %032h with none expected", index, data));
+        return;
+      end
+      plan = plans[int'(index)];
+      plan.seen.push_back(data);
+      plan.seen_at.push_back(cycle);
+      position = plan.seen.size() - 1;
+      if (!keep_consistent(plan)) begin
+        fail($sformatf("back-invalidate of set %0d data %032h, expected%s", index, data, expected_bi_text(plan)));
+        void'(plan.seen.pop_back());
+        void'(plan.seen_at.pop_back());
+        return;
+      end
+
+      // what every remaining order takes it for
+      foreach (plan.orders[o]) begin
+        bit [127:0] row;
+        sdh_bi_t bis[$];
+        row_list_t passed;
+        run_order(plan, plan.orders[o], row, bis, passed);
+        if (o == 0) begin
+          op_id = bis[position].op;
+          kept = bis[position].kept;
+        end
+        else if (bis[position].op != op_id) agreed = 0;
+      end
+      if (!agreed) return;
+      if (kept) fences.kept_left(op_id);
+      else
+        foreach (watched[i])
+          if (watched[i].id == op_id) begin
+            check_beat_order(watched[i]);
+            break;
+          end
+    endfunction
+
+    // position of an op's back-invalidate in an order, or -1
+    function int bi_position(sdh_set_plan plan, sdh_order order, int op_id);
+      bit [127:0] row;
+      sdh_bi_t bis[$];
+      row_list_t passed;
+      run_order(plan, order, row, bis, passed);
+      foreach (bis[i]) if (bis[i].op == op_id) return i;
+      return -1;
+    endfunction
+
+    // Beats give their back-invalidates in the order in which they were taken, whatever their sets.
+    function void check_beat_order(sdh_merge_op beat_op);
+      int i = 0;
+      while (i < watched.size()) begin
+        sdh_merge_op earlier = watched[i];
+        sdh_set_plan plan;
+        sdh_order clear_orders[$];
+        int due = 0;
+        if (earlier.stream_order >= beat_op.stream_order) break;
+        if (!plans.exists(int'(earlier.index))) begin
+          watched.delete(i);
+          continue;
+        end
+        plan = plans[int'(earlier.index)];
+        foreach (plan.orders[o]) begin
+          int at = bi_position(plan, plan.orders[o], earlier.id);
+          if (at >= plan.seen.size()) due++;
+          else clear_orders.push_back(plan.orders[o]);
+        end
+        if (due == 0) begin
+          watched.delete(i);
+          continue;
+        end
+        if (earlier.index != beat_op.index) begin
+          if (clear_orders.size() == 0)
+            fail($sformatf("back-invalidate of the beat of set %0d taken in cycle %0d came before that of the beat of set %0d taken in cycle %0d",
+                           beat_op.index, beat_op.arrived, earlier.index, earlier.arrived));
+          else begin
+            plan.orders = clear_orders;
+            show_plan(plan);
+            watched.delete(i);
+            continue;
+          end
+        end
+        i++;
+      end
+    endfunction
+
+    // STATUS showed WAIT_COMMIT: every beat is merged, and every kept entry that was held when the copy
+    // was taken has been written, with all its back-invalidates taken.
+    function void commit_ready(longint written_by);
+      fences.kept_left_before(written_by);
+      foreach (plans[s]) begin
+        sdh_set_plan plan = plans[s];
+        sdh_order done[$];
+        foreach (plan.orders[o]) begin
+          bit [127:0] row;
+          sdh_bi_t bis[$];
+          row_list_t passed;
+          bit complete = 1;
+          run_order(plan, plan.orders[o], row, bis, passed);
+          for (int i = plan.seen.size(); i < bis.size(); i++) begin
+            sdh_merge_op op = null;
+            foreach (plan.ops[j]) if (plan.ops[j].id == bis[i].op) op = plan.ops[j];
+            if (op == null || !op.kept || op.arrived <= written_by) complete = 0;
+          end
+          if (complete) done.push_back(plan.orders[o]);
+        end
+        if (done.size() == 0)
+          fail($sformatf("STATUS shows WAIT_COMMIT with a back-invalidate of set %0d not yet sent", s));
+        else if (done.size() < plan.orders.size()) begin
+          plan.orders = done;
+          show_plan(plan);
+        end
+      end
+    endfunction
+
+    // Keep only the orders that owe no back-invalidate.
+    function void all_bis_sent(string when);
+      foreach (plans[s]) begin
+        sdh_set_plan plan = plans[s];
+        sdh_order done[$];
+        foreach (plan.orders[o]) begin
+          bit [127:0] row;
+          sdh_bi_t bis[$];
+          row_list_t passed;
+          run_order(plan, plan.orders[o], row, bis, passed);
+          if (bis.size() == plan.seen.size()) done.push_back(plan.orders[o]);
+        end
+        if (done.size() == 0)
+          fail($sformatf("%s with a back-invalidate of set %0d not yet sent", when, s));
+        else if (done.size() < plan.orders.size()) begin
+          plan.orders = done;
+          show_plan(plan);
+        end
+      end
+    endfunction
+
+    // The migration has closed, so later writes follow every open one. Each order becomes its final row
+    // and the back-invalidates that it still owes.
+    function void close_plans();
+      int sets[$];
+      foreach (plans[s]) sets.push_back(s);
+      foreach (sets[k]) begin
+        sdh_set_plan plan = plans[sets[k]];
+        sdh_order closed[$];
+        foreach (plan.orders[o]) begin
+          sdh_order next = new();
+          bit [127:0] row;
+          sdh_bi_t bis[$];
+          row_list_t passed;
+          bit known = 0;
+          run_order(plan, plan.orders[o], row, bis, passed);
+          next.start = row;
+          next.walk_take = '0;
+          for (int i = plan.seen.size(); i < bis.size(); i++) next.carry.push_back(bis[i]);
+          foreach (closed[c]) if (same_order(closed[c], next)) known = 1;
+          if (!known) closed.push_back(next);
+        end
+        plan.ops.delete();
+        plan.seen.delete();
+        plan.seen_at.delete();
+        plan.orders = closed;
+        retire_plan(plan);
+      end
+    endfunction
+
+    function bit same_order(sdh_order a, sdh_order b);
+      if (a.start != b.start || a.carry.size() != b.carry.size() || a.ops.size() != 0 || b.ops.size() != 0) return 0;
+      foreach (a.carry[i]) if (a.carry[i].data != b.carry[i].data || a.carry[i].op != b.carry[i].op) return 0;
+      return 1;
+    endfunction
+
+    // A closed set with one possible row and nothing owed goes back to the plain directory.
+    function void retire_plan(sdh_set_plan plan);
+      sdh_order merged[$];
+      foreach (plan.orders[o]) begin
+        bit known = 0;
+        foreach (merged[m]) if (same_order(merged[m], plan.orders[o])) known = 1;
+        if (!known) merged.push_back(plan.orders[o]);
+      end
+      plan.orders = merged;
+      if (plan.ops.size() == 0 && plan.orders.size() == 1 && plan.orders[0].carry.size() == 0) begin
+        directory.write_row(plan.index, plan.orders[0].start);
+        plans.delete(plan.index);
+      end
+      else show_plan(plan);
+    endfunction
+
+    function void invalidate_set(int s);
+      if (plans.exists(s)) begin
+        sdh_set_plan plan = plans[s];
+        foreach (plan.orders[o]) plan.orders[o].start = '0;
+        retire_plan(plan);
+      end
+      directory.write_row(s, '0);
+    endfunction
+
+    // an outbound beat taken, or passed over
+    function void walk_seen(sdh_walk_beat beat, bit [127:0] data);
+      sdh_set_plan plan;
+      sdh_order matching[$];
+      if (!plans.exists(int'(beat.index))) return;
+      plan = plans[int'(beat.index)];
+      foreach (plan.orders[o]) if (plan.orders[o].walk_take == data) matching.push_back(plan.orders[o]);
+      if (matching.size() > 0) plan.orders = matching;
+      retire_plan(plan);
+    endfunction
+
+    // back-invalidates still to come, counting one that waits at the port
+    function int bi_unsent();
+      int count = bi_pending_prev;
+      foreach (plans[s]) count += plan_unsent(plans[s]);
+      return count;
+    endfunction
+
+    function int plan_unsent(sdh_set_plan plan);
+      int least = -1;
+      foreach (plan.orders[o]) begin
+        bit [127:0] row;
+        sdh_bi_t bis[$];
+        row_list_t passed;
+        run_order(plan, plan.orders[o], row, bis, passed);
+        if (least < 0 || bis.size() - plan.seen.size() < least) least = bis.size() - plan.seen.size();
+      end
+      return least;
     endfunction
 
     function bit [31:0] allowed_for(int cluster, int states[$], row_list_t rows, bit [33:0] line);
@@ -1107,17 +1638,13 @@ package sdh_ref_pkg;
       end
       if (p.mi_valid && p.mi_ready && open) begin
         sdh_merge_beat beat = new(cycle, p.mi_index);
-        bit foreign;
-        bit [127:0] dropped = directory.merge_beat(int'(p.mi_index), p.mi_data, migration_cluster, foreign);
-        if (foreign) entry_error = 1;
+        for (int k = 0; k < 4; k++)
+          if (entry_state(slot_of(p.mi_data, k)) != 0 && entry_cluster(slot_of(p.mi_data, k)) != 2'(migration_cluster))
+            entry_error = 1;
         fences.active_ids_in_set(p.mi_index, beat.blockers);
         beat.wait_alloc = p.fn_alloc_valid && line_set(p.fn_alloc_addr) == p.mi_index;
-        if (dropped != 0) begin
-          sdh_expected_bi expected = new(p.mi_index, dropped, beat);
-          back_invalidates.push_back(expected);
-          beat.pending_bi = 1;
-        end
         beats.push_back(beat);
+        add_beat(beat, p.mi_data);
         if (p.mi_last) stream_open = 0;
       end
 
@@ -1132,7 +1659,7 @@ package sdh_ref_pkg;
         if (!clear) break;
         beat.unblocked = cycle;
       end
-      while (beats.size() > 0 && beats[0].unblocked >= 0 && beats[0].pending_bi == 0) void'(beats.pop_front());
+      while (beats.size() > 0 && beats[0].unblocked >= 0) void'(beats.pop_front());
     endfunction
 
     function void outbound_cycle(sdh_ports_t p);
@@ -1143,10 +1670,21 @@ package sdh_ref_pkg;
           pending_until[migration_cluster] = cycle + 3;
           start_out_waiting = 0;
         end
+        // A set that some orders leave without an entry of the cluster may be passed over.
+        while (outbound_beats.size() > 0 && outbound_beats[0].optional && outbound_beats[0].index < p.mo_index) begin
+          walk_seen(outbound_beats[0], '0);
+          void'(outbound_beats.pop_front());
+        end
         if (outbound_beats.size() == 0) fail($sformatf("outbound beat of set %0d with none expected", p.mo_index));
-        else if (p.mo_data != outbound_beats[0].data || p.mo_index != outbound_beats[0].index || p.mo_last != outbound_beats[0].last)
-          fail($sformatf("outbound beat set %0d last %0d data %032h, expected set %0d last %0d data %032h",
-                         p.mo_index, p.mo_last, p.mo_data, outbound_beats[0].index, outbound_beats[0].last, outbound_beats[0].data));
+        else if (!walk_allows(outbound_beats[0], p.mo_data) || p.mo_index != outbound_beats[0].index
+                 || p.mo_last != outbound_beats[0].last) begin
+          string others = "";
+          if (outbound_beats[0].choices.size() > 1)
+            others = $sformatf(" or %0d other orders", outbound_beats[0].choices.size() - 1);
+          fail($sformatf("outbound beat set %0d last %0d data %032h, expected set %0d last %0d data %032h%s",
+                         p.mo_index, p.mo_last, p.mo_data, outbound_beats[0].index, outbound_beats[0].last,
+                         outbound_beats[0].choices[0], others));
+        end
         if (p.mo_ready && outbound_beats.size() > 0) begin
           if (outbound_beats[0].last) begin
             state[migration_cluster] = MIGRATING_OUT;
@@ -1154,6 +1692,7 @@ package sdh_ref_pkg;
             pending_until[migration_cluster] = cycle + 3;
             migration_kind = NO_MIGRATION;
           end
+          walk_seen(outbound_beats[0], p.mo_data);
           void'(outbound_beats.pop_front());
         end
       end
@@ -1169,25 +1708,11 @@ package sdh_ref_pkg;
 
     function void back_invalidate_cycle(sdh_ports_t p);
       if (bi_pending_prev && !p.bi_valid) fail("bi_valid fell before the transfer was taken");
+      else if (bi_pending_prev && (p.bi_data != hold_bi_data || p.bi_index != hold_bi_index))
+        fail($sformatf("back-invalidate of set %0d changed before it was taken", hold_bi_index));
+      else if (p.bi_valid && !bi_pending_prev) see_bi(p.bi_index, p.bi_data);
+      if (p.bi_valid) bi_free_since = cycle + 1;
       if (p.bi_valid) begin
-        if (back_invalidates.size() == 0) fail($sformatf("back-invalidate of set %0d with none expected", p.bi_index));
-        else begin
-          sdh_expected_bi head = back_invalidates[0];
-          if (p.bi_data != head.data || p.bi_index != head.index)
-            fail($sformatf("back-invalidate set %0d data %032h, expected set %0d data %032h",
-                           p.bi_index, p.bi_data, head.index, head.data));
-          if (head.beat != null && (head.beat.unblocked < 0 || cycle <= head.beat.unblocked))
-            fail($sformatf("back-invalidate of set %0d before a fenced line of its set retired", p.bi_index));
-          if (head.beat == null && cycle <= head.written)
-            fail($sformatf("back-invalidate of set %0d before its kept entry could be written", p.bi_index));
-          if (p.bi_ready) begin
-            if (head.beat != null) head.beat.pending_bi = 0;
-            else fences.bi_taken(head.fence_id);
-            void'(back_invalidates.pop_front());
-          end
-        end
-      end
-      if (p.bi_valid && p.bi_ready) begin
         hold_bi_data = p.bi_data;
         hold_bi_index = p.bi_index;
       end
@@ -1201,29 +1726,36 @@ package sdh_ref_pkg;
       longint settled;
       if (!closing) return;
       settled = last_answer + 1 > last_retire + 1 ? last_answer + 1 : last_retire + 1;
-      if (fences.kept_count() > 0) kept_gone = cycle;
+      if (fences.kept_held() > 0) kept_gone = cycle;
       // With no lookup in flight, only the end of the closing step can raise lk_req_ready.
-      if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && cycle > commit_issued && active_prev > 0)
-        fail($sformatf("lk_req_ready rose in cycle %0d, ending the closing step while %0d fence entries were held in cycle %0d (oldest placed in cycle %0d, last response in cycle %0d)",
-                       cycle, active_prev, cycle - 1, fences.oldest_active(), last_answer));
+      if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && cycle > commit_issued && held_prev > 0)
+        fail($sformatf("lk_req_ready rose in cycle %0d, ending the closing step while %0d fence entries were held in cycle %0d (%0d kept, oldest active placed in cycle %0d, last response in cycle %0d)",
+                       cycle, held_prev, cycle - 1, fences.kept_held(), fences.oldest_active(), last_answer));
       else if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && cycle > commit_issued
                && empty_since > cycle - closing_quiet())
         fail($sformatf("lk_req_ready rose in cycle %0d, ending the closing step after the fence table was empty from cycle %0d, less than %0d cycles",
                        cycle, empty_since, closing_quiet()));
-      if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && active_prev == 0 && cycle > commit_issued) begin
+      else if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && cycle > commit_issued
+               && bi_free_since > cycle - closing_quiet())
+        fail($sformatf("lk_req_ready rose in cycle %0d, ending the closing step with no back-invalidate waiting only from cycle %0d, less than %0d cycles",
+                       cycle, bi_free_since, closing_quiet()));
+      if (p.lk_req_ready && !prev_ready && outstanding.size() == 0 && held_prev == 0 && cycle > commit_issued) begin
         if (cycle < settled + drain - 1)
           fail($sformatf("cluster resident in cycle %0d, before %0d quiet cycles had passed since cycle %0d", cycle, drain, settled));
         state[migration_cluster] = RESIDENT;
         pending_state[migration_cluster] = -1;
         migration_kind = NO_MIGRATION;
         closing = 0;
-        write_kept(1);
         fences.drop_kept();
+        all_bis_sent("the end of the closing step");
+        close_plans();
         directory.settle_all();
       end
-      else if (!closing_late && cycle > (settled > commit_issued ? settled : commit_issued) + drain + 200 && cycle > kept_gone + drain + 200) begin
+      // The banks write kept entries faster than one in every two cycles.
+      else if (!closing_late && cycle > (settled > commit_issued ? settled : commit_issued) + drain + 200 + 2 * fences.kept_count()
+               && cycle > kept_gone + drain + 200 && cycle > bi_free_since + drain + 200) begin
         closing_late = 1;
-        fail("closing step did not end");
+        fail($sformatf("closing step did not end, with %0d kept entries not shown to have left the table", fences.kept_count()));
       end
     endfunction
 
@@ -1270,7 +1802,11 @@ package sdh_ref_pkg;
       if (outstanding.size() != 0)
         foreach (outstanding[t])
           fail($sformatf("txid %02h accepted in cycle %0d never answered", outstanding[t].txid, outstanding[t].accepted));
-      if (back_invalidates.size() != 0) fail($sformatf("%0d back-invalidates never sent", back_invalidates.size()));
+      if (bi_pending_prev) fail($sformatf("back-invalidate of set %0d never taken", hold_bi_index));
+      foreach (plans[s]) begin
+        int least = plan_unsent(plans[s]);
+        if (least > 0) fail($sformatf("%0d back-invalidates of set %0d never sent", least, s));
+      end
     endfunction
   endclass
 
