@@ -7,7 +7,7 @@ JOBS   ?= 4
 
 export TOP BUILD
 
-.PHONY: all model bench lock-check ci signoff clean
+.PHONY: all model bench lock-check ci signoff eco-excerpt clean
 
 all: place
 
@@ -36,6 +36,13 @@ signoff: final handoff check-views-cases check-floorplan check-scan check-scan-f
          scan-flush slvt-share layout-summary eco eco-handoff eco-checks check-banned-cases
 	signoff run $(CONFIG) --release --record
 	signoff run $(ECO_CONFIG) --release --record
+
+# Excerpt of the ECO's changed instances for the run records
+ECO_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+eco-excerpt: eco-changes scripts/eco_changes_excerpt.py
+	python3 scripts/eco_changes_excerpt.py $(BUILD)/eco/reports/eco_changes.csv --commit $(ECO_COMMIT) \
+	  > runs/eco_changes_excerpt.rst
 
 clean:
 	rm -rf $(BUILD)/*
