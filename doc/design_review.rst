@@ -225,7 +225,7 @@ waits for the bank's write and for its back-invalidate (C1).
      - low
      - The interface gives the merge rate (five beats in seven cycles with no lookup), and the bench
        asserts it. The design is unchanged.
-     - the merge-rate phase of the bench and the mutant run
+     - ``+test=migrate`` (merge-rate phase); sign-off mutants, where the mutant is now caught
    * - C5
      - The reference for the equivalence proof reported x findings (queue reads through pointers wider
        than the queue, if-chains without a final branch), so the proof ran with the RTL's x free.
@@ -264,7 +264,7 @@ waits for the bank's write and for its back-invalidate (C1).
      - The interface gave the merge rate as five beats in six cycles. It is five in seven.
      - low
      - Interface corrected (04670b8).
-     - the merge-rate phase of the bench
+     - ``+test=migrate`` (merge-rate phase)
    * - C11
      - No check held the ten macros in the ECO, which the requirements fix.
      - medium

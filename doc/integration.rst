@@ -3,10 +3,12 @@ Chitose-SDH integration notes
 
 Chitose-SDH is delivered as a flat hard block in ASAP7 that sits between the home node on its west
 edge and the three CPU clusters on its east edge, with its configuration registers on the SoC's AHB-Lite
-fabric to the south. The planned outline is about 221 um by 147 um, a plan estimate that the first
-synthesis will replace. Every port and register is described in *Chitose-SDH interface*, and the block
-itself in *Chitose-SDH specification*. This page lists what you must provide around the block and what
-you receive from it.
+fabric to the south. The die is 226.638 um by 153.360 um (34,757 um2), fixed since the RTL freeze,
+and holds eight fakeram_256x128 SRAMs and two fakeregfile_64x64 register files. Every port and
+register is described in *Chitose-SDH interface*, and the block itself in *Chitose-SDH
+specification*. This page lists what you must provide around the block and what you receive from
+it. Two databases are delivered: the one signed off on the installed kit, and the ECO database that
+closes the kit update on the same outline and pins (see Kit update and ECO database).
 
 Clocks
 ------
@@ -29,40 +31,115 @@ Clocks
 
 The two clocks are asynchronous to each other, and the block synchronizes everything that passes
 between them. Port budgets count from the mean clock arrival at the block's registers, so you must
-balance the chip's clock to that arrival, which the Liberty views give as the clock latency. Hold
-``scan_en`` low in functional mode, because it also opens every clock gate.
+balance the chip's clock to that arrival, which the Liberty views give as the clock latency.
+
+Ports by edge
+-------------
+
+Every port, the clocks included, is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF in the block's
+locked sign-off limits. The external delays below are the part of the cycle that you own outside
+the block, and hold is checked with an external delay of 0 on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+   * - ``lk_req_*`` in, ``lk_req_ready`` and ``lk_rsp_*`` out
+     - west
+     - ``clk``
+     - 0.35
+     - 0.30
+   * - ``fn_alloc_*``, ``fn_retire_*`` in, ``fn_throttle`` out
+     - west
+     - ``clk``
+     - 0.45
+     - 0.30
+   * - ``mi_*``, ``mo_*``, ``bi_*``
+     - east
+     - ``clk``
+     - 0.55
+     - 0.50
+   * - ``ahb_*``, ``hresetn``
+     - south
+     - ``hclk``
+     - 1.6
+     - 1.6
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - south
+     - ``clk``
+     - 1.6
+     - 1.6
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - south
+     - ``hclk``
+     - 1.6
+     - 1.6
+
+``clk`` enters on the west edge and ``hclk`` on the south edge. ``rst_n`` enters on the west edge
+beside ``clk``, because the reset synchronizer runs on ``clk`` and its output reaches the whole
+``clk`` domain. It is asynchronous and has no budget.
+
+Pins on the west and east edges are on M4, and pins on the south edge on M5. The north edge, which
+the bank row takes, has none. On the west edge the ``lk_`` pins come first from the north, then
+``clk`` and ``rst_n`` at mid-height, then the ``fn_`` pins. On the east edge the ``mi_`` pins stand
+just below the register files, above the ``bi_`` and then the ``mo_`` pins. On the south edge the
+``scan_`` pins come first from the west, then ``hclk`` and ``hresetn``, then the ``ahb_`` pins. The
+LEF gives every pin's position.
+
+The home node launches a lookup from its own coherence compare and uses the response in the same slot
+of its pipeline. That is why the lookup budgets give 65% of the cycle to the home node and leave 35%
+inside the block (*Chitose-SDH specification*, section Port budgets).
 
 Resets
 ------
 
 The two resets are independent. ``rst_n`` is asserted asynchronously and released through the block's
 own synchronizer, two ``clk`` edges later. ``hresetn`` must be asserted and released synchronously to
-``hclk``, as AHB-Lite requires.
+``hclk``, as AHB-Lite requires. What each reset alone does is given in *Chitose-SDH interface*,
+section Resets, and summarized below.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset alone
-     - Effect
+     - During reset
+     - After release
    * - ``rst_n``
-     - At once, ``lk_req_ready`` and ``mi_ready`` fall, every valid output falls and ``fn_throttle``
-       rises, so no transfer is accepted during reset. Every cluster becomes AWAKE, and the fence
-       table, replay queue and every lookup, beat and back-invalidate in flight are lost. After
-       release the directory is cleared, while lookups are already accepted. A command waiting in the
-       crossing is cancelled (ERROR.cmd_dropped), and an open migration is reported
+     - ``lk_req_ready`` and ``mi_ready`` are low, ``lk_rsp_valid``, ``mo_valid`` and ``bi_valid`` are
+       low and ``fn_throttle`` is high from the moment ``rst_n`` falls, so no transfer is accepted.
+       Every cluster becomes AWAKE, and the fence table, replay queue and every lookup, beat and
+       back-invalidate in flight are lost. The AHB slave keeps working. STATUS.clk_reset reads 1 and
+       STATUS.phase reads INIT, and a write to COMMAND is dropped and sets ERROR.cmd_dropped.
+     - The directory is cleared (256 cycles, or more when lookups take the banks). Lookups are
+       accepted as soon as ``lk_req_ready`` rises, and report no cores because every cluster is
+       AWAKE. The data outputs of the ``clk`` ports read zero until their first transfer. Commands
+       wait in the crossing until the clear ends. A command that was waiting in the crossing at the
+       reset is cancelled (ERROR.cmd_dropped), and an open migration is reported
        (ERROR.migration_aborted).
    * - ``hresetn``
-     - The AHB registers and ERROR are cleared and a command still in the crossing is cancelled. A
-       command already taken by the ``clk`` domain runs to its end. Lookups, migrations and the
-       directory are not affected. A transfer in the first ``hclk`` cycle after release is served.
+     - The AHB registers and ERROR are cleared, and ``ahb_readyout`` is high, ``ahb_resp`` is OKAY
+       and ``ahb_rdata`` is zero. A command still in the crossing is cancelled and never executed.
+       A command already taken by the ``clk`` domain runs to its end. Lookups, migrations and the
+       directory are not affected.
+     - A transfer in the first ``hclk`` cycle after ``hresetn`` rises is served.
 
-Start both clocks before you release either reset, because ``rst_n`` needs ``clk`` edges to be
-released. You can release the resets in either order. Software must not write its first command until
-STATUS.clk_reset reads 0 and STATUS.init_done reads 1, which is the case about 256 ``clk`` cycles after
-``rst_n`` rises. The home node can offer lookups as soon as ``lk_req_ready`` rises.
+Observe these rules around the resets:
 
-Because a ``clk`` reset forgets which clusters are collapsed, you must wake every collapsed cluster
-(an outbound migration to AWAKE) before you assert ``rst_n``.
+- Start both clocks before you release either reset, because ``rst_n`` needs ``clk`` edges to be
+  released. You can release the resets in either order.
+- Software must not write its first command until STATUS.clk_reset reads 0 and STATUS.init_done
+  reads 1, which is the case about 256 ``clk`` cycles after ``rst_n`` rises.
+- Because a ``clk`` reset forgets which clusters are collapsed, you must wake every collapsed
+  cluster (an outbound migration to AWAKE) and let no migration be open before you assert
+  ``rst_n``.
+- After a reset that cut a migration (ERROR.migration_aborted), every transaction that the home
+  node sent to the migrating cluster must complete before software writes START_IN again. A
+  cluster whose outbound migration was cut must treat every filter miss as a possible hit until it
+  has been collapsed and woken again.
 
 The Liberty views carry only those reset arcs that the block's own constraints check against a
 clock, as listed below. ``rst_n`` has no arc, because the block bounds only its own path from the pin
@@ -89,6 +166,48 @@ alone allows a later arrival, so you must keep ``hresetn`` within that budget at
      - at most 3000 ps from the ``hclk`` edge to the ``clk`` synchronizer, no hold check
      - none
 
+Clock-domain crossings
+----------------------
+
+The two domains meet only in the crossing unit (``u_cdc``), and ``rst_n`` enters the ``clk`` domain
+through the reset synchronizer (``u_rst_sync``). Every synchronizer has two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - What crosses
+     - Scheme
+     - What the chip must guarantee
+   * - ``rst_n`` into ``clk``
+     - reset synchronizer, asserted at once and released two ``clk`` edges after ``rst_n`` rises
+     - ``clk`` running for the release
+   * - ``clk`` reset into ``hclk`` (STATUS.clk_reset), and its echo back into ``clk``
+     - level through a two-flop synchronizer each way
+     - nothing
+   * - ``hresetn`` into ``clk``
+     - level through a two-flop synchronizer
+     - ``hresetn`` synchronous to ``hclk`` and within its input delay
+   * - Command request and acknowledge (``hclk`` to ``clk`` and back)
+     - four-phase handshake through two-flop synchronizers, both ends held in reset while either
+       domain is in reset
+     - nothing
+   * - Status request and acknowledge (``clk`` to ``hclk`` and back)
+     - four-phase handshake, as for the command
+     - nothing
+   * - Command payload (``hclk`` to ``clk``)
+     - qualified, held from before its request until the acknowledge returns, and taken on the
+       synchronized request
+     - nothing
+   * - Status copy (``clk`` to ``hclk``)
+     - qualified, held until its acknowledge returns, and taken on the synchronized status request
+     - nothing
+
+The block's constraints bound every path between the domains to one ``clk`` cycle (1,000 ps) with
+no hold check, ``rst_n`` to its synchronizer to 500 ps and ``hresetn`` to its ``clk`` synchronizer to
+3,000 ps from the ``hclk`` edge. These paths lie inside the block. The views carry no arc between
+``clk`` and ``hclk``, so declare the two clocks asynchronous at the chip level. Beyond that and the
+reset rules above, the chip need not relate the two clocks in any way.
+
 Home node obligations
 ---------------------
 
@@ -105,16 +224,17 @@ The home node must observe these rules. The block does not check them.
 - Send no allocation in a cycle that follows a cycle in which ``fn_throttle`` was high. The table has
   two spare entries for the allocations that you can still send before you see the throttle, and an
   allocation beyond them is dropped.
-- Wake a collapsed cluster before you reset the ``clk`` domain.
 
 Cluster obligations
 -------------------
 
+- A cluster has no request of its own in flight when software writes START_IN for it.
 - A collapsing cluster stays awake and answers its own snoops until STATUS shows it RESIDENT. Until
   then every lookup reports all its cores.
 - An accepted back-invalidate means that the cluster has invalidated those lines before it answers
   any later snoop. The cluster must report when every back-invalidate is complete, including any dirty
-  data written back, because software waits for that before COMMIT.
+  data written back, because software waits for that before COMMIT. Back-invalidates accepted after
+  COMMIT must also be complete before the cluster powers down.
 - A waking cluster must treat a miss in its own snoop filter as a possible hit, and check its L3,
   until it has accepted the beat with ``mo_last``. The block always ends the outbound stream with that
   beat.
@@ -151,67 +271,106 @@ Outbound (wake-up)
 4. The cluster takes the outbound stream up to and including the beat with ``mo_last``.
 5. Wait until STATUS shows cluster c AWAKE and the phase IDLE. The cluster can then rely on its filter.
 
-Ports by edge
--------------
+Scan
+----
 
-Every port is driven by BUFx2_ASAP7_75t_L and loaded with 5 fF in the block's constraints. The external
-delays below are the part of the 1.0 ns or 4.0 ns cycle that you own outside the block.
+Full scan uses eight chains, and chain k runs from ``scan_in[k]`` to ``scan_out[k]``. Shift both
+clocks at 100 MHz. The lengths below are those of the signed-off layout, which lists every chain
+flop by flop, from ``scan_in`` to ``scan_out``, in ``build/pnr/scan_chains.txt``.
+``make check-scan`` traces the chains on the stitched layout and ``make check-scan-final`` on the
+routed one. The ECO adds, removes and moves no scan flop, so the same chains hold for the ECO
+database.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Edge
-     - Input delay (ns)
-     - Output delay (ns)
-   * - ``lk_req_*``, ``lk_rsp_*``
-     - west
-     - 0.35
-     - 0.30
-   * - ``fn_*``
-     - west
-     - 0.45
-     - 0.30
-   * - ``mi_*``, ``mo_*``, ``bi_*``
-     - east
-     - 0.55
-     - 0.50
-   * - ``ahb_*``, ``hresetn``
-     - south
-     - 1.6
-     - 1.6
-   * - ``scan_*``
-     - south
-     - 1.6
-     - 1.6
+   * - Chains
+     - Clock
+     - Flops
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 1,406 each
+   * - 2, 4, 6
+     - ``clk``
+     - 1,407 each
+   * - 7
+     - ``hclk``
+     - 99
+   * - All
+     - ``clk`` and ``hclk``
+     - 9,944
 
-``clk`` enters on the west edge and ``hclk`` on the south edge. ``rst_n`` is asynchronous and has no
-budget. Its edge is not yet fixed.
-
-The home node launches a lookup from its own coherence compare and uses the response in the same slot
-of its pipeline. That is why the lookup budgets give 65% of the cycle to the home node and leave 35%
-inside the block.
+- The ASAP7 scan flop has only a QN output, and each flop feeds the next from it, so every flop of
+  a chain inverts. The inversions column of the chain list therefore equals the length. A bit
+  shifted through a whole chain leaves it inverted on the chains with an odd count (2, 4, 6 and 7)
+  and true on the others.
+- Hold ``scan_en`` low in functional mode, because it also opens every clock gate, and high in
+  shift. It drives exactly one BUFx2 at its pin on the south edge, so its load in the SS hand-off
+  Liberty is 0.675 fF (0.688 fF in the ECO view).
+- The scan ports are gated with ``scan_en`` at each end of a chain, by an AND after ``scan_in[k]``
+  and before ``scan_out[k]``. The 1.6 ns budgets of the scan ports cannot be met in a 1 ns cycle, so
+  the gates hold the port paths constant in functional mode and they are timed in shift only.
+  ``scan_out`` is therefore low while ``scan_en`` is low. For the same reason the Liberty views, which
+  model functional mode, carry no arc on the scan ports. Their shift timing is given by the budgets
+  above and by ``chitose_sdh_shift.sdc``.
+- The synchronizer stages and the two reset synchronizer flops are kept off the chains.
 
 Power and IR drop
 -----------------
 
-Static IR drop adds up along the supply path, from the package through the chip's grid to the bumps
-above the block and then through the block's own grid. The block's limit of 3% per rail (18.9 mV at
-0.63 V) is measured from the bump feed points to its cell rails, so it is the block's share of the
-chip's budget and not the whole of it. You must keep the drop down to those bumps within the rest of
-the chip's budget.
+Signals route on M1 to M7. M1 and M2 carry the cell rails, M5 to M7 the straps of the block's grid,
+and M8 (east to west) and M9 (north to south) only power, as pairs of VDD and VSS straps on a 10 um
+pitch. M8 and M9 inside the outline carry only the block's power. The layers and their roles are
+given in *Chitose-SDH specification*, section Power grid.
 
-The block's analysis assumes VDD and VSS bumps each on a 50 um pitch, staggered, feeding its M9 straps
-under 16 um pads, and 4 mW for each bank macro and 1.5 mW for each buffer macro. If the chip's bump
-array differs, the block's IR result must be run again. M8 and M9 inside the outline carry only the
-block's power.
+The block's grid is fed from the chip's bump array above it. Its analysis assumes VDD and VSS bumps
+each on a 50 um square pitch, staggered so that each rail's bumps sit in the middle of the other
+rail's squares, with the array centred on the die. The first VDD bump stands at (13.319, 14.180) um
+and the first VSS bump at (38.319, 39.180) um from the die's origin, which gives 15 VDD and 12 VSS
+bumps over the block. Each 16 um pad is modelled as three feed points 6 um apart on the M9 strap of
+its rail, 45 points for VDD and 36 for VSS (``signoff/power_sources.toml``, written by
+``scripts/bump_sources.py`` from the bump list of the grid stage). If the chip's bump array differs,
+the block's IR result must be run again.
+
+The static drop that the sign-off of this layout measured from those feed points to the cell rails
+is given below. It was computed with the power of the workload run at the typical corner (82 mW)
+on a 0.70 V supply. Each bank draws what its typical Liberty view gives for the run plus 4 mW, and
+each register file plus 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.70 V
+     - Limit
+     - Worst place
+   * - VSS
+     - 18.3 mV
+     - 2.61%
+     - 3%
+     - ``u_migrate_in.u_buffer_high.u_rf``, the upper register file at the north-east corner
+   * - VDD
+     - 14.4 mV
+     - 2.05%
+     - 3%
+     - ``u_migrate_in.u_buffer_high.u_rf``
+
+Both rails also stay within 18.9 mV, which is 3% of the 0.63 V of the setup corner. Because both
+macros have a typical view only, the drop is an estimate.
+
+Static IR drop adds up along the supply path, from the package through the chip's grid to the bumps
+above the block and then through the block's own grid. The block's limit of 3% per rail is its share
+of the chip's budget, not the whole of it. You must keep the drop from the package to the bumps
+above the block within the chip's budget less 3% on each rail, and count the block at its limit
+rather than at the measured figure.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views below under ``build/handoff/``, one set for the database signed
-off on the original kit (``signoff/``) and one for the ECO database on the updated kit (``eco/``). The
-names are the same in both folders.
+``make handoff`` writes the views of the signed-off database to ``build/handoff/signoff/``, and
+``make eco-handoff`` writes those of the ECO database on the updated kit to
+``build/handoff/eco/``. The names are the same in both folders.
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +380,7 @@ names are the same in both folders.
      - Notes
    * - Layout
      - ``chitose_sdh.gds``
-     - standard cells and wiring; the ten macros are empty cells named after their LEF macros
+     - standard cells and wiring. The ten macros are empty cells named after their LEF macros
        (``fakeram_256x128``, ``fakeregfile_64x64``), because the kit gives them no layout. The chip
        merge must supply their layout.
    * - Abstract
@@ -229,17 +388,21 @@ names are the same in both folders.
      - outline, pins and obstructions, the same for both databases
    * - Timing
      - ``chitose_sdh_ss.lib``, ``chitose_sdh_tt.lib``, ``chitose_sdh_ff.lib``
-     - one corner each, written without the port drive cell
+     - functional mode, one corner each, written without the port drive cell
    * - Netlist
      - ``chitose_sdh.v``
      - final routed netlist
    * - Parasitics
      - ``chitose_sdh_ss.spef``, ``chitose_sdh_tt.spef``, ``chitose_sdh_ff.spef``
-     - from the router's extraction with the kit's rules (one rule set, so the three files hold the
-       same wires), not from the sign-off command's own extraction
+     - from the router's extraction with the kit's rules, the updated ones for the ECO database (one
+       rule set, so the three files hold the same wires), not from the sign-off command's own
+       extraction
    * - Constraints
      - ``chitose_sdh_func.sdc``, ``chitose_sdh_shift.sdc``
      - one per mode
+   * - Changed instances
+     - ``chitose_sdh_eco_changes.csv``
+     - ECO database only (see Kit update and ECO database)
 
 Each Liberty view is written in a session that holds only its own corner, so that the fast view keeps
 its own clock-to-output and hold is not hidden at the chip level. The reset pins carry exactly the
@@ -252,8 +415,8 @@ pin. ``fakeram_256x128`` and ``fakeregfile_64x64`` have a typical Liberty view o
 corner reads, so these two figures are estimates in every view, and the library comment of each view
 says so.
 
-Kit update
-----------
+Kit update and ECO database
+---------------------------
 
 After first sign-off a kit update arrives. It bans SLVT flip-flops and every four-input AOI and OAI
 cell, and raises wire capacitance by 8% on M1 to M4 and by 5% on M5 to M7, in both the placement
@@ -261,7 +424,7 @@ estimates and the extraction. The block treats every SLVT sequential cell (flip-
 latches and clock gates) as banned. A four-input AOI or OAI is a cell of either family whose
 Liberty view has four inputs (AOI22, AOI31, AOI211, OAI22, OAI31, OAI211 and the compound
 A2O1A1I and O2A1O1I cells), in every flavour. ``make kit-update`` applies the update to a copy of
-the installed platform under ``build/kit_update/asap7``: the banned cells are marked ``dont_use`` in
+the installed platform under ``build/kit_update/asap7``. The banned cells are marked ``dont_use`` in
 its Liberty files and listed in ``banned_cells.txt``, and the capacitance of its wire estimates and
 extraction rules is raised. Every other file of the copy is a link to the installed kit.
 
@@ -271,21 +434,81 @@ and macro placement fixed:
 1. Each SLVT sequential cell is swapped for its LVT twin, which has the same pin shapes, so its
    wires stay as routed.
 2. Each four-input AOI or OAI becomes its non-inverting AO or OA cell of the same flavour and an
-   INVx2, on the same nets. The new cells are legalized and their nets routed again.
+   INVx2, on the same nets. The new cells are legalized with every unchanged cell locked, and their
+   nets are routed again.
 3. Slew, setup and hold are repaired on the extraction with the updated rules. Slew, load and hold
    keep the margins of the layout flow, and setup repair aims at 30 ps, before and after hold
    repair. The touched nets are routed again.
 4. The database is filled, reported in both modes, streamed and compared with the signed-off one.
 
+On the signed-off database of this release the ECO made these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Instances
+   * - SLVT flops and clock gates swapped to LVT in place (61 clock gates, four scan flops and the
+       second reset synchronizer stage)
+     - 66
+   * - AOI and OAI cells removed, each replaced by an AO or OA cell and an INVx2
+     - 1,400
+   * - Cells resized by the repair
+     - 299
+   * - Cells added (1,400 AO and OA cells, 1,400 INVx2 and 1,590 hold buffers)
+     - 4,390
+   * - Cells moved
+     - 1
+
 No banned instance may remain (``make check-banned``), and every target must still hold. The ECO's
 sign-off configuration judges the new layout on the updated platform's Liberty and extraction
-rules, with the outline, ports and pins frozen against the signed-off layout. The macros are not
-among the frozen items, so ``make check-macros`` compares the master, origin and orientation of each
-of the ten macros in the ECO layout with the signed-off one and fails on any difference.
+rules, with the outline, ports and pins frozen against the signed-off layout by its ``[frozen]``
+table. The macros are not among the frozen items, so ``make check-macros`` compares the master,
+origin and orientation of each of the ten macros in the ECO layout with the signed-off one and fails
+on any difference. At sign-off the ECO database has a worst setup slack of (see the run record) and
+a worst hold slack of (see the run record).
 
 For you, the LEF does not change, so the chip floorplan stays as it is. The GDS, netlist, Liberty and
-SPEF views change and must be taken from ``build/handoff/eco/`` (``make eco-handoff``). The same
-folder holds ``chitose_sdh_eco_changes.csv``, which lists every instance that the ECO added,
-removed, swapped, resized or moved, with its worst setup and hold slack before (signed-off
-database, installed kit) and after (ECO database, updated kit). A removed instance is timed after
-at the new driver of its output net.
+SPEF views change and must be taken from ``build/handoff/eco/``. The same folder holds
+``chitose_sdh_eco_changes.csv``, which lists every instance that the ECO added, removed, swapped,
+resized or moved, with its worst setup and hold slack before (signed-off database, installed kit)
+and after (ECO database, updated kit). A removed instance is timed after at the new driver of its
+output net. The list counts 67 swapped instances, because the repair also changed one AO21x1 from
+RVT to LVT.
+
+Rebuilding the databases and views
+----------------------------------
+
+A layout stage reruns only when its inputs have changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Builds
+     - Results
+   * - ``make final``
+     - synthesis and the signed-off layout to GDS, with its timing reports in both modes
+     - ``build/synth``, ``build/pnr`` (``final.odb``, ``final.def``, ``final.v``, ``final.gds``)
+   * - ``make handoff``
+     - the views of the signed-off database from the database that ``make final`` wrote, checked
+       against the reset arcs above
+     - ``build/handoff/signoff``
+   * - ``make kit-update``
+     - the updated platform
+     - ``build/kit_update/asap7``
+   * - ``make eco``
+     - the ECO database from the signed-off one, on the updated platform, with its reports, the list
+       of changed instances and the banned-cell check
+     - ``build/eco``
+   * - ``make eco-handoff``
+     - the views of the ECO database and the list of changed instances
+     - ``build/handoff/eco``
+   * - ``make signoff``
+     - everything above and the project's own checks on both layouts, then both sign-offs at their
+       release bars, with the figures recorded in ``runs/signoff.csv``
+     - ``build/signoff/chitose_sdh``, ``build/signoff/chitose_sdh-eco``
+
+The layouts are deterministic. The flow fixes its thread counts (four, and eight for detailed
+routing and the finishing stage), and at those counts a rebuild from the same commit gives the same
+DEF and netlist, byte for byte.

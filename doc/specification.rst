@@ -481,7 +481,7 @@ control and registers in its middle beside the ``ahb_`` pins.
    * - North
      - none
 
-The edge of ``rst_n`` is not yet fixed. It has no budget, so any edge serves.
+``rst_n`` stands on the west edge beside ``clk``. It has no budget, so any edge would serve.
 
 Power grid
 ~~~~~~~~~~
@@ -518,7 +518,8 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 
 For static IR analysis each rail is fed from the chip's bump array above the block. VDD and VSS bumps
 are each on a 50 um pitch, staggered, and are modelled as feed points on the M9 straps under a 16 um
-pad. Each bank draws 4 mW and each buffer macro 1.5 mW, 35 mW for the ten macros. The limit of 3% at
+pad. The analysis adds 4 mW for each bank and 1.5 mW for each buffer macro, 35 mW for the ten
+macros, to what their typical views give for the workload. The limit of 3% at
 0.63 V is 18.9 mV on each rail.
 
 Timing plan

@@ -98,3 +98,40 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - both final DEFs byte-identical to the recorded layouts
      - *Kit update ECO*; record check compared and passed in both runs
+   * - Workload with every snoop fenced, RTL of 1cc5e8a (failed)
+     - bench
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - ``fn_throttle`` high in 2,844 cycles, 14 snoops waited
+     - *Kept-entry writers for the fenced workload*
+   * - Kept-entry writers, depth 48, floorplan (failed)
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 45,985 cells, die 37,107 um2 over the locked 34,758 um2
+     - *Kept-entry writers for the fenced workload*
+   * - Kept-entry writers, depth 32, writes from the SRAM output
+     - GDS, sign-off of slack and electrical
+     - +26.1
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 53.1% starting utilization, 38,384 cells synthesized
+     - *Kept-entry writers for the fenced workload*; the flow read +1.3 ps on the path from
+       ``bi_ready`` before 6e431c7
+   * - Kept-entry writers with held rows (cf7f7e1), whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +50.4
+     - 0
+     - +12.5
+     - 0
+     - 0
+     - 54.4% starting utilization, 60.6% placed, 55,739 cells
+     - *Kept-entry writers for the fenced workload*
