@@ -465,8 +465,9 @@ sign-off configuration judges the new layout on the updated platform's Liberty a
 rules, with the outline, ports and pins frozen against the signed-off layout by its ``[frozen]``
 table. The macros are not among the frozen items, so ``make check-macros`` compares the master,
 origin and orientation of each of the ten macros in the ECO layout with the signed-off one and fails
-on any difference. At sign-off the ECO database has a worst setup slack of (see the run record) and
-a worst hold slack of (see the run record).
+on any difference. At sign-off on the updated kit the ECO database has a worst setup slack of +41.8 ps (func, SS)
+and a worst hold slack of +12.7 ps (shift, FF), against +50.4 ps and +12.5 ps for the signed-off
+database on the installed kit (run record *Kit update ECO*).
 
 For you, the LEF does not change, so the chip floorplan stays as it is. The GDS, netlist, Liberty and
 SPEF views change and must be taken from ``build/handoff/eco/``. The same folder holds

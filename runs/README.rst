@@ -135,3 +135,12 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 54.4% starting utilization, 60.6% placed, 55,739 cells
      - *Kept-entry writers for the fenced workload*
+   * - Kit update ECO on the layout of cf7f7e1, updated kit, whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +41.8
+     - 0
+     - +12.7
+     - 0
+     - 0
+     - 61.2% utilization, 58,729 cells
+     - *Kit update ECO*; 1,198 cells moved before the legalization locked unchanged cells, 1 after

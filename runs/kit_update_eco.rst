@@ -138,3 +138,66 @@ netlist, byte for byte.
 A ``make signoff`` from a clean clone of commit 11bc97d then rebuilt both layouts from the committed
 files, byte-identical to the ones recorded here, ran every own check and both hand-off sets, and
 gave SIGNOFF PASS for both configurations, with their figures within the record's bounds.
+
+ECO on the layout of the kept-entry writers
+-------------------------------------------
+
+The kept-entry writers (run record *Kept-entry writers for the fenced workload*) changed the
+signed-off layout, so the ECO was run again on its database (layout of cf7f7e1). The new layout held
+1,466 banned instances: 1,400 four-input AOI and OAI cells and 66 SLVT flops and clock gates.
+
+On the first try, legalizing the 2,800 cells of the remaps moved 1,198 signed-off cells, over the
+ECO's goal of 1% of the placed cells. Both ECO stages, and the main flow's ``route_eco`` stage, now
+lock every cell that kept its master while they legalize, so only new and resized cells move. The
+ECO's goals keep their rules with the new layout's numbers: at most the 1,400 banned AOI and OAI
+cells removed, and at most 557 (1% of 55,739) moved.
+
+.. code-block:: text
+
+   -- 66 SLVT sequential cells swapped to LVT
+   -- 1400 four-input AOI and OAI cells remapped
+   -- 4979 nets to route again, 3579 of them had wires
+   -- 1891 instances added, resized or moved and 0 removed
+   -- 6157 instances changed (swapped 67 resized 299 moved 1 added 4390 removed 1400)
+
+``signoff run signoff/chitose_sdh_eco.toml --record`` on that ECO layout (run at 2aaf5e0, 12
+minutes):
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed            (ports, pins, pin order, outline unchanged)
+   PASS  slack        42 of 42 items passed
+   PASS  electrical   13 of 13 items passed          (worst slew 0.2732 ns)
+   PASS  ir           2 of 2 items passed            (VSS 2.609%, VDD 2.051%)
+   PASS  goals        7 of 7 items passed            (1,400 cells removed, 1 moved)
+   SIGNOFF PASS chitose_sdh-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Signed-off layout, installed kit (cf7f7e1)
+     - ECO layout, updated kit (cf7f7e1)
+   * - Banned instances
+     - 1,466
+     - 0
+   * - Setup, func, SS
+     - +50.4 ps
+     - +41.8 ps
+   * - Hold, FF, worst of both modes
+     - +12.5 ps
+     - +12.7 ps
+   * - Static drop, VSS
+     - 2.61%
+     - 2.61%
+   * - Standard cells
+     - 55,739
+     - 58,729 (61.2% of the core)
+   * - Cells added, removed, resized, moved (sign-off's frozen check)
+     -
+     - 4,390, 1,400, 366, 1
+
+``make check-macros`` finds all ten macros at their signed-off origins and orientations, and a copy
+of the ECO layout with one bank moved by one site fails it. The other own checks pass on the ECO
+layout, and the counts and the ten worst slacks of the changed instances are in *ECO changed
+instances, excerpt*.
