@@ -28,14 +28,15 @@ ci:
 
 # Full rebuild to GDS and sign-off, outside CI
 # The signed-off layout and the kit update ECO are each judged whole, one
-# run after the other, at the release bars, and their figures are recorded
-# in runs/signoff.csv.
+# run after the other, at the release bars. A release run compares its
+# figures with runs/signoff.csv and cannot write them, so the record is
+# renewed by a run of its own (signoff run CONFIG --record).
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 
 signoff: final handoff check-views-cases check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
          scan-flush slvt-share layout-summary eco eco-handoff eco-checks check-banned-cases
-	signoff run $(CONFIG) --release --record
-	signoff run $(ECO_CONFIG) --release --record
+	signoff run $(CONFIG) --release
+	signoff run $(ECO_CONFIG) --release
 
 # Excerpt of the ECO's changed instances for the run records
 ECO_COMMIT ?= $(shell git rev-parse --short HEAD)
