@@ -144,3 +144,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 61.2% utilization, 58,729 cells
      - *Kit update ECO*; 1,198 cells moved before the legalization locked unchanged cells, 1 after
+   * - Release 1.0: ``make signoff`` from a clean clone of cecc00a (both configurations under
+       ``--release``, SIGNOFF PASS each)
+     - GDS of both layouts, both whole sign-offs, own checks, both hand-off sets
+     - +50.4 and +41.8
+     - 0
+     - +12.5 and +12.7
+     - 0
+     - 0
+     - both final DEFs byte-identical to the recorded layouts, 31 minutes
+     - *Release 1.0*

@@ -12,28 +12,31 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: signed off.** The whole sign-off gives SIGNOFF PASS on the layout of commit cf7f7e1 (run at b8e2cff with `--record`, figures in `runs/signoff.csv`, run record *Kept-entry writers for the fenced workload* in [runs/](runs/)). After the kit update, the ECO database also gives SIGNOFF PASS on the updated kit (see *Kit update* below). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
+**Status: release 1.0, commit cecc00a.** From a clean clone of that commit, `make signoff` rebuilt both databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`) and for the ECO database on the updated kit (`chitose_sdh-eco`), with nothing on the pending list and every own check passing (run record *Release 1.0* in [runs/](runs/)). The figures in `runs/signoff.csv` were recorded by whole runs on the same, byte-identical layouts. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
 
 ## Targets
 
-Measured on the signed-off layout of commit cf7f7e1 by the run named in the last column (records in [runs/](runs/)). Every target is met.
+Measured by the release run of commit cecc00a on the signed-off database on the installed kit and
+on the ECO database on the updated kit, both rebuilt from the release commit. Every target is met in
+both. The last column names the check or run (records in [runs/](runs/)).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Interconnect clock, SS, func | 1.0 GHz | setup +50.4 ps, hold +12.7 ps (FF) | whole sign-off |
-| Fabric clock, SS, func | 250 MHz | met (+1.77 ns in the flow's final report) | whole sign-off |
-| Scan shift, SS | 100 MHz | setup +775 ps, hold +12.5 ps (FF) | whole sign-off |
-| SLVT share of cells | at most 32% | 1.4% of 55,739 | `make slvt-share-final` |
-| Static IR drop per rail | at most 3% | 2.61% (VSS, at the upper register file), 2.05% (VDD) | whole sign-off, ir |
-| Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` |
-| Fence blocks next-cycle lookup and insert | next cycle | asserted, passes | `+test=fence`, pipeline model |
-| Migration in, every snoop fenced | at least 2.0 entries/cycle | 2.325 | `+test=workload` |
-| Migration out, every snoop fenced | at least 2.0 entries/cycle | 2.410 | `+test=workload` |
-| Snoop accept ratio during streams | 1.0 | 1.000, `fn_throttle` never high | `+test=workload` |
-| Slew, capacitance, fanout | Liberty limits | met, worst slew 0.2662 ns against 0.32 ns | whole sign-off, electrical |
-| Die area (locked limit) | at most 34,758 um2 | 34,757 um2 (226.64 x 153.36 um; core 222.32 x 149.04 um) | goals |
-| Starting utilization, 3:2 | 53% | 54.4% at the frozen outline (53.0% at freeze) | floorplan stage, `make check-floorplan` |
-| Cells | planned 50,000 | 40,514 synthesized, 55,739 placed (FENCE_DEPTH 32) | synthesis, layout summary |
+| Target | Limit | Signed-off database | ECO database | Check or run |
+|---|---|---|---|---|
+| Interconnect clock, func | 1.0 GHz | setup +50.4 ps (SS), hold +12.7 ps (FF) | setup +41.8 ps (SS), hold +16.6 ps (FF) | sign-off, slack |
+| Fabric clock, func | 250 MHz | met, +1.77 ns in the flow's final report | met, +1.76 ns in the flow's final report | sign-off, slack |
+| Scan shift | 100 MHz | setup +775 ps (SS), hold +12.5 ps (FF) | setup +775 ps (SS), hold +12.7 ps (FF) | sign-off, slack |
+| SLVT share of cells | at most 32% | 1.4% of 55,739 | 1.2% of 58,729 | `make slvt-share-final`, `make eco-checks` |
+| Static IR drop per rail | at most 3% | 2.61% VSS, 2.05% VDD | 2.61% VSS, 2.05% VDD | sign-off, ir |
+| Lookup latency, uncontended | at most 5 cycles | 4 | 4 | `+test=latency` |
+| Fence blocks next-cycle lookup and insert | next cycle | asserted, passes | asserted, passes | `+test=fence`, pipeline model |
+| Migration in, every snoop fenced | at least 2.0 entries/cycle | 2.325 | 2.325 | `+test=workload` |
+| Migration out, every snoop fenced | at least 2.0 entries/cycle | 2.410 | 2.410 | `+test=workload` |
+| Snoop accept ratio during streams | 1.0 | 1.000, `fn_throttle` never high | 1.000 | `+test=workload` |
+| Slew, capacitance, fanout | Liberty limits | worst slew 0.2662 ns of 0.32 | worst slew 0.2732 ns of 0.32 | sign-off, electrical |
+| Die area (locked limit) | at most 34,758 um2 | 34,757 um2 (226.64 x 153.36 um) | 34,757 um2, outline frozen | sign-off, goals and frozen |
+| Starting utilization, 3:2 | 53% | 54.4% at the frozen outline (53.0% at freeze) | | floorplan stage, `make check-floorplan` |
+| Banned cells after the kit update | none | 1,466 | 0 | `make check-banned` |
+| Cells | planned 50,000 | 40,514 synthesized, 55,739 placed (FENCE_DEPTH 32) | 58,729 placed | synthesis, layout summary |
 
 ## Kit update
 
@@ -62,7 +65,7 @@ Nothing is on the pending list. These are known and left open:
 - The kept-entry writers raised the starting utilization at the frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%, and brought `FENCE_DEPTH` back to its planned 32. The design has 40,514 synthesized cells against the planned 50,000.
 - The pipeline protocol model still writes kept entries at the merge head, so it does not cover the kept-entry writers. Their cases were worked by a review and are checked by the bench's reference model.
 - No bench run drives lookups of one bank in every other cycle during a migration, nor the order case of two kept entries of one set that the review found (see the design review, C7 and C8).
-- Three mutants of the control draw survive, each shown equivalent in the verification plan (section Mutants).
+- Up to three mutants of the control draw survive (two in the release run, where the sign-off proved the third equivalent), and the verification plan shows each one equivalent (section Mutants).
 - The hand-off Liberty views have no arcs on `scan_en`, and `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, section Resets).
 - Sign-off's DRC checks a sample of 74 of the die's 368 windows in each run.
 
@@ -73,8 +76,8 @@ Nothing is on the pending list. These are known and left open:
 | `make ci` | The landing checks that CI runs (`.ci/run` installs what they need and calls this) |
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
-| `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, and run both sign-offs and the own checks |
-| `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout |
+| `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, run the own checks, build both hand-off sets and run both sign-offs at the release bars |
+| `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
 | `make handoff`, `make eco-handoff` | The hand-off views of the signed-off and the ECO database |
 | `make model` | The two Murphi protocol models (outside CI; needs the `rumur` package) |
 
