@@ -232,7 +232,7 @@ waits for the bank's write and for its back-invalidate (C1).
      - medium
      - Every queue read and held register has a defined value (efa66da), and the proof fails on any
        x finding (54090f2).
-     - ``make eqcheck`` in CI with golden_x free
+     - the equivalence proof in CI, with the RTL's x never free
    * - C6
      - ``scan_en`` drove 19 pins from the port after stitching, and 5.46 fF in the signed-off layout,
        a load that depended on which repair first saw the net's wire.
