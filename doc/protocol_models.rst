@@ -271,9 +271,9 @@ The following readings were taken where the documents leave a choice.
   cycle t+1.
 - A retire processed in cycle w lowers ``lk_req_ready`` in cycle w+1, and the woken lookup is in
   the request register in cycle w+2. Several woken lookups re-enter in consecutive cycles.
-- Kept-retire jobs wait at the merge head like beats, because Chitose-SDH microarchitecture,
-  Engines, calls each one the beat of one conservative entry. A kept job waits behind a beat that is already at
-  the head.
+- Kept-retire jobs wait at the merge head like beats, one at a time, as the design wrote them when
+  the model was built. The design now writes kept entries in the bank slices (Chitose-SDH
+  microarchitecture, Kept-entry writes), which the model does not follow.
 - The throttle counts the allocation register. The home node sends no allocation in a cycle that
   follows a cycle with the throttle high. Four allocations in consecutive cycles then fill exactly
   ``FENCE_DEPTH`` + 2 entries.
@@ -299,5 +299,7 @@ These points are open:
 - A cluster whose migration is aborted by a reset may still offer a beat. The next START_IN would
   take that stale beat, whose ``mi_last`` closes the stream early. The model assumes that the
   cluster withdraws the beat, and this was not checked.
-- Retires with the inbound migration closed, the priority of a removal by retire over
-  ``kw_done`` and the closing counter are not covered by the pipeline model.
+- Retires with the inbound migration closed and the closing counter are not covered by the pipeline
+  model, and neither are the kept-entry writers of the bank slices, their stage in the crossbar and
+  the read hold on a row that a writer claims. Their cases were worked in the closure review
+  (Chitose-SDH design review, C1 and C7 to C9) and are judged by the testbench's reference model.

@@ -154,3 +154,22 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - both final DEFs byte-identical to the recorded layouts, 31 minutes
      - *Release 1.0*
+   * - Port buffer on ``scan_en``, RTL of the signed-off layout, separate build folder
+     - GDS, the flow's final report
+     - +32.0 (flow)
+     - 0
+     - +13.1 (flow)
+     - 0
+     - 0
+     - port load 0.683 fF against 5.464 fF, one port load against two
+     - *Port buffer on scan_en*
+   * - First release attempt, ``make signoff`` from a clean clone of 400faff (stopped)
+     - both layouts, own checks and hand-off sets; no sign-off verdict
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 0
+     - ``SIGNOFF ERROR: CI and releases compare figures with the record``, because ``--record``
+       went with ``--release``
+     - *Release 1.0*
