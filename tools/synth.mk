@@ -16,7 +16,7 @@ SYNTH_HASH := $(shell { gatesyn --version; echo $(TOP) $(SYNTH_PARAMS) $(SYNTH_S
                 | sha256sum | cut -c1-16)
 SYNTH_STAMP := $(SYNTH_DIR)/inputs.$(SYNTH_HASH)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 synth: $(SYNTH_NET)
 
@@ -39,7 +39,7 @@ $(SYNTH_NET): $(SYNTH_STAMP)
 
 # equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NET)
-EQ_DIR     ?= $(BUILD)/eqcheck
+EQ_DIR     ?= $(BUILD)/equivalence
 EQ_WALL_S  ?= 5400
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF SIMPLE AO OA SEQ, \
@@ -51,8 +51,8 @@ EQ_LIBS    := $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF SIMPLE AO OA SEQ, 
 # rewired by the layout and are taken off both designs.
 # The RTL's x are never free: a reference with an x, undriven or case
 # finding fails the proof before it starts.
-eqcheck: $(EQ_NETLIST)
-	@echo "eqcheck: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
+equivalence: $(EQ_NETLIST)
+	@echo "equivalence: $(EQ_NETLIST) against the RTL in $(EQ_DIR)"
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) $(addprefix -G ,$(SYNTH_PARAMS)) \
@@ -61,8 +61,8 @@ eqcheck: $(EQ_NETLIST)
 	@if [ "$(abspath $(EQ_NETLIST))" = "$(abspath $(SYNTH_NET))" ] && [ -d $(SYNTH_DIR)/stages ]; then \
 	   cp -rl $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages; hints="'in/stages'"; else hints=""; fi; \
 	 if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
-	   echo "eqcheck: FAIL, the RTL leaves the values above open"; exit 1; fi; \
+	   echo "equivalence: FAIL, the RTL leaves the values above open"; exit 1; fi; \
 	 sed -e "s|@TOP@|$(TOP)|g" -e "s|@WALL@|$(EQ_WALL_S)|" -e "s|@HINTS@|$$hints|" -e "s|@GOLDEN_X@|free|" \
 	     -e "s|@LIBS@|$(foreach lib,$(EQ_LIBS),'$(lib)',)|" -e "s|,\]|]|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	@cd "$$(realpath $(EQ_DIR))" && eqcheck --config job.yaml; rc=$$?; \
-	 if [ $$rc = 0 ]; then echo "eqcheck: PASS"; else echo "eqcheck: FAIL (exit $$rc)"; exit 1; fi
+	 if [ $$rc = 0 ]; then echo "equivalence: PASS"; else echo "equivalence: FAIL (exit $$rc)"; exit 1; fi
