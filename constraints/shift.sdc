@@ -10,8 +10,9 @@ create_clock -name hclk -period 10000 [get_ports hclk]
 set_clock_uncertainty -setup 100 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [get_clocks hclk]
 
-# Scan shift is on in this mode. Holding scan_en high opens every clock gate
-# and puts every scan flop on its SI input.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, so that its paths are timed. The tester
+# changes it at a shift clock edge between shift and capture, and every SE
+# pin, clock gate test enable and port gate must settle within that cycle and
+# hold at the fast corner. Its south-edge budget is in common.sdc.
 
 source constraints/common.sdc

@@ -104,18 +104,18 @@ proc check_constraints {} {
   stage_note "check_setup clean, asynchronous inputs $::asynchronous_inputs aside"
 }
 
-# scan_en is held by case analysis in each mode, and the timer then gives
-# its whole buffer tree no slew. The tree switches at every change of mode,
-# and sign-off judges its slews, so repair and limit checks run with the port
-# free and the mode's level is put back afterwards. The level comes from the
-# mode's SDC.
+# scan_en is held by case analysis in the functional mode, and the timer then
+# gives its whole buffer tree no slew. The tree switches at every change of
+# mode, and sign-off judges its slews, so repair and limit checks run with the
+# port free and the mode's level is put back afterwards. The level comes from
+# the mode's SDC. The shift mode leaves the port free and times it.
 proc scan_enable_level {} {
   set channel [open $::sdc_file]
   set text [read $channel]
   close $channel
   set pattern "^set_case_analysis (\\d) \\\[get_ports $::scan_enable_port\\\]"
   if {![regexp -line $pattern $text -> level]} {
-    stage_fail "$::sdc_file sets no case analysis on $::scan_enable_port"
+    return ""
   }
   return $level
 }
@@ -123,9 +123,13 @@ proc scan_enable_level {} {
 proc with_scan_enable_free {body} {
   set level [scan_enable_level]
   set port [get_ports $::scan_enable_port]
-  unset_case_analysis $port
+  if {$level ne ""} {
+    unset_case_analysis $port
+  }
   set code [catch {uplevel 1 $body} result options]
-  set_case_analysis $level $port
+  if {$level ne ""} {
+    set_case_analysis $level $port
+  }
   return -options $options $result
 }
 

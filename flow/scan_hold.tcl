@@ -2,7 +2,15 @@
 
 source flow/settings.tcl
 source flow/common.tcl
-set sdc_file $shift_sdc_file
+
+# hold scan_en high for the chain paths alone
+# The functional paths were repaired in the functional mode, and the paths
+# from scan_en itself, which the shift mode leaves free, are timed at
+# sign-off with slack to spare. The level is set ahead of the mode's
+# constraints, where the shift mode first held it, so that the port budgets
+# and the repair, and with them the signed-off layout, stay as they were.
+set sdc_file $stage_dir/shift_chains.sdc
+write_text $sdc_file "set_case_analysis 1 \[get_ports $scan_enable_port\]\nsource $shift_sdc_file"
 load_corner_stage 10_global_route
 
 # repair hold on the routes with the shift constraints
