@@ -38,3 +38,20 @@ puts [read [set channel [open $report_dir/${report_tag}_skew.rpt]]]
 close $channel
 puts [read [set channel [open $report_dir/${report_tag}_limits.rpt]]]
 close $channel
+
+# report the paths from scan_en in shift mode
+# The port changes between shift and capture at a shift clock edge, so its
+# loads must settle within the cycle and hold at the fast corner.
+if {$report_mode eq "shift"} {
+  set enable_report $report_dir/${report_tag}_scan_enable.rpt
+  report_checks -from [get_ports $scan_enable_port] -path_delay max -corner slow -digits 1 > $enable_report
+  report_checks -from [get_ports $scan_enable_port] -path_delay min -corner fast -digits 1 >> $enable_report
+  foreach {kind corner} {max slow min fast} {
+    set path [lindex [find_timing_paths -from [get_ports $scan_enable_port] -path_delay $kind -corner $corner -sort_by_slack] 0]
+    if {$path eq ""} {
+      stage_fail "no timed path from $scan_enable_port"
+    }
+    stage_note [format "%s %s from %s: slack %.1f ps at %s" $corner [expr {$kind eq "max" ? "setup" : "hold"}] \
+      $scan_enable_port [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+  }
+}
