@@ -307,6 +307,17 @@ database.
 - Hold ``scan_en`` low in functional mode, because it also opens every clock gate, and high in
   shift. It drives exactly one BUFx2 at its pin on the south edge, so its load in the SS hand-off
   Liberty is 0.675 fF (0.688 fF in the ECO view).
+- On the tester ``scan_en`` changes between shift and capture, and it must be launched by the same
+  shift clock edge that reaches ``clk`` and ``hclk``. The shift constraints time it as a south-edge
+  input of ``clk``: it must arrive at the pin no later than 1.6 ns and no earlier than 0 ns after the
+  mean ``clk`` arrival at the registers, with a transition no slower than a BUFx2 driving it. Every
+  SE pin, clock gate test enable and port gate then settles within the 10 ns shift cycle, and holds
+  at FF. The chain of ``hclk`` (chain 7) takes ``scan_en`` on the same budget, so in shift the chip
+  must bring ``hclk`` to the block's registers at the same time as ``clk``. The final reports in
+  shift mode give the slack from ``scan_en`` (``final_shift_scan_enable.rpt``): on the signed-off
+  layout setup +6.21 ns and hold +25.0 ps, and on the ECO layout +6.20 ns and +25.9 ps, from the
+  flow's extraction. The hand-off Liberty views
+  model functional mode and carry no arc on ``scan_en``.
 - The scan ports are gated with ``scan_en`` at each end of a chain, by an AND after ``scan_in[k]``
   and before ``scan_out[k]``. The 1.6 ns budgets of the scan ports cannot be met in a 1 ns cycle, so
   the gates hold the port paths constant in functional mode and they are timed in shift only.
