@@ -316,11 +316,14 @@ and retires it when the transaction completes. The table holds line addresses in
   counting an allocation that is being placed. The home node sends no allocation in a cycle
   that follows a cycle in which ``fn_throttle`` was high. The two spare entries take the allocations
   that it can still send before it sees the throttle.
-- The banks write kept entries that find a free way or a match faster than one retire every other
-  cycle arrives during an inbound stream, so that load raises ``fn_throttle`` only when
-  ``FENCE_DEPTH`` or more transactions are in flight. Kept entries that are dropped share the
-  back-invalidate port with the beats' drops, one transfer in each cycle, and a stream of them can
-  fill the table sooner.
+- A bank writes at most one kept entry in every four cycles, and only in cycles that no lookup and
+  no inbound beat wants from it. An entry that is handed on waits for the bank of its set, and the
+  entries behind it wait too. Spread over the eight banks, kept entries that find a free way or a
+  match are written faster than one retire every other cycle arrives during an inbound stream, so
+  that load raises ``fn_throttle`` only when ``FENCE_DEPTH`` or more transactions are in flight.
+  Retires into one bank at more than one in every four cycles fill the table. Kept entries that are
+  dropped share the back-invalidate port with the beats' drops, one transfer in each cycle, and a
+  stream of them can fill the table sooner.
 - An allocation into a full table is dropped and sets STATUS.fence_overflow.
 
 Migration
@@ -368,6 +371,16 @@ Merge rate. While no lookup is offered, no fence or kept entry lies in the sets 
 ``bi_ready`` is high, the merge takes five beats in every seven cycles. A stream offered one beat per
 cycle into empty sets therefore keeps ``mi_ready`` high until the 64-beat buffer has filled, after
 about 200 beats, and from then on the buffer takes five beats in every seven cycles.
+
+Lookups take their bank ahead of the merge and the kept entries. While the home node sends lookups
+to one bank in every other cycle, and the other conditions above hold, a stream in ascending set
+order (one beat of that bank in every eight) is still merged at one beat in every two cycles or
+faster, and the kept entries of that bank are written in the bank's free cycles. Lookups to one bank
+in every cycle leave it no free cycle. The merge then stops at the first beat of that bank, and the
+kept entries stop at the first one of that bank that is handed on, so that kept entries of every
+bank stay in the table and can raise ``fn_throttle``. Once the lookups leave the bank a free cycle
+again, the merge and the kept writes go on, and ``fn_throttle`` falls when fewer than
+``FENCE_DEPTH`` entries are held.
 
 Outbound (wake-up)
 ~~~~~~~~~~~~~~~~~~
@@ -555,9 +568,10 @@ Where requests meet
      - Order free, and so is the order of their back-invalidates against each other and against those
        of beats
    * - Lookups of one bank in every other cycle during an inbound migration
-     - A kept write needs its bank free in two cycles in a row, so such a stream holds off the kept
-       entries of that bank. They stay in the table, which can fill and raise ``fn_throttle`` until the
-       stream stops.
+     - The bank's free cycles serve the merge first and its kept entries next (see Merge rate)
+   * - Lookups of one bank in every cycle during an inbound migration
+     - The merge and the kept entries wait until the lookups leave the bank a free cycle, and
+       ``fn_throttle`` can rise meanwhile (see Merge rate)
    * - Retires faster than the banks write kept entries
      - The table hands on at most one kept entry in each cycle, and each write is a read-modify-write
        in the bank of its set. Retires at a higher rate during an inbound migration fill the table with

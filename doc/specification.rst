@@ -379,8 +379,9 @@ direction.
   register directly.
 - Kept entries use only bank cycles that lookups and the engines leave free. A writer needs a load,
   a read, a merge into its held row and a write, so each slice takes a kept entry at most every fourth
-  cycle, and the stage hands on at most one per cycle. A retire every other cycle is therefore absorbed unless its sets crowd
-  into few banks.
+  cycle, and the stage hands on at most one per cycle. A retire every other cycle is therefore
+  absorbed unless more than one retire in every four cycles falls into one bank. An entry that waits
+  in the stage for its bank holds back the entries of the other banks behind it.
 - Outbound, the walk also needs one read and at most one write per row, and ``mo_ready`` drives the
   enable of the output register directly, so a beat can leave in every cycle. A registered
   ``mo_ready`` would allow a beat only every second cycle, which gives 8,192 entries in 4,095 cycles
