@@ -173,3 +173,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - ``SIGNOFF ERROR: CI and releases compare figures with the record``, because ``--record``
        went with ``--release``
      - *Release 1.0*
+   * - ``scan_en`` timed in shift mode, both released layouts rebuilt at 98d8050 (byte-identical),
+       sign-off of slack and electrical on both
+     - GDS of both layouts, sign-off of timing groups
+     - +50.4 and +41.8
+     - 0
+     - +12.5 and +12.7; from ``scan_en`` +22.6 and +25.6
+     - 0
+     - 0
+     - setup from ``scan_en`` +6,227 and +6,211 ps
+     - *scan_en timed in shift mode*
