@@ -184,7 +184,8 @@ Directory entry
 ---------------
 
 The directory has 2,048 sets of four ways. A line address L (34 bits) selects set L[10:0]; its tag is
-L[33:11]. Streams and the SRAMs use the same 32-bit entry.
+L[33:11]. Set s is held in bank s[2:0], one of eight. Streams and the SRAMs use the same 32-bit
+entry.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +309,9 @@ and retires it when the transaction completes. The table holds line addresses in
   once. Among the kept entries that may be written, the table hands
   the one with the lowest line address on towards its bank, at most one in each cycle, and the entry
   leaves the table as it is handed on. A bank writes one kept entry at a time, in the order handed
-  on, so two kept entries of one set are written lowest line address first.
+  on. Two kept entries of one set that may both be written are therefore written lowest line
+  address first, and an entry that may be written does not wait for a lower line of its set that
+  still waits.
 - A conservative entry that finds no free way and no match is dropped into a back-invalidate
   transfer of its own for that set, in slot 0 with the other slots zero.
 - The table has ``FENCE_DEPTH`` + 2 entries. ``fn_throttle`` is registered and is high while
@@ -375,7 +378,8 @@ about 200 beats, and from then on the buffer takes five beats in every seven cyc
 Lookups take their bank ahead of the merge and the kept entries. While the home node sends lookups
 to one bank in every other cycle, and the other conditions above hold, a stream in ascending set
 order (one beat of that bank in every eight) is still merged at one beat in every two cycles or
-faster, and the kept entries of that bank are written in the bank's free cycles. Lookups to one bank
+faster, counted over any 1,000 cycles once the buffer has filled, and the kept entries of that bank
+are written in the bank's free cycles. Lookups to one bank
 in every cycle leave it no free cycle. The merge then stops at the first beat of that bank, and the
 kept entries stop at the first one of that bank that is handed on, so that kept entries of every
 bank stay in the table and can raise ``fn_throttle``. Once the lookups leave the bank a free cycle
@@ -563,7 +567,8 @@ Where requests meet
        beats taken in the cycle of the retire or later is free. When the set is full, the entry that
        comes second is the one dropped into a back-invalidate.
    * - Two kept entries of one set
-     - Lower line address first when both wait in the table, otherwise in the order of their retires
+     - Lower line address first when both may be written while they are in the table, otherwise in
+       the order of their retires
    * - Kept entries of different sets
      - Order free, and so is the order of their back-invalidates against each other and against those
        of beats

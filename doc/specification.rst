@@ -246,9 +246,22 @@ retire has returned for its merge. It hands the lowest kept entry that is not be
 stage in the crossbar, at most one in each cycle, and the entry leaves the table as it is handed on.
 The stage passes the entry to the bank slice of its set once that slice's kept-entry writer is free
 and no engine write of the row is outstanding. The writer reads the row in a cycle that no lookup or
-engine access wants, merges the entry into the SRAM output and writes the row back in the next cycle,
-or reads it again when that cycle is taken. An entry that finds neither a matching way nor a free way
-is dropped into a back-invalidate of its own. The eight slices write in parallel.
+engine access wants, merges the entry into the SRAM output, holds the merged row and writes it in
+a later such cycle. From its load until that write the writer claims the row, and an engine read of
+the row waits. An entry that finds neither a matching way nor a free way is dropped into a
+back-invalidate of its own. The eight slices write in parallel.
+
+The pipeline protocol model follows these tables cycle by cycle (*Chitose-SDH protocol models*). Where
+the documents left a choice, these readings were taken and the design follows them:
+
+- Two kept entries of one set are handed on lowest line first when both may be written while they
+  are in the table. An entry that may be written is not held back by a lower line of its set that
+  still waits for a beat, so the two are then written in the order of their retires.
+- The order of writes to a row is the order of its reads: the engine's read at its pop from the
+  crossbar's queue, the writer's at its READ grant. No row is read for a write while an earlier read
+  of it is unwritten.
+- A kept entry leaves the throttle count as it is handed on, and the throttle is registered from the
+  table after the cycle's removal and placement.
 
 A kept entry counts toward the throttle and STATUS.fence_count only until it is handed on. The
 closing step still waits for it in the stage and the slices, and for its back-invalidate. Outside
@@ -415,7 +428,9 @@ reset alone does is given in *Chitose-SDH interface*, section Resets.
 
 Clock gates (ICGx1 with the test enable on ``scan_en``) sit in front of the wide registers of the
 fence table, the replay queue, the crossbar's kept stage, each bank slice and each engine's datapath.
-Valid bits, counters and state stay on the free clock.
+Valid bits, counters and state stay on the free clock. The functional mode holds ``scan_en`` at 0.
+The shift mode leaves it free and times it on its south-edge budget, because the tester changes it
+between shift and capture at a shift clock edge.
 
 Full scan uses eight chains, stitched after placement. Chain 7 holds the ``hclk`` registers and chains
 0 to 6 the ``clk`` registers, balanced within 10%. Synchronizer stages and the reset synchronizer stay
@@ -575,7 +590,7 @@ The time left inside the block is the period less the external delay and the set
    * - ``scan_*``, each way, in shift mode
      - 1,600
      - 10,000 - 1,600 - 100 = 8,300 at least
-     - chain ends
+     - chain ends, and ``scan_en`` to every SE pin, clock gate test enable and port gate
 
 The lookup's input and output delays together take 650 ps, 65% of the cycle. A path from
 ``lk_req_addr`` to ``lk_rsp_core_mask`` through logic would have only 35% of the cycle, or 320 ps after
