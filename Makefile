@@ -15,8 +15,10 @@ all: place
 include $(sort $(wildcard tools/*.mk))
 
 # Protocol models, outside CI
+# The five checks run side by side, three threads each, to stay within five
+# minutes.
 model:
-	$(MAKE) -C model all
+	$(MAKE) -C model -j 5 all
 
 # Testbench runs, built and judged by the sign-off command
 bench:

@@ -3,28 +3,32 @@ Chitose-SDH protocol models
 
 Two Murphi models check the snoop-to-directory handoff before the RTL of the lookup, fence and
 migration units is written. ``model/messages.m`` follows the messages between the home node, the
-unit and two clusters. ``model/pipeline.m`` follows the lookup pipeline, the fence table and the merge
-head cycle by cycle. Both are checked with Rumur. They are built from Chitose-SDH interface and
-Chitose-SDH microarchitecture, and where those leave a choice the choice is listed at the end of this
-page.
+unit and two clusters. ``model/pipeline.m`` follows the lookup pipeline, the fence table, the inbound
+engine, the crossbar's queues and the kept-entry writers of two bank slices cycle by cycle. Both are
+checked with Rumur. They are built from Chitose-SDH interface and Chitose-SDH microarchitecture, and
+where those leave a choice the choice is listed at the end of this page.
 
 Running the models
 ------------------
 
 You need ``rumur`` (Debian package ``rumur``) and a C compiler. From the top of the repository, run::
 
-   make -C model
+   make model
 
-It generates each checker, compiles it with ``-O2 -mcx16``, runs it with four threads and prints the
-state count, the wall time and PASS or FAIL. A model that finds an error, runs past 300 seconds or
-cannot be built fails the target. Logs and generated checkers go to ``build/model`` (set ``BUILD`` to
-move them).
+It generates each checker, compiles it with ``-O2 -mcx16``, runs the five checks side by side with
+three threads each and prints the state count, the wall time and PASS or FAIL. The whole target
+takes under four minutes on a 15-core machine. The pipeline model is checked at four sizes, which
+``model/Makefile`` sets by overriding constants of ``model/pipeline.m`` (list ``SIZES``). To run one
+size alone, name it, for example ``make -C model pipeline_rows``. A model that finds an error, runs
+past 300 seconds or cannot be built fails the target. Logs and generated checkers go to
+``build/model`` (set ``BUILD`` to move them).
 
 To see the counterexamples listed below again, run::
 
    make -C model variants
 
-Each variant undoes one rule of a model, and the target fails unless every variant finds its error.
+Each variant undoes one rule of a model, at the size given in ``VARIANTS``, and the target fails
+unless every variant finds its error.
 
 Message model
 -------------
@@ -85,31 +89,68 @@ Pipeline model
 
 The pipeline model steps every register of the lookup path once per ``clk`` cycle: the request
 register (cycle 1), the check stage (cycle 2), the result stage (cycle 3) and the response register
-(cycle 4), the replay queue, the registered ``lk_req_ready``, the fence port registers, the table
-counts by line and state, the throttle and the merge engine with its head, two read stages, the
-write, the row list and the back-invalidate register. Every port input is chosen freely in every
-cycle, within the rules that the home node keeps.
+(cycle 4), the replay queue, the registered ``lk_req_ready``, the fence port registers, the sorted
+fence table with its behind bits and slots, and the throttle. Behind the table it steps the kept
+stage, one kept-entry writer per bank with its held row and claim, the inbound buffer and merge
+head, the engine's read register, the crossbar's two-entry read and write queues with their pop
+rule, the read return and the two merge stages, the engine's write register and row list, and the
+back-invalidate side: the beats' drop queue, the two-place queue of dropped kept entries, the turn
+between them, ``drop_turn`` and the port register. Each bank is granted in the order lookup, engine
+write, engine read, kept access. The home node chooses every port input freely in every cycle,
+within its obligations (``fn_throttle`` included), and so do the cluster (when it offers a beat)
+and the receiver of back-invalidates (``bi_ready``).
+
+The directory is cut down to two banks with one set each. Set 0 (bank 0) holds lines 0 and 1, set 1
+(bank 1) holds line 2, and each set has two ways. This is the smallest size at which a kept write, an
+inbound beat and a lookup meet on one set and one bank while another bank can hold the kept stage.
+Two lines in one set are needed for two kept entries of one set, and two ways for a set that is
+full only after a beat or a kept entry has taken its free way. A second bank is needed for an entry
+that waits in the stage for its own bank while entries of the other bank wait behind it, for the
+write queue holding two banks' writes, and for the turn between the banks' dropped entries. A second
+row in a bank would only exercise the row compares of the claim and the stage, which are equality
+compares, so it was left out.
+
+The cluster's image has one beat per set: line 0 (state 3) and line 1 (state 1) in set 0, line 2
+(state 2) in set 1. The model's sizes are given below. The first column is the size as written in
+``model/pipeline.m``.
 
 .. list-table::
    :header-rows: 1
 
    * - Size
-     - Value
-   * - Lines
-     - 2, in one set of 2 ways
-   * - ``FENCE_DEPTH``
-     - 2 (four entries)
-   * - Replay queue
-     - 2 entries, with the ready rule scaled to that size
+     - ``pipeline``
+     - ``pipeline_rows``, ``pipeline_rows_marked``
+     - ``pipeline_lookups``
    * - Lookups per run
+     - 1
+     - 1
      - 3
    * - Allocations per run
-     - 4, each retired at the port one cycle or more after it was sent
-   * - Inbound beat
-     - one beat with the migrating cluster's entries for both lines
-   * - Start rows
-     - empty, one or two ways of the other cluster, a way with a parity error, or a way of the
-       migrating cluster
+     - 3, to lines 0 to 2
+     - 2, to lines 0 to 2
+     - 4, to lines 0 and 1
+   * - Inbound beats
+     - 2, set 1 first
+     - 2, either order
+     - none
+   * - Start rows of set 0
+     - one way of the other cluster
+     - empty, one or two ways of the other cluster (``pipeline_rows``), or a way with a parity
+       error or a way of the migrating cluster (``pipeline_rows_marked``)
+     - empty, one or two ways of the other cluster
+   * - Start rows of set 1
+     - empty
+     - both ways of the other cluster
+     - empty
+   * - What it is for
+     - kept entries against beats, lookups and each other
+     - the merge rule and drops over every start row
+     - the lookup checks of the earlier model, with kept entries written in bank 0
+
+Throughout, ``FENCE_DEPTH`` is 2 (four table entries) and the replay queue has 2 entries, with the
+ready rule scaled to that size. Three allocations are the fewest at which two kept entries of one set
+can wait in the table while a third holds the stage. Larger budgets did not finish in 300 seconds:
+three lookups and four allocations with both beats exceeded 12 million states.
 
 The model checks these properties:
 
@@ -121,19 +162,48 @@ The model checks these properties:
 - No lookup misses the retire of its line: a queued lookup that is not woken, or a fenced lookup
   that is entering the queue, always has an ACTIVE entry of its line.
 - The replay queue never overflows, and no accept collides with a re-entering lookup.
-- No job passes the merge head while an allocation sent in an earlier cycle is not yet retired.
-- The fence table never overflows while the home node keeps the throttle rule.
-- Once the ports have been quiet for 24 cycles, the pipeline, the queue, the fence table and the
-  engine are empty and the directory set equals the merge rule applied to the jobs in the order in
-  which they passed the merge head.
+- No beat passes the merge head while an allocation of its set sent in an earlier cycle is not yet
+  retired.
+- The fence table never overflows while the home node keeps the throttle rule, and the crossbar's
+  and the engine's queues never overflow.
+- Data: no row is read for a write (by the engine or a writer) while an earlier read of it has not
+  been written yet, and every engine write and kept write equals the merge rule applied, in the order
+  of those reads, to the rows as they started.
+- Order: a kept entry is read for its write only after every beat of its set taken at the port in an
+  earlier cycle than its retire. A kept entry is not handed on while a lower line of its set waits in
+  the table, unless that entry retired later and waits for a beat that the first need not wait for
+  (see Decisions).
+- Ownership: whenever the closing step could end (every beat written, the table, the stage and the
+  writers empty, no back-invalidate pending), every line of the image and every line that has had a
+  fenced transaction is listed in the directory for the migrating cluster, with presence 1111 for a
+  fenced line, or its set has a way with a parity error, or a back-invalidate of the line has been
+  accepted since its last retire.
+- No deadlock, and the pipeline, the queues, the table, the stage, the writers and the
+  back-invalidate side are empty within 32 cycles of the last port event. The clock then stops.
 
 The model keeps the inbound migration open throughout, so every retire turns its entry KEPT. It
-leaves out the closing step, the ``clk`` reset, more than one set and the lookup's directory data.
+leaves out the closing step and its counter, the ``clk`` reset, the lookup's directory data and the
+outbound engine. Parts of the design are abstracted as follows:
+
+- A beat is written into the buffer in the cycle after it is taken and may pass the head in the
+  next cycle. The head check is taken in the cycle of the pass, as the interface states it. The
+  design spends two or three more cycles on the beat queue, the front register and the registered
+  check.
+- With one beat per set, the engine's row list never holds the head back, and the read queue's hold
+  behind the second write entry never acts. Neither is checked.
+- The engine's credits, its five-place write and back-invalidate queues and the readies of the
+  crossbar's queues never fill with two beats, so they are not modelled beyond an overflow check.
+- Presence is either the beat's or 1111, and a way's tag is its line. Parity is only the error flag
+  of a start row.
+- The writers, the stage and the back-invalidate queues are modelled with their states and stall
+  conditions as Chitose-SDH microarchitecture gives them. The writer's MERGE step is computed at its
+  read, and the held row is kept until the write.
 
 Results
 -------
 
-The figures below are from ``make -C model`` with Rumur v2025.02.02 and four threads.
+The figures below are from ``make model`` with Rumur v2025.02.02, five checks side by side with three
+threads each. The target took 3 minutes 27 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -146,21 +216,38 @@ The figures below are from ``make -C model`` with Rumur v2025.02.02 and four thr
    * - ``messages.m``
      - 7,947,097
      - 27,540,105
-     - 60 s
+     - 101 s
      - no error
-   * - ``pipeline.m``
-     - 8,819,028
-     - 76,197,061
-     - 134 s
+   * - ``pipeline``
+     - 3,323,917
+     - 10,356,521
+     - 177 s
+     - no error
+   * - ``pipeline_rows``
+     - 2,942,632
+     - 8,241,023
+     - 172 s
+     - no error
+   * - ``pipeline_rows_marked``
+     - 1,872,685
+     - 5,268,208
+     - 118 s
+     - no error
+   * - ``pipeline_lookups``
+     - 4,016,217
+     - 15,066,099
+     - 200 s
      - no error
 
-These results hold only within the sizes and budgets above. Rumur's own liveness check was tried on
-an earlier version of the message model and did not finish in five minutes, so liveness is checked
-through the run budgets and deadlock detection instead.
+The times were taken while other jobs shared the machine. These results hold only within the sizes
+and budgets above. Rumur's own liveness check was tried on an earlier version of the message model
+and did not finish in five minutes, so liveness is checked through the run budgets and deadlock
+detection instead.
 
-To show that the pipeline checks can fail, each stall or bypass was taken out of a copy of the
-model, one at a time. Every copy failed, with the event sequence shown. Only the row-list copy is
-part of ``make -C model variants``. The others were edited by hand and are not kept.
+To show that the lookup checks can fail, each stall or bypass of the lookup path was taken out of a
+copy of the earlier version of the model (one set, kept entries written at the merge head), one at a
+time. Every copy failed, with the event sequence shown. These copies were edited by hand and are not
+kept. Their parts of the model are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +273,54 @@ part of ``make -C model variants``. The others were edited by hand and are not k
    * - One of the two spare fence entries
      - Allocation into a full table
      - 0, 1, 2, 3: allocate A into an empty table.
-   * - Row list
-     - Back-invalidate register busy (a second job read the row before the first wrote it)
-     - Row full of the other cluster. 0: allocate A. 1: retire A. 2: the beat is offered.
+
+The rules of the kept-entry path are variants of ``make -C model variants``. Each is listed below
+with the check that fails and the events of its counterexample. Cycles are port cycles, and lines
+are named by number. Unless noted, the runs use the size ``pipeline`` (set 1 streamed first, set 0
+starting with one way of the other cluster).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failed check
+     - Events (cycle: ports and tables)
+   * - ``no_claim`` (no read hold)
+     - Row read while an earlier read of it is not yet written
+     - 0: beat of set 1 taken. 1: allocate 2. 2: allocate 0, retire 2. 3: retire 0. 4: beat of set
+       0 taken. 5: entry 0 is ready and handed on to the stage (entry 2 waits for set 1's beat). 6:
+       the stage goes on to writer 0, and set 0's beat passes the head. 7: writer 0 reads the row,
+       and the beat's read enters the read queue. 8: the writer waits in WRITE, and bank 0 takes the
+       beat's read of the same row.
+   * - ``stage_row_list`` (stage without the row-list test)
+     - Row read while an earlier read of it is not yet written
+     - 0: beat of set 1 taken. 1: allocate 1, beat of set 0 taken. 2: retire 1, which is behind
+       set 0's beat. 4: set 0's beat passes the head. 8: its row returns, and entry 1 is ready. 9:
+       entry 1 enters the stage. 10: the stage goes on to writer 0 while the beat's write is in the
+       engine's write register. 11: the writer reads the row before that write.
+   * - ``stage_write_queue`` (stage without the write-queue test, two lookups)
+     - Row read while an earlier read of it is not yet written
+     - 0: beat of set 1 taken. 1: allocate 1, beat of set 0 taken. 2: allocate 2, retire 1
+       (behind set 0's beat). 3: lookup 2, which is fenced. 9: retire 2, which wakes the lookup,
+       and entry 1 enters the stage. 10: lookup 2. 11: set 1's write at the head of the write queue
+       is held by that lookup, and set 0's write enters behind it. 12: the woken lookup re-enters
+       and holds bank 1 again, and the stage goes on to writer 0. 13: bank 0 is free, so the writer
+       reads row 0 ahead of set 0's queued write.
+   * - ``no_set_behind`` (retire does not restart its set's behind entries, set 0 streamed first)
+     - Kept entry handed on ahead of a lower line of its set
+     - 0: beat of set 0 taken. 4: allocate 0, beat of set 1 taken. 5: allocate 1, retire 0, which
+       waits for set 1's beat (the newest) as set 0's row returns. 6: retire 1,
+       which finds no beat of set 0 buffered and is ready at once. 8: entry 1 is handed on while
+       entry 0 still waits (finding C7 of the design review).
+   * - ``literal_order`` (order check as Where requests meet was first written)
+     - Kept entry handed on ahead of a lower line of its set
+     - See counterexample 7 below. The design hands the entries on in this order as specified.
 
 Counterexamples
 ---------------
 
 Each entry gives the events in order. Unless noted, the documents as written allow the sequence.
-Numbers 1 to 4 are variants of ``make -C model variants``. Numbers 5 and 6 came from the first
+Numbers 1 to 4 and 7 are variants of ``make -C model variants``. Numbers 5 and 6 came from the first
 version of the message model. They are covered by the rules added for numbers 1 and 2 and by the
 home node's behaviour after a reset.
 
@@ -255,8 +381,27 @@ home node's behaviour after a reset.
    WAIT_COMMIT and COMMIT, and the cluster becomes RESIDENT holding line 0 with no directory
    entry. The rule added for number 1 prevents it.
 
-The row-list variant in the pipeline table is not allowed by the documents, which require the row
-list. The other pipeline sequences are cases of Chitose-SDH interface, Where requests meet.
+7. Kept entry handed on ahead of a lower line of its set (pipeline model). The home node allocates
+   line 2 in cycle 0 and retires it in cycle 1, when set 1's beat is taken. Entry 2 enters the kept
+   stage in cycle 3 and waits there until set 1's write has reached the SRAM (``stage_listed``, then
+   the write queue). Line 1 is allocated in cycle 6 and retired in cycle 7, the cycle in which set
+   0's beat is taken, so entry 1 need not wait for that beat. It is ready, but stays in the table
+   behind the stage. Line 0 is allocated in cycle 9 and retired in cycle 10, so entry 0 waits behind
+   set 0's beat. In cycle 12 the stage goes on to writer 1 and the table hands on entry 1, the lowest
+   ready entry, while entry 0 of the same set still waits in the table. Entry 1 is therefore written
+   before entry 0. Chitose-SDH interface, Where requests meet, said at first that of two kept
+   entries of one set the lower line goes first when both wait in the table. Its section Fence
+   table says that an entry that does not wait may be written at once and that the lowest of the
+   entries that may be written is handed on, which is what the microarchitecture builds. The two
+   rules disagreed in this sequence, and the order decides which entry is dropped when the set has
+   one free way left. The interface now gives the Fence table reading in both places (lower line
+   first when both may be written while they are in the table, otherwise in the order of their
+   retires). The model checks that reading, and the variant ``literal_order`` checks the earlier
+   wording.
+
+The variants of the kept-entry path in the pipeline table are not allowed by the documents, which
+require the read hold, both tests of the stage and the shared wait of a set's behind entries. The
+lookup sequences in the pipeline table are cases of Chitose-SDH interface, Where requests meet.
 
 Decisions and open points
 -------------------------
@@ -271,12 +416,20 @@ The following readings were taken where the documents leave a choice.
   cycle t+1.
 - A retire processed in cycle w lowers ``lk_req_ready`` in cycle w+1, and the woken lookup is in
   the request register in cycle w+2. Several woken lookups re-enter in consecutive cycles.
-- Kept-retire jobs wait at the merge head like beats, one at a time, as the design wrote them when
-  the model was built. The design now writes kept entries in the bank slices (Chitose-SDH
-  microarchitecture, Kept-entry writes), which the model does not follow.
-- The throttle counts the allocation register. The home node sends no allocation in a cycle that
-  follows a cycle with the throttle high. Four allocations in consecutive cycles then fill exactly
-  ``FENCE_DEPTH`` + 2 entries.
+- Two kept entries of one set are judged on the table as it stood in the cycle of the hand-on. An
+  entry may be handed on while a lower line of its set is KEPT, only if that lower entry is behind and
+  retired after it. This is the reading that the interface's Fence table and the microarchitecture
+  give (an entry that does not wait may be written at once), and which Where requests meet now
+  states too (counterexample 7).
+- The order of writes against which the data check is taken is the order of the row reads (the
+  engine's read at its pop, the writer's READ grant). A kept entry that is dropped does not change
+  the expected row.
+- The throttle is registered from the table after its removal and placement, as the microarchitecture
+  gives it. A kept entry leaves the count when it is handed on. The home node sends no allocation in
+  a cycle that follows a cycle with the throttle high.
+- A kept entry counts as owned from its write, or from the acceptance of its back-invalidate after the
+  line's last retire. A way with a parity error in the set counts as coverage, because lookups then
+  report every core of the cluster.
 - In the message model the home node snoops every powered cluster whose response is empty, because
   an AWAKE cluster answers its own snoops. The home node must therefore know which clusters are
   powered, which a response cannot tell it (RESIDENT with no presence and AWAKE both report no
@@ -287,8 +440,9 @@ The following readings were taken where the documents leave a choice.
   not modelled.
 - A cluster completes every snoop and back-invalidate that it has received while it is powered,
   and its filter is lost when it is powered down, while its L3 keeps its lines.
-- The engine lets no job pass the head while the back-invalidate register is full. The
-  microarchitecture has a back-invalidate queue instead, which was not modelled.
+- While a beat's drops and a dropped kept entry both wait for the back-invalidate port, they take
+  turns as the microarchitecture gives it. ``kb_take`` is high while fewer than two dropped kept
+  entries wait, and the receiver may hold ``bi_ready`` low until the ports are done.
 
 These points are open:
 
@@ -300,6 +454,9 @@ These points are open:
   take that stale beat, whose ``mi_last`` closes the stream early. The model assumes that the
   cluster withdraws the beat, and this was not checked.
 - Retires with the inbound migration closed and the closing counter are not covered by the pipeline
-  model, and neither are the kept-entry writers of the bank slices, their stage in the crossbar and
-  the read hold on a row that a writer claims. Their cases were worked in the closure review
-  (Chitose-SDH design review, C1 and C7 to C9) and are judged by the testbench's reference model.
+  model. The ownership check stands in for the closing step: it holds whenever the step could end.
+- The pipeline model checks the kept-entry path with one lookup and three allocations, and the lookup
+  checks with three lookups, four allocations and no beats. Cases that need more of both at once,
+  such as lookups to one bank in every cycle during a stream, are left to the testbench. The rate
+  figures of the interface (Merge rate, one kept entry per bank in every four cycles) are not
+  checked by the models.
