@@ -56,7 +56,6 @@
       "+test=workload",
       "+test=latency",
       "+test=fence",
-      "+test=replay",
       "+test=throttle",
       "+test=parity",
       "+test=backinv",
@@ -64,7 +63,8 @@
       "+test=migrate",
       "+test=regs",
       "+test=reset_clk",
-      "+test=reset_hclk"
+      "+test=reset_hclk",
+      "+test=one_bank"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,7 +23,8 @@ copy of the RTL, point ``RTL_LIST`` at the copy's file list (the default is ``rt
 ``BUILD_DIR`` at a folder of its own.
 
 To repeat one run by hand, you start ``build/tb/obj/bench +test=NAME +period_ns=1``. A run accepts
-``+seed=N``; without it each test uses a fixed seed of its own. A run passes when its last line is
+``+seed=N``. Without it each run uses a fixed seed of its own, and the second part of a run (see Runs)
+a fixed seed of the part's name. A run passes when its last line is
 ``BENCH PASS``. Every mismatch is printed as a line starting with ``ERROR cycle N``, and the run ends with
 ``BENCH FAIL`` after 40 of them or at the end of the test.
 
@@ -118,7 +119,10 @@ one way. The bench tests them as stated here.
   merged in the order in which they were taken, and a kept entry after every beat of its set taken in an
   earlier cycle than its retire, in either order against later beats. Of two kept entries of one set,
   the one retired first goes first when its line is lower. The lower one goes first when the one retired
-  first still surely waits at the later retire. Any other pair may come in either order.
+  first still surely waits at the later retire. Any other pair may come in either order. For such a
+  pair the interface puts the lower line first only when the entry retired first was still in the table
+  once the other one could be written. The ports do not show when the table hands an entry on, so the
+  bench accepts both orders.
 - The model follows every order of the writes into a set that these rules allow, and drops an order as
   soon as a back-invalidate, an outbound beat or STATUS.phase disagrees with it. Lookups may read the row
   of any remaining order. Orders that leave the same row and owe the same back-invalidates are merged
@@ -134,8 +138,8 @@ one way. The bench tests them as stated here.
   cycle after the last of these fences is retired.
 - The closing step ends no earlier than D cycles after the last response and the last retire, counting
   one cycle of slack. It must end within 200 cycles after that, after the last cycle in which a kept
-  entry surely waited and after the last back-invalidate was taken, plus two cycles for each kept entry
-  not yet shown to have left the table.
+  entry surely waited and after the last back-invalidate was taken, plus four cycles for each kept entry
+  not yet shown to have left the table, since a bank writes at most one kept entry in four cycles.
 - A fence entry counts for the closing step from the cycle after the one in which it is placed, as it does
   for lookups, and a kept entry while it surely waits. When ``lk_req_ready`` rises in cycle t+1 with no
   lookup in flight, no entry may be held in cycle t, and the table must have been empty, and no
@@ -146,13 +150,23 @@ one way. The bench tests them as stated here.
 - STATUS.phase may read IN_STREAM or IN_DRAIN between the beat with ``mi_last`` and WAIT_COMMIT, since
   the interface does not say when IN_STREAM ends.
 - Reserved STATUS bits read zero.
+- The merge rate of one beat in two cycles under lookups of one bank in every other cycle is counted
+  at ``mi_ready`` over every 1,000 cycles from the first cycle in which the full buffer holds a beat back
+  up to the last beat, with one beat of slack. A shorter stretch counts as one window. The home node
+  then retires into that bank at most once in four cycles.
+- The interface gives no time for the merge, the kept writes and ``fn_throttle`` to recover once the
+  lookups leave a bank a free cycle again. The bench allows 4,000 cycles for ``fn_throttle`` to fall and
+  as much for the rest of the stream, and treats a longer wait as a deadlock.
 
 Runs
 ----
 
 Each run is one plusargs entry, ``+test=NAME``. Every run starts both resets together, waits for
-STATUS.init_done and reads ``FENCE_DEPTH`` from PARAM. The last column names the sections of the
-Chitose-SDH interface document that the run covers, and the cases of its section Where requests meet.
+STATUS.init_done and reads ``FENCE_DEPTH`` from PARAM. The ``fence`` and ``backinv`` runs have a second
+part each, ``replay`` and ``kept_order``, which starts in the same way and draws from a seed of its own
+name, so that a change to the first part leaves its stimulus alone. A run prints one ``BENCH PASS`` or
+``BENCH FAIL`` line for both parts. The last column names the sections of the Chitose-SDH interface
+document that the run covers, and the cases of its section Where requests meet.
 
 .. list-table::
    :header-rows: 1
@@ -177,15 +191,13 @@ Chitose-SDH interface document that the run covers, and the cases of its section
      - Allocations one cycle either side of lookups of their line, retires from two cycles before to three
        after a lookup, a second retire at one to seven cycles after the first for a replayed lookup, an
        allocation and a retire of one line in one cycle, two allocations of one line, and inbound beats
-       that reach the merge head after an allocation in their set.
-     - Fence table, Lookup (fenced lookups). Cases: lookup and allocation, lookup and retire, retire one
-       to three cycles after a fenced lookup, inbound beat and allocation, allocation and retire in one
-       cycle, two allocations of one line.
-   * - ``replay``
-     - The replay queue filled to 5, 6 and 7, unfenced lookups back to back against it, fenced lookups
-       offered every cycle until the queue is full, then retires under fresh lookups.
-     - Lookup (fenced lookups, ``lk_req_ready``). Exactly eight fenced lookups are accepted while
-       nothing retires.
+       that reach the merge head after an allocation in their set. The ``replay`` part then fills the
+       replay queue to 5, 6 and 7, offers unfenced lookups back to back against it and fenced lookups in
+       every cycle until the queue is full, and retires under fresh lookups. Exactly eight fenced
+       lookups must be accepted while nothing retires.
+     - Fence table, Lookup (fenced lookups, ``lk_req_ready``). Cases: lookup and allocation, lookup and
+       retire, retire one to three cycles after a fenced lookup, inbound beat and allocation, allocation
+       and retire in one cycle, two allocations of one line.
    * - ``throttle``
      - ``FENCE_DEPTH`` - 1 allocations, then allocations every cycle until the home node sees the
        throttle, one allocation into the full table, every retire, and an allocation and a retire in every
@@ -212,8 +224,28 @@ Chitose-SDH interface document that the run covers, and the cases of its section
        entry must have left the table once they have been taken. Then a kept entry that finds its set
        full is retired as the closing step starts, and the sink is held off for 200 cycles, through which
        the cluster must stay MIGRATING_IN.
+
+       The ``kept_order`` part places two kept lines in each of four sets whose beat leaves one way
+       free, so that the entry written second is dropped into a back-invalidate of its own. The lower or
+       the higher line is retired first. In two sets the beat of the set merges between the retires
+       while a beat of another set, held at the merge head by a fence, keeps the first entry waiting. In
+       the other two sets both entries wait for the beat of their set. Both entries may be written
+       together in every case, so the higher line must be the one dropped, and after COMMIT the lower
+       line must read all four cores and the higher one none.
+
+       Last, it plays counterexample 7 of the pipeline model (Chitose-SDH protocol models), with lines
+       0 to 2 in ascending order, lines 0 and 1 in set a and line 2 in set b of another bank. Line 2 is
+       retired in the cycle in which the beat of set b is taken, line 1 in the cycle in which the beat
+       of set a is taken, and line 0 three cycles later while that beat is still buffered. The beat of
+       set a leaves one way free. A kept line of a third set in the bank of set b is retired one cycle
+       before line 2, so that the bank's writer is busy while line 2 enters the kept stage and line 2
+       then waits there for the write of set b. The sequence runs once as it is and once with lookups of
+       the bank of set b in every cycle until 31 cycles after line 0 is retired. Either line 0 or line 1
+       may be dropped, and after COMMIT the other one, line 2 and the third line must read all four
+       cores.
      - Migration (inbound steps 3 to 6), Fence table (kept entries), Registers (phase, fence_count).
-       Case: lookup and inbound merge of the same set.
+       Cases: lookup and inbound merge of the same set, two kept entries of one set, kept-retire write
+       and inbound beats of the same set.
    * - ``closing``
      - COMMIT with a drain time of 40 cycles while snoops arrive every other cycle and the home node
        fences every line that they name and retires it 3 to 12 cycles later, so that kept entries are
@@ -262,6 +294,22 @@ Chitose-SDH interface document that the run covers, and the cases of its section
        has been taken, with the first transfer in the first cycle after ``hresetn`` rises and snoops all
        along.
      - Resets (``hresetn`` alone), Registers.
+   * - ``one_bank``
+     - Three inbound migrations, each streaming one entry into every set from 0 to 1023 in ascending
+       order, while the home node snoops lines of one bank and fences every fourth snoop, retired 20 to
+       40 cycles later and at least four cycles after the previous retire. Cluster 0 streams with a beat
+       offered every cycle under snoops every other cycle to sets above 1023. The run fails when
+       ``fn_throttle`` rises, or when fewer than one beat in two cycles is taken over any 1,000 cycles
+       from the first cycle in which the buffer holds a beat back to the last beat. Cluster 1 streams
+       under snoops every other cycle from 32 sets behind the last beat taken to 24 ahead. In the upper
+       half of its stream 16 sets each get a fence that retires from two cycles before to two cycles
+       after the set's beat is offered, with the buffer drained first. Cluster 2 streams under a snoop
+       in every cycle until ``fn_throttle`` rises and for 100 cycles more. ``fn_throttle`` must then
+       fall, and the stream must end, each within 4,000 cycles. After each COMMIT every fenced line must
+       read all four cores of its cluster, and the three clusters are walked out at the end.
+     - Fence table (kept entries, throttle), Migration (merge rate). Cases: lookups of one bank in every
+       other cycle and in every cycle during an inbound migration, kept-retire write and inbound beats of
+       the same set.
 
 Figures
 -------
@@ -339,6 +387,16 @@ until the fault is mended. None is listed now.
 
 Known limits of the bench:
 
+- A kept-entry writer holds the row that it writes, and the merge waits for it, only for a few cycles.
+  The ``one_bank`` run reaches that wait only with a beat taken in the cycle of its set's retire, which
+  its timed sets give three times. Fences on snoops alone never reached it.
+- The order of two kept entries of one set is accepted both ways when the higher one was retired first
+  and did not surely wait at the later retire, since it depends on a hand-on that the ports do not show.
+  The ``kept_order`` part reaches both orders only through the present pipeline timing, which its last
+  sequence was tuned to, while its checks use the interface alone. The design drops line 0 without the
+  lookups, in the order of the retires as in the counterexample, and line 1 with them, lower line
+  first. A design with other pipeline depths can pass the sequence without reaching the wait in the
+  kept stage, and the bench would not notice.
 - The bench cannot see a kept entry being handed on. Until an entry is shown to have left the table, a
   high ``fn_throttle`` and a high STATUS.fence_count are accepted, so a design that holds written
   entries too long is caught only by the ``workload`` run's throttle check, by WAIT_COMMIT and by the

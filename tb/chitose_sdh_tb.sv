@@ -143,6 +143,8 @@ module chitose_sdh_tb;
   int         txid_label[256];
   longint     label_accept[int];
   longint     label_answer[int];
+  bit [11:0]  label_mask[int];
+  int         label_next = 1000;
   int         snoop_gap = 0;
   bit         snoop_random_tags = 1;
   longint     last_snoop = 0;
@@ -160,6 +162,29 @@ module chitose_sdh_tb;
   int         home_cluster = 1;
   int         home_retire_min = 3;
   int         home_retire_max = 12;
+  int         home_fence_every = 1;
+  int         home_answers = 0;
+  int         retire_spacing = 0;
+  longint     retire_sent = -100;
+  bit         fenced_lines[bit [33:0]];
+
+  // snoops that follow the inbound stream through one bank
+  bit         snoop_follow = 0;
+  int         snoop_bank = 0;
+  int         follow_behind = 32;
+  int         follow_ahead = 24;
+  bit [22:0]  bank_tags[int];
+  int         mi_position = 0;
+  int         retires_ahead = 0;
+  int         retires_behind = 0;
+  bit [33:0]  timed_lines[$];
+  longint     retire_cycle[bit [33:0]];
+  longint     take_cycle[int];
+
+  // fn_throttle must stay low while this is set
+  bit         throttle_banned = 0;
+  longint     throttle_banned_at = -1;
+  string      throttle_banned_what = "";
 
   // workload limits
   bit         workload_checks = 0;
@@ -196,7 +221,9 @@ module chitose_sdh_tb;
   bit         rate_watch = 0;
   longint     rate_takes[$];
   bit         rate_trace[$];
+  longint     rate_full = -1;
   longint     bi_seen[int];
+  bit [127:0] bi_taken[int][$];
 
   // reset bookkeeping
   bit         rst_low_seen = 0;
@@ -210,6 +237,15 @@ module chitose_sdh_tb;
 
   function automatic bit [39:0] addr_of(bit [33:0] line);
     return {line, 6'(rng.below(64))};
+  endfunction
+
+  // a line of the snooped bank near the set last taken by the inbound stream
+  function automatic bit [33:0] line_near_stream();
+    int s = mi_position + rng.range(-follow_behind, follow_ahead);
+    if (s < 0) s = 0;
+    if (s > SETS / 2 - 1) s = SETS / 2 - 1;
+    s = (s & ~7) | snoop_bank;
+    return make_line(bank_tags[s], 11'(s));
   endfunction
 
   function automatic bit [7:0] fresh_txid();
@@ -235,9 +271,10 @@ module chitose_sdh_tb;
   // drive clk inputs
   function automatic void drive_cycle();
     // snoop source
-    if (snoop_gap > 0 && !lk_busy && lookups.size() == 0 && cycle >= last_snoop + snoop_gap && snoop_lines.size() > 0) begin
+    if (snoop_gap > 0 && !lk_busy && lookups.size() == 0 && cycle >= last_snoop + snoop_gap
+        && (snoop_lines.size() > 0 || snoop_follow)) begin
       lookup_t l;
-      bit [33:0] line = snoop_lines[rng.below(snoop_lines.size())];
+      bit [33:0] line = snoop_follow ? line_near_stream() : snoop_lines[rng.below(snoop_lines.size())];
       if (snoop_random_tags && rng.chance(25)) line = make_line(23'(rng.next()), line_set(line));
       l.addr = addr_of(line);
       l.at = cycle;
@@ -279,10 +316,14 @@ module chitose_sdh_tb;
     end
     fn_retire_valid = 0;
     fn_retire_addr = 34'(rng.next());
-    if (fence_port_open() && retires.size() > 0 && retires[0].at <= cycle) begin
+    if (fence_port_open() && retires.size() > 0 && retires[0].at <= cycle && cycle >= retire_sent + retire_spacing) begin
       fence_op_t op = retires.pop_front();
       fn_retire_valid = 1;
       fn_retire_addr = op.line;
+      retire_sent = cycle;
+      retire_cycle[op.line] = cycle;
+      if (snoop_follow && int'(line_set(op.line)) > mi_position) retires_ahead++;
+      else if (snoop_follow) retires_behind++;
     end
 
     // inbound stream
@@ -364,15 +405,22 @@ module chitose_sdh_tb;
     end
     if (lk_rsp_valid && rst_n) begin
       int label = txid_label[lk_rsp_txid];
-      if (label >= 0) label_answer[label] = cycle;
+      if (label >= 0) begin
+        label_answer[label] = cycle;
+        label_mask[label] = lk_rsp_core_mask;
+      end
       txid_label[lk_rsp_txid] = -1;
       if (home_fences && lk_rsp_core_mask[4*home_cluster +: 4] != 0 && !lk_rsp_wake[home_cluster]) begin
-        fence_op_t op;
-        op.line = txid_line[lk_rsp_txid];
-        op.at = cycle + 1;
-        op.ignore_throttle = 0;
-        op.retire_after = rng.range(home_retire_min, home_retire_max);
-        insert_sorted(allocs, op);
+        home_answers++;
+        if (home_answers % home_fence_every == 0) begin
+          fence_op_t op;
+          op.line = txid_line[lk_rsp_txid];
+          op.at = cycle + 1;
+          op.ignore_throttle = 0;
+          op.retire_after = rng.range(home_retire_min, home_retire_max);
+          insert_sorted(allocs, op);
+          fenced_lines[op.line] = 1;
+        end
       end
     end
     throttle_seen = fn_throttle;
@@ -389,10 +437,17 @@ module chitose_sdh_tb;
       end
       throttle_prev = fn_throttle;
     end
+    if (throttle_banned && rst_n && fn_throttle && throttle_banned_at < 0) begin
+      throttle_banned_at = cycle;
+      model.fail($sformatf("%s: fn_throttle rose, with %0d active fence entries and %0d kept entries not known to be written",
+                           throttle_banned_what, model.fences.active_count(), model.fences.kept_count()));
+    end
 
     // streams
     if (mi_valid && mi_ready) begin
       mi_busy = 0;
+      mi_position = int'(mi_index);
+      take_cycle[int'(mi_index)] = cycle;
       if (measure) begin
         if (mi_first < 0) mi_first = cycle;
         mi_final = cycle;
@@ -402,6 +457,7 @@ module chitose_sdh_tb;
     if (rate_watch && mi_valid && (mi_ready || rate_takes.size() > 0)) begin
       rate_trace.push_back(mi_ready);
       if (mi_ready) rate_takes.push_back(cycle);
+      else if (rate_full < 0) rate_full = cycle;
     end
     if (mo_valid && mo_ready && measure) begin
       if (mo_first < 0) mo_first = cycle;
@@ -409,7 +465,13 @@ module chitose_sdh_tb;
       mo_entries += entry_count(mo_data);
     end
     if (bi_valid && !bi_seen.exists(int'(bi_index))) bi_seen[int'(bi_index)] = cycle;
-    if (bi_valid && bi_ready && rst_n) bi_taken_at = cycle;
+    if (bi_valid && bi_ready && rst_n) begin
+      bit [127:0] taken[$];
+      if (bi_taken.exists(int'(bi_index))) taken = bi_taken[int'(bi_index)];
+      taken.push_back(bi_data);
+      bi_taken[int'(bi_index)] = taken;
+      bi_taken_at = cycle;
+    end
     if (rst_n && ready_prev && !lk_req_ready) ready_fell = cycle;
     if (rst_n && !ready_prev && lk_req_ready) ready_rose = cycle;
     ready_prev = rst_n && lk_req_ready;
@@ -1227,7 +1289,6 @@ module chitose_sdh_tb;
   task automatic test_replay();
     sdh_beat_t image[$];
     int sets[$];
-    start_bench();
     pick_sets(sets, 16);
     make_image(image, 0, sets, 2);
     migrate_in(0, image, 0);
@@ -2565,23 +2626,531 @@ module chitose_sdh_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // one_bank
+
+  // one entry of a cluster in every set of the lower half, in ascending order
+  function automatic void lower_half_image(ref sdh_beat_t image[$], input int cluster);
+    image.delete();
+    for (int s = 0; s < SETS / 2; s++) begin
+      sdh_beat_t beat;
+      bit [22:0] tag = 23'(rng.next());
+      beat.data = '0;
+      beat.data[32*cluster +: 32] = make_entry(tag, 2'(rng.range(1, 3)), 2'(cluster), 4'(rng.range(1, 15)));
+      beat.index = 11'(s);
+      beat.last = s == SETS / 2 - 1;
+      image.push_back(beat);
+      if (cluster == 0 && (s & 7) == snoop_bank) bank_tags[s] = tag;
+    end
+  endfunction
+
+  function automatic void fenced_list(ref bit [33:0] lines[$]);
+    lines.delete();
+    foreach (fenced_lines[line]) lines.push_back(line);
+  endfunction
+
+  // Look up every line, one every other cycle, and compare the cores of one cluster.
+  task automatic expect_cores(input bit [33:0] lines[$], input int cluster, input bit [3:0] cores, input string what);
+    int first = label_next;
+    int wrong = 0;
+    foreach (lines[i]) look(lines[i], cycle + 2 + 2 * i, label_next++);
+    wait_lookups_done(4 * lines.size() + 200);
+    foreach (lines[i]) begin
+      bit [11:0] mask = label_mask.exists(first + i) ? label_mask[first + i] : 12'h0;
+      if (mask[4*cluster +: 4] != cores) begin
+        wrong++;
+        model.fail($sformatf("%s: line %09h gives cores %b of cluster %0d (mask %03h), expected %b",
+                             what, lines[i], mask[4*cluster +: 4], cluster, mask, cores));
+      end
+    end
+    $display("test %s: %0d lines looked up for %s, %0d wrong", test_name, lines.size(), what, wrong);
+  endtask
+
+  // A kept write uses only bank cycles that lookups and the merge leave free. Each phase streams one
+  // entry into every set of the lower half in ascending order, while the home node snoops lines of a
+  // single bank.
+  task automatic test_one_bank();
+    sdh_beat_t image[$];
+    bit [33:0] upper_lines[$];
+    bit [33:0] lines[$];
+    longint span;
+    longint rose;
+    longint stopped;
+    int waited;
+    int taken;
+    start_bench();
+    snoop_bank = int'(rng.below(8));
+    for (int s = SETS / 2 + snoop_bank; s < SETS; s += 8) upper_lines.push_back(make_line(23'(rng.next()), 11'(s)));
+
+    // The home node sends a transaction to the cluster for every fourth snoop only, and reports
+    // retires at least four cycles apart. A retire in every other cycle into one bank would exceed
+    // the bank's one kept write in four cycles and fill the table.
+    home_fence_every = 4;
+    retire_spacing = 4;
+    home_retire_min = 20;
+    home_retire_max = 40;
+    home_holds = 1;
+    snoop_random_tags = 0;
+
+    // phase a, fenced lines beside the stream
+    $display("test one_bank: cluster 0 streams sets 0 to 1023, bank %0d snooped every other cycle in sets 1024 to 2047",
+             snoop_bank);
+    lower_half_image(image, 0);
+    snoop_lines = upper_lines;
+    home_cluster = 0;
+    home_fences = 1;
+    snoop_gap = 2;
+    throttle_banned = 1;
+    throttle_banned_what = "one_bank, snoops every other cycle beside the stream";
+    command(CMD_START_IN, 0);
+    rate_takes.delete();
+    rate_trace.delete();
+    rate_full = -1;
+    rate_watch = 1;
+    send_image(image);
+
+    // Once the buffer is full, beats enter as fast as they are merged. Every 1,000 cycles from the
+    // first cycle with mi_ready low up to the last beat must take one beat in two, with one beat of
+    // slack. A shorter stretch counts as one window.
+    wait_inbound_sent();
+    rate_watch = 0;
+    if (rate_full < 0) $display("test one_bank: all %0d beats taken in consecutive cycles", rate_takes.size());
+    else begin
+      longint last = rate_takes[rate_takes.size() - 1];
+      longint fewest_at = rate_full;
+      int first = 0;
+      int head;
+      int tail;
+      int fewest = -1;
+      while (first < rate_takes.size() && rate_takes[first] < rate_full) first++;
+      span = last - rate_full + 1;
+      if (span > 1000) span = 1000;
+      head = first;
+      tail = first;
+      for (longint start = rate_full; start + span - 1 <= last; start++) begin
+        while (rate_takes[head] < start) head++;
+        while (tail < rate_takes.size() && rate_takes[tail] < start + span) tail++;
+        if (fewest < 0 || tail - head < fewest) begin
+          fewest = tail - head;
+          fewest_at = start;
+        end
+      end
+      $display("test one_bank: %0d beats in consecutive cycles, then %0d beats in cycles %0d to %0d, at least %0d in every %0d cycles (fewest from cycle %0d)",
+               first, rate_takes.size() - first, rate_full, last, fewest, span, fewest_at);
+      if (2 * (fewest + 1) < span)
+        model.fail($sformatf("one_bank: %0d beats merged in the %0d cycles from cycle %0d with bank %0d snooped every other cycle, below one in two",
+                             fewest, span, fewest_at, snoop_bank));
+    end
+    snoop_gap = 0;
+    wait_lookups_done();
+    home_fences = 0;
+    wait_fences_done();
+    wait_phase(PHASE_WAIT_COMMIT);
+    throttle_banned = 0;
+    command(CMD_COMMIT, 0, 4);
+    wait_cluster(0, RESIDENT);
+    fenced_list(lines);
+    expect_cores(lines, 0, 4'hF, "kept entries beside the stream");
+
+    // phase b, fenced lines in the stream's sets, behind and ahead of the stream
+    $display("test one_bank: cluster 1 streams sets 0 to 1023, bank %0d snooped every other cycle from %0d sets behind to %0d ahead",
+             snoop_bank, follow_behind, follow_ahead);
+    fenced_lines.delete();
+    timed_lines.delete();
+    lower_half_image(image, 1);
+    mi_position = 0;
+    snoop_follow = 1;
+    home_cluster = 1;
+    home_fences = 1;
+    snoop_gap = 2;
+    command(CMD_START_IN, 1);
+    rate_takes.delete();
+    rate_watch = 1;
+    for (int s = 0; s < SETS / 4; s++) send_beat(image[s].index, image[s].data, image[s].last);
+    wait_inbound_sent();
+    span = rate_takes[rate_takes.size() - 1] - rate_takes[0] + 1;
+    $display("test one_bank: %0d beats in %0d cycles (%0.4f per cycle) with fenced lines in the stream",
+             rate_takes.size(), span, real'(rate_takes.size()) / real'(span));
+    rate_watch = 0;
+
+    // In the upper half of the stream, one set in 32 gets a fence that retires from two cycles after
+    // its beat is offered to two cycles before. The other fences retire first, and the buffer drains in
+    // the 200 cycles after the last beat, which allows a merge rate down to one beat in three cycles.
+    // A beat offered with its retire then reaches the merge while the kept entry of its set is being
+    // written. The snoops go on.
+    for (int s = SETS / 4; s < SETS / 2; s++) begin
+      if ((s & 31) == snoop_bank) begin
+        int offset = (s - SETS / 4) / 32 % 5 - 2;
+        bit [33:0] line = make_line(23'(rng.next()), 11'(s));
+        home_fences = 0;
+        alloc(line, cycle + 1);
+        waited = 0;
+        while ((!model.fences.has_active(line) || allocs.size() > 0 || retires.size() > 0 || mi_beats.size() > 0 || mi_busy
+                || model.beats.size() > 0) && waited < 3000) begin
+          @(tick);
+          waited++;
+        end
+        if (waited >= 3000) stop_bench($sformatf("one_bank: the stream did not drain before the timed retire in set %0d", s));
+        wait_cycles(200);
+        retire(line, cycle + 6);
+        send_beat(image[s].index, image[s].data, image[s].last, cycle + 6 + offset);
+        wait_cycles(8);
+        home_fences = 1;
+        timed_lines.push_back(line);
+      end
+      else send_beat(image[s].index, image[s].data, image[s].last);
+    end
+    wait_inbound_sent();
+    $display("test one_bank: %0d retires came before the beat of their set was taken and %0d after it",
+             retires_ahead, retires_behind);
+    begin
+      string offsets = "";
+      foreach (timed_lines[i]) begin
+        int s = int'(line_set(timed_lines[i]));
+        offsets = {offsets, $sformatf(" %0d", take_cycle[s] - retire_cycle[timed_lines[i]])};
+      end
+      $display("test one_bank: beats of %0d timed sets taken at these cycles from their retires:%s", timed_lines.size(), offsets);
+    end
+    snoop_gap = 0;
+    snoop_follow = 0;
+    wait_lookups_done();
+    home_fences = 0;
+    wait_fences_done();
+    wait_phase(PHASE_WAIT_COMMIT);
+    command(CMD_COMMIT, 0, 4);
+    wait_cluster(1, RESIDENT);
+    fenced_list(lines);
+    foreach (timed_lines[i]) lines.push_back(timed_lines[i]);
+    expect_cores(lines, 1, 4'hF, "kept entries in the stream");
+
+    // phase c, snoops in every cycle
+    $display("test one_bank: cluster 2 streams sets 0 to 1023, bank %0d snooped in every cycle", snoop_bank);
+    fenced_lines.delete();
+    lower_half_image(image, 2);
+    snoop_lines = upper_lines;
+    home_cluster = 2;
+    home_holds = 0;
+    home_fences = 1;
+    snoop_gap = 1;
+    command(CMD_START_IN, 2);
+    rate_takes.delete();
+    rate_watch = 1;
+    send_image(image);
+    waited = 0;
+    while (!fn_throttle && waited < 3000) begin
+      @(tick);
+      waited++;
+    end
+    rose = cycle;
+    taken = rate_takes.size();
+    if (!fn_throttle)
+      model.fail($sformatf("one_bank: fn_throttle still low after %0d cycles of snoops to bank %0d in every cycle", waited, snoop_bank));
+    else begin
+      bit [31:0] status;
+      $display("test one_bank: fn_throttle high in cycle %0d, %0d cycles after START_IN was written, with %0d active fence entries and %0d beats taken",
+               rose, waited, model.fences.active_count(), taken);
+      read_status(status);
+      check_fence_count(status, "snoops in every cycle");
+      $display("test one_bank: STATUS.fence_count %0d", status[21:16]);
+    end
+
+    // stop the snoops
+    wait_cycles(100);
+    snoop_gap = 0;
+    while (lk_busy || lookups.size() > 0) @(tick);
+    stopped = cycle;
+    $display("test one_bank: snoops stopped in cycle %0d, %0d beats taken after fn_throttle rose",
+             stopped, rate_takes.size() - taken);
+
+    // A free bank writes a kept entry every four cycles, which clears a full table in 136 cycles. Each
+    // step below must end within 4,000 cycles, or the run reports a deadlock.
+    waited = 0;
+    while (fn_throttle && waited < 4000) begin
+      @(tick);
+      waited++;
+    end
+    if (fn_throttle) model.fail($sformatf("one_bank: fn_throttle still high %0d cycles after the last snoop", waited));
+    else $display("test one_bank: fn_throttle low %0d cycles after the last snoop", waited);
+    waited = 0;
+    while ((mi_beats.size() > 0 || mi_busy) && waited < 4000) begin
+      @(tick);
+      waited++;
+    end
+    if (mi_beats.size() > 0 || mi_busy)
+      stop_bench($sformatf("one_bank: %0d beats still not taken %0d cycles after fn_throttle fell", mi_beats.size() + mi_busy, waited));
+    rate_watch = 0;
+    $display("test one_bank: last beat taken in cycle %0d", rate_takes[rate_takes.size() - 1]);
+    wait_lookups_done();
+    home_fences = 0;
+    wait_fences_done();
+    wait_phase(PHASE_WAIT_COMMIT, 500);
+    command(CMD_COMMIT, 0, 4);
+    wait_cluster(2, RESIDENT, 500);
+    fenced_list(lines);
+    expect_cores(lines, 2, 4'hF, "kept entries held back by the snoops");
+
+    // walk every cluster out
+    migrate_out(2);
+    migrate_out(1);
+    migrate_out(0);
+    check_status(PHASE_IDLE, "end of one_bank");
+  endtask
+
+  // --------------------------------------------------------------------
+  // kept_order
+
+  // Two kept lines of set s whose beat leaves one way free. The first line retired waits for that beat.
+  // With both_wait the beat is still buffered at the second retire. Otherwise it merges before the
+  // second line is allocated, and a held beat of set other keeps the first line waiting past the
+  // second retire.
+  task automatic kept_pair(input int s, input int other, input bit lower_first, input bit both_wait,
+                           output bit [33:0] low, output bit [33:0] high);
+    bit [33:0] first;
+    bit [33:0] second;
+    bit [33:0] hold_line;
+    longint t;
+    low = make_line(23'(rng.next()), 11'(s));
+    do high = make_line(23'(rng.next()), 11'(s));
+    while (high == low);
+    if (high < low) begin
+      first = low;
+      low = high;
+      high = first;
+    end
+    first = lower_first ? low : high;
+    second = lower_first ? high : low;
+    hold_line = make_line(23'(rng.next()), 11'(other));
+
+    t = cycle + 2;
+    alloc(first, t);
+    alloc(both_wait ? second : hold_line, t + 1);
+    send_beat(11'(s), filler(3, low, high), 0, t + 4);
+    if (!both_wait) send_beat(11'(other), filler(1, low, high), 0, t + 4);
+    retire(first, t + 20);
+    if (both_wait) retire(second, t + 24);
+    else begin
+      alloc(second, t + 60);
+      retire(second, t + 80);
+      retire(hold_line, t + 110);
+    end
+    wait_fences_done();
+    wait_inbound_sent();
+    wait_cycles(60);
+  endtask
+
+  // Three kept lines in the order of a counterexample of the pipeline model, with line addresses
+  // rising from line 0 to line 3. Lines 0 and 1 lie in set a, whose beat leaves one way free, and
+  // line 2 in set b of another bank. Line 2 is retired as the beat of set b is taken and waits in the
+  // kept stage until that beat has been written. Line 1 is retired as the beat of set a is taken, so
+  // it may be written at once, but it stays in the table behind the stage. Line 0 is retired three
+  // cycles later and waits for the beat of set a.
+  //
+  // The design lists a beat's row four cycles after the beat is taken, later than the model does, so
+  // line 3 of set c, in the bank of set b, first keeps that bank's writer busy while line 2 enters the
+  // stage. With hold_bank, lookups of that bank in every cycle also stall the writer and both row
+  // reads until 31 cycles after line 0 is retired.
+  task automatic stage_order(input int set_a, input int set_b, input int set_c, input bit hold_bank,
+                             ref bit [33:0] lines[$]);
+    bit [22:0] tags[$];
+    longint base;
+    while (tags.size() < 4) begin
+      bit [22:0] tag = 23'(rng.next());
+      if (!(tag inside {tags})) tags.push_back(tag);
+    end
+    tags.sort();
+    lines.delete();
+    lines.push_back(make_line(tags[0], 11'(set_a)));
+    lines.push_back(make_line(tags[1], 11'(set_a)));
+    lines.push_back(make_line(tags[2], 11'(set_b)));
+    lines.push_back(make_line(tags[3], 11'(set_c)));
+
+    // snoops of the bank of set b
+    if (hold_bank) begin
+      snoop_lines.delete();
+      while (snoop_lines.size() < 16) begin
+        int s = 8 * int'(rng.below(SETS / 8)) + set_b % 8;
+        if (s != set_b && s != set_c) snoop_lines.push_back(make_line(23'(rng.next()), 11'(s)));
+      end
+      snoop_gap = 1;
+    end
+
+    base = cycle + 30;
+    alloc(lines[3], base - 3);
+    retire(lines[3], base - 1);
+    alloc(lines[2], base - 1);
+    retire(lines[2], base);
+    send_beat(11'(set_b), filler(1, lines[2], lines[2]), 0, base);
+    alloc(lines[1], base + 5);
+    retire(lines[1], base + 6);
+    send_beat(11'(set_a), filler(3, lines[0], lines[1]), 0, base + 6);
+    alloc(lines[0], base + 8);
+    retire(lines[0], base + 9);
+    if (hold_bank) begin
+      wait_cycles(int'(base + 40 - cycle));
+      snoop_gap = 0;
+    end
+    wait_fences_done();
+    wait_inbound_sent();
+    wait_lookups_done();
+    wait_cycles(60);
+
+    // The sequence needs each beat taken in the cycle of its retire.
+    if (take_cycle[set_b] != retire_cycle[lines[2]] || take_cycle[set_a] != retire_cycle[lines[1]])
+      stop_bench($sformatf("bench: beats of sets %0d and %0d taken in cycles %0d and %0d, retires sent in cycles %0d and %0d",
+                           set_b, set_a, take_cycle[set_b], take_cycle[set_a], retire_cycle[lines[2]], retire_cycle[lines[1]]));
+  endtask
+
+  task automatic test_kept_order();
+    int sets[$];
+    bit [33:0] lows[$];
+    bit [33:0] highs[$];
+    bit [33:0] staged[$];
+    bit [33:0] written[$];
+    bit [33:0] dropped[$];
+    pick_sets(sets, 9);
+    command(CMD_START_IN, 1);
+    wait_cluster(1, MIGRATING_IN);
+
+    // Every case fills the set, so the entry written second is dropped.
+    for (int c = 0; c < 4; c++) begin
+      bit [33:0] low;
+      bit [33:0] high;
+      bit lower_first = c % 2 == 0;
+      bit both_wait = c >= 2;
+      string first = "higher";
+      string wait_text = "the beat of their set merged between the retires";
+      if (lower_first) first = "lower";
+      if (both_wait) wait_text = "both waiting for the beat of their set";
+      $display("test kept_order: set %0d, %s line retired first, %s", sets[2 * c], first, wait_text);
+      kept_pair(sets[2 * c], sets[2 * c + 1], lower_first, both_wait, low, high);
+      lows.push_back(low);
+      highs.push_back(high);
+    end
+
+    // three lines through the kept stage
+    for (int hold = 0; hold < 2; hold++) begin
+      bit [33:0] lines[$];
+      int set_a;
+      int set_b;
+      int set_c;
+      string held = "";
+      do set_a = int'(rng.below(SETS));
+      while (set_a inside {sets});
+      sets.push_back(set_a);
+      do set_b = int'(rng.below(SETS));
+      while (set_b inside {sets} || set_b % 8 == set_a % 8);
+      sets.push_back(set_b);
+      do set_c = 8 * int'(rng.below(SETS / 8)) + set_b % 8;
+      while (set_c inside {sets});
+      sets.push_back(set_c);
+      if (hold) held = ", the bank of set b held by lookups";
+      $display("test kept_order: sets a %0d and b %0d, line 1 ready behind the kept stage while line 0 waits%s",
+               set_a, set_b, held);
+      stage_order(set_a, set_b, set_c, hold, lines);
+      foreach (lines[i]) staged.push_back(lines[i]);
+    end
+    send_beat(11'(sets[8]), '0, 1);
+    wait_inbound_sent();
+    wait_phase(PHASE_WAIT_COMMIT);
+
+    // the higher line dropped in every case
+    foreach (lows[i]) begin
+      int s = int'(line_set(lows[i]));
+      bit [127:0] higher = {96'b0, make_entry(line_tag(highs[i]), 2'd3, 2'd1, 4'hF)};
+      bit [127:0] lower = {96'b0, make_entry(line_tag(lows[i]), 2'd3, 2'd1, 4'hF)};
+      bit [127:0] taken[$];
+      if (bi_taken.exists(s)) taken = bi_taken[s];
+      if (taken.size() == 1 && taken[0] == higher)
+        $display("test kept_order: set %0d, line %09h written before line %09h", s, lows[i], highs[i]);
+      else if (taken.size() == 1 && taken[0] == lower)
+        model.fail($sformatf("kept_order: set %0d dropped line %09h, so line %09h was written first", s, lows[i], highs[i]));
+      else
+        model.fail($sformatf("kept_order: set %0d gave %0d back-invalidates, expected one with line %09h", s, taken.size(), highs[i]));
+    end
+
+    // Line 0 goes first when line 1 was still in the table once line 0 could be written, and line 1
+    // goes first otherwise. The ports do not show the hand-on, so either line may be the one dropped.
+    for (int i = 0; i < staged.size(); i += 4) begin
+      int s = int'(line_set(staged[i]));
+      bit [127:0] line_0 = {96'b0, make_entry(line_tag(staged[i]), 2'd3, 2'd1, 4'hF)};
+      bit [127:0] line_1 = {96'b0, make_entry(line_tag(staged[i + 1]), 2'd3, 2'd1, 4'hF)};
+      bit [127:0] taken[$];
+      if (bi_taken.exists(s)) taken = bi_taken[s];
+      if (taken.size() == 1 && taken[0] == line_1) begin
+        $display("test kept_order: set %0d, line 0 (%09h) written before line 1 (%09h), lower line first", s, staged[i], staged[i + 1]);
+        written.push_back(staged[i]);
+        dropped.push_back(staged[i + 1]);
+      end
+      else if (taken.size() == 1 && taken[0] == line_0) begin
+        $display("test kept_order: set %0d, line 1 (%09h) written before line 0 (%09h), in the order of the retires", s, staged[i + 1], staged[i]);
+        written.push_back(staged[i + 1]);
+        dropped.push_back(staged[i]);
+      end
+      else
+        model.fail($sformatf("kept_order: set %0d gave %0d back-invalidates, expected one with line %09h or line %09h",
+                             s, taken.size(), staged[i], staged[i + 1]));
+      for (int k = 2; k < 4; k++) begin
+        int other = int'(line_set(staged[i + k]));
+        if (bi_taken.exists(other))
+          model.fail($sformatf("kept_order: %0d back-invalidates of set %0d, which has room for line %09h",
+                               bi_taken[other].size(), other, staged[i + k]));
+        written.push_back(staged[i + k]);
+      end
+    end
+    command(CMD_COMMIT, 0, 0);
+    wait_cluster(1, RESIDENT);
+    expect_cores(lows, 1, 4'hF, "lower kept lines");
+    expect_cores(highs, 1, 4'h0, "higher kept lines");
+    expect_cores(written, 1, 4'hF, "kept lines written through the stage");
+    expect_cores(dropped, 1, 4'h0, "kept lines dropped through the stage");
+    migrate_out(1);
+    check_status(PHASE_IDLE, "end of kept_order");
+  endtask
+
+  // --------------------------------------------------------------------
 
   bit setup_done = 0;
 
+  bit seed_given = 0;
+
+  function automatic int default_seed(string name);
+    int value = 0;
+    foreach (name[i]) value = value * 31 + int'(name[i]);
+    return value;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
-    // default seed per test
-    if (!$value$plusargs("seed=%d", seed))
-      foreach (test_name[i]) seed = seed * 31 + int'(test_name[i]);
+    seed_given = $value$plusargs("seed=%d", seed);
+    if (!seed_given) seed = default_seed(test_name);
     rng = new(64'(seed) * 64'd7919 + 64'd17);
     model = new(32);
     foreach (txid_label[i]) txid_label[i] = -1;
     $display("test %s: seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-    if (!(test_name inside {"workload", "latency", "fence", "replay", "throttle", "parity", "backinv", "closing",
-                            "migrate", "regs", "reset_clk", "reset_hclk"}))
+    if (!(test_name inside {"workload", "latency", "fence", "throttle", "parity", "backinv", "closing",
+                            "migrate", "regs", "reset_clk", "reset_hclk", "one_bank"}))
       stop_bench($sformatf("unknown test %s", test_name));
     setup_done = 1;
   end
+
+  // Start the second part of a run with both resets, as a run starts. The part draws from a seed of
+  // its own name, so that a change to the first part leaves its stimulus alone.
+  task automatic start_part(input string name);
+    int part_seed = seed_given ? seed : default_seed(name);
+    $display("test %s: part %s, seed %0d", test_name, name, part_seed);
+    rng = new(64'(part_seed) * 64'd7919 + 64'd17);
+    snoop_lines.delete();
+    fenced_lines.delete();
+    bi_seen.delete();
+    bi_taken.delete();
+
+    // hresetn clears the ERROR bits
+    model.cmd_dropped = 0;
+    model.migration_aborted = 0;
+    model.aborted_unknown = 0;
+    @(posedge hclk);
+    #0.3;
+    start_bench();
+  endtask
 
   task automatic end_test();
     wait_cycles(20);
@@ -2609,13 +3178,7 @@ module chitose_sdh_tb;
     wait (setup_done);
     if (test_name == "fence") begin
       test_fence();
-      end_test();
-    end
-  end
-
-  initial begin
-    wait (setup_done);
-    if (test_name == "replay") begin
+      start_part("replay");
       test_replay();
       end_test();
     end
@@ -2641,6 +3204,8 @@ module chitose_sdh_tb;
     wait (setup_done);
     if (test_name == "backinv") begin
       test_backinv();
+      start_part("kept_order");
+      test_kept_order();
       end_test();
     end
   end
@@ -2681,6 +3246,14 @@ module chitose_sdh_tb;
     wait (setup_done);
     if (test_name == "reset_hclk") begin
       test_reset_hclk();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    if (test_name == "one_bank") begin
+      test_one_bank();
       end_test();
     end
   end

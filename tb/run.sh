@@ -14,7 +14,6 @@ runs=(
   "+test=workload"
   "+test=latency"
   "+test=fence"
-  "+test=replay"
   "+test=throttle"
   "+test=parity"
   "+test=backinv"
@@ -23,6 +22,7 @@ runs=(
   "+test=regs"
   "+test=reset_clk"
   "+test=reset_hclk"
+  "+test=one_bank"
 )
 
 # Check the inputs before building, since a missing file is a failure.

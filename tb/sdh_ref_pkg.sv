@@ -1751,8 +1751,8 @@ package sdh_ref_pkg;
         close_plans();
         directory.settle_all();
       end
-      // The banks write kept entries faster than one in every two cycles.
-      else if (!closing_late && cycle > (settled > commit_issued ? settled : commit_issued) + drain + 200 + 2 * fences.kept_count()
+      // A bank writes at most one kept entry in every four cycles.
+      else if (!closing_late && cycle > (settled > commit_issued ? settled : commit_issued) + drain + 200 + 4 * fences.kept_count()
                && cycle > kept_gone + drain + 200 && cycle > bi_free_since + drain + 200) begin
         closing_late = 1;
         fail($sformatf("closing step did not end, with %0d kept entries not shown to have left the table", fences.kept_count()));
