@@ -25,14 +25,14 @@ that covers each case. Every testbench run named here passes, and both protocol 
      - high
      - The fence check ignores the entry that a retire removes in the same cycle, and a retire in the
        cycle of queue entry still wakes the lookup.
-     - ``+test=replay``, pipeline model
+     - ``+test=fence`` (replay part), pipeline model
    * - R2
      - The replay queue at 5 or 6 of 8 with fenced snoops every cycle. The ready rule counted only
        cycles 1 and 2 and ready is registered, so two lookups found no entry and were never answered.
      - high
      - The registered ready counts the occupancy, the lookups in cycles 0 to 2 and the one accepted
        while ready is still high.
-     - ``+test=replay``, pipeline model with the queue cut to 2
+     - ``+test=fence`` (replay part), pipeline model with the queue cut to 2
    * - R3
      - The last inbound beat lands in a full set and its dropped entry waits on ``bi_ready``. The
        cluster became resident at the last write, and a snoop to that line was filtered while the
@@ -218,7 +218,7 @@ waits for the bank's write and for its back-invalidate (C1).
      - medium
      - A woken lookup takes the port cycle after an accept, which a home node that snoops every
        other cycle leaves empty (49acc5e).
-     - ``+test=workload`` (snoop accept ratio), ``+test=replay``, ``+test=fence``
+     - ``+test=workload`` (snoop accept ratio), ``+test=fence`` (with its replay part)
    * - C4
      - The mutant in which the merge head checks its front job again halves the merge rate, but the
        workload still met 2.0 entries per cycle, so no run failed.
@@ -245,13 +245,15 @@ waits for the bank's write and for its back-invalidate (C1).
      - medium
      - An entry of the same set that still waits takes the new entry's slot, so both are handed on
        together, lowest line first (49acc5e). The interface states the wait as it is built.
-     - review simulation of the case; no bench run drives it
+     - ``+test=backinv`` (kept-order part, both retire orders); pipeline model, variant
+       ``no_set_behind``
    * - C8
      - A writer without a held row needed two free cycles of its bank in a row. Lookups of one bank in
        every other cycle held it off, and the read hold on its row stopped every engine read.
      - serious
      - The writer holds its merged row again (04670b8).
-     - review simulation of the case; no bench run drives one bank in every other cycle
+     - ``+test=one_bank`` (lookups of one bank in every other cycle, then in every cycle); pipeline
+       model, variant ``no_claim``
    * - C9
      - Dropped kept entries drained through a one-entry register that refilled only when empty, with
        the lowest bank always first. A stream of retires into full sets raised ``fn_throttle`` with
@@ -283,3 +285,78 @@ waits for the bank's write and for its back-invalidate (C1).
      - low
      - The lock is copied again and the project's goal dropped (1cc5e8a).
      - ``signoff run --only lock``
+
+Release 1.1 review
+------------------
+
+Release 1.0 was read again as a hand-off, with the kept-entry writers under test and in the pipeline
+model and with ``scan_en`` timed. No run and no model found a fault of the released RTL, so the RTL
+and both released layouts are unchanged. The findings below were fixed in the documents, the
+constraints and the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - ``scan_en`` was held by case analysis in both modes, so no path from it to the SE pins, the
+       clock gates' test enables or the port gates was timed for setup or hold.
+     - medium
+     - The shift mode leaves ``scan_en`` free on its south-edge budget (98d8050). Both released
+       layouts meet it (hold +22.6 and +25.6 ps at FF), so no ECO was needed. The integration notes
+       state what the chip must give the port.
+     - sign-off, slack (shift); the final report in shift mode
+   * - D2
+     - The interface still said that lookups of one bank in every other cycle hold off that bank's
+       kept entries, which the held row of C8 had ended, and gave no merge rate for that case and no
+       outcome for lookups in every cycle.
+     - medium
+     - Interface corrected: one beat in two cycles or faster for a stream in ascending set order, and
+       what lookups in every cycle stop and when ``fn_throttle`` falls (27df730, c47aefc).
+     - ``+test=one_bank``
+   * - D3
+     - The interface said that the banks write kept entries faster than one retire every other cycle,
+       with no limit for one bank. Retires into one bank at one in two cycles fill the table, since a
+       bank writes at most one kept entry in four cycles.
+     - low
+     - Interface states the per-bank rate, and that an entry waiting in the stage holds back the
+       others (27df730).
+     - ``+test=one_bank`` (fences every fourth snoop into one bank; the table fills with lookups in
+       every cycle)
+   * - D4
+     - Two kept entries of one set: the interface's Fence table let an entry that may be written go
+       ahead of a lower line that still waits, while Where requests meet asked for the lower line
+       first whenever both were in the table. The design builds the first.
+     - low
+     - Both places now give the first rule (c47aefc), and the specification lists the model's other
+       readings.
+     - pipeline model (counterexample 7, variant ``literal_order``); ``+test=backinv`` (the
+       counterexample's sequence, with and without lookups)
+   * - D5
+     - The interface did not say which bank holds a set, so a bench written from it could not aim
+       lookups at one bank.
+     - low
+     - Interface states bank s[2:0] (c47aefc).
+     - ``+test=one_bank``
+   * - D6
+     - The specification still described the writer as reading again when the cycle after its read
+       was taken, as before C8.
+     - low
+     - Description brought up to the held row and the claim (c47aefc).
+     - pipeline model, variant ``no_claim``
+   * - D7
+     - The landing checks and the build named the equivalence target after its tool.
+     - low
+     - The target is ``make equivalence``, with the tool's name kept in tools/ (407b710, cd4123e).
+     - landing checks
+   * - D8
+     - The runs for C7 and C8 took the testbench to fourteen runs, and the sign-off takes twelve.
+     - low
+     - The kept-order runs are a part of ``+test=backinv`` and the replay run a part of
+       ``+test=fence``, each started from a reset with its former seed.
+     - sign-off, design (bench runs)

@@ -760,12 +760,14 @@ Verification
 
 A transaction-level model in SystemVerilog is the scoreboard of a self-checking testbench. Two Murphi
 models are run by model checking outside CI. The message model covers the home node, the block and the
-cluster. The pipeline model covers the fence table, replay queue and row list, with only the stalls and
-bypasses listed above. It was built before the kept-entry writers and still writes kept entries as
-jobs at the merge head, so it does not cover items 7 to 11 of that list.
+cluster. The pipeline model covers the fence table, replay queue, row list, kept stage, kept-entry
+writers and the crossbar's queues, with only the stalls and bypasses listed above, at two banks of one
+set each.
 
-The testbench has twelve runs, selected by ``+test=``: workload, latency, fence, replay, throttle,
-parity, backinv, closing, migrate, regs, reset_clk and reset_hclk. In the workload run, cluster 0 is
+The testbench has twelve runs, the most that the sign-off takes, selected by ``+test=``: workload,
+latency, fence (with the replay queue), throttle, parity, backinv (with the order of kept entries of
+one set), closing, migrate, regs, reset_clk, reset_hclk and one_bank (lookups of one bank during an
+inbound stream). In the workload run, cluster 0 is
 first made resident with one way in every set, which is not measured. Cluster 1 then streams a full
 image in (every set, four ways, so every beat also sends a back-invalidate) with the source offering a
 beat every cycle, the back-invalidate sink always ready and a snoop every other cycle. Cluster 1 then
