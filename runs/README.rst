@@ -183,3 +183,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - setup from ``scan_en`` +6,227 and +6,211 ps
      - *scan_en timed in shift mode*
+   * - Both released layouts with the constraints, bench and model of release 1.1, whole sign-offs
+       with record (SIGNOFF PASS each)
+     - GDS of both layouts, whole sign-off
+     - +50.4 and +41.8
+     - 0
+     - +12.5 and +12.7
+     - 0
+     - 0
+     - 53,563 timed endpoints (43,414 before ``scan_en`` was timed), 9 exceptions (10)
+     - *Release 1.1*

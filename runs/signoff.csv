@@ -7,14 +7,14 @@ chitose_sdh,cell_area_um2,8371.81
 chitose_sdh,core_area_um2,33134.3
 chitose_sdh,die_area_um2,34757.2
 chitose_sdh,excepted_endpoints,192
-chitose_sdh,exceptions,10
+chitose_sdh,exceptions,9
 chitose_sdh,hold_slack_ns,0.012477
 chitose_sdh,max_delays_ns,4.5
 chitose_sdh,period_ns,1
 chitose_sdh,power_mw,82.0044
 chitose_sdh,setup_slack_ns,0.050351
 chitose_sdh,synth_cells,40514
-chitose_sdh,timed_endpoints,43414
+chitose_sdh,timed_endpoints,53563
 chitose_sdh,wire_length_um,522775
 chitose_sdh-eco,bench_lookup_latency_cycles,4
 chitose_sdh-eco,bench_migrate_in_entries_per_cycle,2.325
@@ -24,12 +24,12 @@ chitose_sdh-eco,cell_area_um2,8578.39
 chitose_sdh-eco,core_area_um2,33134.3
 chitose_sdh-eco,die_area_um2,34757.2
 chitose_sdh-eco,excepted_endpoints,192
-chitose_sdh-eco,exceptions,10
+chitose_sdh-eco,exceptions,9
 chitose_sdh-eco,hold_slack_ns,0.012686
 chitose_sdh-eco,max_delays_ns,4.5
 chitose_sdh-eco,period_ns,1
 chitose_sdh-eco,power_mw,82.1482
 chitose_sdh-eco,setup_slack_ns,0.041824
 chitose_sdh-eco,synth_cells,40514
-chitose_sdh-eco,timed_endpoints,43414
+chitose_sdh-eco,timed_endpoints,53563
 chitose_sdh-eco,wire_length_um,526850

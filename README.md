@@ -24,7 +24,8 @@ both. The last column names the check or run (records in [runs/](runs/)).
 |---|---|---|---|---|
 | Interconnect clock, func | 1.0 GHz | setup +50.4 ps (SS), hold +12.7 ps (FF) | setup +41.8 ps (SS), hold +16.6 ps (FF) | sign-off, slack |
 | Fabric clock, func | 250 MHz | met, +1.77 ns in the flow's final report | met, +1.76 ns in the flow's final report | sign-off, slack |
-| Scan shift | 100 MHz | setup +775 ps (SS), hold +12.5 ps (FF) | setup +775 ps (SS), hold +12.7 ps (FF) | sign-off, slack |
+| Scan shift | 100 MHz | setup +280.1 ps (SS, the `rst_n` bound), hold +12.5 ps (FF) | setup +274.0 ps (SS), hold +12.7 ps (FF) | sign-off, slack |
+| `scan_en` in shift, 1.6 ns budget | settles in the cycle, holds at FF | setup +6.23 ns, hold +22.6 ps | setup +6.21 ns, hold +25.6 ps | sign-off parasitics, run record *scan_en timed in shift mode* |
 | SLVT share of cells | at most 32% | 1.4% of 55,739 | 1.2% of 58,729 | `make slvt-share-final`, `make eco-checks` |
 | Static IR drop per rail | at most 3% | 2.61% VSS, 2.05% VDD | 2.61% VSS, 2.05% VDD | sign-off, ir |
 | Lookup latency, uncontended | at most 5 cycles | 4 | 4 | `+test=latency` |
@@ -60,13 +61,16 @@ and after, are built by `make handoff` and `make eco-handoff` (see [doc/integrat
 
 ## Open points
 
-Nothing is on the pending list. These are known and left open:
+Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
+(design review, rows D1 to D8), so there is no functional ECO and no third database. These are known
+and left open:
 
 - The kept-entry writers raised the starting utilization at the frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%, and brought `FENCE_DEPTH` back to its planned 32. The design has 40,514 synthesized cells against the planned 50,000.
-- The pipeline protocol model still writes kept entries at the merge head, so it does not cover the kept-entry writers. Their cases were worked by a review and are checked by the bench's reference model.
-- No bench run drives lookups of one bank in every other cycle during a migration, nor the order case of two kept entries of one set that the review found (see the design review, C7 and C8).
-- Up to three mutants of the control draw survive (two in the release run, where the sign-off proved the third equivalent), and the verification plan shows each one equivalent (section Mutants).
-- The hand-off Liberty views have no arcs on `scan_en`, and `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, section Resets).
+- The pipeline protocol model covers the kept-entry writers at two banks of one set each, with one lookup and three allocations alongside the beats, or three lookups with no beats. Cases that need more of both, and the rate figures, are left to the testbench.
+- The order of two kept entries of one set depends, in one case, on when an entry is handed on, which the ports do not show. The bench then accepts either order (test plan, Known limits).
+- The sign-off takes twelve bench runs at most, so the replay run is a part of `+test=fence` and the kept-order runs a part of `+test=backinv`.
+- Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants).
+- The hand-off Liberty views model functional mode and have no arcs on `scan_en`. In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
 - Sign-off's DRC checks a sample of 74 of the die's 368 windows in each run.
 
 ## Using the project
@@ -76,10 +80,11 @@ Nothing is on the pending list. These are known and left open:
 | `make ci` | The landing checks that CI runs (`.ci/run` installs what they need and calls this) |
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
+| `make equivalence` | Equivalence of a netlist (`EQ_NETLIST`, the synthesized one by default) with the RTL |
 | `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, run the own checks, build both hand-off sets and run both sign-offs at the release bars |
 | `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
 | `make handoff`, `make eco-handoff` | The hand-off views of the signed-off and the ECO database |
-| `make model` | The two Murphi protocol models (outside CI; needs the `rumur` package) |
+| `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
 and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and
