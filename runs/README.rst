@@ -193,3 +193,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 53,563 timed endpoints (43,414 before ``scan_en`` was timed), 9 exceptions (10)
      - *Release 1.1*
+   * - Release 1.1: ``make signoff`` from a clean clone of 1ee028e (both configurations under
+       ``--release``, SIGNOFF PASS each), then ``make model``
+     - GDS of both layouts, both whole sign-offs, own checks, both hand-off sets, protocol models
+     - +50.4 and +41.8
+     - 0
+     - +12.5 and +12.7
+     - 0
+     - 0
+     - both final DEFs byte-identical to release 1.0, 36 minutes; models 3 min 32 s
+     - *Release 1.1*

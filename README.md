@@ -12,11 +12,11 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.0, commit cecc00a.** From a clean clone of that commit, `make signoff` rebuilt both databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`) and for the ECO database on the updated kit (`chitose_sdh-eco`), with nothing on the pending list and every own check passing (run record *Release 1.0* in [runs/](runs/)). The figures in `runs/signoff.csv` were recorded by whole runs on the same, byte-identical layouts. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
+**Status: release 1.1, commit 1ee028e.** From a clean clone of that commit, `make signoff` rebuilt both databases, byte-identical to release 1.0, and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`) and for the ECO database on the updated kit (`chitose_sdh-eco`), with nothing on the pending list and every own check passing; `make model` passed in the same clone (run record *Release 1.1* in [runs/](runs/)). The figures in `runs/signoff.csv` were recorded by whole runs on the same layouts. Release 1.1 times `scan_en` in shift mode and adds the bench runs and the pipeline model of the kept-entry writers; none found a fault of the RTL, so there is no functional ECO. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
 
 ## Targets
 
-Measured by the release run of commit cecc00a on the signed-off database on the installed kit and
+Measured by the release run of commit 1ee028e on the signed-off database on the installed kit and
 on the ECO database on the updated kit, both rebuilt from the release commit. Every target is met in
 both. The last column names the check or run (records in [runs/](runs/)).
 
