@@ -173,6 +173,17 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - ``SIGNOFF ERROR: CI and releases compare figures with the record``, because ``--record``
        went with ``--release``
      - *Release 1.0*
+   * - ``scan_en`` free in the flow's chain hold repair too, both layouts rebuilt in a separate
+       build folder (not kept)
+     - GDS of both layouts, the flow's final reports
+     - not judged
+     - not judged
+     - same hold buffers
+     - 0
+     - 0
+     - the same five hold buffers at the same places under other names, so neither DEF matched
+       release 1.0; the repair now holds ``scan_en`` high
+     - *scan_en timed in shift mode*
    * - ``scan_en`` timed in shift mode, both released layouts rebuilt at 98d8050 (byte-identical),
        sign-off of slack and electrical on both
      - GDS of both layouts, sign-off of timing groups
