@@ -115,6 +115,9 @@ proc scan_enable_level {} {
   close $channel
   set pattern "^set_case_analysis (\\d) \\\[get_ports $::scan_enable_port\\\]"
   if {![regexp -line $pattern $text -> level]} {
+    if {$::sdc_file ne $::shift_sdc_file} {
+      stage_fail "$::sdc_file sets no case analysis on $::scan_enable_port"
+    }
     return ""
   }
   return $level
