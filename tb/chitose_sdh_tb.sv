@@ -754,6 +754,18 @@ module chitose_sdh_tb;
     end
   endtask
 
+  // drain an inbound migration and commit it
+  // A run's throttle check ends once WAIT_COMMIT is reached.
+  task automatic commit_inbound(input int cluster, input int limit = 3000);
+    wait_lookups_done();
+    home_fences = 0;
+    wait_fences_done();
+    wait_phase(PHASE_WAIT_COMMIT, limit);
+    throttle_banned = 0;
+    command(CMD_COMMIT, 0, 4);
+    wait_cluster(cluster, RESIDENT, limit);
+  endtask
+
   task automatic wait_outbound_done(input int limit = 20000);
     int waited = 0;
     while (model.migration_kind == OUTBOUND || model.outbound_beats.size() > 0) begin
@@ -991,12 +1003,7 @@ module chitose_sdh_tb;
     watch_stream(0);
     measure = 0;
     snoop_gap = 0;
-    wait_lookups_done();
-    home_fences = 0;
-    wait_fences_done();
-    wait_phase(PHASE_WAIT_COMMIT);
-    command(CMD_COMMIT, 0, 4);
-    wait_cluster(1, RESIDENT);
+    commit_inbound(1);
 
     // resident entries of both clusters
     for (int i = 0; i < 48; i++) probes.push_back(snoop_lines[rng.below(snoop_lines.size())]);
@@ -2741,13 +2748,7 @@ module chitose_sdh_tb;
                              fewest, span, fewest_at, snoop_bank));
     end
     snoop_gap = 0;
-    wait_lookups_done();
-    home_fences = 0;
-    wait_fences_done();
-    wait_phase(PHASE_WAIT_COMMIT);
-    throttle_banned = 0;
-    command(CMD_COMMIT, 0, 4);
-    wait_cluster(0, RESIDENT);
+    commit_inbound(0);
     fenced_list(lines);
     expect_cores(lines, 0, 4'hF, "kept entries beside the stream");
 
@@ -2812,12 +2813,7 @@ module chitose_sdh_tb;
     end
     snoop_gap = 0;
     snoop_follow = 0;
-    wait_lookups_done();
-    home_fences = 0;
-    wait_fences_done();
-    wait_phase(PHASE_WAIT_COMMIT);
-    command(CMD_COMMIT, 0, 4);
-    wait_cluster(1, RESIDENT);
+    commit_inbound(1);
     fenced_list(lines);
     foreach (timed_lines[i]) lines.push_back(timed_lines[i]);
     expect_cores(lines, 1, 4'hF, "kept entries in the stream");
@@ -2879,12 +2875,7 @@ module chitose_sdh_tb;
       stop_bench($sformatf("one_bank: %0d beats still not taken %0d cycles after fn_throttle fell", mi_beats.size() + mi_busy, waited));
     rate_watch = 0;
     $display("test one_bank: last beat taken in cycle %0d", rate_takes[rate_takes.size() - 1]);
-    wait_lookups_done();
-    home_fences = 0;
-    wait_fences_done();
-    wait_phase(PHASE_WAIT_COMMIT, 500);
-    command(CMD_COMMIT, 0, 4);
-    wait_cluster(2, RESIDENT, 500);
+    commit_inbound(2, 500);
     fenced_list(lines);
     expect_cores(lines, 2, 4'hF, "kept entries held back by the snoops");
 
