@@ -1,7 +1,13 @@
 // Chitose-SDH top
 
+// The fence table depth of a derivative comes from its design description,
+// as a define, since the sign-off runs the top with no parameter override.
+`ifndef SDH_FENCE_DEPTH
+`define SDH_FENCE_DEPTH 32
+`endif
+
 module chitose_sdh #(
-    parameter int FENCE_DEPTH = 32
+    parameter int FENCE_DEPTH = `SDH_FENCE_DEPTH
 ) (
     input  logic         clk,
     input  logic         rst_n,

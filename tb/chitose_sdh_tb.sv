@@ -20,6 +20,13 @@ module chitose_sdh_tb;
 
   localparam real HCLK_PERIOD = 4.0;
 
+  // table depth that the build sets
+`ifdef SDH_FENCE_DEPTH
+  localparam int BUILD_DEPTH = `SDH_FENCE_DEPTH;
+`else
+  localparam int BUILD_DEPTH = 32;
+`endif
+
   // ports
   logic         clk = 0;
   logic         rst_n = 0;
@@ -932,6 +939,7 @@ module chitose_sdh_tb;
     wait_cycles(4);
     read_reg(REG_PARAM, param);
     if (param[7:0] < 2 || param[7:0] > 60) stop_bench($sformatf("PARAM %08h gives no usable FENCE_DEPTH", param));
+    if (param[7:0] != BUILD_DEPTH) stop_bench($sformatf("PARAM %08h gives FENCE_DEPTH %0d, the build sets %0d", param, param[7:0], BUILD_DEPTH));
     model.fence_depth = int'(param[7:0]);
     $display("test %s: FENCE_DEPTH %0d, waiting for the directory to clear", test_name, model.fence_depth);
     wait_status(32'h0000_0040, 32'h0000_0040, "init_done");
