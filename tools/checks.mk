@@ -9,7 +9,8 @@ SCAN_CHAINS  ?= $(BUILD)/pnr/scan_chains.txt
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 KIT_MODELS  := $(CHECKS_DIR)/cells/models.f
-POPPY_SIM   := poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps -nospecify
+POPPY_SIM   := poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps -nospecify \
+               $(addprefix -D ,$(SYNTH_DEFINES))
 
 .PHONY: xcheck xcheck-rtl xcheck-synth xcheck-final xcheck-cases scan-flush scan-flush-cases \
         slvt-share slvt-share-synth slvt-share-final slvt-share-cases layout-summary layout-summary-cases

@@ -7,6 +7,7 @@ ECO_KIT       = $(ECO_KIT_DIR)/kit.stamp
 ECO_SHARED    = $(ECO_KIT) $(PNR_SHARED)
 
 .PHONY: doc-pictures kit-update eco eco-route eco-changes eco-handoff eco-checks check-banned check-banned-cases \
+        check-banned-synth check-banned-final \
         check-macros check-macros-cases
 
 kit-update: $(ECO_KIT)
@@ -92,6 +93,14 @@ $(ECO_DIR)/reports/eco_changes.csv: $(ECO_DIR)/13_finish.stamp $(ECO_DIR)/0_sign
 # which has them, must fail the same check.
 check-banned: $(ECO_DIR)/13_finish.stamp $(ECO_KIT)
 	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(ECO_DIR)/final.v
+
+# A layout built on the updated kit, and its netlist from synthesis, must
+# have no banned cell either.
+check-banned-synth: $(SYNTH_NET) $(ECO_KIT)
+	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(SYNTH_NET)
+
+check-banned-final: $(PNR_DIR)/13_finish.stamp $(ECO_KIT)
+	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(PNR_DIR)/final.v
 
 check-banned-cases: $(PNR_DIR)/13_finish.stamp $(ECO_KIT)
 	@mkdir -p $(ECO_DIR)/cases

@@ -1,13 +1,28 @@
 # Chitose-SDH synthesis
 
-# arguments, then NAME=VALUE for parameters of the top
+# arguments, then NAME=VALUE for parameters of the top and -DNAME=VALUE for defines
 lassign $argv top file_list out_dir sdc_file
-set parameters [lrange $argv 4 end]
+set parameters {}
+set defines {}
+foreach word [lrange $argv 4 end] {
+    if {[string match -D* $word]} {
+        lappend defines [string range $word 2 end]
+    } else {
+        lappend parameters $word
+    }
+}
 file mkdir $out_dir
 set_thread_count 4
 
+# platform: the installed one, or an updated copy
+if {[info exists ::env(PLATFORM_DIR)] && $::env(PLATFORM_DIR) ne ""} {
+    set platform_dir $::env(PLATFORM_DIR)
+} else {
+    set platform_dir $::env(FLOW_HOME)/platforms/asap7
+}
+
 # libraries: slow corner in three Vt, macros last
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set lib_dir $platform_dir/lib/NLDM
 set vt_libs {}
 foreach vt {RVT LVT SLVT} {
     lappend vt_libs \
@@ -22,14 +37,14 @@ read_liberty {*}$vt_libs
 read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeregfile_64x64.lib
 
 # wires as the layout will see them
-set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+set lef_dir $platform_dir/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef \
     $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
     $lef_dir/fakeram_256x128.lef \
     $lef_dir/fakeregfile_64x64.lef
-flow_source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+flow_source $platform_dir/setRC.tcl
 
 # Port budgets count from the mean clock arrival at the registers, so the
 # estimate leaves the clock tree's delay out of port paths.
@@ -39,6 +54,20 @@ set_layout_estimate -figures {latency 0}
 # reset, so inferred flops must be DFFHQN. Scan flops and clock gates come from
 # the RTL alone, and the x1p and xp sizes stay out as in the platform's flow.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DFFASRHQN*}
+
+# An updated platform lists the cells that it bans, one a line with its
+# reason, and synthesis never maps to them.
+set banned_file $platform_dir/banned_cells.txt
+if {[file exists $banned_file]} {
+    set banned {}
+    set channel [open $banned_file]
+    foreach line [split [read $channel] \n] {
+        if {[string trim $line] ne ""} { lappend banned [lindex $line 0] }
+    }
+    close $channel
+    puts "synth: [llength $banned] banned cells of $banned_file left out"
+    set_dont_use -quiet $banned
+}
 
 # Each constant output gets its own tie cell, so that scan stitching can
 # replace the one on a scan output.
@@ -60,8 +89,19 @@ foreach line [split [read $list_file] \n] {
 close $list_file
 set rtl_options {}
 foreach parameter $parameters { lappend rtl_options -parameter $parameter }
-puts "synth: $top from [llength $files] files $parameters"
+foreach define $defines { lappend rtl_options -define $define }
+puts "synth: $top from [llength $files] files $parameters $defines"
 read_rtl -top $top {*}$rtl_options {*}$files
+
+# Unit borders are kept only in a scratch run that counts cells by unit.
+set units {}
+if {[info exists ::env(SYNTH_UNITS)]} {
+    set units $::env(SYNTH_UNITS)
+}
+if {[llength $units]} {
+    puts "synth: keeping the borders of $units"
+    set_keep_hierarchy $units
+}
 
 # constraints
 read_sdc -read_dir /opt/signoff $sdc_file
@@ -79,6 +119,9 @@ synthesize -stages $out_dir/stages
 # reports
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
+if {[llength $units]} {
+    report_cell_usage > $out_dir/units.rpt
+}
 report_estimate -path_count 4 > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/timing.rpt
 report_results
