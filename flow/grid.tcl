@@ -57,7 +57,7 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_p
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch \
   -offset [expr {$m6_pitch / 2}]
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing [expr {$m7_pitch / 2 - $m7_width}] \
-  -pitch $m7_pitch -offset [expr {$m7_pitch / 4}]
+  -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
   -pitch $m8_pitch -offset [expr {fmod($first_row - $core_ly, $m8_pitch)}] \
   -starts_with POWER -extend_to_boundary
@@ -95,6 +95,37 @@ add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $upper_cut_pitch
 pdngen
+
+# count the M6 to M7 vias over each register file
+foreach inst [find_macros $regfile_master] {
+  set box [$inst getBBox]
+  foreach net {VDD VSS} {
+    set vias 0
+    foreach swire [[$block findNet $net] getSWires] {
+      foreach shape [$swire getWires] {
+        if {![$shape isVia]} {
+          continue
+        }
+        set via [$shape getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$shape getTechVia]
+        }
+        if {![string match via6_7* [$via getName]]} {
+          continue
+        }
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          incr vias
+        }
+      }
+    }
+    if {$vias < $regfile_m7_vias} {
+      stage_fail "[$inst getName] has $vias $net vias from M6 to M7, fewer than $regfile_m7_vias"
+    }
+    stage_note "[$inst getName] reaches M7 on $net through $vias vias"
+  }
+}
 
 # check the grid and the supply pins
 check_supplies

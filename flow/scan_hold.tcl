@@ -9,8 +9,14 @@ source flow/common.tcl
 # sign-off with slack to spare. The level is set ahead of the mode's
 # constraints, where the shift mode first held it, so that the port budgets
 # and the repair, and with them the signed-off layout, stay as they were.
-set sdc_file $stage_dir/shift_chains.sdc
-write_text $sdc_file "set_case_analysis 1 \[get_ports $scan_enable_port\]\nsource $shift_sdc_file"
+# A new layout reads the shift constraints as they are, and its repair
+# takes in the paths from scan_en too.
+if {$scan_hold_enable_free} {
+  set sdc_file $shift_sdc_file
+} else {
+  set sdc_file $stage_dir/shift_chains.sdc
+  write_text $sdc_file "set_case_analysis 1 \[get_ports $scan_enable_port\]\nsource $shift_sdc_file"
+}
 load_corner_stage 10_global_route
 
 # repair hold on the routes with the shift constraints

@@ -118,6 +118,7 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 12.5
+set m7_offset [expr {$m7_pitch / 4}]
 set m8_width 2.0
 set m8_pitch 10.0
 # M9 carries the current sideways from the bumps; the register files in the
@@ -130,6 +131,10 @@ set macro_m5_pitch 2.16
 set regfile_m5_width 0.312
 set regfile_m5_pitch 1.08
 set regfile_m6_pitch 2.16
+# The register files reach M8 only through the core's M7 straps, so each one
+# must be crossed by an M7 strap of each rail, with this many vias up from its
+# own M6 straps at least.
+set regfile_m7_vias 8
 # Cut pitches that keep the via arrays of the upper straps within the cut
 # spacing rules (V6 and V7 at 0.078 um, V8 at 0.114 um).
 set upper_cut_pitch 0.078
@@ -144,6 +149,9 @@ set chain_count 8
 set scan_column_width 4.0
 set scan_port_buffer BUFx2_ASAP7_75t_R
 set scan_port_gate AND2x2_ASAP7_75t_R
+# The chains' hold repair holds scan_en high ahead of the shift constraints,
+# as the signed-off layout was built.
+set scan_hold_enable_free 0
 
 # placement
 set place_density 0.50
@@ -186,3 +194,19 @@ set finish_source [setting_from_env PNR_FINISH_FROM 12_route_eco]
 # filler
 # Each Vt has its own implant, so each gets its own filler.
 set filler_masters [concat {*}[lmap vt $vt_flavors { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+
+# FENCE_DEPTH 48 derivative
+# Its outline comes from its own netlist on the updated kit, by the method of
+# the frozen outline. Its chains' hold repair reads the shift constraints as
+# sign-off does, with scan_en free.
+set variant [setting_from_env VARIANT ""]
+if {$variant eq "d48"} {
+  set core_width 232.308
+  set core_height 153.360
+  # M7 straps move 2.8 um east, so that one of each rail crosses the
+  # register files at the east edge of this outline.
+  set m7_offset 0.3
+  set scan_hold_enable_free 1
+} elseif {$variant ne ""} {
+  error "unknown VARIANT $variant"
+}
