@@ -5,9 +5,27 @@ BUILD  ?= build
 CONFIG ?= signoff/$(TOP).toml
 JOBS   ?= 4
 
-export TOP BUILD
+# FENCE_DEPTH 48 derivative
+# make VARIANT=d48 TARGET, or make d48-TARGET, builds the same RTL at depth
+# 48 on the updated kit, in build/d48 and against its own sign-off
+# configuration.
+VARIANT ?=
+ifeq ($(VARIANT),d48)
+BUILD            := build/d48
+CONFIG           := signoff/$(TOP)_d48.toml
+SYNTH_DEFINES    := SDH_FENCE_DEPTH=48
+SYNTH_KIT        := $(BUILD)/kit_update/kit.stamp
+SYNTH_KIT_SOURCE := scripts/kit_update.py
+PNR_KIT          := $(BUILD)/kit_update/kit.stamp
+PLATFORM_DIR     := $(BUILD)/kit_update/asap7
+export PLATFORM_DIR
+else ifneq ($(VARIANT),)
+$(error VARIANT is d48 or empty, not $(VARIANT))
+endif
 
-.PHONY: all model bench lock-check ci signoff eco-excerpt clean
+export TOP BUILD VARIANT
+
+.PHONY: all model bench lock-check ci signoff pass power-sources eco-excerpt clean
 
 all: place
 
@@ -39,6 +57,22 @@ signoff: final handoff check-views-cases check-floorplan check-scan check-scan-f
          scan-flush slvt-share layout-summary eco eco-handoff eco-checks check-banned-cases
 	signoff run $(CONFIG) --release
 	signoff run $(ECO_CONFIG) --release
+
+# Whole pass of a derivative: its layout to GDS, the own checks on it, and
+# one sign-off run, whatever its verdict
+pass: final check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
+      scan-flush slvt-share layout-summary check-banned-synth check-banned-final $(PNR_DIR)/power_sources.toml
+	-signoff run $(CONFIG)
+
+# IR feed points for sign-off, from the grid stage's bump list. The
+# configuration holds the committed copy to this one.
+power-sources: $(PNR_DIR)/power_sources.toml
+
+$(PNR_DIR)/power_sources.toml: $(PNR_DIR)/2_grid.stamp scripts/bump_sources.py
+	python3 scripts/bump_sources.py $(PNR_DIR)/bumps.txt $@
+
+d48-%:
+	$(MAKE) VARIANT=d48 $*
 
 # Excerpt of the ECO's changed instances for the run records
 ECO_COMMIT ?= $(shell git rev-parse --short HEAD)
