@@ -25,7 +25,7 @@ endif
 
 export TOP BUILD VARIANT
 
-.PHONY: all model bench lock-check ci signoff pass power-sources eco-excerpt clean
+.PHONY: all model bench lock-check ci signoff pass power-sources doc-picture eco-excerpt clean
 
 all: place
 
@@ -70,6 +70,13 @@ power-sources: $(PNR_DIR)/power_sources.toml
 
 $(PNR_DIR)/power_sources.toml: $(PNR_DIR)/2_grid.stamp scripts/bump_sources.py
 	python3 scripts/bump_sources.py $(PNR_DIR)/bumps.txt $@
+
+# Small picture of a derivative's routed layout for the documents
+doc-picture: $(PNR_DIR)/13_finish.stamp flow/picture.tcl
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_FILE=doc/images/$(TOP)_$(VARIANT)_routed.png \
+	   PICTURE_RESOLUTION=0.4 PNR_DIR=$(PNR_DIR) openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/doc_picture.log 2>&1 \
+	   && test -s doc/images/$(TOP)_$(VARIANT)_routed.png || { echo "doc-picture: FAIL, see $(PNR_DIR)/doc_picture.log"; exit 1; }
+	@echo "doc-picture: doc/images/$(TOP)_$(VARIANT)_routed.png"
 
 d48-%:
 	$(MAKE) VARIANT=d48 $*
