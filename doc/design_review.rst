@@ -360,3 +360,54 @@ constraints and the bench.
      - The kept-order runs are a part of ``+test=backinv`` and the replay run a part of
        ``+test=fence``, each started from a reset with its former seed.
      - sign-off, design (bench runs)
+
+Derivative review
+-----------------
+
+The derivative ``chitose_sdh-d48`` builds the released RTL at ``FENCE_DEPTH`` 48 on the updated kit,
+in an outline derived for it. Its first pass was read stage by stage against the released block.
+The released RTL and both released layouts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The table depth was a parameter of the top with a fixed default, and the sign-off runs the top
+       and the bench with no parameter override, so no design description could set depth 48.
+     - medium
+     - The top takes its default from the define ``SDH_FENCE_DEPTH`` (32 when unset), which the
+       derivative's design description sets for RTL and bench (64831ed). The released netlist and
+       layouts rebuild byte-identical.
+     - every bench run (stops when PARAM shows another depth than the build sets); the derivative's
+       sign-off, design and bench
+   * - E2
+     - An outline derived from the synthesis report's area starts at 53.7%, because that report
+       counts the macros at their Liberty area (11,466.2 um2) and the floorplan stage at their LEF
+       area (11,704.0 um2).
+     - low
+     - The outline is derived from the floorplan stage's cell and macro areas, which the floorplan
+       check also uses (1985b42, specification section Derivative outline).
+     - ``make d48-check-floorplan`` (53.0%)
+   * - E3
+     - In the wider core the released M7 strap offset left the nearest VDD strap 2 um west of the
+       register files, so only one of their M6 straps reached M7 and the placed static drop at them
+       was 3.73% on VDD, over the 3% limit.
+     - high
+     - The derivative's M7 straps start 0.3 um from the core's west edge, so a strap of each rail
+       crosses each register file with 13 vias, and the placed drop is 1.14%. The grid stage fails
+       below eight vias a rail (1985b42; seen failing at the released offset with 0 vias).
+     - grid stage; placed drop; sign-off, ir
+   * - E4
+     - The chains' hold repair of the released flow holds ``scan_en`` high ahead of the shift
+       constraints, so it repairs no path from ``scan_en``, which sign-off times in shift.
+     - low
+     - The derivative's hold repair reads the shift constraints as they are (1985b42). The released
+       flow keeps its order, so that its layouts rebuild byte-identical.
+     - the derivative's shift-mode final report (hold from ``scan_en`` +16.2 ps at FF); sign-off,
+       slack

@@ -468,6 +468,37 @@ The RTL at ``FENCE_DEPTH`` 32 starts at 53.1%.
 The die area is a locked limit of this specification (``die_area_um2`` at most 34,758 um2). A change
 that needs more area must be fitted into this outline, as the kept-entry writers were (see Size).
 
+Derivative outline
+~~~~~~~~~~~~~~~~~~
+
+The derivative ``chitose_sdh-d48`` is the same RTL at ``FENCE_DEPTH`` 48, built on the updated kit.
+Its design description sets the depth through the define ``SDH_FENCE_DEPTH``, which the top reads
+and which is 32 when unset. Synthesis never maps to the cells that the update bans (SLVT sequential
+cells, four-input AOI and OAI cells). The outline was derived by the method above from the netlist
+of ``make d48-synth`` at commit d387a22, with the cell area that the floorplan stage measures:
+
+- Cell area of the synthesized cells: 7,177.4 um2 (48,298 cells). Macro area: 11,704.0 um2.
+- Core area at 53%: (7,177.4 + 11,704.0) / 0.53 = 35,625.3 um2.
+- Core height: the square root of 35,625.3 / 1.5, or 154.11 um, rounded to a multiple of eight rows
+  (2.160 um), 153.360 um (568 rows).
+- Core width: 35,625.3 / 153.360 = 232.30 um, rounded to the 0.054 um site, 232.308 um. The core is
+  35,626.8 um2, 1.515 times as wide as high, and the starting utilization 18,881.4 / 35,626.8 = 53.0%.
+- Die: the core and the same margin of 2.160 um on each side, 236.628 um by 157.680 um, or
+  **37,312 um2** (37,311.5).
+
+This die area is to become the derivative's die area goal once its outline is locked. Until then
+its limits hold no die area.
+
+The floorplan is that of the released block, scaled to the wider core. The bank row of 185.09 um
+leaves 23.7 um at its west end and 23.5 um at its east end, against about 18.6 um in the frozen
+outline, and the pin regions keep their edges, order and fractions of each edge. One change follows
+from the wider core. At the released M7 strap offset the nearest VDD strap passes 2 um west of the
+register files, so only one of their M6 straps reached M7, and the placed static drop at them was
+3.73% on VDD. The derivative's M7 straps start 0.3 um from the core's west edge (3.125 um in the
+released block), so that a strap of each rail crosses each register file with 13 vias, and the
+placed drop falls to 1.14%. The grid stage fails when a register file reaches M7 through fewer than
+eight vias on either rail.
+
 Placement
 ~~~~~~~~~
 
@@ -725,8 +756,50 @@ compares as follows, with the starting utilization that the netlist gives at the
 
 Depth 48 had been taken only to come near the planned cell count, and with the writers it no longer
 fits the frozen outline. ``FENCE_DEPTH`` is therefore 32, the planned depth, which starts at 53.1%.
-The fenced workload holds at most about 20 transactions in flight, well inside that depth. The routed
-size of the current RTL is not yet recorded.
+The fenced workload holds at most about 20 transactions in flight, well inside that depth. The
+routed layout of the released RTL at depth 32 holds 55,739 standard cells (run record *Release 1.0*).
+
+The derivative at depth 48 on the updated kit (see Derivative outline) counts as follows by unit, from
+``make d48-synth-units`` at commit d387a22, a scratch run that keeps the unit borders. Its flat
+netlist, which the flow uses, has 48,298 cells with 7,177.4 um2 of area and an SLVT share of 8.5%.
+Its routed layout holds 64,676 standard cells, 2.0% of them SLVT (run record *Derivative
+FENCE_DEPTH 48, first pass*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - SLVT share
+   * - Fence table
+     - 19,332
+     - 2,545.8
+     - 15.5%
+   * - Lookup pipeline and replay queue
+     - 1,670
+     - 286.4
+     - 3.1%
+   * - Eight bank slices
+     - 10,382
+     - 1,351.8
+     - 6.3%
+   * - Crossbar
+     - 2,608
+     - 375.6
+     - 4.2%
+   * - Migration in and out, with the sideband array
+     - 14,213
+     - 2,546.8
+     - 3.9%
+   * - Control, registers and crossings
+     - 849
+     - 113.5
+     - 3.4%
+   * - Total, macros aside
+     - 49,054
+     - 7,220.0
+     - 9.0%
 
 RTL freeze
 ~~~~~~~~~~

@@ -214,3 +214,24 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - both final DEFs byte-identical to release 1.0, 36 minutes; models 3 min 32 s
      - *Release 1.1*
+   * - Derivative ``chitose_sdh-d48`` (``FENCE_DEPTH`` 48, updated kit), first placement of the
+       derived outline
+     - detailed placement
+     - +15.7 (flow)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 53.0% starting utilization, 48,298 synthesized; placed drop 3.73% on VDD at the register
+       files, over the limit
+     - *Derivative FENCE_DEPTH 48, first pass*
+   * - Derivative with the M7 straps moved over the register files, to GDS at d6cfe3d, own checks and
+       whole sign-off (failed record only)
+     - GDS, whole sign-off
+     - +44.4 (placed -3.0)
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 9,453 um2, 64,676 cells, 59.4% routed utilization; drop 2.79%
+     - *Derivative FENCE_DEPTH 48, first pass*

@@ -59,6 +59,29 @@ database with its outline, pins and macros fixed (`make eco`, run record *Kit up
 The hand-off views of both databases, and the list of changed instances with their slack before
 and after, are built by `make handoff` and `make eco-handoff` (see [doc/integration.rst](doc/integration.rst)).
 
+## Derivative at FENCE_DEPTH 48 (work in progress)
+
+`chitose_sdh-d48` is the same RTL at `FENCE_DEPTH` 48, built on the updated kit in an outline derived
+from its own netlist (specification, section Derivative outline). Release 1.1's netlist and layouts
+rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d, and one whole sign-off run passed every check but the
+record, which had no row for the new configuration yet (run record *Derivative FENCE_DEPTH 48, first
+pass* in [runs/](runs/)).
+
+| Figure | Limit | Derivative, first pass |
+|---|---|---|
+| Interconnect clock, func | 1.0 GHz | setup +44.4 ps (SS), hold +12.0 ps (FF) |
+| Scan shift | 100 MHz | setup +255.4 ps (SS) |
+| Static IR drop, worst rail | at most 3% | 2.79% |
+| SLVT share of cells | at most 32% | 8.5% of 48,298 synthesized, 2.0% of 64,676 routed |
+| Banned cells of the updated kit | none | 0 in both netlists |
+| Die | no goal yet | 236.628 x 157.680 um, 37,312 um2 at 53.0% starting utilization |
+| Bench goals at depth 48 | as for the block | 2.325 and 2.410 entries/cycle, accept ratio 1.000, latency 4 |
+
+![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
+
+Not yet met: the die area is not a locked goal yet, and the derivative has no hand-off views and no
+release run.
+
 ## Open points
 
 Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
@@ -84,6 +107,7 @@ and left open:
 | `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, run the own checks, build both hand-off sets and run both sign-offs at the release bars |
 | `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
 | `make handoff`, `make eco-handoff` | The hand-off views of the signed-off and the ECO database |
+| `make d48-TARGET`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its layout to GDS with the own checks and one whole sign-off run |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
