@@ -162,7 +162,9 @@ Runs
 ----
 
 Each run is one plusargs entry, ``+test=NAME``. Every run starts both resets together, waits for
-STATUS.init_done and reads ``FENCE_DEPTH`` from PARAM. The ``fence`` and ``backinv`` runs have a second
+STATUS.init_done and reads ``FENCE_DEPTH`` from PARAM, and stops when PARAM shows another depth than
+the build sets (``SDH_FENCE_DEPTH``, 32 when unset, 48 in the derivative's design description). Every
+run passes at both depths. The ``fence`` and ``backinv`` runs have a second
 part each, ``replay`` and ``kept_order``, which starts in the same way and draws from a seed of its own
 name, so that a change to the first part leaves its stimulus alone. A run prints one ``BENCH PASS`` or
 ``BENCH FAIL`` line for both parts. The last column names the sections of the Chitose-SDH interface
