@@ -235,3 +235,12 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 9,453 um2, 64,676 cells, 59.4% routed utilization; drop 2.79%
      - *Derivative FENCE_DEPTH 48, first pass*
+   * - Derivative, the same layout, whole sign-off with record (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +44.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 17 figures written to ``runs/signoff.csv``; mutants 27 of 30 and 17 of 20
+     - *Derivative FENCE_DEPTH 48, first pass*

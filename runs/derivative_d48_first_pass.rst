@@ -8,7 +8,8 @@ d6cfe3d with ``make d48-pass``, which also ran the own checks on its layout and 
 four threads (eight in detailed routing), and the sign-off run 19 minutes.
 
 Every check of the sign-off passed but one: the record check failed because ``runs/signoff.csv`` had
-no row for the new configuration. A whole run with ``--record`` then wrote that row (runs table).
+no row for the new configuration. A second whole run on the same layout, with ``--record``, wrote
+that row and gave SIGNOFF PASS, with the same figures (runs table).
 
 Synthesis and outline
 ---------------------
@@ -119,10 +120,17 @@ Sign-off
            error run: runs/signoff.csv has no row for chitose_sdh-d48: run once with --record, and commit it
    SIGNOFF FAIL chitose_sdh-d48 (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
 
+.. code-block:: text
+
+   signoff run signoff/chitose_sdh_d48.toml --record
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chitose_sdh-d48: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
 By class: function (design, bench, coverage, mutants, gatesim, equivalence, rtl) passed; timing
 (slack, clocks, sdc, constrained, exceptions, corners, parasitics, electrical) passed; layout
 (placement, macros, grid, routing, power, ir, drc, lvs) passed; lock, rebuilt and goals passed;
-record failed. Frozen, antenna, levels and faults have nothing to judge.
+record failed in the first run and wrote its figures in the second. Frozen, antenna, levels and
+faults have nothing to judge.
 
 Own checks
 ----------
@@ -169,3 +177,10 @@ Not run or not met
 The derivative has no die area goal yet, no hand-off views and no release run. Its outline is not
 frozen, so a later netlist change moves it. The sign-off's DRC checks a sample of the die's windows,
 as for the released block.
+
+The derivative's mutant draw differs from the released block's, because more table entries exist. It
+caught 27 of 30 in the whole RTL and 17 of 20 in the control logic, above the bars of 26 and 14. The
+three control survivors are the equivalent ones of the test plan (section Mutants). The three others
+lie in table entries above position 33, which no run reaches during a migration (a slot bit of entry
+39, the slot clock gate of entry 41, and the marking of kept entries behind a beat). They are listed
+as open in the README until the bench reaches them.

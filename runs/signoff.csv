@@ -16,6 +16,23 @@ chitose_sdh,setup_slack_ns,0.050351
 chitose_sdh,synth_cells,40514
 chitose_sdh,timed_endpoints,53563
 chitose_sdh,wire_length_um,522775
+chitose_sdh-d48,bench_lookup_latency_cycles,4
+chitose_sdh-d48,bench_migrate_in_entries_per_cycle,2.325
+chitose_sdh-d48,bench_migrate_out_entries_per_cycle,2.41
+chitose_sdh-d48,bench_snoop_accept_ratio,1
+chitose_sdh-d48,cell_area_um2,9453.16
+chitose_sdh-d48,core_area_um2,35626.8
+chitose_sdh-d48,die_area_um2,37311.5
+chitose_sdh-d48,excepted_endpoints,192
+chitose_sdh-d48,exceptions,9
+chitose_sdh-d48,hold_slack_ns,0.012026
+chitose_sdh-d48,max_delays_ns,4.5
+chitose_sdh-d48,period_ns,1
+chitose_sdh-d48,power_mw,84.5447
+chitose_sdh-d48,setup_slack_ns,0.044384
+chitose_sdh-d48,synth_cells,48298
+chitose_sdh-d48,timed_endpoints,57099
+chitose_sdh-d48,wire_length_um,604493
 chitose_sdh-eco,bench_lookup_latency_cycles,4
 chitose_sdh-eco,bench_migrate_in_entries_per_cycle,2.325
 chitose_sdh-eco,bench_migrate_out_entries_per_cycle,2.41

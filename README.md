@@ -63,9 +63,9 @@ and after, are built by `make handoff` and `make eco-handoff` (see [doc/integrat
 
 `chitose_sdh-d48` is the same RTL at `FENCE_DEPTH` 48, built on the updated kit in an outline derived
 from its own netlist (specification, section Derivative outline). Release 1.1's netlist and layouts
-rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d, and one whole sign-off run passed every check but the
-record, which had no row for the new configuration yet (run record *Derivative FENCE_DEPTH 48, first
-pass* in [runs/](runs/)).
+rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d. A whole sign-off run passed every check but the
+record, which had no row for the new configuration yet, and a second whole run with `--record` on the
+same layout gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass* in [runs/](runs/)).
 
 | Figure | Limit | Derivative, first pass |
 |---|---|---|
@@ -80,7 +80,8 @@ pass* in [runs/](runs/)).
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
 Not yet met: the die area is not a locked goal yet, and the derivative has no hand-off views and no
-release run.
+release run. Three mutants of its draw survive in table entries above position 33, which no bench run
+reaches during a migration yet.
 
 ## Open points
 
