@@ -9,7 +9,9 @@ four threads (eight in detailed routing), and the sign-off run 19 minutes.
 
 Every check of the sign-off passed but one: the record check failed because ``runs/signoff.csv`` had
 no row for the new configuration. A second whole run on the same layout, with ``--record``, wrote
-that row and gave SIGNOFF PASS, with the same figures (runs table).
+that row and gave SIGNOFF PASS, with the same figures (runs table). ``make d48-final`` in a clean
+clone of dad7cd4, with an empty ``build/``, rebuilt the netlist and the layout byte-identical (final
+DEF MD5 ``893a5fc3…``, netlist ``ec9edb1e…``).
 
 Synthesis and outline
 ---------------------
