@@ -176,7 +176,8 @@ netlists (none), and the layout summary.
 Not run or not met
 ------------------
 
-The derivative has no die area goal yet, no hand-off views and no release run. Its outline is not
+The derivative has no die area goal yet and no release run. Its hand-off views were built once
+after this pass (``make d48-handoff``, every view and the view check passing), outside the sign-off. Its outline is not
 frozen, so a later netlist change moves it. The sign-off's DRC checks a sample of the die's windows,
 as for the released block.
 

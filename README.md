@@ -79,8 +79,8 @@ same layout gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
-Not yet met: the die area is not a locked goal yet, and the derivative has no hand-off views and no
-release run. Three mutants of its draw survive in table entries above position 33, which no bench run
+Its hand-off views build with `make d48-handoff` and pass their own check. Not yet met: the die area
+is not a locked goal yet, and the derivative has no release run. Three mutants of its draw survive in table entries above position 33, which no bench run
 reaches during a migration yet.
 
 ## Open points
