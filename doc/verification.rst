@@ -208,8 +208,21 @@ document that the run covers, and the cases of its section Where requests meet.
        differs from it in that bit, once higher and once lower, with equal and with opposite bits below
        it. Every occupied entry then compares the same pair. After every entry has been retired, lookups
        of both lines must be answered unfenced.
-     - Fence table (ascending order, throttle, spare entries, overflow), Registers (fence_count,
-       fence_overflow, retire_miss). Case: two allocations of one line.
+
+       Last, cluster 1 migrates in while the table holds ``FENCE_DEPTH`` - 1 entries, with a blocking
+       line at the bottom, filler lines and twelve probe lines at the top. The beat of the blocking
+       line's set holds the merge while 32 beats and a full beat of each probe's set are buffered, and
+       each probe is retired in the cycle after its beat is taken. Every probe must be written after its
+       beat and dropped into a back-invalidate of its own. The probe sixth from the top is retired first,
+       so that it leaves the table while the probes above it still wait and move down past its place.
+       This runs twice. The first round takes 96 beats, so the second finds the 64-beat buffer half its
+       size further on, and its probes take slots in the other half. After the stream the table is
+       filled again with pairs of neighbouring lines that share a set, and the upper line of each pair
+       is retired first, from the top down. STATUS.fence_count must fall to the fillers after each round
+       and to zero after the pairs, and the walk of cluster 1 then shows every set.
+     - Fence table (ascending order, throttle, spare entries, overflow, kept entries), Migration
+       (inbound), Registers (fence_count, fence_overflow, retire_miss). Cases: two allocations of one
+       line, kept-retire write and inbound beats of the same set, two kept entries of one set.
    * - ``parity``
      - An entry with a parity error streamed into a set held by clusters 0 and 2, a merge into that set
        with the same tag and one entry too many, a bad copy of a good entry, lookups, a walk, and
@@ -374,6 +387,29 @@ was removed from the draw, and the design was not changed for them.
        never holds a transfer while the register is empty and the flag is already high through it. The
        sign-off proves this itself when the proof ends within its time limit, which it did in one of
        three runs.
+
+The derivative's draw at ``FENCE_DEPTH`` 48 planted three mutants in table entries above position 33,
+which only the deeper table has. They survived until the ``throttle`` run placed kept entries at the
+top of the table, and that run now kills all three at depth 48.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - How the ``throttle`` run fails
+   * - Bit 5 of the slot of entry 39 stuck at 0
+     - The probe in entry 39 waits for the beat 32 slots older than its own, so it is written before
+       the full beat of its set. That beat then drops its last entry, and the back-invalidate differs
+       from the kept line's. This happens in the round in which the probe's slot has bit 5 set.
+   * - Slot clock enable of entry 41 with ``move`` inverted
+     - A waiting entry that moves into entry 41 keeps the slot of the probe that has just left it, whose
+       beat has already merged. The probes above never leave the table, and the wait for
+       STATUS.fence_count to fall to the fillers times out.
+   * - ``retire_keep & kept & behind`` stuck at 1 in ``set_behind`` of entry 36
+     - The retire of the upper line of the pair in entries 36 and 37 makes its kept entry wait for the
+       newest buffered beat, although no beat of its set is buffered. After the stream no beat merges
+       again, so the entry never leaves the table and the wait for STATUS.fence_count to fall to zero
+       times out.
 
 The mutant that makes the merge head always check its front job again survived until the interface set
 a merge rate. It halves the rate, so the stream at the end of the ``migrate`` run is taken in consecutive

@@ -1342,6 +1342,105 @@ module chitose_sdh_tb;
   // --------------------------------------------------------------------
   // throttle
 
+  localparam int TOP_PROBES = 12;
+
+  // a line whose tag begins with its rank, so that lines sort by rank whatever their sets
+  function automatic bit [33:0] ranked_line(int rank, int s);
+    return make_line({6'(rank), 17'(rng.next())}, 11'(s));
+  endfunction
+
+  // One round of twelve kept probes at the top of FENCE_DEPTH - 1 entries. The blocking line at the
+  // bottom holds the merge while 32 beats and then a full beat of each probe's set are buffered, and
+  // each probe is retired in the cycle after its beat is taken, so it must be dropped. The 32 beats
+  // keep the beat half a buffer older than each probe's beat waiting as well. The probe sixth from the
+  // top is retired first, so that it leaves first and the waiting probes above it move down past its
+  // place.
+  task automatic kept_top_round(input int fillers, input int tail, input bit last, ref int used[$]);
+    int sets[$];
+    int order[$];
+    bit [33:0] blocker;
+    bit [33:0] probes[$];
+    longint t;
+    pick_sets(sets, 1 + TOP_PROBES + 32 + tail, used);
+    foreach (sets[i]) used.push_back(sets[i]);
+    blocker = ranked_line(0, sets[0]);
+    for (int k = 0; k < TOP_PROBES; k++) probes.push_back(ranked_line(fillers + 1 + k, sets[1 + k]));
+
+    // fill the table
+    t = cycle + 2;
+    alloc(blocker, t);
+    foreach (probes[k]) alloc(probes[k], t + 1 + k);
+    wait_fences_done();
+
+    // hold the merge at the blocking line's set
+    send_beat(11'(sets[0]), filler(1, blocker, blocker), 0);
+    for (int i = 0; i < 32; i++) send_beat(11'(sets[1 + TOP_PROBES + i]), filler(1, blocker, blocker), 0);
+    wait_inbound_sent();
+
+    // retire each probe in the cycle after its beat is taken
+    order.push_back(TOP_PROBES - 6);
+    for (int k = 0; k < TOP_PROBES; k++) if (k != TOP_PROBES - 6) order.push_back(k);
+    foreach (order[i]) begin
+      int k = order[i];
+      send_beat(11'(sets[1 + k]), filler(4, probes[k], probes[k]), 0, cycle + 1);
+      wait_inbound_sent();
+      retire(probes[k], cycle);
+      wait_cycles(1);
+    end
+
+    // send the tail and release the merge
+    for (int i = 0; i < tail; i++)
+      send_beat(11'(sets[1 + TOP_PROBES + 32 + i]), filler(1, blocker, blocker), last && i == tail - 1);
+    retire(blocker, cycle + 2);
+    wait_fences_done();
+    wait_inbound_sent();
+    wait_status(32'h003F_0000, 32'(fillers) << 16, "the kept probes to leave the fence table", 200);
+  endtask
+
+  // Kept entries in the upper part of the table, with cluster 1 migrating in. The first round takes 96
+  // beats, so the second one finds the buffer half its size further on and its probes take slots in
+  // the other half. The pairs at the end share a set with their neighbour and are retired upper line
+  // first, from the top down, after the stream, when no beat can make a kept entry wait.
+  task automatic kept_top_table();
+    int depth = model.fence_depth;
+    int fillers = depth - 2 - TOP_PROBES;
+    int used[$];
+    int pair_sets[$];
+    bit [33:0] held[$];
+    int count = 0;
+    longint t;
+    if (fillers < 2) stop_bench($sformatf("bench: FENCE_DEPTH %0d leaves no room below %0d kept probes", depth, TOP_PROBES));
+    pick_sets(pair_sets, (depth + 1) / 2);
+    used = pair_sets;
+    for (int p = 0; p < depth - 1; p++) held.push_back(ranked_line(1 + p, pair_sets[p / 2]));
+
+    // open the stream under the fillers
+    $display("test throttle: %0d kept probes at the top of %0d fence entries", TOP_PROBES, depth - 1);
+    command(CMD_START_IN, 1);
+    t = cycle + 2;
+    for (int p = 0; p < fillers; p++) alloc(held[p], t + p);
+    wait_fences_done();
+    kept_top_round(fillers, 51, 0, used);
+    kept_top_round(fillers, 4, 1, used);
+    wait_phase(PHASE_WAIT_COMMIT, 300);
+
+    // retire pairs of one set, upper lines first
+    $display("test throttle: pairs of one set in %0d fence entries, upper lines retired first", depth - 1);
+    t = cycle + 2;
+    for (int p = fillers; p < depth - 1; p++) alloc(held[p], t + p - fillers);
+    wait_fences_done();
+    t = cycle + 2;
+    for (int p = depth - 2; p >= 0; p--) if (p % 2 == 1) retire(held[p], t + 2 * count++);
+    for (int p = depth - 2; p >= 0; p--) if (p % 2 == 0) retire(held[p], t + 2 * count++);
+    wait_fences_done();
+    wait_status(32'h003F_0000, 32'h0, "the kept pairs to leave the fence table", 200);
+
+    // close and walk out
+    command(CMD_COMMIT, 0, 4);
+    wait_cluster(1, RESIDENT, 300);
+    migrate_out(1);
+  endtask
+
   task automatic test_throttle();
     bit [33:0] lines[$];
     int depth;
@@ -1433,6 +1532,8 @@ module chitose_sdh_tb;
         wait_fences_done();
         wait_lookups_done();
       end
+
+    kept_top_table();
     check_status(PHASE_IDLE, "end of throttle");
   endtask
 
