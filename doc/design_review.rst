@@ -411,3 +411,12 @@ The released RTL and both released layouts are unchanged.
        flow keeps its order, so that its layouts rebuild byte-identical.
      - the derivative's shift-mode final report (hold from ``scan_en`` +16.2 ps at FF); sign-off,
        slack
+   * - E5
+     - No run placed kept entries above about position 20 of the table, so at depth 48 three mutants
+       in entries 36, 39 and 41 (a slot bit, a slot clock enable and the marking of kept entries
+       behind a beat) survived the derivative's draw (27 of 30).
+     - medium
+     - The ``throttle`` run ends with twelve kept probes at the top of a nearly full table during an
+       inbound stream, in two rounds half a buffer apart, and with pairs of one set retired upper line
+       first (a71f96e). The draw is unchanged.
+     - ``+test=throttle``; sign-off, mutants (30 of 30 at both depths)

@@ -244,3 +244,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 17 figures written to ``runs/signoff.csv``; mutants 27 of 30 and 17 of 20
      - *Derivative FENCE_DEPTH 48, first pass*
+   * - Derivative, the same layout, whole sign-off at a71f96e with the throttle run's kept probes
+       (SIGNOFF PASS)
+     - GDS, whole sign-off
+     - +44.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - record 19 of 19; mutants 30 of 30 and 17 of 20
+     - *Derivative FENCE_DEPTH 48, first pass*

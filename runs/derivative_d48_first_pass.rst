@@ -181,9 +181,19 @@ after this pass (``make d48-handoff``, every view and the view check passing), o
 frozen, so a later netlist change moves it. The sign-off's DRC checks a sample of the die's windows,
 as for the released block.
 
-The derivative's mutant draw differs from the released block's, because more table entries exist. It
-caught 27 of 30 in the whole RTL and 17 of 20 in the control logic, above the bars of 26 and 14. The
-three control survivors are the equivalent ones of the test plan (section Mutants). The three others
-lie in table entries above position 33, which no run reaches during a migration (a slot bit of entry
-39, the slot clock gate of entry 41, and the marking of kept entries behind a beat). They are listed
-as open in the README until the bench reaches them.
+The derivative's mutant draw differs from the released block's, because more table entries exist. In
+both runs above it caught 27 of 30 in the whole RTL and 17 of 20 in the control logic, above the bars
+of 26 and 14. The three control survivors are the equivalent ones of the test plan (section Mutants).
+The three others lay in table entries above position 33, which no run reached during a migration (a
+slot bit of entry 39, the slot clock gate of entry 41, and the marking of kept entries behind a beat
+in entry 36). The ``throttle`` run now places kept entries there (a71f96e, design review E5), and
+``signoff run --only mutants`` then caught 30 of 30 at depth 48 and at depth 32. A third whole run of
+the derivative, at a71f96e on the same layout, compared with the recorded figures and gave SIGNOFF
+PASS with 30 of 30 and 17 of 20.
+
+.. code-block:: text
+
+   signoff run signoff/chitose_sdh_d48.toml
+   PASS  mutants      2 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS chitose_sdh-d48: 30 passed; not applicable: frozen, antenna, levels, faults

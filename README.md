@@ -63,9 +63,11 @@ and after, are built by `make handoff` and `make eco-handoff` (see [doc/integrat
 
 `chitose_sdh-d48` is the same RTL at `FENCE_DEPTH` 48, built on the updated kit in an outline derived
 from its own netlist (specification, section Derivative outline). Release 1.1's netlist and layouts
-rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d. A whole sign-off run passed every check but the
-record, which had no row for the new configuration yet, and a second whole run with `--record` on the
-same layout gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass* in [runs/](runs/)).
+rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d. A whole sign-off run
+passed every check but the record, which had no row for the new configuration yet, and a second whole run with `--record` on the
+same layout gave SIGNOFF PASS. A third whole run at a71f96e, with the bench's new kept-entry part,
+compared with the record and gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass* in
+[runs/](runs/)).
 
 | Figure | Limit | Derivative, first pass |
 |---|---|---|
@@ -79,9 +81,11 @@ same layout gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
-Its hand-off views build with `make d48-handoff` and pass their own check. Not yet met: the die area
-is not a locked goal yet, and the derivative has no release run. Three mutants of its draw survive in table entries above position 33, which no bench run
-reaches during a migration yet.
+The bench gained two checks for it, which run at depth 32 as well: every run compares PARAM with the
+depth that the build sets, and `+test=throttle` ends with kept entries at the top of a nearly full
+table (design review, rows E1 and E5). Its hand-off views build with `make d48-handoff` and pass their
+own check. Not yet met: the die area
+is not a locked goal yet, and the derivative has no release run.
 
 ## Open points
 
