@@ -203,8 +203,8 @@ set variant [setting_from_env VARIANT ""]
 if {$variant eq "d48"} {
   set core_width 232.308
   set core_height 153.360
-  # M7 straps move 2.8 um east, so that one of each rail crosses the
-  # register files at the east edge of this outline.
+  # The M7 straps move 2.825 um west, which brings one of each rail across
+  # the register files at the east edge of this outline.
   set m7_offset 0.3
   set scan_hold_enable_free 1
 } elseif {$variant ne ""} {
