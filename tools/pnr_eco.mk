@@ -96,8 +96,8 @@ check-banned: $(ECO_DIR)/13_finish.stamp $(ECO_KIT)
 
 # A layout built on the updated kit, and its netlist from synthesis, must
 # have no banned cell either.
-check-banned-synth: $(SYNTH_NET) $(ECO_KIT)
-	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(SYNTH_NET)
+check-banned-synth: $(CHECKS_SYNTH) $(ECO_KIT)
+	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(CHECKS_SYNTH)
 
 check-banned-final: $(PNR_DIR)/13_finish.stamp $(ECO_KIT)
 	@python3 scripts/check_banned.py --banned $(ECO_PLATFORM)/banned_cells.txt --netlist $(PNR_DIR)/final.v

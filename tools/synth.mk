@@ -49,13 +49,16 @@ UNITS     ?= sdh_fence sdh_lookup sdh_bank sdh_xbar sdh_migrate_in sdh_migrate_o
 
 .PHONY: synth-units
 
+synth-units: SHELL := /bin/bash
 synth-units: $(SYNTH_KIT)
 	@echo "synth-units: $(TOP) $(SYNTH_ARGS) with unit borders into $(UNITS_DIR)"
 	@mkdir -p $(UNITS_DIR)
 	@SYNTH_UNITS="$(UNITS)" gatesyn tools/synth.tcl $(TOP) $(SYNTH_FILES) $(UNITS_DIR) $(SYNTH_SDC) $(SYNTH_ARGS) \
 	   > $(UNITS_DIR)/synth.log 2>&1 || { echo "synth-units: FAIL, see $(UNITS_DIR)/synth.log"; exit 1; }
 	@test -s $(UNITS_DIR)/units.rpt || { echo "synth-units: FAIL, no $(UNITS_DIR)/units.rpt"; exit 1; }
-	@echo "synth-units: PASS, counts in $(UNITS_DIR)/units.rpt"
+	@python3 scripts/unit_counts.py $(UNITS_DIR)/units.rpt | tee $(UNITS_DIR)/units.txt; \
+	 test $${PIPESTATUS[0]} -eq 0 || { echo "synth-units: FAIL, $(UNITS_DIR)/units.rpt cannot be summed"; exit 1; }
+	@echo "synth-units: PASS, counts in $(UNITS_DIR)/units.txt"
 
 # equivalence of a netlist with the RTL
 EQ_NETLIST ?= $(SYNTH_NET)
