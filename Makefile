@@ -25,7 +25,8 @@ endif
 
 export TOP BUILD VARIANT
 
-.PHONY: all model bench lock-check ci signoff pass power-sources doc-picture eco-excerpt clean
+.PHONY: all model bench lock-check ci signoff pass check-designs check-designs-cases power-sources doc-picture \
+        eco-excerpt clean
 
 all: place
 
@@ -62,7 +63,19 @@ signoff: final handoff check-views-cases check-floorplan check-scan check-scan-f
 # one sign-off run, whatever its verdict
 pass: final check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
       scan-flush slvt-share layout-summary check-banned-synth check-banned-final $(PNR_DIR)/power_sources.toml
-	-signoff run $(CONFIG)
+	signoff run $(CONFIG)
+
+# The derivative's design description may differ from the block's only by
+# its defines, and a copy with one bench run dropped must fail the check.
+check-designs:
+	@python3 scripts/check_design_variant.py --base design.json --variant designs/$(TOP)_d48.json
+
+check-designs-cases:
+	@mkdir -p $(BUILD)/checks/cases
+	@python3 tests/cases/drop_plusarg.py designs/$(TOP)_d48.json $(BUILD)/checks/cases/drop_plusarg.json
+	@python3 scripts/check_design_variant.py --base design.json --variant $(BUILD)/checks/cases/drop_plusarg.json \
+	   > $(BUILD)/checks/cases/drop_plusarg.log 2>&1; \
+	 $(call expect_failure,check-designs-cases,$(BUILD)/checks/cases/drop_plusarg.log,bench differs in plusargs)
 
 # IR feed points for sign-off, from the grid stage's bump list. The
 # configuration holds the committed copy to this one.

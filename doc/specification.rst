@@ -760,7 +760,8 @@ The fenced workload holds at most about 20 transactions in flight, well inside t
 routed layout of the released RTL at depth 32 holds 55,739 standard cells (run record *Release 1.0*).
 
 The derivative at depth 48 on the updated kit (see Derivative outline) counts as follows by unit, from
-``make d48-synth-units`` at commit d387a22, a scratch run that keeps the unit borders. Its flat
+``make d48-synth-units``, a scratch run that keeps the unit borders and sums its report by unit
+(first run at commit d387a22, the same figures again at the commit that added the summing script). Its flat
 netlist, which the flow uses, has 48,298 cells with 7,177.4 um2 of area and an SLVT share of 8.5%.
 Its routed layout holds 64,676 standard cells, 2.0% of them SLVT (run record *Derivative
 FENCE_DEPTH 48, first pass*).
