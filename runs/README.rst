@@ -214,6 +214,17 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - both final DEFs byte-identical to release 1.0, 36 minutes; models 3 min 32 s
      - *Release 1.1*
+   * - Derivative ``chitose_sdh-d48`` (``FENCE_DEPTH`` 48, updated kit), floorplan of an outline
+       derived from the synthesis report's area, 229.392 x 153.360 um (stopped)
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 53.7% starting utilization, because the report counts the macros at their Liberty area;
+       the outline was derived again from the floorplan stage's areas
+     - *Derivative FENCE_DEPTH 48, first pass*
    * - Derivative ``chitose_sdh-d48`` (``FENCE_DEPTH`` 48, updated kit), first placement of the
        derived outline
      - detailed placement

@@ -28,9 +28,18 @@ four-input AOI or OAI was mapped. ``make d48-check-banned-synth`` found none amo
    synth: 48298 standard cells, SLVT share 8.5%
 
 The outline follows from the floorplan stage's areas (specification, section Derivative outline):
-core 232.308 x 153.360 um, die 236.628 x 157.680 um (37,311.5 um2), starting utilization 53.0%. An
-outline derived from the synthesis report's area would have started at 53.7%, because that report
-counts the macros at their Liberty area (design review, E2).
+core 232.308 x 153.360 um, die 236.628 x 157.680 um (37,311.5 um2), starting utilization 53.0%. The
+first outline was derived from the synthesis report's area, 18,643.6 um2 with the macros at their
+Liberty area (11,466.2 um2). Its floorplan stage, stopped after the report, measured the cells and
+macros from their LEF views and gave 53.7%:
+
+.. code-block:: text
+
+   -- cell area 7177.4 um2, macro area 11704.0 um2
+   -- core 229.392 x 153.360 um, die 233.712 x 157.680 um, starting utilization 53.7%
+
+The outline was then derived again from these areas, which the floorplan check also uses (design
+review, E2).
 
 Register file supply
 --------------------

@@ -64,28 +64,37 @@ and after, are built by `make handoff` and `make eco-handoff` (see [doc/integrat
 `chitose_sdh-d48` is the same RTL at `FENCE_DEPTH` 48, built on the updated kit in an outline derived
 from its own netlist (specification, section Derivative outline). Release 1.1's netlist and layouts
 rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d. A whole sign-off run
-passed every check but the record, which had no row for the new configuration yet, and a second whole run with `--record` on the
-same layout gave SIGNOFF PASS. A third whole run at a71f96e, with the bench's new kept-entry part,
+passed every check but the record, which had no row for the new configuration yet, and a second
+whole run with `--record` on the same layout gave SIGNOFF PASS. A third whole run at a71f96e, with the bench's new kept-entry part,
 compared with the record and gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass* in
 [runs/](runs/)).
 
-| Figure | Limit | Derivative, first pass |
-|---|---|---|
-| Interconnect clock, func | 1.0 GHz | setup +44.4 ps (SS), hold +12.0 ps (FF) |
-| Scan shift | 100 MHz | setup +255.4 ps (SS) |
-| Static IR drop, worst rail | at most 3% | 2.79% |
-| SLVT share of cells | at most 32% | 8.5% of 48,298 synthesized, 2.0% of 64,676 routed |
-| Banned cells of the updated kit | none | 0 in both netlists |
-| Die | no goal yet | 236.628 x 157.680 um, 37,312 um2 at 53.0% starting utilization |
-| Bench goals at depth 48 | as for the block | 2.325 and 2.410 entries/cycle, accept ratio 1.000, latency 4 |
+Measured on the first-pass layout of d6cfe3d. The sign-off figures are those of the whole run at
+a71f96e, which equal the ones that the `--record` run wrote (committed in 33f9fae).
+
+| Target | Limit | Derivative, first pass | Check or run |
+|---|---|---|---|
+| Interconnect clock, func | 1.0 GHz | setup +44.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack (a71f96e) |
+| Scan shift | 100 MHz | setup +255.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack (a71f96e) |
+| Static IR drop, worst rail | at most 3% | 2.79% | sign-off, ir (a71f96e) |
+| SLVT share of cells | at most 32% | 8.5% of 48,298 synthesized, 2.0% of 64,676 routed | `make d48-slvt-share` (d6cfe3d) |
+| Banned cells of the updated kit | none | 0 in both netlists | `make d48-check-banned-synth d48-check-banned-final` (d6cfe3d) |
+| Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at depth 48 (a71f96e) |
+| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.325 in, 2.410 out, accept ratio 1.000 | `+test=workload` at depth 48 (a71f96e) |
+| Mutants, whole RTL and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off, mutants (a71f96e) |
+| Placed timing, clk at SS | within 50 ps of the period | -3.0 ps | placement stage (d6cfe3d) |
+| Die | no goal yet | 236.628 x 157.680 um, 37,312 um2, 53.0% starting utilization | floorplan stage, `make d48-check-floorplan` (d6cfe3d) |
+
+Closed in this pass: the netlist at depth 48 on the updated kit, the outline, the layout to GDS and a
+whole sign-off with SIGNOFF PASS. Open: the die area goal is not locked, and there is no release run
+of the derivative.
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
 The bench gained two checks for it, which run at depth 32 as well: every run compares PARAM with the
 depth that the build sets, and `+test=throttle` ends with kept entries at the top of a nearly full
 table (design review, rows E1 and E5). Its hand-off views build with `make d48-handoff` and pass their
-own check. Not yet met: the die area
-is not a locked goal yet, and the derivative has no release run.
+own check, outside the sign-off.
 
 ## Open points
 
