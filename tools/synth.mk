@@ -64,7 +64,7 @@ synth-units: $(SYNTH_KIT)
 EQ_NETLIST ?= $(SYNTH_NET)
 EQ_DIR     ?= $(BUILD)/equivalence
 EQ_WALL_S  ?= 5400
-EQ_LIB_DIR  = $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lib/NLDM
+EQ_LIB_DIR  = $(abspath $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7))/lib/NLDM
 EQ_LIBS     = $(foreach vt,RVT LVT SLVT,$(foreach kind,INVBUF SIMPLE AO OA SEQ, \
                 $(wildcard $(EQ_LIB_DIR)/asap7sc7p5t_$(kind)_$(vt)_SS_nldm_2*.lib*))) \
               $(EQ_LIB_DIR)/fakeram_256x128.lib $(EQ_LIB_DIR)/fakeregfile_64x64.lib
