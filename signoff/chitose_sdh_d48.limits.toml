@@ -95,6 +95,8 @@ min = 1.0
 figure = "bench_lookup_latency_cycles"
 max = 5
 
-# The outline is the one that 53% starting utilization of this derivative's
-# netlist gives, 3:2 with the long edges north and south. Its die area goal is
-# added here once that outline has been derived.
+# outline at 53% starting utilization of this derivative's netlist, 3:2,
+# fixed when the outline was derived
+[[goal]]
+figure = "die_area_um2"
+max = 37312
