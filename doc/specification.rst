@@ -486,8 +486,8 @@ of ``make d48-synth`` at commit d387a22, with the cell area that the floorplan s
 - Die: the core and the same margin of 2.160 um on each side, 236.628 um by 157.680 um, or
   **37,312 um2** (37,311.5).
 
-This die area is to become the derivative's die area goal once its outline is locked. Until then
-its limits hold no die area.
+This die area is the derivative's locked die area goal (``die_area_um2`` at most 37,312 um2 in its
+limits), which each sign-off run of the derivative compares.
 
 The floorplan is that of the released block, scaled to the wider core. The bank row of 185.09 um
 leaves 23.7 um at its west end and 23.5 um at its east end, against about 18.6 um in the frozen
