@@ -25,7 +25,7 @@ endif
 
 export TOP BUILD VARIANT
 
-.PHONY: all model bench lock-check ci signoff pass check-designs check-designs-cases power-sources doc-picture \
+.PHONY: all model bench lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
         eco-excerpt clean
 
 all: place
@@ -47,22 +47,43 @@ bench:
 ci:
 	.ci/checks
 
-# Full rebuild to GDS and sign-off, outside CI
-# The signed-off layout and the kit update ECO are each judged whole, one
-# run after the other, at the release bars. A release run compares its
-# figures with runs/signoff.csv and cannot write them, so the record is
-# renewed by a run of its own (signoff run CONFIG --record).
-ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+# Own checks and hand-off set of one layout
+LAYOUT_CHECKS = final handoff check-views-cases check-floorplan check-scan check-scan-final check-scan-cases \
+                xcheck xcheck-final scan-flush slvt-share layout-summary
 
-signoff: final handoff check-views-cases check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
-         scan-flush slvt-share layout-summary eco eco-handoff eco-checks check-banned-cases
+# Release, outside CI
+# Every database is rebuilt to GDS, checked and handed off, and then each
+# configuration is judged whole at the release bars, one run after the other.
+# All three runs are made even when one fails, and the target fails with
+# any of them. A release run compares its figures with runs/signoff.csv and
+# cannot write them, so the record is renewed by a run of its own
+# (signoff run CONFIG --record).
+ECO_CONFIG ?= signoff/$(TOP)_eco.toml
+D48_CONFIG ?= signoff/$(TOP)_d48.toml
+
+ifeq ($(VARIANT),d48)
+# The derivative is a layout of its own on the updated kit, with no ECO.
+signoff: release-parts
 	signoff run $(CONFIG) --release
-	signoff run $(ECO_CONFIG) --release
+
+release-parts: $(LAYOUT_CHECKS) check-banned-synth check-banned-final power-sources
+else
+signoff: release-parts d48-release-parts
+	@status=0; \
+	 for config in $(CONFIG) $(ECO_CONFIG) $(D48_CONFIG); do \
+	   echo "signoff run $$config --release"; \
+	   signoff run $$config --release; rc=$$?; \
+	   if [ $$rc -ne 0 ]; then status=1; echo "signoff: $$config did not pass (exit $$rc)"; fi; \
+	 done; \
+	 exit $$status
+
+release-parts: $(LAYOUT_CHECKS) eco eco-handoff eco-checks check-banned-cases
+endif
 
 # Whole pass of a derivative: its layout to GDS, the own checks on it, and
-# one sign-off run, whatever its verdict
-pass: final check-floorplan check-scan check-scan-final check-scan-cases xcheck xcheck-final \
-      scan-flush slvt-share layout-summary check-banned-synth check-banned-final $(PNR_DIR)/power_sources.toml
+# one sign-off run at the working bars
+pass: $(filter-out handoff check-views-cases,$(LAYOUT_CHECKS)) check-banned-synth check-banned-final \
+      $(PNR_DIR)/power_sources.toml
 	signoff run $(CONFIG)
 
 # The derivative's design description may differ from the block's only by
