@@ -7,8 +7,10 @@ fabric to the south. The die is 226.638 um by 153.360 um (34,757 um2), fixed sin
 and holds eight fakeram_256x128 SRAMs and two fakeregfile_64x64 register files. Every port and
 register is described in *Chitose-SDH interface*, and the block itself in *Chitose-SDH
 specification*. This page lists what you must provide around the block and what you receive from
-it. Two databases are delivered: the one signed off on the installed kit, and the ECO database that
-closes the kit update on the same outline and pins (see Kit update and ECO database).
+it. Three databases are delivered: the one signed off on the installed kit, the ECO database that
+closes the kit update on the same outline and pins (see Kit update and ECO database), and the
+derivative ``chitose_sdh-d48``, whose fence table is 48 entries deep and which is laid out on the
+updated kit in an outline of its own (see Derivative chitose_sdh-d48).
 
 Clocks
 ------
@@ -488,6 +490,142 @@ and after (ECO database, updated kit). A removed instance is timed after at the 
 output net. The list counts 67 swapped instances, because the repair also changed one AO21x1 from
 RVT to LVT.
 
+Derivative chitose_sdh-d48
+--------------------------
+
+``chitose_sdh-d48`` is the same RTL with ``FENCE_DEPTH`` set to 48, synthesized and laid out on the
+updated kit (see Kit update and ECO database) with no banned cell. It is a new layout, not an ECO,
+so it has no list of changed instances. Its ports, protocol, registers, clocks, port budgets,
+resets, crossings and scan interface are those of the released block, and everything above applies
+to it except what this section lists. Its views come from ``make d48-handoff`` and have the same
+file names as the released block's, in ``build/d48/handoff/signoff/``.
+
+What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released block
+     - ``chitose_sdh-d48``
+   * - Die
+     - 226.638 um by 153.360 um (34,757 um2)
+     - 236.628 um by 157.680 um (37,312 um2)
+   * - Core
+     - 222.318 um by 149.040 um
+     - 232.308 um by 153.360 um
+   * - ``FENCE_DEPTH``, fence table entries
+     - 32, 34
+     - 48, 50
+   * - ``fn_throttle`` high from
+     - 32 entries held
+     - 48 entries held
+   * - PARAM (0x004)
+     - 0x0008_2220
+     - 0x0008_3230
+   * - Scan chains 0 to 6
+     - 1,406 or 1,407 flops
+     - 1,504 (chains 0 and 3) or 1,505 flops
+   * - Scan flops in all
+     - 9,944
+     - 10,632
+   * - Chains' hold repair
+     - with ``scan_en`` held high
+     - with ``scan_en`` free
+
+``fn_throttle`` keeps its rule: it is registered and high while ``FENCE_DEPTH`` or more entries are
+held, and the two spare entries take the allocations that the home node can still send. Software
+reads the depth from PARAM[7:0] and the table size from PARAM[15:8]. STATUS.fence_count is six bits
+wide and counts up to 50 at this depth, as it does up to 34 in the released block. Chain 7 on
+``hclk`` keeps its 99 flops, and every chain still inverts once a flop.
+
+The pins keep their edges, layers and order, and each interface keeps its share of its edge, but
+every position moves with the larger outline. You must take the positions from the derivative's
+LEF, not from the released one. The spans below are the centres of the first and last pin of each
+group, measured from the die's south-west corner along the edge (``make handoff`` and
+``make d48-handoff`` on the layouts of this release).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Released block (um)
+     - ``chitose_sdh-d48`` (um)
+   * - ``lk_*``
+     - west
+     - 82.908 to 144.156
+     - 85.212 to 148.188
+   * - ``clk``, ``rst_n``
+     - west
+     - 73.692 to 73.788
+     - 75.708 to 75.804
+   * - ``fn_*``
+     - west
+     - 20.796 to 61.020
+     - 20.412 to 58.908
+   * - ``mi_*``
+     - east
+     - 62.748 to 92.988
+     - 65.628 to 97.308
+   * - ``bi_*``
+     - east
+     - 32.508 to 62.652
+     - 38.652 to 65.532
+   * - ``mo_*``
+     - east
+     - 18.876 to 32.412
+     - 20.316 to 33.852
+   * - ``scan_*``
+     - south
+     - 18.204 to 67.932
+     - 18.972 to 70.908
+   * - ``hclk``, ``hresetn``
+     - south
+     - 83.676 to 83.772
+     - 87.420 to 87.516
+   * - ``ahb_*``
+     - south
+     - 90.684 to 192.636
+     - 94.716 to 201.084
+
+The bump array keeps its 50 um pitch and its stagger and is centred on the larger die. The first
+VDD bump stands at (18.314, 16.340) um and the first VSS bump at (43.314, 41.340) um from the die's
+origin, which again gives 15 VDD and 12 VSS bumps, or 45 and 36 feed points
+(``signoff/power_sources_d48.toml``). The derivative's M7 straps start 0.3 um from the core's west
+edge, where the released block's start 3.125 um in, so that each register file reaches M7 through
+13 vias on each rail. At sign-off (run record *Derivative FENCE_DEPTH 48, first pass*, whole run
+with ``--record``) the workload drew 84.5 mW at the typical corner, against 82.0 mW for the
+released block, and the static drop was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.70 V
+     - Limit
+     - Worst place
+   * - VSS
+     - 19.5 mV
+     - 2.79%
+     - 3%
+     - ``u_migrate_in.u_buffer_high.u_rf``, the upper register file at the north-east corner
+   * - VDD
+     - 18.4 mV
+     - 2.63%
+     - 3%
+     - ``u_migrate_in.u_buffer_high.u_rf``
+
+The VSS drop is 3.1% of the 0.63 V of the setup corner, where the released block stays within 3%.
+As for the released block, you must count the block at its limit of 3% per rail in the chip's budget.
+
+The chains' hold repair in the derivative's flow reads the shift constraints with ``scan_en`` free,
+where the released flow holds ``scan_en`` high, so that the paths from ``scan_en`` are repaired too.
+The port's budget and what the chip must give it are as in Scan. In the derivative's final shift
+reports ``scan_en`` has a setup slack of +6.22 ns and a hold slack of +16.2 ps at FF, from the
+flow's extraction.
+
 Rebuilding the databases and views
 ----------------------------------
 
@@ -516,10 +654,20 @@ A layout stage reruns only when its inputs have changed.
    * - ``make eco-handoff``
      - the views of the ECO database and the list of changed instances
      - ``build/handoff/eco``
+   * - ``make d48-final``
+     - synthesis of the derivative and its layout to GDS on its own copy of the updated platform
+     - ``build/d48/synth``, ``build/d48/pnr``, ``build/d48/kit_update``
+   * - ``make d48-handoff``
+     - the views of the derivative's database
+     - ``build/d48/handoff/signoff``
+   * - ``make d48-signoff``
+     - the derivative alone: its layout, own checks and views, then its sign-off at the release bars
+     - ``build/signoff/chitose_sdh-d48``
    * - ``make signoff``
-     - everything above and the project's own checks on both layouts, then both sign-offs at their
-       release bars, with the figures recorded in ``runs/signoff.csv``
-     - ``build/signoff/chitose_sdh``, ``build/signoff/chitose_sdh-eco``
+     - everything above and the project's own checks on the three layouts, then the three sign-offs
+       at their release bars, which compare their figures with ``runs/signoff.csv``
+     - ``build/signoff/chitose_sdh``, ``build/signoff/chitose_sdh-eco``,
+       ``build/signoff/chitose_sdh-d48``
 
 The layouts are deterministic. The flow fixes its thread counts (four, and eight for detailed
 routing and the finishing stage), and at those counts a rebuild from the same commit gives the same
