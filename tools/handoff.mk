@@ -9,11 +9,13 @@ HANDOFF_ENV   = TOP=$(TOP) BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB
 HANDOFF_FLOW  = $(HANDOFF_ODB) flow/handoff.tcl flow/settings.tcl flow/common.tcl
 
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/model/func.sdc
+HANDOFF_SHIFT_SDC = $(HANDOFF_WORK)/model/shift.sdc
 HANDOFF_LIBS      = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SHIFT_LIBS = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(TOP)_shift_$(corner).lib)
 HANDOFF_SPEFS     = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 HANDOFF_SDCS      = $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS     = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
-                    $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+                    $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_CHECK     = python3 scripts/check_views.py --top $(TOP) --verilog $(HANDOFF_DIR)/$(TOP).v \
                     --notes doc/integration.rst
 
@@ -50,11 +52,15 @@ HANDOFF_RESET_LINES = '' '\# resets as the block constrains them, for the timing
                       'set_false_path -from [get_ports rst_n]' \
                       'set_disable_timing -from CLK -to D $$host_reset_capture'
 
-$(HANDOFF_MODEL_SDC): constraints/func.sdc constraints/common.sdc tools/handoff.mk
+# model constraints of both modes, on one copy of common.sdc
+$(HANDOFF_WORK)/model/common.sdc: constraints/common.sdc tools/handoff.mk
 	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $(@D)/common.sdc
+	@sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $@
+
+$(HANDOFF_MODEL_SDC) $(HANDOFF_SHIFT_SDC): $(HANDOFF_WORK)/model/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/model/common.sdc \
+                                          tools/handoff.mk
 	@sed -e '/^[[:space:]]*set_driving_cell/d' -e 's|^source constraints/common.sdc$$|source $(@D)/common.sdc|' \
-	   constraints/func.sdc > $@
+	   constraints/$*.sdc > $@
 	@printf '%s\n' $(HANDOFF_RESET_LINES) >> $@
 	@if grep -q '^source $(@D)/common.sdc$$' $@ && ! grep -q set_driving_cell $@ $(@D)/common.sdc \
 	   && test "$$(grep -c -e '^set_false_path -from \[get_ports rst_n\]$$' -e '^set_disable_timing ' $@)" -eq 2; then \
@@ -64,6 +70,11 @@ $(HANDOFF_MODEL_SDC): constraints/func.sdc constraints/common.sdc tools/handoff.
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_MODEL_SDC) $(HANDOFF_FLOW)
 	$(call handoff_session,timing_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_MODEL_SDC) HANDOFF_VIEWS="liberty spef",$(HANDOFF_DIR)/$(TOP)_$*.lib $(HANDOFF_DIR)/$(TOP)_$*.spef)
+
+# The shift views time scan_en and the chains, which the functional views
+# hold constant.
+$(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_SHIFT_SDC) $(HANDOFF_FLOW)
+	$(call handoff_session,timing_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_VIEWS=liberty,$@)
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_FLOW)
 	$(call handoff_session,abstract,HANDOFF_CORNER=ss HANDOFF_VIEWS="lef verilog",$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
@@ -86,23 +97,41 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_ODB)
 check-views: SHELL := /bin/bash
 check-views: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF_WORK)
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) 2>&1 | tee $(HANDOFF_WORK)/check_views.log; \
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) 2>&1 \
+	   | tee $(HANDOFF_WORK)/check_views.log; \
 	 test $${PIPESTATUS[0]} -eq 0 || { echo "check-views: FAIL, see $(HANDOFF_WORK)/check_views.log"; exit 1; }
 
-# The check must fail on an abstract that has lost a pin, and on a timing
-# model whose rst_n has an arc that the integration notes do not list.
-check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS)
+# The check must fail on an abstract that has lost a pin, on a timing model
+# whose rst_n has an arc that the integration notes do not list, on a shift
+# model that has lost the setup arc of scan_en to clk, and on a shift model
+# given as a functional one.
+check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS)
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/cases/dropped_pin.lef 'lk_req_addr[7]'
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) > $(HANDOFF_WORK)/cases/dropped_pin.log 2>&1; \
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
+	   > $(HANDOFF_WORK)/cases/dropped_pin.log 2>&1; \
 	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/dropped_pin.log; \
 	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*not in the LEF: lk_req_addr\[7\]" $(HANDOFF_WORK)/cases/dropped_pin.log; then \
 	   echo "check-views-cases: PASS, the dropped pin fails the check (exit $$rc)"; \
 	 else echo "check-views-cases: FAIL, the dropped pin was not caught (exit $$rc)"; exit 1; fi
 	@python3 tests/cases/reset_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/cases/reset_arc.lib
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_WORK)/cases/reset_arc.lib \
-	   > $(HANDOFF_WORK)/cases/reset_arc.log 2>&1; \
+	   --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_WORK)/cases/reset_arc.log 2>&1; \
 	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/reset_arc.log; \
 	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*rst_n has arcs that the notes do not list: clk setup_rising$$" $(HANDOFF_WORK)/cases/reset_arc.log; then \
 	   echo "check-views-cases: PASS, the extra rst_n arc fails the check (exit $$rc)"; \
 	 else echo "check-views-cases: FAIL, the extra rst_n arc was not caught (exit $$rc)"; exit 1; fi
+	@python3 tests/cases/dropped_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_WORK)/cases/dropped_arc.lib
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_WORK)/cases/dropped_arc.lib \
+	   > $(HANDOFF_WORK)/cases/dropped_arc.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/dropped_arc.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*scan_en lacks arcs that the notes list: clk setup_rising$$" $(HANDOFF_WORK)/cases/dropped_arc.log; then \
+	   echo "check-views-cases: PASS, the dropped scan_en setup arc fails the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, the dropped scan_en setup arc was not caught (exit $$rc)"; exit 1; fi
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_DIR)/$(TOP)_shift_ss.lib --shift-liberty $(HANDOFF_SHIFT_LIBS) \
+	   > $(HANDOFF_WORK)/cases/functional_scan_arc.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/functional_scan_arc.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*scan_en has arcs in functional mode: clk hold_rising, clk setup_rising" \
+	      $(HANDOFF_WORK)/cases/functional_scan_arc.log; then \
+	   echo "check-views-cases: PASS, scan arcs in a functional view fail the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, scan arcs in a functional view were not caught (exit $$rc)"; exit 1; fi
