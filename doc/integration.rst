@@ -315,18 +315,96 @@ database.
   mean ``clk`` arrival at the registers, with a transition no slower than a BUFx2 driving it. Every
   SE pin, clock gate test enable and port gate then settles within the 10 ns shift cycle, and holds
   at FF. The chain of ``hclk`` (chain 7) takes ``scan_en`` on the same budget, so in shift the chip
-  must bring ``hclk`` to the block's registers at the same time as ``clk``. The final reports in
-  shift mode give the slack from ``scan_en`` (``final_shift_scan_enable.rpt``): on the signed-off
-  layout setup +6.21 ns and hold +25.0 ps, and on the ECO layout +6.20 ns and +25.9 ps, from the
-  flow's extraction. The hand-off Liberty views
-  model functional mode and carry no arc on ``scan_en``.
+  must bring ``hclk`` to the block's registers at the same time as ``clk``.
 - The scan ports are gated with ``scan_en`` at each end of a chain, by an AND after ``scan_in[k]``
   and before ``scan_out[k]``. The 1.6 ns budgets of the scan ports cannot be met in a 1 ns cycle, so
   the gates hold the port paths constant in functional mode and they are timed in shift only.
-  ``scan_out`` is therefore low while ``scan_en`` is low. For the same reason the Liberty views, which
-  model functional mode, carry no arc on the scan ports. Their shift timing is given by the budgets
-  above and by ``chitose_sdh_shift.sdc``.
+  ``scan_out`` is therefore low while ``scan_en`` is low.
 - The synchronizer stages and the two reset synchronizer flops are kept off the chains.
+
+The functional Liberty views carry no arc on ``scan_en`` or the scan ports, because
+``scan_en`` is held low in that mode. Time shift mode at the chip level on the shift views
+(``chitose_sdh_shift_ss.lib``, ``chitose_sdh_shift_tt.lib``, ``chitose_sdh_shift_ff.lib``), which
+are written from ``constraints/shift.sdc`` with both clocks at 100 MHz and ``scan_en`` free. They
+carry the arcs below on the scan pins and the same reset arcs as the functional views.
+``scan_en`` has arcs to ``hclk`` as well, because it reaches the SE pins of chain 7, and it reaches
+every ``scan_out`` through the output gates.
+
+.. list-table:: Scan arcs in the shift Liberty views
+   :header-rows: 1
+
+   * - Pin
+     - Shift constraint
+     - Arcs in the Liberty views
+   * - ``scan_en``
+     - input delay to ``clk`` at the SE pins, clock gate test enables and port gates of ``clk``
+     - ``setup_rising`` and ``hold_rising`` to ``clk``
+   * - ``scan_en``
+     - the same input delay at the SE pins of chain 7
+     - ``setup_rising`` and ``hold_rising`` to ``hclk``
+   * - ``scan_in[6:0]``
+     - input delay to ``clk`` at the first flop of chains 0 to 6
+     - ``setup_rising`` and ``hold_rising`` to ``clk``
+   * - ``scan_in[7]``
+     - input delay to ``hclk`` at the first flop of chain 7
+     - ``setup_rising`` and ``hold_rising`` to ``hclk``
+   * - ``scan_out[6:0]``
+     - output delay to ``clk`` from the last flop of chains 0 to 6
+     - ``rising_edge`` from ``clk``
+   * - ``scan_out[7]``
+     - output delay to ``hclk`` from the last flop of chain 7
+     - ``rising_edge`` from ``hclk``
+   * - ``scan_out[7:0]``
+     - port to port through the output gate
+     - ``combinational`` from ``scan_en``
+
+The setup and hold arcs of the shift views agree with the router's shift timing of each database
+to 0.1 ps at SS and FF. Like every Liberty view, the shift views leave the block's derates out of
+the arcs of ``scan_out``, which are therefore optimistic by up to 25 ps at SS and 14 ps at FF unless
+you derate the block as described under Hand-off views.
+
+Keep ``scan_en`` and the scan ports within the budgets of Ports by edge at the block's pins. The
+final shift reports give the block the slacks below at those budgets, on the flow's extraction. The
+paths into ``scan_out`` include those from ``scan_en`` through the output gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Paths
+     - Check
+     - Signed-off
+     - ECO
+     - ``FENCE_DEPTH`` 48
+   * - From ``scan_en``
+     - setup, SS
+     - +6.21 ns
+     - +6.20 ns
+     - +6.22 ns
+   * - From ``scan_en``
+     - hold, FF
+     - +25.0 ps
+     - +25.9 ps
+     - +16.2 ps
+   * - From ``scan_in``
+     - setup, SS
+     - +8.08 ns
+     - +8.08 ns
+     - +8.13 ns
+   * - From ``scan_in``
+     - hold, FF
+     - +13.1 ps
+     - +13.4 ps
+     - +16.6 ps
+   * - Into ``scan_out``
+     - setup, SS
+     - +6.21 ns
+     - +6.20 ns
+     - +6.22 ns
+   * - Into ``scan_out``
+     - hold, FF
+     - +43.6 ps
+     - +44.6 ps
+     - +45.4 ps
 
 Power and IR drop
 -----------------
@@ -402,6 +480,10 @@ Hand-off views
    * - Timing
      - ``chitose_sdh_ss.lib``, ``chitose_sdh_tt.lib``, ``chitose_sdh_ff.lib``
      - functional mode, one corner each, written without the port drive cell
+   * - Timing, shift mode
+     - ``chitose_sdh_shift_ss.lib``, ``chitose_sdh_shift_tt.lib``, ``chitose_sdh_shift_ff.lib``
+     - scan shift at 100 MHz with ``scan_en`` free, one corner each, written without the port drive
+       cell (see Scan)
    * - Netlist
      - ``chitose_sdh.v``
      - final routed netlist
@@ -419,7 +501,17 @@ Hand-off views
 
 Each Liberty view is written in a session that holds only its own corner, so that the fast view keeps
 its own clock-to-output and hold is not hidden at the chip level. The reset pins carry exactly the
-arcs listed under Resets, which ``make handoff`` checks in every view.
+arcs listed under Resets in both modes, which ``make handoff`` checks in every view. It also checks
+the scan pins of the shift views against the table under Scan, and fails if a functional view has
+any arc on ``scan_en`` or the scan ports.
+
+The Liberty views leave out the block's clock uncertainty (30 ps on ``clk`` and 100 ps on ``hclk``
+for setup, 8 ps for hold), which the chip applies with its own. Their setup and hold arcs count the
+block's derates of 1.05 late and 0.95 early, but their clock-to-output and combinational arcs do
+not. You must therefore give the block's cell a cell delay derate of 1.05 late and 0.95 early at the
+chip level (``set_timing_derate -cell_delay`` on its Liberty cell). Without it an output reads early
+for setup and late for hold, by 37 ps on ``fn_throttle`` in the signed-off SS view. With it, the
+arcs agree with the router's timing of the database to 1 ps.
 
 No port arc passes through a macro, because every path between a port and a macro has a register on
 it. The macros reach the views through two figures of ``clk``: its minimum period, which counts the
@@ -622,9 +714,8 @@ As for the released block, you must count the block at its limit of 3% per rail 
 
 The chains' hold repair in the derivative's flow reads the shift constraints with ``scan_en`` free,
 where the released flow holds ``scan_en`` high, so that the paths from ``scan_en`` are repaired too.
-The port's budget and what the chip must give it are as in Scan. In the derivative's final shift
-reports ``scan_en`` has a setup slack of +6.22 ns and a hold slack of +16.2 ps at FF, from the
-flow's extraction.
+The port's budget and what the chip must give it are as in Scan, whose table of shift slacks
+includes the derivative.
 
 Rebuilding the databases and views
 ----------------------------------

@@ -104,8 +104,12 @@ proc slack_summary {} {
 
 # write the timing model
 if {"liberty" in $views} {
-  set liberty_file $handoff_dir/${design_top}_$corner.lib
-  write_timing_model -corner $corner -library_name ${design_top}_$corner -cell_name $design_top $liberty_file
+  set model_name ${design_top}_$corner
+  if {$mode ne "func"} {
+    set model_name ${design_top}_${mode}_$corner
+  }
+  set liberty_file $handoff_dir/$model_name.lib
+  write_timing_model -corner $corner -library_name $model_name -cell_name $design_top $liberty_file
 
   # mark the macros' share as an estimate
   set channel [open $liberty_file]
@@ -113,6 +117,16 @@ if {"liberty" in $views} {
   close $channel
   set note "The minimum period and the longest clock tree path of clk count $bank_master and $regfile_master,\
     whose Liberty is typical only at every corner, so both are estimates."
+
+  # name the mode of a shift view and its clock rate
+  if {$mode eq "shift"} {
+    set clocks [lsort [lmap clock [all_clocks] { get_full_name $clock }]]
+    set rates [lsort -unique [lmap clock [all_clocks] { format %.0f [expr {1e6 / [get_property $clock period]}] }]]
+    if {[llength $rates] != 1} {
+      stage_fail "the clocks of $sdc_file run at [join $rates {, }] MHz, not at one shift rate"
+    }
+    set note "Scan shift mode, with [join $clocks { and }] at $rates MHz and scan_en free. $note"
+  }
   if {[regsub {\n  comment : "";\n} $text "\n  comment : \"$note\";\n" text] != 1} {
     stage_fail "no empty library comment in $liberty_file"
   }

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Pin and reset arc agreement of the hand-off views
+# Pin, reset arc and scan arc agreement of the hand-off views
 
 import argparse
 import gzip
@@ -153,8 +153,7 @@ def liberty_pins(path, top):
             if "direction" not in group["attributes"]:
                 raise ViewError(f"{path}: pin {name} has no direction")
             signal[name] = group["attributes"]["direction"]
-            arcs[name] = {(arc["attributes"].get("related_pin", ""), arc["attributes"].get("timing_type", ""))
-                          for arc in group["groups"] if arc["kind"] == "timing"}
+            arcs[name] = timing_arcs(group)
         elif group["kind"] == "bus":
             bus_type = types.get(group["attributes"].get("bus_type", ""))
             direction = group["attributes"].get("direction")
@@ -164,18 +163,39 @@ def liberty_pins(path, top):
             step = 1 if low >= high else -1
             for index in range(high, low + step, step):
                 signal[f"{name}[{index}]"] = direction
+            for member in group["groups"]:
+                if member["kind"] == "pin" and member["arguments"]:
+                    arcs[member["arguments"][0]] = timing_arcs(member)
     return signal, supply, arcs
 
 
-NOTES_TABLE = "Reset arcs in the Liberty views"
+def timing_arcs(pin):
+    """Return {(related pin, timing type)} of a pin group; an arc without a type is combinational."""
+    return {(arc["attributes"].get("related_pin", ""), arc["attributes"].get("timing_type", "combinational"))
+            for arc in pin["groups"] if arc["kind"] == "timing"}
 
 
-def noted_arcs(path):
-    """Return {pin: {(related pin, timing type)}} from the reset table of the integration notes."""
+RESET_TABLE = "Reset arcs in the Liberty views"
+SCAN_TABLE = "Scan arcs in the shift Liberty views"
+SCAN_PIN = re.compile(r"scan_en|scan_(?:in|out)\[\d+\]")
+
+
+def expand_pins(name):
+    """Return the pins that a name of the notes stands for, such as scan_in[6:0]."""
+    match = re.fullmatch(r"(\w+)\[(\d+):(\d+)\]", name)
+    if not match:
+        return [name]
+    base, high, low = match.group(1), int(match.group(2)), int(match.group(3))
+    step = 1 if low >= high else -1
+    return [f"{base}[{index}]" for index in range(high, low + step, step)]
+
+
+def noted_arcs(path, title):
+    """Return {pin: {(related pin, timing type)}} from a table of arcs in the integration notes."""
     lines = read_text(path).splitlines()
-    starts = [number for number, line in enumerate(lines) if line.strip() == f".. list-table:: {NOTES_TABLE}"]
+    starts = [number for number, line in enumerate(lines) if line.strip() == f".. list-table:: {title}"]
     if len(starts) != 1:
-        raise ViewError(f"{path}: {len(starts)} tables titled '{NOTES_TABLE}'")
+        raise ViewError(f"{path}: {len(starts)} tables titled '{title}'")
 
     # gather the rows of the table
     rows = []
@@ -190,32 +210,31 @@ def noted_arcs(path):
         elif words and rows and not words.startswith(":"):
             rows[-1][-1] += " " + words
     if len(rows) < 2:
-        raise ViewError(f"{path}: the table '{NOTES_TABLE}' has no rows")
+        raise ViewError(f"{path}: the table '{title}' has no rows")
     header = rows[0]
     if "Pin" not in header or "Arcs in the Liberty views" not in header:
-        raise ViewError(f"{path}: the table '{NOTES_TABLE}' lacks the column Pin or Arcs in the Liberty views")
+        raise ViewError(f"{path}: the table '{title}' lacks the column Pin or Arcs in the Liberty views")
     pin_column, arc_column = header.index("Pin"), header.index("Arcs in the Liberty views")
 
     # read each row as its pin and arcs
     expected = {}
     for row in rows[1:]:
         if len(row) != len(header):
-            raise ViewError(f"{path}: the row '{' | '.join(row)}' of '{NOTES_TABLE}' has {len(row)} cells")
+            raise ViewError(f"{path}: the row '{' | '.join(row)}' of '{title}' has {len(row)} cells")
         pin = re.fullmatch(r"``(\S+)``", row[pin_column].strip())
         text = row[arc_column].strip()
-        arcs = re.fullmatch(r"(.*)\bto ``(\w+)``", text)
+        arcs = re.fullmatch(r"(.*)\b(?:to|from) ``(\w+)``", text)
         if not pin or not (text == "none" or arcs):
-            raise ViewError(f"{path}: cannot read the row '{' | '.join(row)}' of '{NOTES_TABLE}'")
-        listed = expected.setdefault(pin.group(1), set())
-        if arcs:
-            types = re.findall(r"``(\w+)``", arcs.group(1))
-            if not types:
-                raise ViewError(f"{path}: no timing type in '{text}'")
-            listed.update((arcs.group(2), kind) for kind in types)
+            raise ViewError(f"{path}: cannot read the row '{' | '.join(row)}' of '{title}'")
+        types = re.findall(r"``(\w+)``", arcs.group(1)) if arcs else []
+        if arcs and not types:
+            raise ViewError(f"{path}: no timing type in '{text}'")
+        for name in expand_pins(pin.group(1)):
+            expected.setdefault(name, set()).update((arcs.group(2), kind) for kind in types)
     return expected
 
 
-def compare_arcs(label, expected, arcs):
+def compare_arcs(label, what, expected, arcs, listed=True):
     passed = True
     for pin in sorted(expected):
         if pin not in arcs:
@@ -228,10 +247,28 @@ def compare_arcs(label, expected, arcs):
                 shown = ", ".join(f"{related} {kind}" for related, kind in sorted(found))
                 print(f"FAIL {label}: {pin} {title}: {shown}")
                 passed = False
-    if passed:
+    if passed and listed:
         shown = "; ".join(f"{pin} {', '.join(f'{related} {kind}' for related, kind in sorted(expected[pin])) or 'none'}"
                           for pin in sorted(expected))
-        print(f"PASS {label}: reset arcs as in the notes ({shown})")
+        print(f"PASS {label}: {what} as in the notes ({shown})")
+    elif passed:
+        count = sum(len(found) for found in expected.values())
+        print(f"PASS {label}: {what} as in the notes ({count} arcs on {len(expected)} pins)")
+    return passed
+
+
+def scan_arcs_absent(label, scan_pins, arcs):
+    passed = True
+    for pin in scan_pins:
+        if pin not in arcs:
+            print(f"FAIL {label}: no pin {pin}")
+            passed = False
+        elif arcs[pin]:
+            shown = ", ".join(f"{related} {kind}" for related, kind in sorted(arcs[pin]))
+            print(f"FAIL {label}: {pin} has arcs in functional mode: {shown}")
+            passed = False
+    if passed:
+        print(f"PASS {label}: no arcs on the {len(scan_pins)} scan pins")
     return passed
 
 
@@ -252,13 +289,16 @@ def compare(label, view, reference, other):
 
 def main():
     parser = argparse.ArgumentParser(description="Check that the abstract, the netlist and the timing models "
-                                                 "of a block have the same pins, and that the timing models "
-                                                 "have the reset arcs that the integration notes list.")
+                                                 "of a block have the same pins, that the timing models have "
+                                                 "the reset arcs that the integration notes list, that the shift "
+                                                 "models have the scan arcs that they list and that the "
+                                                 "functional models have none.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--verilog", required=True)
-    parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--notes", required=True, help="integration notes with the table of reset arcs")
+    parser.add_argument("--liberty", nargs="+", required=True, help="functional timing models")
+    parser.add_argument("--shift-liberty", nargs="+", required=True, help="shift timing models")
+    parser.add_argument("--notes", required=True, help="integration notes with the tables of reset and scan arcs")
     args = parser.parse_args()
 
     # read every view
@@ -267,27 +307,47 @@ def main():
         lef_signal, lef_supply = lef_pins(args.lef, args.top)
         print(f"-- reading {args.verilog}")
         netlist = verilog_ports(args.verilog, args.top)
-        models = {}
-        for path in args.liberty:
-            print(f"-- reading {path}")
-            models[path] = liberty_pins(path, args.top)
+        models, shift_models = {}, {}
+        for paths, target in ((args.liberty, models), (args.shift_liberty, shift_models)):
+            for path in paths:
+                print(f"-- reading {path}")
+                target[path] = liberty_pins(path, args.top)
         print(f"-- reading {args.notes}")
-        expected_arcs = noted_arcs(args.notes)
+        reset_arcs = noted_arcs(args.notes, RESET_TABLE)
+        scan_arcs = noted_arcs(args.notes, SCAN_TABLE)
     except (ViewError, ValueError, KeyError) as error:
         print(f"FAIL views: {error}")
         return 1
 
     # compare each view with the abstract
     passed = compare(f"netlist {args.verilog} against LEF", "netlist", lef_signal, netlist)
-    for path, (signal, supply, arcs) in models.items():
+    every_model = {**models, **shift_models}
+    for path, (signal, supply, arcs) in every_model.items():
         passed &= compare(f"Liberty {path} against LEF", "Liberty", lef_signal, signal)
         if sorted(supply) != sorted(lef_supply):
             print(f"FAIL Liberty {path}: supply pins {sorted(supply)}, LEF has {sorted(lef_supply)}")
             passed = False
 
-    # compare the reset arcs with the notes
+    # compare the reset arcs with the notes, in both modes
+    for path, (signal, supply, arcs) in every_model.items():
+        passed &= compare_arcs(f"Liberty {path}", "reset arcs", reset_arcs, arcs)
+
+    # The scan table must name every scan pin of the abstract, so that a pin
+    # left out of the notes cannot pass unchecked.
+    scan_pins = sorted(name for name in lef_signal if SCAN_PIN.fullmatch(name))
+    unlisted = [name for name in scan_pins if name not in scan_arcs]
+    if not scan_pins:
+        print(f"FAIL views: no scan pins in {args.lef}")
+        passed = False
+    if unlisted:
+        print(f"FAIL notes {args.notes}: scan pins missing from '{SCAN_TABLE}': {', '.join(unlisted)}")
+        passed = False
+
+    # no scan arcs in functional mode, the listed ones in shift mode
     for path, (signal, supply, arcs) in models.items():
-        passed &= compare_arcs(f"Liberty {path}", expected_arcs, arcs)
+        passed &= scan_arcs_absent(f"Liberty {path}", scan_pins, arcs)
+    for path, (signal, supply, arcs) in shift_models.items():
+        passed &= compare_arcs(f"Liberty {path}", "scan arcs", scan_arcs, arcs, listed=False)
     print(f"check_views: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
