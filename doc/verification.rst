@@ -417,6 +417,143 @@ cycles for only 120 beats instead of 204, and then at one beat in every two cycl
 seven. The run fails on both, and the ``workload`` run fails as well, with an inbound stream of 1.934
 entries per cycle.
 
+Kills by time-out
+~~~~~~~~~~~~~~~~~
+
+A mutant that stops the design from answering is killed by a hang. The sign-off counts a run that fails
+or hangs as a kill, and the bench turns a hang into a failure. Every wait of the bench has a limit (in
+cycles, or in STATUS reads for a wait on STATUS), and the watchdog stops any run at 1,000,000 ns. A run
+that reaches a limit prints one ``ERROR cycle N`` line and then its usual ``BENCH FAIL`` line, for
+example::
+
+   ERROR cycle 21085: test latency timed out after 20001 cycles waiting for the outbound walk: 3 outbound beats of cluster 0 not taken: set 0, set 100, set 2047
+
+The line names the run (and its part), the cycles waited and what the bench waited for. It then lists
+what the bench still holds open, leaving out what is empty:
+
+- the last STATUS read, with its phase, cluster states, fence_count and cmd_pending, and the mask and
+  value wanted when the wait is on STATUS
+- the last command written, with its cluster and argument
+- the open lookups by transaction ID and line, fenced or not
+- the queued allocations and retires with their lines and cycles
+- the fence table entries by line, as active, waiting kept or other kept entries, with their place in
+  the table (a range when a kept entry below may have been handed on)
+- the inbound beats not yet taken and the beats before the merge head, with the fences that hold them
+- the back-invalidates still owed by set, and the outbound beats still owed
+
+Each list stops at eight items and gives the count of the rest. The watchdog prints the same line
+before its ``BENCH FAIL watchdog`` line.
+
+The table lists the mutants that the bench of this change kills by a time-out alone, from
+``signoff run signoff/chitose_sdh_d48.toml --only design,bench,mutants -j 4`` and
+``signoff run signoff/chitose_sdh.toml --only design,bench,mutants -j 4``. Both keep 30 of 30 in the
+whole-RTL draw, with 17 of 20 in the control draw at ``FENCE_DEPTH`` 48 and 18 of 20 at 32. A dash
+means that the mutant is not in that draw.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant at 48
+     - Mutant at 32
+     - Change
+     - Run
+     - Wait that times out
+   * - 5
+     - 5
+     - ``cmd_cluster[1]`` of the registers stuck at 1
+     - ``latency``
+     - cluster 0 MIGRATING_IN
+   * - 8
+     - 8
+     - Reset of the command acknowledge synchronizer stuck at 1
+     - ``latency``
+     - command crossing to empty
+   * - 17
+     - 16
+     - ``mo_ready_seen & last_shown`` of the outbound engine stuck at 0
+     - ``latency``
+     - cluster 0 AWAKE
+   * - 18
+     - 17
+     - Condition that frees a row of the inbound engine stuck at 0
+     - ``latency``
+     - phase WAIT_COMMIT
+   * - 19
+     - \-
+     - Slot clock enable of fence entry 41 with ``move`` inverted
+     - ``throttle``
+     - kept probes to leave the fence table
+   * - 20
+     - 19
+     - ``row_free[2]`` of the inbound engine stuck at 1
+     - ``latency``
+     - phase WAIT_COMMIT
+   * - 23
+     - 21
+     - Bit 1 of the inbound engine's second write slot stuck at 0
+     - ``one_bank``
+     - phase WAIT_COMMIT
+   * - 24
+     - \-
+     - ``set_behind`` of fence entry 36 stuck at 1
+     - ``throttle``
+     - kept pairs to leave the fence table
+   * - 91
+     - 91
+     - ``done`` of the outbound engine stuck at 1
+     - ``latency``
+     - cluster 0 MIGRATING_OUT
+   * - 94
+     - 94
+     - ``clear_active`` of bank 6 stuck at 1
+     - ``latency``
+     - init_done
+   * - 95
+     - 95
+     - ``take_toggle`` of the crossing inverted
+     - ``reset_hclk``
+     - command crossing to empty
+   * - 98
+     - 98
+     - ``~rst`` in ``clear_grant`` of bank 1 inverted
+     - ``latency``
+     - init_done
+   * - 102
+     - 102
+     - Return of the walked cluster to AWAKE stuck at 0
+     - ``latency``
+     - cluster 0 AWAKE
+   * - 103
+     - 103
+     - ``clear_grant`` of bank 6 inverted
+     - ``latency``
+     - init_done
+   * - 104
+     - 104
+     - End of OUT_WALK (``walk_done & out_idle``) stuck at 1
+     - ``latency``
+     - outbound walk
+   * - 108
+     - 108
+     - ``take_beat`` of the inbound engine stuck at 0
+     - ``latency``
+     - phase WAIT_COMMIT
+   * - \-
+     - 110
+     - ``cmd_valid`` of the registers stuck at 0
+     - ``latency``
+     - cluster 0 MIGRATING_IN
+
+Some other mutants first give a mismatch and then stop in a wait as well. These are 7, 12, 13, 21, 25,
+27, 97 and 109 at 48, and 7, 12, 13, 18, 22, 23, 30 and 97 at 32. For entry 41 the message shows five
+probes that never left, with five back-invalidates owed and STATUS.fence_count at 39 against the 34
+fillers. For entry 36 it shows STATUS.fence_count at 3 against zero. The bench cannot tell which of
+its kept entries these three are, since every pair was written without a back-invalidate.
+
+When more than one run fails on a mutant, the run that the sign-off records can change from one
+sign-off run to the next. Mutants 10, 16 and 109 at 48 were recorded against different runs in two
+runs of the same bench.
+
 Open items
 ----------
 

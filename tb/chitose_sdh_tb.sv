@@ -91,6 +91,13 @@ module chitose_sdh_tb;
   string      figures[$];
   bit         finishing = 0;
 
+  // what a time-out report names
+  string      part_name = "";
+  bit [31:0]  status_last = '0;
+  longint     status_last_at = -1;
+  string      command_last = "none";
+  longint     command_at = -1;
+
   // clocks
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -117,6 +124,7 @@ module chitose_sdh_tb;
   // watchdog
   initial begin
     #1_000_000;
+    $display("ERROR cycle %0d: %s at the watchdog: %s", cycle, timeout_head(0), pending_text());
     $display("BENCH FAIL watchdog: test %s still running at cycle %0d", test_name, cycle);
     $finish;
   end
@@ -214,6 +222,7 @@ module chitose_sdh_tb;
   timed_beat_t mi_beats[$];
   bit          mi_busy = 0;
   sdh_beat_t   mi_now;
+  longint      mi_offered_at = -1;
   int          mo_mode = 0;
   int          bi_mode = 0;
 
@@ -338,6 +347,7 @@ module chitose_sdh_tb;
       timed_beat_t b = mi_beats.pop_front();
       mi_busy = 1;
       mi_now = b.beat;
+      mi_offered_at = cycle;
     end
     mi_valid = mi_busy;
     mi_data = mi_busy ? mi_now.data : {rng.next(), rng.next()};
@@ -572,7 +582,11 @@ module chitose_sdh_tb;
     bit error;
     ahb_transfer(0, addr, 3'b010, '0, data, error);
     if (error) model.fail($sformatf("AHB read of %03h gave ERROR", addr));
-    if (addr == REG_STATUS) model.note_status(data);
+    if (addr == REG_STATUS) begin
+      model.note_status(data);
+      status_last = data;
+      status_last_at = cycle;
+    end
   endtask
 
   task automatic write_reg(input bit [11:0] addr, input bit [31:0] data);
@@ -665,6 +679,226 @@ module chitose_sdh_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // time-out reports
+
+  function automatic string phase_name(int phase);
+    case (phase)
+      0: return "IDLE";
+      1: return "IN_STREAM";
+      2: return "IN_DRAIN";
+      3: return "WAIT_COMMIT";
+      4: return "CLOSING";
+      5: return "OUT_WALK";
+      6: return "INIT";
+      default: return "INVALIDATE";
+    endcase
+  endfunction
+
+  function automatic string state_name(int state);
+    case (state)
+      AWAKE: return "AWAKE";
+      MIGRATING_IN: return "MIGRATING_IN";
+      RESIDENT: return "RESIDENT";
+      default: return "MIGRATING_OUT";
+    endcase
+  endfunction
+
+  function automatic string command_name(int code);
+    case (code)
+      CMD_START_IN: return "START_IN";
+      CMD_START_OUT: return "START_OUT";
+      CMD_COMMIT: return "COMMIT";
+      CMD_INVALIDATE_SET: return "INVALIDATE_SET";
+      CMD_CLEAR_ERRORS: return "CLEAR_ERRORS";
+      default: return $sformatf("code %0d", code);
+    endcase
+  endfunction
+
+  // join at most eight items
+  function automatic string join_items(string items[$]);
+    string text = "";
+    foreach (items[i]) begin
+      if (i == 8) return $sformatf("%s and %0d more", text, items.size() - 8);
+      if (i > 0) text = {text, ", "};
+      text = {text, items[i]};
+    end
+    return text;
+  endfunction
+
+  function automatic void add_group(ref string text, input string group);
+    if (group == "") return;
+    if (text != "") text = {text, "; "};
+    text = {text, group};
+  endfunction
+
+  function automatic string timeout_head(longint since);
+    string run = test_name;
+    if (part_name != "") run = {test_name, " part ", part_name};
+    return $sformatf("test %s timed out after %0d cycles", run, cycle - since);
+  endfunction
+
+  function automatic string status_text(bit [31:0] status, longint read_at);
+    if (read_at < 0) return "no STATUS read yet";
+    return $sformatf("STATUS %08h read in cycle %0d (phase %s, clusters 0 to 2 %s %s %s, fence_count %0d, cmd_pending %0d)",
+                     status, read_at, phase_name(int'(status[10:8])), state_name(int'(status[1:0])),
+                     state_name(int'(status[3:2])), state_name(int'(status[5:4])), status[21:16], status[24]);
+  endfunction
+
+  function automatic string command_text();
+    if (command_at < 0) return "no command written";
+    return $sformatf("last command %s in cycle %0d", command_last, command_at);
+  endfunction
+
+  // lookups accepted, offered and planned
+  function automatic string lookup_text();
+    string items[$];
+    string text;
+    foreach (model.outstanding[t]) begin
+      sdh_lookup r = model.outstanding[t];
+      string item = $sformatf("txid %02h line %09h accepted in %0d", r.txid, r.line, r.accepted);
+      if (r.fenced) item = {item, " fenced"};
+      items.push_back(item);
+    end
+    if (lk_busy) items.push_back($sformatf("txid %02h line %09h offered since %0d", lk_txid_now, lk_addr_now[39:6], lk_driven_at));
+    foreach (lookups[i]) items.push_back($sformatf("line %09h due in %0d", lookups[i].addr[39:6], lookups[i].at));
+    if (items.size() == 0) return "";
+    text = $sformatf("%0d lookups open: %s", items.size(), join_items(items));
+    if (home_holds && throttle_seen && lookups.size() > 0) text = {text, " (held back by fn_throttle)"};
+    return text;
+  endfunction
+
+  function automatic string fence_op_text();
+    string items[$];
+    string text;
+    foreach (allocs[i]) items.push_back($sformatf("allocate %09h due in %0d", allocs[i].line, allocs[i].at));
+    foreach (retires[i]) items.push_back($sformatf("retire %09h due in %0d", retires[i].line, retires[i].at));
+    if (items.size() == 0) return "";
+    text = $sformatf("%0d allocations and %0d retires queued: %s", allocs.size(), retires.size(), join_items(items));
+    if (allocs.size() > 0 && throttle_seen) text = {text, " (fn_throttle high)"};
+    if (!fence_port_open()) text = {text, " (port closed by the reset)"};
+    return text;
+  endfunction
+
+  // A kept entry that is not known to wait may have been handed on without a trace at the ports, so
+  // an entry's place is given from the entries surely held below it to every entry that may be.
+  // Waiting kept entries come first, then the other kept lines from the last retired, then active ones.
+  function automatic string table_text();
+    bit [33:0] sure_lines[$];
+    bit [33:0] held_lines[$];
+    bit [33:0] listed[$];
+    string items[$];
+    int waiting = 0;
+    foreach (model.fences.entries[i]) sure_lines.push_back(model.fences.entries[i].line);
+    foreach (model.fences.kept[i])
+      if (model.fences.kept[i].op.surely_held()) begin
+        sure_lines.push_back(model.fences.kept[i].line);
+        waiting++;
+      end
+    foreach (model.fences.entries[i]) held_lines.push_back(model.fences.entries[i].line);
+    foreach (model.fences.kept[i]) held_lines.push_back(model.fences.kept[i].line);
+    if (held_lines.size() == 0) return "";
+
+    for (int pass = 0; pass < 3; pass++) begin
+      int kept_size = model.fences.kept.size();
+      int count = pass == 2 ? model.fences.entries.size() : kept_size;
+      for (int n = 0; n < count; n++) begin
+        int i = pass == 1 ? kept_size - 1 - n : n;
+        bit [33:0] line;
+        int low = 0;
+        int high = 0;
+        bit repeated = 0;
+        string item;
+        if (pass == 2) line = model.fences.entries[i].line;
+        else begin
+          if (model.fences.kept[i].op.surely_held() != (pass == 0)) continue;
+          line = model.fences.kept[i].line;
+          foreach (listed[k]) if (listed[k] == line) repeated = 1;
+          if (repeated) continue;
+          listed.push_back(line);
+        end
+        foreach (sure_lines[k]) if (sure_lines[k] < line) low++;
+        foreach (held_lines[k]) if (held_lines[k] < line) high++;
+        if (high > model.fence_depth + 1) high = model.fence_depth + 1;
+        if (low < high) item = $sformatf("entry %0d to %0d line %09h", low, high, line);
+        else item = $sformatf("entry %0d line %09h", low, line);
+        if (pass == 0) item = {item, " kept waiting"};
+        else if (pass == 1) item = {item, " kept"};
+        else item = {item, " active"};
+        items.push_back(item);
+      end
+    end
+    return $sformatf("fence table with %0d active, %0d waiting and %0d other kept entries: %s",
+                     model.fences.active_count(), waiting, model.fences.kept_count() - waiting, join_items(items));
+  endfunction
+
+  function automatic string inbound_text();
+    string items[$];
+    if (mi_busy) items.push_back($sformatf("set %0d offered since %0d", mi_now.index, mi_offered_at));
+    foreach (mi_beats[i]) items.push_back($sformatf("set %0d due in %0d", mi_beats[i].beat.index, mi_beats[i].at));
+    if (items.size() == 0) return "";
+    return $sformatf("%0d inbound beats not taken: %s", items.size(), join_items(items));
+  endfunction
+
+  // beats taken but not yet past the merge head, with the fences that hold them
+  function automatic string merge_text();
+    string items[$];
+    foreach (model.beats[i]) begin
+      string item = $sformatf("set %0d taken in %0d", model.beats[i].index, model.beats[i].accepted);
+      foreach (model.beats[i].blockers[k])
+        foreach (model.fences.entries[e])
+          if (model.fences.entries[e].id == model.beats[i].blockers[k])
+            item = {item, $sformatf(" held by %09h", model.fences.entries[e].line)};
+      items.push_back(item);
+    end
+    if (items.size() == 0) return "";
+    return $sformatf("%0d beats before the merge head: %s", items.size(), join_items(items));
+  endfunction
+
+  function automatic string backinv_text();
+    string items[$];
+    string text;
+    if (model.bi_pending_prev) items.push_back($sformatf("set %0d at the port", model.hold_bi_index));
+    foreach (model.plans[s]) begin
+      int unsent = model.plan_unsent(model.plans[s]);
+      if (unsent > 0) items.push_back($sformatf("%0d of set %0d", unsent, s));
+    end
+    if (items.size() == 0) return "";
+    text = {"back-invalidates owed: ", join_items(items)};
+    if (bi_mode == 2) text = {text, " (sink held off)"};
+    return text;
+  endfunction
+
+  function automatic string outbound_text();
+    string items[$];
+    string text;
+    foreach (model.outbound_beats[i]) begin
+      string item = $sformatf("set %0d", model.outbound_beats[i].index);
+      if (model.outbound_beats[i].optional) item = {item, " or none"};
+      items.push_back(item);
+    end
+    if (items.size() == 0) return "";
+    text = $sformatf("%0d outbound beats of cluster %0d not taken: %s", items.size(), model.migration_cluster,
+                     join_items(items));
+    if (mo_mode == 2) text = {text, " (sink held off)"};
+    return text;
+  endfunction
+
+  // everything still open, for the waits on STATUS and the watchdog
+  function automatic string pending_text();
+    string text = "";
+    add_group(text, status_text(status_last, status_last_at));
+    add_group(text, command_text());
+    add_group(text, lookup_text());
+    add_group(text, fence_op_text());
+    add_group(text, table_text());
+    add_group(text, inbound_text());
+    add_group(text, merge_text());
+    add_group(text, backinv_text());
+    add_group(text, outbound_text());
+    return text;
+  endfunction
+
+  // --------------------------------------------------------------------
   // helpers
 
   task automatic stop_bench(input string why);
@@ -737,27 +971,42 @@ module chitose_sdh_tb;
   // wait for lookups
   task automatic wait_lookups_done(input int limit = 2000);
     int waited = 0;
+    longint since = cycle;
     while (lookups.size() > 0 || lk_busy || !model.idle()) begin
       @(tick);
-      if (++waited > limit) stop_bench("lookups still open");
+      if (++waited > limit) begin
+        string text = lookup_text();
+        add_group(text, fence_op_text());
+        stop_bench({timeout_head(since), " waiting for lookups: ", text});
+      end
     end
     wait_cycles(2);
   endtask
 
   task automatic wait_fences_done(input int limit = 4000);
     int waited = 0;
+    longint since = cycle;
     while (allocs.size() > 0 || retires.size() > 0) begin
       @(tick);
-      if (++waited > limit) stop_bench("fence operations still queued");
+      if (++waited > limit) begin
+        string text = fence_op_text();
+        add_group(text, table_text());
+        stop_bench({timeout_head(since), " waiting for fence operations: ", text});
+      end
     end
     wait_cycles(4);
   endtask
 
   task automatic wait_inbound_sent(input int limit = 20000);
     int waited = 0;
+    longint since = cycle;
     while (mi_beats.size() > 0 || mi_busy) begin
       @(tick);
-      if (++waited > limit) stop_bench("inbound beats not taken");
+      if (++waited > limit) begin
+        string text = inbound_text();
+        add_group(text, merge_text());
+        stop_bench({timeout_head(since), " waiting for inbound beats: ", text});
+      end
     end
   endtask
 
@@ -775,9 +1024,14 @@ module chitose_sdh_tb;
 
   task automatic wait_outbound_done(input int limit = 20000);
     int waited = 0;
+    longint since = cycle;
     while (model.migration_kind == OUTBOUND || model.outbound_beats.size() > 0) begin
       @(tick);
-      if (++waited > limit) stop_bench($sformatf("outbound walk not finished, %0d beats outstanding", model.outbound_beats.size()));
+      if (++waited > limit) begin
+        string text = outbound_text();
+        if (text == "") text = $sformatf("no outbound beat owed, walk of cluster %0d still open", model.migration_cluster);
+        stop_bench({timeout_head(since), " waiting for the outbound walk: ", text});
+      end
     end
   endtask
 
@@ -785,18 +1039,21 @@ module chitose_sdh_tb;
   task automatic wait_status(input bit [31:0] mask, input bit [31:0] value, input string what, input int limit = 3000);
     bit [31:0] status;
     int polls = 0;
+    longint since = cycle;
     do begin
       read_status(status);
-      if (++polls > limit) stop_bench({"timed out waiting for ", what});
+      if (++polls > limit)
+        stop_bench($sformatf("%s and %0d STATUS reads waiting for %s, STATUS & %08h to read %08h: %s", timeout_head(since),
+                             polls, what, mask, value, pending_text()));
     end while ((status & mask) != value);
   endtask
 
   task automatic wait_phase(input int phase, input int limit = 3000);
-    wait_status(32'h0000_0700, 32'(phase) << 8, $sformatf("phase %0d", phase), limit);
+    wait_status(32'h0000_0700, 32'(phase) << 8, $sformatf("phase %s", phase_name(phase)), limit);
   endtask
 
   task automatic wait_cluster(input int cluster, input int state, input int limit = 3000);
-    wait_status(32'h3 << (2 * cluster), 32'(state) << (2 * cluster), $sformatf("cluster %0d in state %0d", cluster, state), limit);
+    wait_status(32'h3 << (2 * cluster), 32'(state) << (2 * cluster), $sformatf("cluster %0d %s", cluster, state_name(state)), limit);
   endtask
 
   task automatic wait_not_pending();
@@ -809,6 +1066,8 @@ module chitose_sdh_tb;
     if (delay_hclk > 0) wait_hclk(delay_hclk);
     write_reg(REG_COMMAND, {5'b0, 11'(argument), 10'b0, 2'(cluster), 1'b0, 3'(code)});
     model.command(code, cluster, argument);
+    command_last = $sformatf("%s cluster %0d argument %0d", command_name(code), cluster, argument);
+    command_at = cycle;
   endtask
 
   // check quiet STATUS
@@ -952,11 +1211,18 @@ module chitose_sdh_tb;
   // Poll STATUS while a stream of cluster 1 runs, for the peak of fence_count.
   task automatic watch_stream(input bit outbound);
     int polls = 0;
+    longint since = cycle;
     while (outbound ? (model.migration_kind == OUTBOUND || model.outbound_beats.size() > 0) : (mi_beats.size() > 0 || mi_busy)) begin
       bit [31:0] status;
       read_status(status);
       if (int'(status[21:16]) > status_peak) status_peak = int'(status[21:16]);
-      if (++polls > 5000) stop_bench($sformatf("%s stream not finished", outbound ? "outbound" : "inbound"));
+      if (++polls > 5000) begin
+        string text = outbound ? outbound_text() : inbound_text();
+        if (!outbound) add_group(text, merge_text());
+        add_group(text, status_text(status_last, status_last_at));
+        stop_bench($sformatf("%s and %0d STATUS reads waiting for the %s stream to end: %s", timeout_head(since), polls,
+                             outbound ? "outbound" : "inbound", text));
+      end
     end
   endtask
 
@@ -1909,13 +2175,17 @@ module chitose_sdh_tb;
     // A lookup waits from the start of the closing step and is taken when ready rises.
     while (ready_fell <= written) begin
       @(tick);
-      if (++waited > 2000) stop_bench("lk_req_ready did not fall after COMMIT");
+      if (++waited > 2000)
+        stop_bench($sformatf("%s waiting for lk_req_ready to fall after COMMIT of cluster %0d with D %0d, written in cycle %0d, last rise in cycle %0d: %s",
+                             timeout_head(written), cluster, drain, written, ready_rose, pending_text()));
     end
     fell = ready_fell;
     look(line, fell + 1);
     while (ready_rose <= fell) begin
       @(tick);
-      if (++waited > 4000) stop_bench("lk_req_ready did not rise after COMMIT");
+      if (++waited > 4000)
+        stop_bench($sformatf("%s waiting for lk_req_ready to rise after COMMIT of cluster %0d with D %0d, written in cycle %0d, fell in cycle %0d: %s",
+                             timeout_head(written), cluster, drain, written, fell, pending_text()));
     end
     rose = ready_rose;
     wait_cluster(cluster, RESIDENT);
@@ -2899,7 +3169,15 @@ module chitose_sdh_tb;
           @(tick);
           waited++;
         end
-        if (waited >= 3000) stop_bench($sformatf("one_bank: the stream did not drain before the timed retire in set %0d", s));
+        if (waited >= 3000) begin
+          string text = "";
+          if (!model.fences.has_active(line)) text = $sformatf("fence of %09h not yet placed", line);
+          add_group(text, fence_op_text());
+          add_group(text, inbound_text());
+          add_group(text, merge_text());
+          stop_bench($sformatf("%s waiting for the stream to drain before the timed retire in set %0d: %s",
+                               timeout_head(cycle - waited), s, text));
+        end
         wait_cycles(200);
         retire(line, cycle + 6);
         send_beat(image[s].index, image[s].data, image[s].last, cycle + 6 + offset);
@@ -2980,8 +3258,12 @@ module chitose_sdh_tb;
       @(tick);
       waited++;
     end
-    if (mi_beats.size() > 0 || mi_busy)
-      stop_bench($sformatf("one_bank: %0d beats still not taken %0d cycles after fn_throttle fell", mi_beats.size() + mi_busy, waited));
+    if (mi_beats.size() > 0 || mi_busy) begin
+      string text = inbound_text();
+      add_group(text, merge_text());
+      add_group(text, table_text());
+      stop_bench($sformatf("%s waiting for the stream to end after fn_throttle fell: %s", timeout_head(cycle - waited), text));
+    end
     rate_watch = 0;
     $display("test one_bank: last beat taken in cycle %0d", rate_takes[rate_takes.size() - 1]);
     commit_inbound(2, 500);
@@ -3237,6 +3519,7 @@ module chitose_sdh_tb;
   task automatic start_part(input string name);
     int part_seed = seed_given ? seed : default_seed(name);
     $display("test %s: part %s, seed %0d", test_name, name, part_seed);
+    part_name = name;
     rng = new(64'(part_seed) * 64'd7919 + 64'd17);
     snoop_lines.delete();
     fenced_lines.delete();
