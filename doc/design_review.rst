@@ -420,3 +420,63 @@ The released RTL and both released layouts are unchanged.
        inbound stream, in two rounds half a buffer apart, and with pairs of one set retired upper line
        first (a71f96e). The draw is unchanged.
      - ``+test=throttle``; sign-off, mutants (30 of 30 at both depths)
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds the derivative to the released databases. Its limits, release target and hand-off
+were read against what a chip team receives with the two released databases, and the hand-off views
+of all three were compared with the router's timing of each database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The derivative's limits held no die area goal, so its sign-off bounded no outline.
+     - low
+     - The locked limits hold ``die_area_um2`` at most 37,312 um2 (a4f1991).
+     - sign-off, lock (seen failing on the limits without the goal) and goals
+   * - F2
+     - ``make d48-signoff`` ran the release target, the ECO on the signed-off layout included, in the
+       derivative's build, and no target signed off the derivative at the release bars.
+     - medium
+     - The derivative has a release part of its own with no ECO, which ``make d48-signoff`` runs
+       alone and ``make signoff`` runs with the two released parts, followed by the three sign-offs
+       (ab3ffb2).
+     - ``make signoff`` (run record *Release 1.2*)
+   * - F3
+     - The hand-off Liberty views modelled functional mode only, with ``scan_en`` held low, so they
+       carried no arc on ``scan_en``, ``scan_in`` or ``scan_out`` and the chip could not time shift
+       from them. The views check read no arc of a bus member, so it would not have seen one either.
+     - medium
+     - Each database gets shift-mode views, one corner a session, from the shift constraints. The
+       views check compares their scan arcs with the integration notes and fails on a scan arc in a
+       functional view (99e03cb, 76bafba).
+     - ``make check-views`` (36 arcs on 17 pins in every shift view), ``make check-views-cases`` (a
+       shift view without the setup arc of ``scan_en``, and a shift view given as functional, fail)
+   * - F4
+     - The model writer leaves the block's cell derates (1.05 late, 0.95 early) out of the
+       clock-to-output and combinational arcs of every view, while its setup and hold arcs count
+       them. At the chip level an output then reads up to 37 ps early for setup (``fn_throttle``,
+       SS, functional view) and up to 25 ps on ``scan_out`` in shift.
+     - medium
+     - The views are left as written. The integration notes require a cell delay derate of 1.05 and
+       0.95 on the block's Liberty cell, with which the arcs agree with the router's timing to 1 ps.
+     - a comparison of view arcs with the router's timing of each database at SS and FF, made once
+       and not part of any check
+   * - F5
+     - A mutant that hangs the design is caught by a wait's time-out, but the message named only
+       the wait ("timed out waiting for phase 3"), so a hang could not be diagnosed from the log. In
+       the derivative's draw, the kills in fence entries 36 and 41 were such hangs, and 17 distinct
+       mutants of the two draws are killed by a time-out alone.
+     - low
+     - Every time-out and the watchdog print the run and part, the cycles waited and what is still
+       open in the bench's model, and the test plan lists the kills by time-out (4a5475d).
+     - the mutant logs of the derivative's entries 41 and 36 (mutants 19 and 24); sign-off, mutants
+       (30 of 30 at both depths)

@@ -444,7 +444,7 @@ what the bench still holds open, leaving out what is empty:
 Each list stops at eight items and gives the count of the rest. The watchdog prints the same line
 before its ``BENCH FAIL watchdog`` line.
 
-The table lists the mutants that the bench of this change kills by a time-out alone, from
+The table lists the mutants that the bench of 4a5475d kills by a time-out alone, from
 ``signoff run signoff/chitose_sdh_d48.toml --only design,bench,mutants -j 4`` and
 ``signoff run signoff/chitose_sdh.toml --only design,bench,mutants -j 4``. Both keep 30 of 30 in the
 whole-RTL draw, with 17 of 20 in the control draw at ``FENCE_DEPTH`` 48 and 18 of 20 at 32. A dash
