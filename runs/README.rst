@@ -265,3 +265,14 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - record 19 of 19; mutants 30 of 30 and 17 of 20
      - *Derivative FENCE_DEPTH 48, first pass*
+   * - Release 1.2: ``make signoff`` from a clean clone of 304effc (three configurations under
+       ``--release``, SIGNOFF PASS each)
+     - GDS of the three layouts, three whole sign-offs, own checks, three hand-off sets with shift
+       views
+     - +50.4, +41.8 and +44.4
+     - 0
+     - +12.5, +12.7 and +12.0
+     - 0
+     - 0
+     - the three final DEFs byte-identical to their records, 68 minutes
+     - *Release 1.2*

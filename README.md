@@ -12,13 +12,14 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.1, commit 1ee028e.** From a clean clone of that commit, `make signoff` rebuilt both databases, byte-identical to release 1.0, and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`) and for the ECO database on the updated kit (`chitose_sdh-eco`), with nothing on the pending list and every own check passing; `make model` passed in the same clone (run record *Release 1.1* in [runs/](runs/)). The figures in `runs/signoff.csv` were recorded by whole runs on the same layouts. Release 1.1 times `scan_en` in shift mode and adds the bench runs and the pipeline model of the kept-entry writers; none found a fault of the RTL, so there is no functional ECO. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
+**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
 
 ## Targets
 
-Measured by the release run of commit 1ee028e on the signed-off database on the installed kit and
-on the ECO database on the updated kit, both rebuilt from the release commit. Every target is met in
-both. The last column names the check or run (records in [runs/](runs/)).
+Measured by the release run of commit 1ee028e (release 1.1) on the signed-off database on the
+installed kit and on the ECO database on the updated kit. Release 1.2 rebuilt both byte-identical,
+and its release runs at 304effc gave the same sign-off figures. Every target is met in both. The last
+column names the check or run (records in [runs/](runs/)).
 
 | Target | Limit | Signed-off database | ECO database | Check or run |
 |---|---|---|---|---|
@@ -59,56 +60,53 @@ database with its outline, pins and macros fixed (`make eco`, run record *Kit up
 The hand-off views of both databases, and the list of changed instances with their slack before
 and after, are built by `make handoff` and `make eco-handoff` (see [doc/integration.rst](doc/integration.rst)).
 
-## Derivative at FENCE_DEPTH 48 (work in progress)
+## Derivative at FENCE_DEPTH 48
 
 `chitose_sdh-d48` is the same RTL at `FENCE_DEPTH` 48, built on the updated kit in an outline derived
-from its own netlist (specification, section Derivative outline). Release 1.1's netlist and layouts
-rebuild byte-identical beside it. Its first pass went to GDS at commit d6cfe3d. A whole sign-off run
-passed every check but the record, which had no row for the new configuration yet, and a second
-whole run with `--record` on the same layout gave SIGNOFF PASS. A third whole run at a71f96e, with the bench's new kept-entry part,
-compared with the record and gave SIGNOFF PASS (run record *Derivative FENCE_DEPTH 48, first pass* in
-[runs/](runs/)).
+from its own netlist (specification, section Derivative outline), with no banned cell. Its layout is
+that of its first pass (d6cfe3d), which release 1.2 rebuilt byte-identical (final DEF `893a5fc3…`,
+synthesized netlist `ec9edb1e…`), and its figures in `runs/signoff.csv` are those of a whole run with
+`--record` on that layout (run record *Derivative FENCE_DEPTH 48, first pass*). Its hand-off views
+and integration notes ship with the release (integration notes, section Derivative chitose_sdh-d48).
 
-Measured on the first-pass layout of d6cfe3d. The sign-off figures are those of the whole run at
-a71f96e, which equal the ones that the `--record` run wrote (committed in 33f9fae).
+Measured by the release run of commit 304effc on the derivative rebuilt from that commit, unless the
+last column names another run.
 
-| Target | Limit | Derivative, first pass | Check or run |
+| Target | Limit | Derivative | Check or run |
 |---|---|---|---|
-| Interconnect clock, func | 1.0 GHz | setup +44.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack (a71f96e) |
-| Scan shift | 100 MHz | setup +255.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack (a71f96e) |
-| Static IR drop, worst rail | at most 3% | 2.79% | sign-off, ir (a71f96e) |
-| SLVT share of cells | at most 32% | 8.5% of 48,298 synthesized, 2.0% of 64,676 routed | `make d48-slvt-share` (d6cfe3d) |
-| Banned cells of the updated kit | none | 0 in both netlists | `make d48-check-banned-synth d48-check-banned-final` (d6cfe3d) |
-| Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at depth 48 (a71f96e) |
-| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.325 in, 2.410 out, accept ratio 1.000 | `+test=workload` at depth 48 (a71f96e) |
-| Mutants, whole RTL and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off, mutants (a71f96e) |
-| Placed timing, clk at SS | within 50 ps of the period | -3.0 ps | placement stage (d6cfe3d) |
-| Die | no goal yet | 236.628 x 157.680 um, 37,312 um2, 53.0% starting utilization | floorplan stage, `make d48-check-floorplan` (d6cfe3d) |
-
-Closed in this pass: the netlist at depth 48 on the updated kit, the outline, the layout to GDS and a
-whole sign-off with SIGNOFF PASS. Open: the die area goal is not locked, and there is no release run
-of the derivative.
+| Interconnect clock, func | 1.0 GHz | setup +44.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack |
+| Scan shift | 100 MHz | setup +255.4 ps (SS), hold +12.0 ps (FF) | sign-off, slack |
+| `scan_en` in shift, 1.6 ns budget | settles in the cycle, holds at FF | setup +6.22 ns, hold +16.2 ps | flow's final shift report, `make d48-final` |
+| Static IR drop per rail | at most 3% | 2.79% VSS, 2.63% VDD | sign-off, ir |
+| SLVT share of cells | at most 32% | 8.5% of 48,298 synthesized, 2.0% of 64,676 routed | `make slvt-share` in the derivative's release part |
+| Banned cells of the updated kit | none | 0 in both netlists | `check-banned-synth`, `check-banned-final` in the release part |
+| Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at depth 48 |
+| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.325 in, 2.410 out, accept ratio 1.000 | `+test=workload` at depth 48 |
+| Mutants, whole RTL and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off, mutants |
+| Die area (locked goal) | at most 37,312 um2 | 37,311.5 um2 (236.628 x 157.680 um) | sign-off, goals |
+| Starting utilization, 3:2 | 53% | 53.0%, core 1.515:1 | floorplan stage, `make d48-check-floorplan` |
+| Cells | | 48,298 synthesized, 64,676 routed | synthesis, layout summary |
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
-The bench gained two checks for it, which run at depth 32 as well: every run compares PARAM with the
-depth that the build sets, and `+test=throttle` ends with kept entries at the top of a nearly full
-table (design review, rows E1 and E5). Its hand-off views build with `make d48-handoff` and pass their
-own check, outside the sign-off.
+Closed in this release: the die area goal is locked and met, `make signoff` rebuilds, checks, hands
+off and signs off the derivative beside the two released databases, and `make d48-signoff` runs the
+derivative's part alone with no ECO.
 
 ## Open points
 
 Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
-(design review, rows D1 to D8), so there is no functional ECO and no third database. These are known
-and left open:
+(design review, rows D1 to D8), so there is no functional ECO. These are known and left open:
 
-- The kept-entry writers raised the starting utilization at the frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%, and brought `FENCE_DEPTH` back to its planned 32. The design has 40,514 synthesized cells against the planned 50,000.
+- The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). This was found by comparing the views with the router's timing of each database once, and no check repeats that comparison (design review, row F4; integration notes, section Hand-off views).
+- In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
+- The derivative's static drop on VSS, 19.5 mV, is 2.79% of the 0.70 V supply and within the 3% limit, but 3.1% of the 0.63 V of the setup corner, where the released block stays within 3%.
+- The kept-entry writers raised the starting utilization of the released block at its frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%. The released design has 40,514 synthesized cells against the planned 50,000.
 - The pipeline protocol model covers the kept-entry writers at two banks of one set each, with one lookup and three allocations alongside the beats, or three lookups with no beats. Cases that need more of both, and the rate figures, are left to the testbench.
 - The order of two kept entries of one set depends, in one case, on when an entry is handed on, which the ports do not show. The bench then accepts either order (test plan, Known limits).
 - The sign-off takes twelve bench runs at most, so the replay run is a part of `+test=fence` and the kept-order runs a part of `+test=backinv`.
-- Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants).
-- The hand-off Liberty views model functional mode and have no arcs on `scan_en`. In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
-- Sign-off's DRC checks a sample of 74 of the die's 368 windows in each run.
+- Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants). Seventeen mutants of the two draws are killed by a time-out alone. The time-out messages now name what the run waited for, but for the derivative's entry 36 the bench can say how many kept entries are stuck, not which (test plan, Kills by time-out).
+- Sign-off's DRC checks a sample of the die's windows in each run (74 of 368 in the released outline).
 
 ## Using the project
 
@@ -118,10 +116,10 @@ and left open:
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
 | `make equivalence` | Equivalence of a netlist (`EQ_NETLIST`, the synthesized one by default) with the RTL |
-| `make signoff` | Rebuild every result from a clean checkout to GDS, the ECO included, run the own checks, build both hand-off sets and run both sign-offs at the release bars |
+| `make signoff` | Rebuild the three databases from a clean checkout to GDS, the ECO included, run the own checks on each layout, build and check the three hand-off sets and run the three sign-offs at the release bars |
 | `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
-| `make handoff`, `make eco-handoff` | The hand-off views of the signed-off and the ECO database |
-| `make d48-TARGET`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its layout to GDS with the own checks and one whole sign-off run |
+| `make handoff`, `make eco-handoff`, `make d48-handoff` | The hand-off views of the signed-off, the ECO and the derivative's database, functional and shift mode |
+| `make d48-TARGET`, `make d48-signoff`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its release part alone with its sign-off at the release bars; its layout with the own checks and one sign-off run at the working bars |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
