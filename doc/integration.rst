@@ -686,8 +686,8 @@ VDD bump stands at (18.314, 16.340) um and the first VSS bump at (43.314, 41.340
 origin, which again gives 15 VDD and 12 VSS bumps, or 45 and 36 feed points
 (``signoff/power_sources_d48.toml``). The derivative's M7 straps start 0.3 um from the core's west
 edge, where the released block's start 3.125 um in, so that each register file reaches M7 through
-13 vias on each rail. At sign-off (run record *Derivative FENCE_DEPTH 48, first pass*, whole run
-with ``--record``) the workload drew 84.5 mW at the typical corner, against 82.0 mW for the
+13 vias on each rail. At sign-off (release run of 304effc, run record *Release 1.2*,
+the same figures as its recorded run) the workload drew 84.5 mW at the typical corner, against 82.0 mW for the
 released block, and the static drop was:
 
 .. list-table::
@@ -733,7 +733,7 @@ A layout stage reruns only when its inputs have changed.
      - ``build/synth``, ``build/pnr`` (``final.odb``, ``final.def``, ``final.v``, ``final.gds``)
    * - ``make handoff``
      - the views of the signed-off database from the database that ``make final`` wrote, checked
-       against the reset arcs above
+       against the reset and scan arcs above
      - ``build/handoff/signoff``
    * - ``make kit-update``
      - the updated platform
