@@ -265,6 +265,16 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - record 19 of 19; mutants 30 of 30 and 17 of 20
      - *Derivative FENCE_DEPTH 48, first pass*
+   * - Shift-mode hand-off views of the three databases against the router's shift timing at SS and
+       FF (probe, before the release)
+     - hand-off views
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - setup and hold arcs within 0.11 ps; output arcs 5% short, the derate left to the chip (F4)
+     - *Release 1.2*
    * - Release 1.2: ``make signoff`` from a clean clone of 304effc (three configurations under
        ``--release``, SIGNOFF PASS each)
      - GDS of the three layouts, three whole sign-offs, own checks, three hand-off sets with shift

@@ -143,6 +143,48 @@ The ECO's hand-off set is checked but gets no bad cases of its own.
    final_report_shift   -- slow setup from scan_en: slack 6221.5 ps at scan_out[7]
    (chitose_sdh-d48)    -- fast hold from scan_en: slack 16.2 ps at u_fence.entry[22].held_slot[4]$_DFF_P_/SE
 
+Views against the router's timing
+---------------------------------
+
+Before the release run, the arcs of the new shift views were compared at SS and FF with the router's
+own shift-mode timing of each database, with each port's budget set to 0. The setup and hold arcs
+equal the router's derated slack less the block's clock uncertainty, within 0.11 ps. The
+clock-to-output and combinational arcs equal the router's timing with the derates switched off, so
+they are short by the block's 5% cell derate. The functional views behave the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``chitose_sdh``, shift, rising data (ps)
+     - View at SS
+     - Router at SS
+     - View at FF
+     - Router at FF
+   * - ``scan_en`` to ``clk``, setup
+     - 1172.50
+     - 1172.50
+     - 542.85
+     - 542.85
+   * - ``scan_in[0]``, hold
+     - 142.95
+     - 142.95
+     - 98.05
+     - 98.05
+   * - ``clk`` to ``scan_out[0]``, max
+     - 429.24
+     - 450.45
+     - 232.74
+     - 244.27
+   * - ``hclk`` to ``scan_out[7]``, max
+     - 245.20
+     - 257.59
+     - 125.25
+     - 131.62
+
+The views were left as written, and the integration notes require the chip to derate the block's cell
+by 1.05 and 0.95, with which the output arcs came within 1 ps of the router (design review, row F4).
+This comparison is not part of any check.
+
 Not run
 -------
 
@@ -150,6 +192,4 @@ Not run
   where they passed.
 - The DRC deck of the sign-off command checks a sample of windows in each run: 74 of the die's 368
   in the released outline and 77 of 384 in the derivative's.
-- The arcs of the hand-off views were compared with the router's timing of each database once,
-  before this run, and not in it. The views leave the block's cell derates out of their output arcs
-  (design review, row F4).
+- The comparison of the views with the router's timing above was not repeated in this run.
