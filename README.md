@@ -83,6 +83,7 @@ last column names another run.
 | Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at depth 48 |
 | Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.325 in, 2.410 out, accept ratio 1.000 | `+test=workload` at depth 48 |
 | Mutants, whole RTL and control | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off, mutants |
+| Placed timing, clk at SS | within 50 ps of the period | -3.0 ps | placement stage of the first pass (d6cfe3d), which `make signoff` does not run |
 | Die area (locked goal) | at most 37,312 um2 | 37,311.5 um2 (236.628 x 157.680 um) | sign-off, goals |
 | Starting utilization, 3:2 | 53% | 53.0%, core 1.515:1 | floorplan stage, `make d48-check-floorplan` |
 | Cells | | 48,298 synthesized, 64,676 routed | synthesis, layout summary |
