@@ -15,4 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks hclk]
 # pin, clock gate test enable and port gate must settle within that cycle and
 # hold at the fast corner. Its south-edge budget is in common.sdc.
 
+# The shift mode keeps the port budgets and bounds of the released block's
+# 1,000 ps functional cycle, for every speed grade.
+set budget_period 1000
+
 source constraints/common.sdc

@@ -104,15 +104,25 @@ proc check_constraints {} {
   stage_note "check_setup clean, asynchronous inputs $::asynchronous_inputs aside"
 }
 
+# A speed grade's SDC sets its period and sources the functional SDC, so the
+# text of every project file that it sources is read too.
+proc constraint_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  foreach {line sourced} [regexp -all -inline -line {^source (constraints/\S+)$} $text] {
+    append text \n [constraint_text $sourced]
+  }
+  return $text
+}
+
 # scan_en is held by case analysis in the functional mode, and the timer then
 # gives its whole buffer tree no slew. The tree switches at every change of
 # mode, and sign-off judges its slews, so repair and limit checks run with the
 # port free and the mode's level is put back afterwards. The level comes from
 # the mode's SDC. The shift mode leaves the port free and times it.
 proc scan_enable_level {} {
-  set channel [open $::sdc_file]
-  set text [read $channel]
-  close $channel
+  set text [constraint_text $::sdc_file]
   set pattern "^set_case_analysis (\\d) \\\[get_ports $::scan_enable_port\\\]"
   if {![regexp -line $pattern $text -> level]} {
     if {$::sdc_file ne $::shift_sdc_file} {
