@@ -104,7 +104,8 @@ if {[llength $units]} {
 }
 
 # constraints
-read_sdc -read_dir /opt/signoff $sdc_file
+# A speed grade's SDC sources the block's from constraints/.
+read_sdc -read_dir /opt/signoff -read_dir constraints $sdc_file
 
 # The wrappers' kit cells stay as instantiated, also a gate whose enable
 # synthesis proves constant.
