@@ -1,4 +1,5 @@
-include = ["signoff/chitose_sdh.limits.toml", "signoff/power_sources.toml", "signoff/chitose_sdh_common.toml"]
+include = ["signoff/chitose_sdh.limits.toml", "signoff/power_sources.toml", "signoff/chitose_sdh_common.toml",
+           "signoff/chitose_sdh_modes.toml"]
 design = "design.json"
 
 [files]

@@ -1,12 +1,5 @@
-# Chitose-SDH sign-off settings shared by the signed-off and ECO layouts
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# Chitose-SDH sign-off settings shared by every database; the modes are in
+# signoff/chitose_sdh_modes.toml, or in a speed grade's own configuration
 
 [[macro]]
 name = "fakeram_256x128"

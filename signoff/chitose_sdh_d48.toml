@@ -3,7 +3,8 @@
 # The same RTL with the table depth set by its design description, built
 # on the updated platform that scripts/kit_update.py writes, in an outline
 # of its own.
-include = ["signoff/chitose_sdh_d48.limits.toml", "signoff/power_sources_d48.toml", "signoff/chitose_sdh_common.toml"]
+include = ["signoff/chitose_sdh_d48.limits.toml", "signoff/power_sources_d48.toml", "signoff/chitose_sdh_common.toml",
+           "signoff/chitose_sdh_modes.toml"]
 name = "chitose_sdh-d48"
 design = "designs/chitose_sdh_d48.json"
 

@@ -3,7 +3,8 @@
 # The layout is the ECO database, judged on the updated platform that
 # scripts/kit_update.py writes: its Liberty marks the banned cells
 # dont_use, and its extraction rules carry the raised wire capacitance.
-include = ["signoff/chitose_sdh.limits.toml", "signoff/power_sources.toml", "signoff/chitose_sdh_common.toml"]
+include = ["signoff/chitose_sdh.limits.toml", "signoff/power_sources.toml", "signoff/chitose_sdh_common.toml",
+           "signoff/chitose_sdh_modes.toml"]
 name = "chitose_sdh-eco"
 design = "design.json"
 
