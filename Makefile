@@ -19,8 +19,22 @@ SYNTH_KIT_SOURCE := scripts/kit_update.py
 PNR_KIT          := $(BUILD)/kit_update/kit.stamp
 PLATFORM_DIR     := $(BUILD)/kit_update/asap7
 export PLATFORM_DIR
+else ifeq ($(VARIANT),1g2)
+# 1.2 GHz speed grade
+# make VARIANT=1g2 TARGET, or make 1g2-TARGET, builds the released RTL with
+# clk at 833 ps on the updated kit, in build/1g2 and against its own sign-off
+# configuration.
+BUILD            := build/1g2
+CONFIG           := signoff/$(TOP)_1g2.toml
+SYNTH_SDC        := constraints/1g2/func.sdc
+PNR_SDC          := constraints/1g2/func.sdc
+SYNTH_KIT        := $(BUILD)/kit_update/kit.stamp
+SYNTH_KIT_SOURCE := scripts/kit_update.py
+PNR_KIT          := $(BUILD)/kit_update/kit.stamp
+PLATFORM_DIR     := $(BUILD)/kit_update/asap7
+export PLATFORM_DIR
 else ifneq ($(VARIANT),)
-$(error VARIANT is d48 or empty, not $(VARIANT))
+$(error VARIANT is d48, 1g2 or empty, not $(VARIANT))
 endif
 
 export TOP BUILD VARIANT
@@ -61,8 +75,9 @@ LAYOUT_CHECKS = final handoff check-views-cases check-floorplan check-scan check
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 D48_CONFIG ?= signoff/$(TOP)_d48.toml
 
-ifeq ($(VARIANT),d48)
-# The derivative is a layout of its own on the updated kit, with no ECO.
+ifneq ($(VARIANT),)
+# A derivative or speed grade is a layout of its own on the updated kit, with
+# no ECO.
 signoff: release-parts
 	signoff run $(CONFIG) --release
 
@@ -87,16 +102,23 @@ pass: $(filter-out handoff check-views-cases,$(LAYOUT_CHECKS)) check-banned-synt
 	signoff run $(CONFIG)
 
 # The derivative's design description may differ from the block's only by
-# its defines, and a copy with one bench run dropped must fail the check.
+# its defines, and the speed grade's only by the clk period and its
+# constraint file. A copy of either with one bench run dropped must fail the
+# check.
 check-designs:
-	@python3 scripts/check_design_variant.py --base design.json --variant designs/$(TOP)_d48.json
+	@python3 scripts/check_design_variant.py --base design.json --variant designs/$(TOP)_d48.json --kind defines
+	@python3 scripts/check_design_variant.py --base design.json --variant designs/$(TOP)_1g2.json --kind clock
 
 check-designs-cases:
 	@mkdir -p $(BUILD)/checks/cases
 	@python3 tests/cases/drop_plusarg.py designs/$(TOP)_d48.json $(BUILD)/checks/cases/drop_plusarg.json
 	@python3 scripts/check_design_variant.py --base design.json --variant $(BUILD)/checks/cases/drop_plusarg.json \
-	   > $(BUILD)/checks/cases/drop_plusarg.log 2>&1; \
+	   --kind defines > $(BUILD)/checks/cases/drop_plusarg.log 2>&1; \
 	 $(call expect_failure,check-designs-cases,$(BUILD)/checks/cases/drop_plusarg.log,bench differs in plusargs)
+	@python3 tests/cases/drop_plusarg.py designs/$(TOP)_1g2.json $(BUILD)/checks/cases/drop_plusarg_1g2.json
+	@python3 scripts/check_design_variant.py --base design.json --variant $(BUILD)/checks/cases/drop_plusarg_1g2.json \
+	   --kind clock > $(BUILD)/checks/cases/drop_plusarg_1g2.log 2>&1; \
+	 $(call expect_failure,check-designs-cases,$(BUILD)/checks/cases/drop_plusarg_1g2.log,bench differs in plusargs)
 
 # IR feed points for sign-off, from the grid stage's bump list. The
 # configuration holds the committed copy to this one.
@@ -114,6 +136,9 @@ doc-picture: $(PNR_DIR)/13_finish.stamp flow/picture.tcl
 
 d48-%:
 	$(MAKE) VARIANT=d48 $*
+
+1g2-%:
+	$(MAKE) VARIANT=1g2 $*
 
 # Excerpt of the ECO's changed instances for the run records
 ECO_COMMIT ?= $(shell git rev-parse --short HEAD)

@@ -7,6 +7,13 @@ load_stage 4_global_place
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+
+# A speed grade repairs setup here too, before the tree, where it has the
+# whole row of cells to size and swap to a faster threshold: its paths leave
+# synthesis with a few ps in hand, which the placed wires take.
+if {$place_setup_repair} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 global_connect
 
 # legalize

@@ -155,6 +155,8 @@ set scan_hold_enable_free 0
 
 # placement
 set place_density 0.50
+# setup repair before the tree, on for a speed grade only
+set place_setup_repair 0
 
 # static drop after placement, at the slow corner's supply
 # The platform leaves M8 and M9 without resistance, which stops any drop
@@ -207,6 +209,21 @@ if {$variant eq "d48"} {
   # the register files at the east edge of this outline.
   set m7_offset 0.3
   set scan_hold_enable_free 1
+} elseif {$variant eq "1g2"} {
+  # 1.2 GHz speed grade
+  # Its outline comes from its own netlist at 833 ps on the updated kit, by
+  # the same method (specification, section Speed grade outline). The macros
+  # draw more power with the clock. The placed drop is already judged at 3% of
+  # the setup corner's 0.63 V, 18.9 mV, which is the speed grade's limit.
+  set core_width 226.206
+  set core_height 151.200
+  # The M7 straps move 3 um east, so that one strap of each rail crosses the
+  # register files at the east edge, 0.78 um inside each of their sides.
+  set m7_offset 6.125
+  set scan_hold_enable_free 1
+  set place_setup_repair 1
+  set bank_power_mw 4.8
+  set regfile_power_mw 1.8
 } elseif {$variant ne ""} {
   error "unknown VARIANT $variant"
 }
