@@ -152,3 +152,22 @@ doc-pictures: $(PNR_DIR)/13_finish.stamp $(ECO_DIR)/13_finish.stamp flow/picture
 	     && test -s doc/images/$$name.png || { echo "doc-pictures: FAIL, see $$dir/doc_picture.log"; exit 1; }; \
 	   echo "doc-pictures: doc/images/$$name.png"; \
 	 done
+
+# The routed ECO database timed against the 1.2 GHz speed grade's
+# constraints on the updated kit, with the failing setup endpoints summed by
+# path class: the plan of the speed grade starts from it.
+RETIME_DIR ?= $(BUILD)/eco_retime
+RETIME_SDC ?= constraints/1g2/func.sdc
+
+.PHONY: eco-retime
+
+eco-retime: $(ECO_DIR)/13_finish.stamp $(RETIME_SDC) flow/retime_report.tcl
+	@mkdir -p $(RETIME_DIR)
+	@ln -sfn $(abspath $(ECO_DIR)/final.odb) $(RETIME_DIR)/final.odb
+	@echo "eco-retime: $(ECO_DIR)/final.odb against $(RETIME_SDC), log in $(RETIME_DIR)/retime_report.log"
+	@$(PNR_ENV) PNR_DIR=$(RETIME_DIR) PNR_SDC=$(RETIME_SDC) PLATFORM_DIR=$(ECO_PLATFORM) bash -o pipefail -c \
+	   'laypnr -exit flow/retime_report.tcl 2>&1 | tee $(RETIME_DIR)/retime_report.log | { grep -E "^(-- |FAIL)" || true; }' \
+	   || { echo "eco-retime: FAIL, see $(RETIME_DIR)/retime_report.log"; exit 1; }
+	@test -s $(RETIME_DIR)/reports/retimed_classes.rpt || { echo "eco-retime: FAIL, no class report"; exit 1; }
+	@head -25 $(RETIME_DIR)/reports/retimed_classes.rpt
+	@echo "eco-retime: PASS"
