@@ -42,12 +42,10 @@ stage_note [format "bumps from %.3f %.3f on a %.1f um pitch, listed in %s" \
 
 # build the core grid
 # M8 and M9 carry nothing but the supplies, so they run dense, with every
-# bump over a strap of its own rail. M7 only hops from M6 up to M8, and the
-# straps take about 7, 7 and 10 percent of the tracks on M5, M6 and M7.
-foreach pitch [list $m8_pitch $m9_pitch] {
-  if {fmod($bump_pitch, $pitch) > 1e-6 || abs(fmod($half_pitch, $pitch) - $pitch / 2) > 1e-6} {
-    stage_fail "strap pitch $pitch does not line up with bumps on a $bump_pitch um pitch"
-  }
+# bump over an M9 strap of its own rail. M7 only hops from M6 up to M8, and
+# the straps take about 7, 7 and 10 percent of the tracks on M5, M6 and M7.
+if {fmod($bump_pitch, $m9_pitch) > 1e-6 || abs(fmod($half_pitch, $m9_pitch) - $m9_pitch / 2) > 1e-6} {
+  stage_fail "M9 strap pitch $m9_pitch does not line up with bumps on a $bump_pitch um pitch"
 }
 define_pdn_grid -name core -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -94,6 +92,11 @@ add_pdn_stripe -grid regfiles -layer M6 -width $m6_width -spacing 0.096 \
 add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch $upper_cut_pitch
+if {$regfile_m7_pitch > 0} {
+  add_pdn_stripe -grid regfiles -layer M7 -width $m7_width -spacing [expr {$regfile_m7_pitch / 2 - $m7_width}] \
+    -pitch $regfile_m7_pitch -offset [expr {$regfile_m7_pitch / 4}]
+  add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch $upper_cut_pitch
+}
 pdngen
 
 # count the M6 to M7 vias over each register file

@@ -135,6 +135,9 @@ set regfile_m6_pitch 2.16
 # must be crossed by an M7 strap of each rail, with this many vias up from its
 # own M6 straps at least.
 set regfile_m7_vias 8
+# M7 straps of the register files' own, over and above the core's; 0 leaves
+# them to the core's straps
+set regfile_m7_pitch 0
 # Cut pitches that keep the via arrays of the upper straps within the cut
 # spacing rules (V6 and V7 at 0.078 um, V8 at 0.114 um).
 set upper_cut_pitch 0.078
@@ -224,6 +227,15 @@ if {$variant eq "d48"} {
   set place_setup_repair 1
   set bank_power_mw 4.8
   set regfile_power_mw 1.8
+  # At 1.8 mW the register files' drop to the bumps passed the 18.9 mV limit
+  # on VSS (22.8 mV, with cells beside them at 13.8 mV), most of it between
+  # their M6 straps and M8, so each gets M7 straps of its own.
+  set regfile_m7_pitch 2.4
+  # That left 20.2 mV on VSS, most of it on the M8 straps that carry the
+  # register files' current 34 um west to the nearest VSS bump column. M8 is
+  # at its widest (2.0 um), so its straps come closer, at 1.2 um apart, which
+  # is above the 1.0 um that wide M8 needs.
+  set m8_pitch 6.4
 } elseif {$variant ne ""} {
   error "unknown VARIANT $variant"
 }
