@@ -8,6 +8,12 @@ HANDOFF_ENV   = TOP=$(TOP) BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_ODB
                 $(if $(HANDOFF_PLATFORM),PLATFORM_DIR=$(HANDOFF_PLATFORM))
 HANDOFF_FLOW  = $(HANDOFF_ODB) flow/handoff.tcl flow/settings.tcl flow/common.tcl
 
+# Each mode's constraints are those that sign-off reads: the layout's
+# functional SDC, which is a speed grade's own, and the shift SDC.
+HANDOFF_SOURCE_SDC_func  = $(PNR_SDC)
+HANDOFF_SOURCE_SDC_shift = constraints/shift.sdc
+HANDOFF_CONSTRAINTS      = $(wildcard constraints/*.sdc constraints/*/*.sdc)
+
 HANDOFF_MODEL_SDC = $(HANDOFF_WORK)/model/func.sdc
 HANDOFF_SHIFT_SDC = $(HANDOFF_WORK)/model/shift.sdc
 HANDOFF_LIBS      = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
@@ -16,8 +22,15 @@ HANDOFF_SPEFS     = $(foreach corner,ss tt ff,$(HANDOFF_DIR)/$(TOP)_$(corner).sp
 HANDOFF_SDCS      = $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS     = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
                     $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
+HANDOFF_REFERENCES = $(foreach corner,ss tt ff,$(HANDOFF_WORK)/reference_$(corner).tsv)
+
+# column of the notes' pin span table that this database's LEF must match;
+# the ECO keeps the released pins
+HANDOFF_PIN_SPAN_COLUMN ?= $(if $(VARIANT),$(TOP)-$(VARIANT),Released block)
+
 HANDOFF_CHECK     = python3 scripts/check_views.py --top $(TOP) --verilog $(HANDOFF_DIR)/$(TOP).v \
-                    --notes doc/integration.rst
+                    --notes doc/integration.rst --arc-reference $(HANDOFF_REFERENCES) \
+                    --pin-span-column '$(HANDOFF_PIN_SPAN_COLUMN)'
 
 .PHONY: handoff check-views check-views-cases
 
@@ -52,20 +65,32 @@ HANDOFF_RESET_LINES = '' '\# resets as the block constrains them, for the timing
                       'set_false_path -from [get_ports rst_n]' \
                       'set_disable_timing -from CLK -to D $$host_reset_capture'
 
-# model constraints of both modes, on one copy of common.sdc
-$(HANDOFF_WORK)/model/common.sdc: constraints/common.sdc tools/handoff.mk
-	@mkdir -p $(@D)
-	@sed '/^[[:space:]]*set_driving_cell/d' constraints/common.sdc > $@
-
-$(HANDOFF_MODEL_SDC) $(HANDOFF_SHIFT_SDC): $(HANDOFF_WORK)/model/%.sdc: constraints/%.sdc $(HANDOFF_WORK)/model/common.sdc \
-                                          tools/handoff.mk
-	@sed -e '/^[[:space:]]*set_driving_cell/d' -e 's|^source constraints/common.sdc$$|source $(@D)/common.sdc|' \
-	   constraints/$*.sdc > $@
-	@printf '%s\n' $(HANDOFF_RESET_LINES) >> $@
-	@if grep -q '^source $(@D)/common.sdc$$' $@ && ! grep -q set_driving_cell $@ $(@D)/common.sdc \
+# Each mode's model constraints are copies of its SDC and of every file that
+# it sources from constraints/, in a folder of the mode's own, with the
+# driving cell removed and each source line pointed at the copy. The model
+# SDC sources the copy of the mode's SDC and adds the reset exceptions.
+$(HANDOFF_MODEL_SDC) $(HANDOFF_SHIFT_SDC): $(HANDOFF_WORK)/model/%.sdc: $(HANDOFF_CONSTRAINTS) tools/handoff.mk
+	@rm -rf $(@D)/$* && mkdir -p $(@D)/$*
+	@pending='$(HANDOFF_SOURCE_SDC_$*)'; copies=0; \
+	 while [ -n "$$pending" ]; do \
+	   set -- $$pending; file=$$1; shift; pending="$$*"; \
+	   test -s $$file || { echo "handoff: FAIL, $$file, sourced for the $* model, cannot be read"; exit 1; }; \
+	   mkdir -p $(@D)/$*/$$(dirname $$file); \
+	   sed -e '/^[[:space:]]*set_driving_cell/d' \
+	       -e 's|^\([[:space:]]*source[[:space:]]\{1,\}\)constraints/|\1$(@D)/$*/constraints/|' $$file > $(@D)/$*/$$file; \
+	   copies=$$((copies + 1)); \
+	   pending="$$pending $$(sed -n 's|^[[:space:]]*source[[:space:]]\{1,\}\(constraints/[^[:space:]]*\).*|\1|p' $$file)"; \
+	   pending=$$(echo $$pending); \
+	 done; \
+	 echo "handoff: $(HANDOFF_SOURCE_SDC_$*) and the files that it sources copied to $(@D)/$*, $$copies files"
+	@{ echo '# $* constraints of the timing model, from $(HANDOFF_SOURCE_SDC_$*)'; \
+	   echo 'source $(@D)/$*/$(HANDOFF_SOURCE_SDC_$*)'; printf '%s\n' $(HANDOFF_RESET_LINES); } > $@
+	@if test -s $(@D)/$*/constraints/common.sdc && ! grep -rq set_driving_cell $(@D)/$* \
+	   && ! grep -rqE '^[[:space:]]*source[[:space:]]+constraints/' $(@D)/$* \
 	   && test "$$(grep -c -e '^set_false_path -from \[get_ports rst_n\]$$' -e '^set_disable_timing ' $@)" -eq 2; then \
 	   echo "handoff: $@ written without set_driving_cell and with the model's reset exceptions"; \
-	 else echo "handoff: FAIL, $@ still sets a driving cell, does not source $(@D)/common.sdc or lacks the reset exceptions"; \
+	 else echo "handoff: FAIL, the $* model constraints in $(@D)/$* still set a driving cell, source a file of" \
+	   "constraints/, do not reach common.sdc or lack the reset exceptions"; \
 	   rm -f $@; exit 1; fi
 
 $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_MODEL_SDC) $(HANDOFF_FLOW)
@@ -76,13 +101,21 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_MODEL_SDC) $
 $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_SHIFT_SDC) $(HANDOFF_FLOW)
 	$(call handoff_session,timing_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_VIEWS=liberty,$@)
 
+# The router's figures for the functional arcs, from the functional model
+# constraints without the reset exceptions, which only stand in for the
+# exceptions that the model writer leaves out.
+HANDOFF_REFERENCE_SDC = $(HANDOFF_WORK)/model/func/$(HANDOFF_SOURCE_SDC_func)
+
+$(HANDOFF_REFERENCES): $(HANDOFF_WORK)/reference_%.tsv: $(HANDOFF_MODEL_SDC) $(HANDOFF_FLOW)
+	$(call handoff_session,reference_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_REFERENCE_SDC) HANDOFF_VIEWS=reference,$@)
+
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_FLOW)
-	$(call handoff_session,abstract,HANDOFF_CORNER=ss HANDOFF_VIEWS="lef verilog",$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
+	$(call handoff_session,abstract,HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SOURCE_SDC_func) HANDOFF_VIEWS="lef verilog",$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
 
 # Each mode's flat copy is read back in a session of its own, which must
 # find the same worst slacks as the sources did.
-$(HANDOFF_DIR)/$(TOP)_%.sdc: constraints/%.sdc constraints/common.sdc $(HANDOFF_FLOW)
-	$(call handoff_session,constraints_$*,HANDOFF_CORNER=ss HANDOFF_MODE=$* HANDOFF_VIEWS=sdc,$@)
+$(HANDOFF_DIR)/$(TOP)_%.sdc: $(HANDOFF_CONSTRAINTS) $(HANDOFF_FLOW)
+	$(call handoff_session,constraints_$*,HANDOFF_CORNER=ss HANDOFF_MODE=$* HANDOFF_SDC=$(HANDOFF_SOURCE_SDC_$*) HANDOFF_VIEWS=sdc,$@)
 	$(call handoff_session,reread_$*,HANDOFF_CORNER=ss HANDOFF_MODE=$* HANDOFF_VIEWS=sdc_reread HANDOFF_SDC=$@,,$@)
 
 # The layout is streamed by the GDS step of the layout flow. A copy older
@@ -95,7 +128,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_ODB)
 	@echo "handoff gds: PASS, copied $(HANDOFF_GDS)"
 
 check-views: SHELL := /bin/bash
-check-views: $(HANDOFF_VIEWS)
+check-views: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) 2>&1 \
 	   | tee $(HANDOFF_WORK)/check_views.log; \
@@ -103,9 +136,12 @@ check-views: $(HANDOFF_VIEWS)
 
 # The check must fail on an abstract that has lost a pin, on a timing model
 # whose rst_n has an arc that the integration notes do not list, on a shift
-# model that has lost the setup arc of scan_en to clk, and on a shift model
-# given as a functional one.
-check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS)
+# model that has lost the setup arc of scan_en to clk, on a shift model given
+# as a functional one, on an SS model whose fn_throttle reads 20 ps late, and
+# on notes whose first lk_ pin stands 0.01 um off this database's LEF. That
+# last case gives the check a second --notes, which stands over the first.
+check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
+                   $(HANDOFF_REFERENCES)
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/cases/dropped_pin.lef 'lk_req_addr[7]'
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
@@ -135,3 +171,18 @@ check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_L
 	      $(HANDOFF_WORK)/cases/functional_scan_arc.log; then \
 	   echo "check-views-cases: PASS, scan arcs in a functional view fail the check (exit $$rc)"; \
 	 else echo "check-views-cases: FAIL, scan arcs in a functional view were not caught (exit $$rc)"; exit 1; fi
+	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/cases/shifted_arc.lib fn_throttle 20
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_WORK)/cases/shifted_arc.lib \
+	   $(filter-out %_ss.lib,$(HANDOFF_LIBS)) --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_WORK)/cases/shifted_arc.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/shifted_arc.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: fn_throttle clk max rise is .* derated by 1.05, the router has" \
+	      $(HANDOFF_WORK)/cases/shifted_arc.log; then \
+	   echo "check-views-cases: PASS, the late fn_throttle arc fails the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, the late fn_throttle arc was not caught (exit $$rc)"; exit 1; fi
+	@python3 tests/cases/moved_span.py doc/integration.rst $(HANDOFF_WORK)/cases/moved_span.rst '$(HANDOFF_PIN_SPAN_COLUMN)'
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
+	   --notes $(HANDOFF_WORK)/cases/moved_span.rst > $(HANDOFF_WORK)/cases/moved_span.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/moved_span.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: \`\`lk_\*\`\` spans .* the notes' column" $(HANDOFF_WORK)/cases/moved_span.log; then \
+	   echo "check-views-cases: PASS, the moved lk_ span fails the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, the moved lk_ span was not caught (exit $$rc)"; exit 1; fi
