@@ -24,7 +24,7 @@ switch -- $corner {
   default { stage_fail "HANDOFF_CORNER is '$corner', not one of ss, tt and ff" }
 }
 foreach view $views {
-  if {$view ni {liberty spef lef verilog sdc sdc_reread}} {
+  if {$view ni {liberty spef lef verilog sdc sdc_reread reference}} {
     stage_fail "unknown view '$view' in HANDOFF_VIEWS"
   }
 }
@@ -183,7 +183,7 @@ if {"sdc" in $views} {
       stage_fail "left in the flattened constraints of $mode: $line"
     }
   }
-  write_text $flat_file "# Generated from constraints/$mode.sdc and the files it sources, at corner $corner\n[string trimright $text]"
+  write_text $flat_file "# Generated from $sdc_file and the files it sources, at corner $corner\n[string trimright $text]"
   write_text $work_dir/${mode}_slack.txt [slack_summary]
   stage_note "wrote $flat_file"
 }
@@ -199,7 +199,91 @@ if {"sdc_reread" in $views} {
   set found [string trim [slack_summary]]
   if {$found ne $expected} {
     puts "original constraints:\n$expected\nflattened copy:\n$found"
-    stage_fail "$sdc_file does not time as constraints/$mode.sdc does"
+    stage_fail "$sdc_file does not time as the constraints that it was flattened from"
   }
-  stage_note "$sdc_file times as constraints/$mode.sdc: [join [split $found \n] {, }]"
+  stage_note "$sdc_file times as the constraints that it was flattened from: [join [split $found \n] {, }]"
+}
+
+# Router figures for the functional arcs. Each port's budget is set to 0
+# against one clock at a time, so that every figure counts from that clock's
+# edge at the port, and only paths launched and captured by that clock are
+# kept, because a crossing would move the launch edge. An input's figures are
+# those of the model's arcs: data arrival less the capture clock's latency
+# plus the register's check, with no clock uncertainty.
+if {"reference" in $views} {
+  set reference_file $work_dir/reference_$corner.tsv
+  set output [open $reference_file w]
+  puts $output "# router figures of $design_top at corner $corner, from $source_db and $sdc_file"
+  puts $output "corner\t$corner"
+  puts $output [join {port clock figure rise fall load} \t]
+  set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set outputs [all_outputs]
+  set rows 0
+
+  # setup and hold of each input
+  foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    set_input_delay 0 -clock $clock $inputs
+    foreach port $inputs {
+      foreach {delay figure} {max setup min hold} {
+        set values {}
+        foreach transition {rise fall} {
+          set value -
+          foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 1 \
+                         -endpoint_path_count 1] {
+            if {![$end is_check] || [get_full_name [get_property $end endpoint_clock]] ne $clock_name
+                || [get_full_name [get_property $end startpoint_clock]] ne $clock_name} {
+              continue
+            }
+            set arrival [sta::time_sta_ui [$end data_arrival_time]]
+            set latency [sta::time_sta_ui [$end target_clk_delay]]
+            set margin [sta::time_sta_ui [$end margin]]
+            set value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
+            set value [format %.3f $value]
+          }
+          lappend values $value
+        }
+        if {$values ne {- -}} {
+          puts $output [join [list [get_full_name $port] $clock_name $figure {*}$values -] \t]
+          incr rows
+        }
+      }
+    }
+  }
+
+  # clock-to-output of each output at the constrained load
+  foreach clock [all_clocks] {
+    set clock_name [get_full_name $clock]
+    set_output_delay 0 -clock $clock $outputs
+    foreach port $outputs {
+      foreach delay {max min} {
+        set values {}
+        foreach transition {rise fall} {
+          set value -
+          foreach end [find_timing_paths -from $clock -${transition}_to $port -path_delay $delay -group_path_count 1 \
+                         -endpoint_path_count 1] {
+            set value [format %.3f [sta::time_sta_ui [$end data_arrival_time]]]
+          }
+          lappend values $value
+        }
+        if {$values ne {- -}} {
+          set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap $port $delay]]
+                          + [sta::capacitance_sta_ui [sta::port_ext_wire_cap $port $delay]]}]
+          puts $output [join [list [get_full_name $port] $clock_name $delay {*}$values [format %.4f $load]] \t]
+          incr rows
+        }
+      }
+    }
+  }
+  close $output
+  if {$rows == 0} {
+    stage_fail "no router figures for $reference_file"
+  }
+  stage_note "wrote $rows rows of router figures to $reference_file"
 }

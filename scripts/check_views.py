@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-# Pin, reset arc and scan arc agreement of the hand-off views
+# Pin, pin span, reset arc, scan arc and arc timing agreement of the hand-off views
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -20,8 +21,14 @@ def read_text(path):
         raise ViewError(f"cannot read {path}: {error}")
 
 
+class LefView:
+    def __init__(self):
+        self.signal, self.supply, self.boxes = {}, {}, {}
+        self.size = None
+
+
 def lef_pins(path, top):
-    signal, supply = {}, {}
+    view = LefView()
     in_macro = False
     pin = None
     fields = {}
@@ -33,24 +40,39 @@ def lef_pins(path, top):
             in_macro = words[1] == top
         elif not in_macro:
             continue
+        elif words[0] == "SIZE" and pin is None:
+            view.size = (float(words[1]), float(words[3]))
+        elif words[0] == "ORIGIN" and pin is None and (float(words[1]), float(words[2])) != (0.0, 0.0):
+            raise ViewError(f"{path}:{number}: MACRO {top} has its ORIGIN at {words[1]} {words[2]}, not at 0 0")
         elif words[0] == "PIN" and pin is None:
             pin, fields = words[1], {}
         elif pin is not None and words[0] in ("DIRECTION", "USE"):
             fields[words[0]] = words[1].lower()
+        elif pin is not None and words[0] in ("RECT", "POLYGON"):
+            numbers = [float(word) for word in words[1:] if re.fullmatch(r"-?[0-9.]+", word)]
+            if words[1] == "MASK":
+                numbers = numbers[1:]
+            xs, ys = numbers[0::2], numbers[1::2]
+            box = view.boxes.get(pin)
+            if box:
+                xs, ys = xs + [box[0], box[2]], ys + [box[1], box[3]]
+            view.boxes[pin] = (min(xs), min(ys), max(xs), max(ys))
         elif pin is not None and words[:2] == ["END", pin]:
             if "DIRECTION" not in fields:
                 raise ViewError(f"{path}:{number}: pin {pin} has no DIRECTION")
             use = fields.get("USE", "signal")
-            target = supply if use in ("power", "ground") else signal
+            target = view.supply if use in ("power", "ground") else view.signal
             target[pin] = fields["DIRECTION"]
             pin = None
         elif words[:2] == ["END", top]:
             in_macro = False
     if pin is not None:
         raise ViewError(f"{path}: pin {pin} is not closed")
-    if not signal:
+    if not view.signal:
         raise ViewError(f"{path}: no signal pins in MACRO {top}")
-    return signal, supply
+    if view.size is None:
+        raise ViewError(f"{path}: MACRO {top} has no SIZE")
+    return view
 
 
 def verilog_ports(path, top):
@@ -105,7 +127,7 @@ def liberty_tokens(path):
 
 def liberty_group(tokens, start, path):
     """Return (group, next index) for the statements from start up to the closing brace."""
-    group = {"attributes": {}, "groups": []}
+    group = {"attributes": {}, "complex": {}, "groups": []}
     index = start
     while index < len(tokens):
         name = tokens[index]
@@ -124,13 +146,22 @@ def liberty_group(tokens, start, path):
                 child, index = liberty_group(tokens, index + 1, path)
                 child.update(kind=name, arguments=arguments)
                 group["groups"].append(child)
-            elif index < len(tokens) and tokens[index] == ";":
-                index += 1
+            else:
+                group["complex"][name] = arguments
+                if index < len(tokens) and tokens[index] == ";":
+                    index += 1
         else:
             raise ViewError(f"{path}: unexpected '{name}' after {' '.join(tokens[max(0, index - 4):index])}")
     if start:
         raise ViewError(f"{path}: a group is not closed")
     return group, index
+
+
+class LibertyView:
+    def __init__(self, name):
+        self.name = name
+        self.signal, self.supply, self.arcs = {}, {}, {}
+        self.timings, self.capacitance, self.templates = {}, {}, {}
 
 
 def liberty_pins(path, top):
@@ -140,20 +171,30 @@ def liberty_pins(path, top):
     if len(libraries) != 1:
         raise ViewError(f"{path}: {len(libraries)} library groups")
     library = libraries[0]
+    view = LibertyView(library["arguments"][0] if library["arguments"] else "")
+    view.templates = {group["arguments"][0]: group for group in library["groups"]
+                      if group["kind"] == "lu_table_template" and group["arguments"]}
     types = {group["arguments"][0]: group["attributes"] for group in library["groups"] if group["kind"] == "type"}
     cells = [group for group in library["groups"] if group["kind"] == "cell" and group["arguments"] == [top]]
     if len(cells) != 1:
         raise ViewError(f"{path}: {len(cells)} cells named {top}")
-    signal, supply, arcs = {}, {}, {}
+
+    def add_timing(name, pin):
+        view.arcs[name] = timing_arcs(pin)
+        view.timings[name] = [arc for arc in pin["groups"] if arc["kind"] == "timing"]
+        attributes = pin["attributes"]
+        view.capacitance[name] = {edge: float(attributes.get(f"{edge}_capacitance", attributes.get("capacitance", 0)))
+                                  for edge in ("rise", "fall")}
+
     for group in cells[0]["groups"]:
         name = group["arguments"][0] if group["arguments"] else ""
         if group["kind"] == "pg_pin":
-            supply[name] = group["attributes"].get("pg_type", "")
+            view.supply[name] = group["attributes"].get("pg_type", "")
         elif group["kind"] == "pin":
             if "direction" not in group["attributes"]:
                 raise ViewError(f"{path}: pin {name} has no direction")
-            signal[name] = group["attributes"]["direction"]
-            arcs[name] = timing_arcs(group)
+            view.signal[name] = group["attributes"]["direction"]
+            add_timing(name, group)
         elif group["kind"] == "bus":
             bus_type = types.get(group["attributes"].get("bus_type", ""))
             direction = group["attributes"].get("direction")
@@ -162,11 +203,11 @@ def liberty_pins(path, top):
             high, low = int(bus_type["bit_from"]), int(bus_type["bit_to"])
             step = 1 if low >= high else -1
             for index in range(high, low + step, step):
-                signal[f"{name}[{index}]"] = direction
+                view.signal[f"{name}[{index}]"] = direction
             for member in group["groups"]:
                 if member["kind"] == "pin" and member["arguments"]:
-                    arcs[member["arguments"][0]] = timing_arcs(member)
-    return signal, supply, arcs
+                    add_timing(member["arguments"][0], member)
+    return view
 
 
 def timing_arcs(pin):
@@ -190,8 +231,8 @@ def expand_pins(name):
     return [f"{base}[{index}]" for index in range(high, low + step, step)]
 
 
-def noted_arcs(path, title):
-    """Return {pin: {(related pin, timing type)}} from a table of arcs in the integration notes."""
+def list_table(path, title, columns):
+    """Return the header and rows of a titled list-table of the notes, each row a list of cells."""
     lines = read_text(path).splitlines()
     starts = [number for number, line in enumerate(lines) if line.strip() == f".. list-table:: {title}"]
     if len(starts) != 1:
@@ -212,15 +253,23 @@ def noted_arcs(path, title):
     if len(rows) < 2:
         raise ViewError(f"{path}: the table '{title}' has no rows")
     header = rows[0]
-    if "Pin" not in header or "Arcs in the Liberty views" not in header:
-        raise ViewError(f"{path}: the table '{title}' lacks the column Pin or Arcs in the Liberty views")
+    missing = [column for column in columns if column not in header]
+    if missing:
+        raise ViewError(f"{path}: the table '{title}' lacks the column {' and '.join(missing)}")
+    for row in rows[1:]:
+        if len(row) != len(header):
+            raise ViewError(f"{path}: the row '{' | '.join(row)}' of '{title}' has {len(row)} cells")
+    return header, rows[1:]
+
+
+def noted_arcs(path, title):
+    """Return {pin: {(related pin, timing type)}} from a table of arcs in the integration notes."""
+    header, rows = list_table(path, title, ["Pin", "Arcs in the Liberty views"])
     pin_column, arc_column = header.index("Pin"), header.index("Arcs in the Liberty views")
 
     # read each row as its pin and arcs
     expected = {}
-    for row in rows[1:]:
-        if len(row) != len(header):
-            raise ViewError(f"{path}: the row '{' | '.join(row)}' of '{title}' has {len(row)} cells")
+    for row in rows:
         pin = re.fullmatch(r"``(\S+)``", row[pin_column].strip())
         text = row[arc_column].strip()
         arcs = re.fullmatch(r"(.*)\b(?:to|from) ``(\w+)``", text)
@@ -287,24 +336,261 @@ def compare(label, view, reference, other):
     return False
 
 
+SPAN_TABLE = "Pin spans along the edges"
+SPAN_TOLERANCE = 0.001
+EDGES = ("west", "east", "south", "north")
+
+
+def column_name(text):
+    return re.sub(r"\s*\(um\)$", "", text.replace("``", "").strip())
+
+
+def noted_spans(path, column):
+    """Return [(pins, patterns, edge, first, last)] of one column of the notes' pin span table."""
+    header, rows = list_table(path, SPAN_TABLE, ["Pins", "Edge"])
+    names = [column_name(cell) for cell in header]
+    if column_name(column) not in names:
+        raise ViewError(f"{path}: the table '{SPAN_TABLE}' has no column '{column}' (it has {', '.join(names[2:])})")
+    pins_column, edge_column, span_column = header.index("Pins"), header.index("Edge"), names.index(column_name(column))
+    spans = []
+    for row in rows:
+        patterns = re.findall(r"``([^`]+)``", row[pins_column])
+        edge = row[edge_column].strip()
+        span = re.fullmatch(r"(-?[0-9]+\.[0-9]+)(?: to (-?[0-9]+\.[0-9]+))?", row[span_column].strip())
+        if not patterns or edge not in EDGES or not span:
+            raise ViewError(f"{path}: cannot read the row '{' | '.join(row)}' of '{SPAN_TABLE}' in column '{column}'")
+        first = float(span.group(1))
+        spans.append((row[pins_column].strip(), patterns, edge, first, float(span.group(2) or first)))
+    return spans
+
+
+def compare_spans(label, column, spans, lef):
+    """Hold the centre of the first and last pin of each group along its edge to the notes."""
+    passed = True
+    width, height = lef.size
+    grouped = set()
+    for pins, patterns, edge, first, last in spans:
+        members = sorted(name for name in lef.signal if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+        lacking = [pattern for pattern in patterns if not any(fnmatch.fnmatchcase(name, pattern) for name in members)]
+        if lacking:
+            print(f"FAIL {label}: no pins for {', '.join(lacking)} of the group {pins}")
+            passed = False
+            continue
+        grouped.update(members)
+        shapeless = [name for name in members if name not in lef.boxes]
+        if shapeless:
+            print(f"FAIL {label}: pins of {pins} without a shape: {', '.join(shapeless[:5])}")
+            passed = False
+            continue
+
+        # each pin must touch its edge
+        touching = {"west": lambda box: abs(box[0]) <= SPAN_TOLERANCE,
+                    "east": lambda box: abs(box[2] - width) <= SPAN_TOLERANCE,
+                    "south": lambda box: abs(box[1]) <= SPAN_TOLERANCE,
+                    "north": lambda box: abs(box[3] - height) <= SPAN_TOLERANCE}[edge]
+        astray = [name for name in members if not touching(lef.boxes[name])]
+        if astray:
+            print(f"FAIL {label}: {len(astray)} pins of {pins} are not on the {edge} edge: {', '.join(astray[:5])}")
+            passed = False
+
+        # centres along the edge, from the south-west corner
+        along = 1 if edge in ("west", "east") else 0
+        centres = [(lef.boxes[name][along] + lef.boxes[name][along + 2]) / 2 for name in members]
+        low, high = min(centres), max(centres)
+        if abs(low - first) > SPAN_TOLERANCE + 1e-9 or abs(high - last) > SPAN_TOLERANCE + 1e-9:
+            print(f"FAIL {label}: {pins} spans {low:.3f} to {high:.3f} um on the {edge} edge, "
+                  f"the notes' column '{column}' gives {first:.3f} to {last:.3f} um")
+            passed = False
+    ungrouped = sorted(set(lef.signal) - grouped)
+    if ungrouped:
+        print(f"FAIL {label}: {len(ungrouped)} pins in no group of '{SPAN_TABLE}': {', '.join(ungrouped[:10])}")
+        passed = False
+    if passed:
+        print(f"PASS {label}: {len(spans)} groups of {len(grouped)} pins span as the notes' column '{column}' gives, "
+              f"within {SPAN_TOLERANCE} um")
+    return passed
+
+
+# Arcs compared with the router's figures, and the figure that each stands
+# for: setup and hold as they are, clock-to-output after the chip's cell
+# derate. The clock pins' own arcs (period, pulse width, tree paths) have no
+# router figure here.
+ROUTER_FIGURES = {"setup_rising": ("setup", "constraint"), "hold_rising": ("hold", "constraint"),
+                  "rising_edge": (None, "cell")}
+CLOCK_PIN_ARCS = {"minimum_period", "min_pulse_width", "max_clock_tree_path", "min_clock_tree_path"}
+DERATE = re.compile(r"cell delay derate of ([0-9.]+) late and ([0-9.]+) early")
+
+# The notes promise the chip agreement within 1 ps. Most of the spread comes
+# from reading the views' tables linearly between their load points, and an
+# output arc without its derate moves by 5% of itself, 5 ps or more.
+ARC_TOLERANCE_PS = 1.0
+
+
+def noted_derate(path):
+    """Return the late and early cell derate that the notes ask the chip to give the block."""
+    found = {match.groups() for match in DERATE.finditer(" ".join(read_text(path).split()))}
+    if len(found) != 1:
+        raise ViewError(f"{path}: {len(found)} cell derates for the chip ('cell delay derate of LATE late and EARLY "
+                        f"early'), not one")
+    late, early = (float(value) for value in found.pop())
+    return late, early
+
+
+def router_figures(path):
+    """Return the corner and {(port, clock, figure): {transition: value}, load} of a table of router figures."""
+    corner, figures, header = None, {}, None
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        cells = line.split("\t")
+        if cells[0] == "corner" and len(cells) == 2:
+            corner = cells[1]
+        elif header is None:
+            header = cells
+            if header != ["port", "clock", "figure", "rise", "fall", "load"]:
+                raise ViewError(f"{path}:{number}: unexpected columns {' '.join(cells)}")
+        elif len(cells) != len(header):
+            raise ViewError(f"{path}:{number}: {len(cells)} cells")
+        else:
+            port, clock, figure, rise, fall, load = cells
+            values = {edge: float(value) for edge, value in (("rise", rise), ("fall", fall)) if value != "-"}
+            figures[(port, clock, figure)] = (values, None if load == "-" else float(load))
+    if corner is None or not figures:
+        raise ViewError(f"{path}: no corner or no figures")
+    return corner, figures
+
+
+def table_value(table, templates, point, where):
+    """Interpolate a Liberty table at {variable: value}, linearly and beyond its ends as a timer does."""
+    name = table["arguments"][0] if table["arguments"] else ""
+    values = [[float(number) for number in row.split(",")] for row in table["complex"].get("values", [])]
+    if not values:
+        raise ViewError(f"{where}: a {table['kind']} table without values")
+    if name == "scalar":
+        return values[0][0]
+    template = templates.get(name)
+    if template is None:
+        raise ViewError(f"{where}: no table template {name}")
+    axes = []
+    for number in (1, 2, 3):
+        variable = template["attributes"].get(f"variable_{number}")
+        if variable is None:
+            break
+        index = table["complex"].get(f"index_{number}") or template["complex"].get(f"index_{number}")
+        if variable not in point or not index:
+            raise ViewError(f"{where}: no value for {variable} or no index_{number}")
+        axes.append(([float(number) for number in index[0].split(",")], point[variable]))
+
+    def weights(index, value):
+        if len(index) == 1:
+            return [(0, 1.0)]
+        low = max(0, min(len(index) - 2, sum(1 for mark in index if mark <= value) - 1))
+        share = (value - index[low]) / (index[low + 1] - index[low])
+        return [(low, 1 - share), (low + 1, share)]
+
+    if len(axes) == 1:
+        row = values[0] if len(values) == 1 else [row[0] for row in values]
+        return sum(weight * row[position] for position, weight in weights(*axes[0]))
+    if len(axes) == 2:
+        return sum(first_weight * second_weight * values[first][second]
+                   for first, first_weight in weights(*axes[0]) for second, second_weight in weights(*axes[1]))
+    raise ViewError(f"{where}: {len(axes)} table axes")
+
+
+def compare_with_router(label, view, corner, figures, derate, tolerance):
+    """Return (passed, count, worst, where) for every arc of a functional view against the router's figures."""
+    late, early = derate
+    faults, compared, skipped, worst, where = [], 0, 0, 0.0, ""
+    seen = set()
+    for pin in sorted(view.timings):
+        for arc in view.timings[pin]:
+            related = arc["attributes"].get("related_pin", "")
+            kind = arc["attributes"].get("timing_type", "combinational")
+            if kind in CLOCK_PIN_ARCS:
+                skipped += 1
+                continue
+            if kind not in ROUTER_FIGURES:
+                faults.append(f"{pin} has a {related} {kind} arc, for which the router gives no figure")
+                continue
+            figure, table_kind = ROUTER_FIGURES[kind]
+            factor = 1.0
+            if figure is None:
+                early_arc = "sdf_cond" in arc["attributes"]
+                figure, factor = ("min", early) if early_arc else ("max", late)
+            key = (pin, related, figure)
+            if key not in figures:
+                faults.append(f"{pin} {related} {figure}: no router figure at {corner}")
+                continue
+            reference, load = figures[key]
+            for edge in ("rise", "fall"):
+                tables = [group for group in arc["groups"] if group["kind"] == f"{edge}_{table_kind}"
+                          or group["kind"] == f"{table_kind}_{edge}"]
+                if not tables:
+                    continue
+                seen.add((key, edge))
+                if edge not in reference:
+                    faults.append(f"{pin} {related} {figure} {edge}: no router figure at {corner}")
+                    continue
+                if table_kind == "cell" and load is None:
+                    faults.append(f"{pin} {related} {figure}: no load in the router's figures")
+                    continue
+                point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                         "input_net_transition": 0.0,
+                         "total_output_net_capacitance": (load or 0.0) + view.capacitance[pin][edge]}
+                value = factor * table_value(tables[0], view.templates, point, f"{label} {pin} {related} {kind}")
+                difference = value - reference[edge]
+                compared += 1
+                if abs(difference) > abs(worst):
+                    worst, where = difference, f"{pin} {related} {figure} {edge}"
+                if abs(difference) > tolerance:
+                    faults.append(f"{pin} {related} {figure} {edge} is {value:.2f} ps"
+                                  f"{f' derated by {factor}' if factor != 1.0 else ''}, the router has "
+                                  f"{reference[edge]:.2f} ps ({difference:+.2f} ps)")
+
+    # every figure of the router needs its arc
+    for key in sorted(figures):
+        for edge in sorted(set(figures[key][0]) - {edge for found, edge in seen if found == key}):
+            faults.append(f"{key[0]} {key[1]} {key[2]} {edge}: the router has a figure at {corner} but the view "
+                          f"has no arc for it")
+    for fault in faults[:20]:
+        print(f"FAIL {label}: {fault}")
+    if len(faults) > 20:
+        print(f"FAIL {label}: {len(faults) - 20} more differences")
+    if compared == 0:
+        print(f"FAIL {label}: no arc compared with the router")
+    passed = not faults and compared > 0
+    if passed:
+        print(f"PASS {label}: {compared} arc tables within {tolerance} ps of the router at {corner}, clock-to-output "
+              f"derated by {late} late and {early} early, worst {worst:+.2f} ps at {where} ({skipped} clock pin arcs "
+              f"not compared)")
+    return passed, compared, worst, where
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check that the abstract, the netlist and the timing models "
-                                                 "of a block have the same pins, that the timing models have "
-                                                 "the reset arcs that the integration notes list, that the shift "
-                                                 "models have the scan arcs that they list and that the "
-                                                 "functional models have none.")
+                                                 "of a block have the same pins, that the abstract's pins span "
+                                                 "the edges as the integration notes give, that the timing models "
+                                                 "have the reset arcs that the notes list, that the shift models "
+                                                 "have the scan arcs that they list and that the functional models "
+                                                 "have none, and that every functional arc, with the cell derate "
+                                                 "that the notes ask of the chip, agrees with the router's figures.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--verilog", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="functional timing models")
     parser.add_argument("--shift-liberty", nargs="+", required=True, help="shift timing models")
-    parser.add_argument("--notes", required=True, help="integration notes with the tables of reset and scan arcs")
+    parser.add_argument("--notes", required=True, help="integration notes with the tables of reset and scan arcs "
+                                                       "and of pin spans")
+    parser.add_argument("--arc-reference", nargs="+", required=True,
+                        help="router figures of the functional arcs, one table a corner")
+    parser.add_argument("--pin-span-column", required=True,
+                        help="column of the notes' pin span table that belongs to this database")
     args = parser.parse_args()
 
     # read every view
     try:
         print(f"-- reading {args.lef}")
-        lef_signal, lef_supply = lef_pins(args.lef, args.top)
+        lef = lef_pins(args.lef, args.top)
         print(f"-- reading {args.verilog}")
         netlist = verilog_ports(args.verilog, args.top)
         models, shift_models = {}, {}
@@ -312,29 +598,41 @@ def main():
             for path in paths:
                 print(f"-- reading {path}")
                 target[path] = liberty_pins(path, args.top)
+        references = {}
+        for path in args.arc_reference:
+            print(f"-- reading {path}")
+            corner, figures = router_figures(path)
+            if corner in references:
+                raise ViewError(f"{path}: a second table of router figures at {corner}")
+            references[corner] = (path, figures)
         print(f"-- reading {args.notes}")
         reset_arcs = noted_arcs(args.notes, RESET_TABLE)
         scan_arcs = noted_arcs(args.notes, SCAN_TABLE)
-    except (ViewError, ValueError, KeyError) as error:
+        spans = noted_spans(args.notes, args.pin_span_column)
+        derate = noted_derate(args.notes)
+    except (ViewError, ValueError, KeyError, IndexError) as error:
         print(f"FAIL views: {error}")
         return 1
 
     # compare each view with the abstract
-    passed = compare(f"netlist {args.verilog} against LEF", "netlist", lef_signal, netlist)
+    passed = compare(f"netlist {args.verilog} against LEF", "netlist", lef.signal, netlist)
     every_model = {**models, **shift_models}
-    for path, (signal, supply, arcs) in every_model.items():
-        passed &= compare(f"Liberty {path} against LEF", "Liberty", lef_signal, signal)
-        if sorted(supply) != sorted(lef_supply):
-            print(f"FAIL Liberty {path}: supply pins {sorted(supply)}, LEF has {sorted(lef_supply)}")
+    for path, view in every_model.items():
+        passed &= compare(f"Liberty {path} against LEF", "Liberty", lef.signal, view.signal)
+        if sorted(view.supply) != sorted(lef.supply):
+            print(f"FAIL Liberty {path}: supply pins {sorted(view.supply)}, LEF has {sorted(lef.supply)}")
             passed = False
 
+    # pin spans against the notes
+    passed &= compare_spans(f"LEF {args.lef} pin spans", args.pin_span_column, spans, lef)
+
     # compare the reset arcs with the notes, in both modes
-    for path, (signal, supply, arcs) in every_model.items():
-        passed &= compare_arcs(f"Liberty {path}", "reset arcs", reset_arcs, arcs)
+    for path, view in every_model.items():
+        passed &= compare_arcs(f"Liberty {path}", "reset arcs", reset_arcs, view.arcs)
 
     # The scan table must name every scan pin of the abstract, so that a pin
     # left out of the notes cannot pass unchecked.
-    scan_pins = sorted(name for name in lef_signal if SCAN_PIN.fullmatch(name))
+    scan_pins = sorted(name for name in lef.signal if SCAN_PIN.fullmatch(name))
     unlisted = [name for name in scan_pins if name not in scan_arcs]
     if not scan_pins:
         print(f"FAIL views: no scan pins in {args.lef}")
@@ -344,10 +642,38 @@ def main():
         passed = False
 
     # no scan arcs in functional mode, the listed ones in shift mode
-    for path, (signal, supply, arcs) in models.items():
-        passed &= scan_arcs_absent(f"Liberty {path}", scan_pins, arcs)
-    for path, (signal, supply, arcs) in shift_models.items():
-        passed &= compare_arcs(f"Liberty {path}", "scan arcs", scan_arcs, arcs, listed=False)
+    for path, view in models.items():
+        passed &= scan_arcs_absent(f"Liberty {path}", scan_pins, view.arcs)
+    for path, view in shift_models.items():
+        passed &= compare_arcs(f"Liberty {path}", "scan arcs", scan_arcs, view.arcs, listed=False)
+
+    # Every functional view is held to the router's figures of its own
+    # corner, which the library name gives.
+    worst, where, compared = 0.0, "", 0
+    matched = set()
+    for path, view in models.items():
+        corner = view.name[len(args.top) + 1:] if view.name.startswith(f"{args.top}_") else ""
+        if corner not in references:
+            print(f"FAIL Liberty {path}: no router figures for its corner '{corner}' (library {view.name})")
+            passed = False
+            continue
+        matched.add(corner)
+        reference_path, figures = references[corner]
+        try:
+            agreed, count, difference, place = compare_with_router(
+                f"Liberty {path} against {reference_path}", view, corner, figures, derate, ARC_TOLERANCE_PS)
+        except (ViewError, ValueError, IndexError, ZeroDivisionError) as error:
+            print(f"FAIL Liberty {path}: {error}")
+            agreed, count, difference, place = False, 0, 0.0, ""
+        passed &= agreed
+        compared += count
+        if abs(difference) > abs(worst):
+            worst, where = difference, f"{corner} {place}"
+    for corner in sorted(set(references) - matched):
+        print(f"FAIL views: router figures at {corner} ({references[corner][0]}) but no functional view of that corner")
+        passed = False
+    print(f"-- arcs against the router: {compared} tables, worst difference {worst:+.2f} ps at {where or 'none'}, "
+          f"tolerance {ARC_TOLERANCE_PS} ps")
     print(f"check_views: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
