@@ -96,6 +96,71 @@ The home node launches a lookup from its own coherence compare and uses the resp
 of its pipeline. That is why the lookup budgets give 65% of the cycle to the home node and leave 35%
 inside the block (*Chitose-SDH specification*, section Port budgets).
 
+Pin positions
+-------------
+
+Each database's LEF gives the position of every pin. The table below gives the span of each group
+of pins, from the centre of its first pin to the centre of its last, measured along its edge from
+the die's south-west corner. The ECO database keeps the released block's pins. The derivative and
+the speed grade keep the edges, layers and order of the pins, but every position moves with their
+own outlines, so you must take the positions from each database's own LEF. Each hand-off target
+fails if its database's LEF differs from the database's column by more than 0.001 um, lacks the
+pins of a group or has a pin in no group.
+
+.. list-table:: Pin spans along the edges
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Released block (um)
+     - ``chitose_sdh-d48`` (um)
+     - ``chitose_sdh-1g2`` (um)
+   * - ``lk_*``
+     - west
+     - 82.908 to 144.156
+     - 85.212 to 148.188
+     - 84.060 to 145.212
+   * - ``clk``, ``rst_n``
+     - west
+     - 73.692 to 73.788
+     - 75.708 to 75.804
+     - 74.652 to 74.748
+   * - ``fn_*``
+     - west
+     - 20.796 to 61.020
+     - 20.412 to 58.908
+     - 23.388 to 67.164
+   * - ``mi_*``
+     - east
+     - 62.748 to 92.988
+     - 65.628 to 97.308
+     - 64.188 to 95.100
+   * - ``bi_*``
+     - east
+     - 32.508 to 62.652
+     - 38.652 to 65.532
+     - 35.964 to 64.092
+   * - ``mo_*``
+     - east
+     - 18.876 to 32.412
+     - 20.316 to 33.852
+     - 19.548 to 33.084
+   * - ``scan_*``
+     - south
+     - 18.204 to 67.932
+     - 18.972 to 70.908
+     - 18.492 to 57.660
+   * - ``hclk``, ``hresetn``
+     - south
+     - 83.676 to 83.772
+     - 87.420 to 87.516
+     - 85.116 to 85.212
+   * - ``ahb_*``
+     - south
+     - 90.684 to 192.636
+     - 94.716 to 201.084
+     - 92.220 to 195.900
+
 Resets
 ------
 
@@ -510,8 +575,20 @@ for setup, 8 ps for hold), which the chip applies with its own. Their setup and 
 block's derates of 1.05 late and 0.95 early, but their clock-to-output and combinational arcs do
 not. You must therefore give the block's cell a cell delay derate of 1.05 late and 0.95 early at the
 chip level (``set_timing_derate -cell_delay`` on its Liberty cell). Without it an output reads early
-for setup and late for hold, by 37 ps on ``fn_throttle`` in the signed-off SS view. With it, the
-arcs agree with the router's timing of the database to 1 ps.
+for setup and late for hold, by 37 ps on ``fn_throttle`` in the signed-off SS view. With it, every
+setup, hold and clock-to-output arc agrees with the router's timing of its database within 1 ps,
+which each hand-off target checks on its own database.
+
+For that check, a router session of its own at each corner times the database on its extracted
+parasitics, with the functional constraints less the port drive cell, the block's derates and
+propagated clocks, and each port's budget set to 0 against its clock. The check then reads every
+setup, hold and clock-to-output arc of the SS, TT and FF functional views at zero input transition
+and, for an output, at the port's 5 fF load plus the pin's own capacitance, with the derate above
+applied to the clock-to-output arcs. It fails if an arc differs from the router by more than that,
+or if an arc or a router figure is missing. On the four databases the largest difference was
+0.85 ps, on the late ``fn_throttle`` arc at TT of the ECO database, and it comes from reading the
+views' tables linearly between their load points. Without the derate the same comparison misses by
+up to 37 ps, and even the shortest clock-to-output arc (95 ps at FF) misses by 4.8 ps.
 
 No port arc passes through a macro, because every path between a port and a macro has a register on
 it. The macros reach the views through two figures of ``clk``: its minimum period, which counts the
@@ -633,53 +710,7 @@ wide and counts up to 50 at this depth, as it does up to 34 in the released bloc
 
 The pins keep their edges, layers and order, and each interface keeps its share of its edge, but
 every position moves with the larger outline. You must take the positions from the derivative's
-LEF, not from the released one. The spans below are the centres of the first and last pin of each
-group, measured from the die's south-west corner along the edge (``make handoff`` and
-``make d48-handoff`` on the layouts of this release).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pins
-     - Edge
-     - Released block (um)
-     - ``chitose_sdh-d48`` (um)
-   * - ``lk_*``
-     - west
-     - 82.908 to 144.156
-     - 85.212 to 148.188
-   * - ``clk``, ``rst_n``
-     - west
-     - 73.692 to 73.788
-     - 75.708 to 75.804
-   * - ``fn_*``
-     - west
-     - 20.796 to 61.020
-     - 20.412 to 58.908
-   * - ``mi_*``
-     - east
-     - 62.748 to 92.988
-     - 65.628 to 97.308
-   * - ``bi_*``
-     - east
-     - 32.508 to 62.652
-     - 38.652 to 65.532
-   * - ``mo_*``
-     - east
-     - 18.876 to 32.412
-     - 20.316 to 33.852
-   * - ``scan_*``
-     - south
-     - 18.204 to 67.932
-     - 18.972 to 70.908
-   * - ``hclk``, ``hresetn``
-     - south
-     - 83.676 to 83.772
-     - 87.420 to 87.516
-   * - ``ahb_*``
-     - south
-     - 90.684 to 192.636
-     - 94.716 to 201.084
+LEF, not from the released one (see Pin positions).
 
 The bump array keeps its 50 um pitch and its stagger and is centred on the larger die. The first
 VDD bump stands at (18.314, 16.340) um and the first VSS bump at (43.314, 41.340) um from the die's
@@ -759,6 +790,14 @@ A layout stage reruns only when its inputs have changed.
        at their release bars, which compare their figures with ``runs/signoff.csv``
      - ``build/signoff/chitose_sdh``, ``build/signoff/chitose_sdh-eco``,
        ``build/signoff/chitose_sdh-d48``
+   * - ``make 1g2-final``
+     - synthesis of the speed grade with ``clk`` at 833 ps and its layout to GDS on its own copy of
+       the updated platform
+     - ``build/1g2/synth``, ``build/1g2/pnr``, ``build/1g2/kit_update``
+   * - ``make 1g2-handoff``
+     - the views of the speed grade's database, the functional ones from
+       ``constraints/1g2/func.sdc`` and the files that it sources
+     - ``build/1g2/handoff/signoff``
 
 The layouts are deterministic. The flow fixes its thread counts (four, and eight for detailed
 routing and the finishing stage), and at those counts a rebuild from the same commit gives the same
