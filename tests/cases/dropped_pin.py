@@ -13,14 +13,14 @@ def main():
         text = handle.read()
 
     # remove one signal pin, the first one unless named
-    pattern = re.compile(r"\n  PIN (\S+)\n(?:(?!\n  END \1\n).)*?USE SIGNAL ;.*?\n  END \1\n", re.S)
+    pattern = re.compile(r"^  PIN (\S+)\n.*?^  END \1\n", re.S | re.M)
     for match in pattern.finditer(text):
-        if len(sys.argv) == 3 or match.group(1) == sys.argv[3]:
+        if "USE SIGNAL ;" in match.group(0) and (len(sys.argv) == 3 or match.group(1) == sys.argv[3]):
             break
     else:
         sys.exit(f"no such signal pin in {source}")
     print(f"dropped_pin: {match.group(1)} left out of {target}")
-    text = text[:match.start()] + "\n" + text[match.end():]
+    text = text[:match.start()] + text[match.end():]
 
     with open(target, "w") as handle:
         handle.write(text)
