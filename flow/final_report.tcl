@@ -21,6 +21,32 @@ if {$enable_loads != 1} {
   stage_fail "$scan_enable_port drives $enable_loads pins, not its buffer alone"
 }
 
+# check the synchronizer stages' master
+# Repair may resize any cell, and a synchronizer stage must keep the master
+# that its settling time was worked out for.
+if {$synchronizer_master ne ""} {
+  set stages 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match DFFHQN* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach pattern $kept_register_patterns {
+      if {[string match $pattern $name]} {
+        if {[[$inst getMaster] getName] ne $synchronizer_master} {
+          stage_fail "synchronizer stage $name is [[$inst getMaster] getName], not $synchronizer_master"
+        }
+        incr stages
+        break
+      }
+    }
+  }
+  if {$stages == 0} {
+    stage_fail "no synchronizer stage found"
+  }
+  stage_note "$stages synchronizer stages are $synchronizer_master"
+}
+
 # extract, time and check the limits
 # The kit has one set of rules, so both corners read the same parasitics.
 # The limits are checked with scan_en free, so that its tree is judged.

@@ -50,6 +50,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$is_synchronizer} {
+    if {$synchronizer_master ne "" && [string match DFFHQN* $master_name]} {
+      $inst swapMaster [$database findMaster $synchronizer_master]
+      set master_name $synchronizer_master
+    }
     lappend kept "$name $master_name"
     continue
   }

@@ -148,6 +148,8 @@ set scan_enable_port scan_en
 set reset_port rst_n
 set scan_hook_net scan_si_hook
 set kept_register_patterns {*sync_stage1* *sync_stage2*}
+# master of the synchronizer stages, or empty to keep synthesis's choice
+set synchronizer_master ""
 set chain_count 8
 set scan_column_width 4.0
 set scan_port_buffer BUFx2_ASAP7_75t_R
@@ -235,6 +237,10 @@ if {$variant eq "d48"} {
   # column 34 um west on the M8 straps, which are at their widest (2.0 um), so
   # the straps come closer, 1.2 um apart, above the 1.0 um that wide M8 needs.
   set m8_pitch 6.4
+  # At 833 ps an RVT synchronizer into clk settles in 709 ps, 30 time
+  # constants of its first stage at SS (23.3 ps), which gives each one an MTBF
+  # of about a year at a 125 MHz toggle rate. LVT stages resolve faster.
+  set synchronizer_master DFFHQNx1_ASAP7_75t_L
 } elseif {$variant ne ""} {
   error "unknown VARIANT $variant"
 }
