@@ -480,3 +480,81 @@ of all three were compared with the router's timing of each database.
        open in the bench's model, and the test plan lists the kills by time-out (4a5475d).
      - the mutant logs of the derivative's entries 41 and 36 (mutants 19 and 24); sign-off, mutants
        (30 of 30 at both depths)
+
+Speed grade review
+------------------
+
+The plan of the speed grade ``chitose_sdh-1g2`` (specification, section Speed grade chitose_sdh-1g2)
+was read against its locked limits and the released block. Rows G1 to G4 are the findings of that
+review. Row H1 comes from a review of the plan's constraints before the first layout, and rows H2
+and H3 from the first sign-off run and the tracing that followed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The released limit of 3% counts from the 0.70 V nominal supply, 21 mV, which is 3.3% of the
+       0.63 V that the setup corner's timing assumes.
+     - medium
+     - The limit is 2.7% of 0.70 V, 18.9 mV on each rail, which is 3% of 0.63 V. The placement
+       stage's own drop check was already set at 3% of 0.63 V.
+     - sign-off, ir (13.5 mV on VSS and 9.2 mV on VDD)
+   * - G2
+     - The released outline cannot hold the speed grade at 53% starting utilization. Its netlist at
+       833 ps has 6,422.6 um2 of cells, and the released core would start at 54.7%, outside the
+       floorplan check's band of 1.5 points.
+     - medium
+     - The outline is derived from the speed grade's own netlist by the method of the frozen
+       outline: core 226.206 by 151.200 um, die 35,851 um2 (67bb668).
+     - floorplan stage (53.0%), ``make 1g2-check-floorplan``
+   * - G3
+     - 55% of 833 ps is 458.15 ps. Rounded down to 458 ps, the east inputs' external delay would give
+       the block more than its share of the period.
+     - low
+     - The constraints round every external delay up and every bound down (459 ps in, 417 ps out
+       on the streams, 416 ps on ``rst_n``), from the period (3dd21d7).
+     - sign-off, sdc (against the locked 0.459 ns and 0.417 ns)
+   * - G4
+     - A faster clock brings LVT and SLVT cells, setup repair before the tree and more hold buffers,
+       so hold must be shown at SS as well as FF, in both modes, and not only at FF in the functional
+       mode.
+     - medium
+     - The flow repairs hold with both corners loaded, the chains' repair with ``scan_en`` free as
+       in the derivative, and the final reports give both corners in both modes.
+     - sign-off, slack (hold at SS and FF in func and shift), ``make 1g2-final`` reports
+   * - H1
+     - The released constraints gave the ``clk`` port budgets, the crossings' bound and the
+       ``rst_n`` bound as numbers for 1,000 ps. A speed grade that reused them would keep 1,000 ps
+       bounds on 833 ps crossings, kinder than the released share.
+     - medium
+     - Every ``clk`` budget and bound is a share of the mode's functional period. The speed grade's
+       SDC sets 833 ps and sources the block's, and the released databases rebuild byte-identical
+       (3dd21d7).
+     - sign-off, sdc and constrained; byte-identical rebuild of the released DEFs
+   * - H2
+     - The bench's ``+test=reset_clk`` reads ERROR as soon as ``rst_n`` rises and expects
+       ``migration_aborted``. The clk reset reaches ``hclk`` through a two-flop synchronizer, so the
+       bit is set at the third ``hclk`` edge after ``rst_n`` falls, and a ``rst_n`` pulse with no
+       ``hclk`` edge in it is read one cycle early. The run fails at 833 ps, and also at 1.0 GHz with
+       seeds 13, 16, 24, 26, 40 and 51. The interface gave no latency for ERROR.
+     - medium
+     - No RTL change. The interface now gives the latency. The bench is locked, so the speed grade's
+       ``reset_clk`` run, and with it coverage and mutants, stay on the pending list.
+     - trace in the run record *Speed grade chitose_sdh-1g2, first pass*; one ``hclk`` cycle of wait
+       before the read makes 0 of 40 seeds fail at 0.82 to 1.1 ns, in a scratch copy of the bench
+   * - H3
+     - A ``rst_n`` that falls within about 28 ns of a START_IN write can find the command executed and
+       the migration open at the ports (``mi_ready`` high) while the ``hclk`` copy of STATUS still
+       shows IDLE and the command is unreported. The crossing then reports ERROR.cmd_dropped, not
+       migration_aborted, against the interface. The bench's smallest wait before the reset is 40
+       cycles, 2 cycles clear of the window at 833 ps and 9 at 1.0 GHz.
+     - medium
+     - Open. It concerns the released RTL at every clock, so a fix is a functional ECO of the
+       released block and not part of the speed grade.
+     - scratch bench runs with the wait before the reset forced to 30 to 38 cycles (no committed run)

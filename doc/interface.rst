@@ -424,7 +424,10 @@ Resets
 - After release, the unit clears all four ways of every set to zero (256 cycles, or more when
   lookups take the banks). Lookups are accepted during this time. Commands wait until it ends.
 - A command waiting in the crossing is cancelled and sets ERROR.cmd_dropped. If a migration was
-  open, ERROR.migration_aborted is set. The AHB slave keeps working.
+  open, ERROR.migration_aborted is set. The reset reaches the ``hclk`` domain through a two-flop
+  synchronizer, so both bits are set at the third ``hclk`` rising edge after ``rst_n`` falls. A
+  read of ERROR must be sampled at that edge or later, which for a short ``rst_n`` pulse can be
+  after ``rst_n`` has risen again. The AHB slave keeps working.
 
 ``hresetn`` alone (the ``hclk`` domain):
 
