@@ -16,6 +16,23 @@ chitose_sdh,setup_slack_ns,0.050351
 chitose_sdh,synth_cells,40514
 chitose_sdh,timed_endpoints,53563
 chitose_sdh,wire_length_um,522775
+chitose_sdh-1g2,bench_lookup_latency_cycles,4
+chitose_sdh-1g2,bench_migrate_in_entries_per_cycle,2.479
+chitose_sdh-1g2,bench_migrate_out_entries_per_cycle,2.409
+chitose_sdh-1g2,bench_snoop_accept_ratio,1
+chitose_sdh-1g2,cell_area_um2,8560.81
+chitose_sdh-1g2,core_area_um2,34202.3
+chitose_sdh-1g2,die_area_um2,35851.4
+chitose_sdh-1g2,excepted_endpoints,192
+chitose_sdh-1g2,exceptions,9
+chitose_sdh-1g2,hold_slack_ns,0.012613
+chitose_sdh-1g2,max_delays_ns,8.582
+chitose_sdh-1g2,period_ns,0.833
+chitose_sdh-1g2,power_mw,98.7336
+chitose_sdh-1g2,setup_slack_ns,0.029944
+chitose_sdh-1g2,synth_cells,42978
+chitose_sdh-1g2,timed_endpoints,53563
+chitose_sdh-1g2,wire_length_um,533796
 chitose_sdh-d48,bench_lookup_latency_cycles,4
 chitose_sdh-d48,bench_migrate_in_entries_per_cycle,2.325
 chitose_sdh-d48,bench_migrate_out_entries_per_cycle,2.41
