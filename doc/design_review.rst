@@ -486,8 +486,9 @@ Speed grade review
 
 The plan of the speed grade ``chitose_sdh-1g2`` (specification, section Speed grade chitose_sdh-1g2)
 was read against its locked limits and the released block. Rows G1 to G4 are the findings of that
-review. Row H1 comes from a review of the plan's constraints before the first layout, and rows H2
-and H3 from the first sign-off run and the tracing that followed it.
+review. Row H1 comes from a review of the plan's constraints before the first layout, rows H2 and
+H3 from the first sign-off run and the tracing that followed it, and row H4 from the settling
+window that the plan asked for.
 
 .. list-table::
    :header-rows: 1
@@ -558,3 +559,13 @@ and H3 from the first sign-off run and the tracing that followed it.
      - Open. It concerns the released RTL at every clock, so a fix is a functional ECO of the
        released block and not part of the speed grade.
      - scratch bench runs with the wait before the reset forced to 30 to 38 cycles (no committed run)
+   * - H4
+     - At 833 ps an RVT synchronizer into ``clk`` has 709 ps, 30 time constants of its first stage at
+       SS, to resolve. At a 125 MHz toggle rate each of the four then fails about once a year, and
+       the seven together once in four months (3.6e5 FIT), against 490 years at 1.0 GHz.
+     - high
+     - The speed grade's 14 synchronizer stages are LVT (tau 13.8 ps against 23.3 ps), which gives
+       the seven 1.4e9 years at the same rate, with no RTL change. The final timing report fails if
+       a stage has another cell (ce07946).
+     - specification, section Synchronizers at 833 ps; ``make 1g2-final`` (14 LVT stages), seen
+       failing on the derivative's RVT stages

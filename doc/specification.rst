@@ -829,6 +829,231 @@ Commit 49acc5e also moved the re-entry of a woken lookup to the port's idle cycl
 activity run of the fenced workload showed a snoop waiting for one, and commit efa66da gave every
 queue read a defined value for the equivalence proof.
 
+Speed grade chitose_sdh-1g2
+---------------------------
+
+The speed grade ``chitose_sdh-1g2`` is the released RTL at ``FENCE_DEPTH`` 32 with ``clk`` at
+1.2 GHz (833 ps), built from synthesis on the updated kit in an outline derived from its own
+netlist. Its function, ports, pin order, macro arrangement, ``hclk``, AHB-Lite budgets and scan
+shift are those of the released block. The RTL is unchanged and no define is set: the speed grade's
+design description differs from the block's only in the period of ``clk`` and its constraint file.
+
+Clocks and port budgets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` port budgets keep the released shares of the period: 35% in and 30% out on the lookup
+port, 45% in and 30% out on the fence port, and 55% in and 50% out on the streams. The constraints
+compute them from the period, rounding an external delay up and a bound down, so that no rounding
+gives the block more than its share (0.55 x 833 = 458.15 ps becomes 459 ps). The crossings' bound is
+one ``clk`` cycle (833 ps), the ``rst_n`` bound half a cycle (416 ps), and the ``hresetn`` bound the
+1,600 ps port budget, 400 ps of ``hclk`` insertion delay and one ``clk`` cycle (2,833 ps). The shift
+mode keeps the released figures, those of a 1,000 ps cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - External delay (ps)
+     - Left inside (ps)
+   * - ``lk_req_*`` in
+     - 292
+     - 833 - 292 - 30 = 511
+   * - ``lk_rsp_*``, ``lk_req_ready`` out
+     - 250
+     - 553
+   * - ``fn_alloc_*``, ``fn_retire_*`` in
+     - 375
+     - 428
+   * - ``fn_throttle`` out
+     - 250
+     - 553
+   * - ``mi_*``, ``mo_ready``, ``bi_ready`` in
+     - 459
+     - 344
+   * - ``mo_*``, ``bi_*``, ``mi_ready`` out
+     - 417
+     - 386
+
+Released paths at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan started from the released paths on the updated kit. ``make eco-retime`` times the routed
+ECO database, which is the released layout on that kit, against the speed grade's constraints. At
+SS 3,277 ``clk`` endpoints fail, by up to 132.8 ps, in 119 classes of start and end register. Hold
+passes at both corners (+44.9 ps at SS, +17.4 ps at FF) and so does ``hclk``. By unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Worst slack (ps)
+     - Failing endpoints
+   * - inbound engine, within
+     - -132.8
+     - 138
+   * - fence table, within (placement loop, ``behind`` flags, slot gates)
+     - -130.9
+     - 1,338
+   * - lookup pipeline, within
+     - -129.9
+     - 9
+   * - bank slices, within (SRAM read to the kept-entry writers)
+     - -120.9
+     - 1,062
+   * - crossbar to bank slices (head index to SRAM address and kept state)
+     - -117.6
+     - 195
+   * - outbound engine, within
+     - -115.0
+     - 37
+   * - bank slices to inbound engine (kept entries)
+     - -110.4
+     - 64
+   * - crossbar to fence table (kept stage to removal)
+     - -86.8
+     - 193
+   * - every other pair
+     - -85.0 to -4.1
+     - 241
+
+The misses are spread over 119 classes in every unit, and none is more than 16% of the period. The
+ECO database's netlist is 91.7% RVT and 1.2% SLVT, so the threshold-voltage mix is the first lever,
+and the RTL stays as released.
+
+Threshold voltage plan
+~~~~~~~~~~~~~~~~~~~~~~
+
+LVT is used without restriction. SLVT is kept to at most 32% of the cells and never in a sequential
+cell, and no cell that the updated kit bans is used. Synthesis reads all three flavours at SS and
+chooses by timing, with the updated kit's banned cells (the SLVT sequential cells among them) left
+out. The placement stage repairs setup before the clock tree is built, where it can still size and
+swap cells along the whole path, because the synthesized paths meet 833 ps by only 1 ps of estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - LVT
+     - RVT
+     - SLVT
+   * - synthesized (``make 1g2-synth``)
+     - 42,978
+     - 16.2%
+     - 72.5%
+     - 11.2%
+   * - routed (``make 1g2-final``)
+     - 59,148
+     - 21.2%
+     - 71.9%
+     - 6.9%
+
+Of the 10,165 sequential cells of the routed netlist, 931 are LVT, the 14 synchronizer stages among
+them (see Synchronizers at 833 ps), and none is SLVT.
+
+Speed grade outline
+~~~~~~~~~~~~~~~~~~~
+
+The outline was derived by the method of the frozen outline from the netlist of ``make 1g2-synth``,
+with the cell area that the floorplan stage measures. The released outline would start at
+(6,422.6 + 11,704.0) / 33,134.3 = 54.7%, outside the band of 53% +- 1.5.
+
+- Cell area of the synthesized cells: 6,422.6 um2 (42,978 cells). Macro area: 11,704.0 um2.
+- Core area at 53%: (6,422.6 + 11,704.0) / 0.53 = 34,201.1 um2.
+- Core height: the square root of 34,201.1 / 1.5, or 151.00 um, rounded to a multiple of eight rows
+  (2.160 um), 151.200 um (560 rows).
+- Core width: 34,201.1 / 151.200 = 226.20 um, rounded to the 0.054 um site, 226.206 um. The core is
+  34,202.3 um2, 1.496 times as wide as high, and the starting utilization 18,126.6 / 34,202.3 = 53.0%.
+- Die: the core and a margin of 2.160 um on each side, 230.526 um by 155.520 um, or **35,851 um2**
+  (35,851.4).
+
+The floorplan is that of the released block in the wider core. The bank row leaves 20.6 um at each
+end. The M7 straps start 6.125 um from the core's west edge, so that one strap of each rail crosses
+each register file 0.78 um inside its sides.
+
+Power and grid
+~~~~~~~~~~~~~~
+
+The limit of 2.7% of the 0.70 V supply is 18.9 mV on each rail, 3% of the 0.63 V of the setup
+corner. The plan scaled the derivative's 84.5 mW at 1.0 GHz with the clock for about 100 mW, with
+4.8 mW added to each bank and 1.8 mW to each register file. At the released grid the register files
+would then stand at about 2.79% x 1.2 = 3.3% on VSS, because the nearest VSS bump column is 34 um
+west of them and their current reaches it on the M8 straps. The grid therefore adds two things to
+the released one:
+
+- M7 straps of the register files' own, on a 2.4 um pitch over each of them, so that each reaches M7
+  through 52 vias on VSS and 39 on VDD (13 each before);
+- M8 straps on a 6.4 um pitch instead of 10 um, at the layer's widest (2.0 um) and 1.2 um apart.
+  M8 carries no signals, and the bumps still land on the M9 straps of their own rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VSS drop
+     - VDD drop
+   * - released grid
+     - 22.8 mV (3.26%)
+     - 17.0 mV (2.43%)
+   * - register file M7 straps
+     - 20.2 mV (2.89%)
+     - 11.7 mV (1.66%)
+   * - and M8 at 6.4 um (the recorded layout)
+     - 13.5 mV (1.94%)
+     - 9.5 mV (1.35%)
+
+The drop is sign-off's, at the workload's power at the typical corner, 98.7 mW in the last row, of
+which the macros draw 82.3 mW (each register file about 8.4 mW). The worst place is the upper
+register file on both rails. The runs are in the run record *Speed
+grade chitose_sdh-1g2, first pass*.
+
+Synchronizers at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven two-flop synchronizers join the domains: four into ``clk`` (command request, status
+acknowledge, clk reset echo, host reset) and three into ``hclk`` (command acknowledge, status
+request, clk reset). A synchronizer into ``clk`` has one cycle, less the first stage's
+clock-to-output, the second stage's setup, 30 ps of uncertainty and about 3 ps of wire, for its
+first stage to resolve. The failure rate of each is exp(t_r / tau) / (T0 f_clk f_data), with tau and
+T0 of the first stage at SS (0.63 V, 100 C) from transistor-level simulation of the kit's cell and
+the cell's clock-to-output and setup from its SS Liberty view. The data rate is taken at its bound,
+half the sending clock (125 MHz from ``hclk``), although the command request and the resets toggle
+only on software commands and resets, and the status acknowledge at about 83 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - First stage at SS
+     - tau, T0 (ps)
+     - t_r into ``clk`` at 833 ps
+     - MTBF of one synchronizer into ``clk``
+     - MTBF of all seven
+   * - DFFHQNx1 RVT (synthesis's choice)
+     - 23.3, 2.8
+     - 709 ps (30 tau)
+     - 1.3 years
+     - 0.32 years (3.6e5 FIT)
+   * - DFFHQNx1 LVT (the speed grade)
+     - 13.8, 3.9
+     - 732 ps (53 tau)
+     - 5.6e9 years
+     - 1.4e9 years (8e-5 FIT)
+   * - RVT at the released 1.0 GHz, for comparison
+     - 23.3, 2.8
+     - 876 ps (38 tau)
+     - 2,000 years
+     - 490 years (231 FIT)
+
+The RVT synchronizers would fail about once in four months at 1.2 GHz, so the speed grade's layout
+makes all 14 synchronizer stages LVT (``DFFHQNx1_ASAP7_75t_L``), with no RTL change, and its final
+timing report fails if repair has given one another cell. The synchronizers into ``hclk`` have a
+4 ns cycle, over 160 time constants, and contribute nothing at either threshold voltage. tau is the
+slope of the latch's own divergence in runs that straddle the balance point (23.3 ps for RVT at the
+rising data edge, 13.8 ps for LVT at the falling one, the worse edge of each), and T0 the two-sided
+data window that leaves the output unresolved after the cell's normal clock-to-output. Both come
+from scratch ngspice runs of the kit's cell netlist with a second flop as the load, which are not
+part of the project's checks.
+
 Verification
 ------------
 
