@@ -10,7 +10,9 @@ specification*. This page lists what you must provide around the block and what 
 it. Three databases are delivered: the one signed off on the installed kit, the ECO database that
 closes the kit update on the same outline and pins (see Kit update and ECO database), and the
 derivative ``chitose_sdh-d48``, whose fence table is 48 entries deep and which is laid out on the
-updated kit in an outline of its own (see Derivative chitose_sdh-d48).
+updated kit in an outline of its own (see Derivative chitose_sdh-d48). A fourth database, the speed
+grade ``chitose_sdh-1g2`` with ``clk`` at 1.2 GHz, is built and checked the same way but is not part
+of the release (see Speed grade chitose_sdh-1g2).
 
 Clocks
 ------
@@ -440,36 +442,43 @@ paths into ``scan_out`` include those from ``scan_en`` through the output gates.
      - Signed-off
      - ECO
      - ``FENCE_DEPTH`` 48
+     - 833 ps speed grade
    * - From ``scan_en``
      - setup, SS
      - +6.21 ns
      - +6.20 ns
      - +6.22 ns
+     - +6.24 ns
    * - From ``scan_en``
      - hold, FF
      - +25.0 ps
      - +25.9 ps
      - +16.2 ps
+     - +27.3 ps
    * - From ``scan_in``
      - setup, SS
      - +8.08 ns
      - +8.08 ns
      - +8.13 ns
+     - +8.12 ns
    * - From ``scan_in``
      - hold, FF
      - +13.1 ps
      - +13.4 ps
      - +16.6 ps
+     - +25.8 ps
    * - Into ``scan_out``
      - setup, SS
      - +6.21 ns
      - +6.20 ns
      - +6.22 ns
+     - +6.24 ns
    * - Into ``scan_out``
      - hold, FF
      - +43.6 ps
      - +44.6 ps
      - +45.4 ps
+     - +46.5 ps
 
 Power and IR drop
 -----------------
@@ -746,7 +755,101 @@ As for the released block, you must count the block at its limit of 3% per rail 
 The chains' hold repair in the derivative's flow reads the shift constraints with ``scan_en`` free,
 where the released flow holds ``scan_en`` high, so that the paths from ``scan_en`` are repaired too.
 The port's budget and what the chip must give it are as in Scan, whose table of shift slacks
-includes the derivative.
+includes the derivative and the speed grade.
+
+Speed grade chitose_sdh-1g2
+---------------------------
+
+``chitose_sdh-1g2`` is the released RTL at ``FENCE_DEPTH`` 32 with ``clk`` at 1.2 GHz (833 ps),
+synthesized and laid out on the updated kit with no banned cell. It is a new layout, not an ECO. Its
+function, ports, registers (PARAM 0x0008_2220), resets, crossings, scan chains (1,406 or 1,407 flops
+on chains 0 to 6, 99 on chain 7), ``hclk`` at 250 MHz, AHB-Lite budgets and scan shift at 100 MHz
+are those of the released block, and everything above applies to it except what this section lists.
+Its views come from ``make 1g2-handoff`` and have the same file names as the released block's, in
+``build/1g2/handoff/signoff/``. The functional views are timed at 833 ps, and the functional SDC
+view sets ``sdh_clk_period`` to 833 before the block's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released block
+     - ``chitose_sdh-1g2``
+   * - ``clk`` period
+     - 1,000 ps
+     - 833 ps
+   * - ``lk_`` budget, in and out
+     - 350 ps, 300 ps
+     - 292 ps, 250 ps
+   * - ``fn_`` budget, in and out
+     - 450 ps, 300 ps
+     - 375 ps, 250 ps
+   * - ``mi_``, ``mo_``, ``bi_`` budget, in and out
+     - 550 ps, 500 ps
+     - 459 ps, 417 ps
+   * - Crossing bounds, ``rst_n`` bound, ``hresetn`` bound
+     - 1,000 ps, 500 ps, 3,000 ps
+     - 833 ps, 416 ps, 2,833 ps
+   * - Die
+     - 226.638 um by 153.360 um (34,757 um2)
+     - 230.526 um by 155.520 um (35,851 um2)
+   * - Core
+     - 222.318 um by 149.040 um
+     - 226.206 um by 151.200 um
+   * - Threshold voltages of the routed cells
+     - 91.7% RVT, 7.1% LVT, 1.2% SLVT (ECO database)
+     - 71.9% RVT, 21.2% LVT, 6.9% SLVT of 59,148
+   * - Synchronizer stages
+     - RVT, as synthesized
+     - LVT (``DFFHQNx1_ASAP7_75t_L``)
+   * - M8 power straps, pitch
+     - 10 um
+     - 6.4 um
+   * - Chains' hold repair
+     - with ``scan_en`` held high
+     - with ``scan_en`` free
+
+The port budgets keep the released shares of the period and apply from the mean clock arrival at
+the registers, as in Ports by edge. The shift mode keeps the released budgets. The synchronizer
+stages are LVT so that each synchronizer into ``clk`` resolves within one 833 ps cycle at SS with a
+failure rate comparable to the released block's or lower (*Chitose-SDH specification*, section
+Synchronizers at 833 ps). Do not let the chip's flow swap them back to RVT. The pins keep their
+edges, layers and order, but every position moves with the outline (see Pin positions).
+
+The bump array keeps its 50 um pitch and its stagger and is centred on the die. The first VDD bump
+stands at (15.263, 15.260) um and the first VSS bump at (40.263, 40.260) um from the die's origin,
+which gives 15 VDD and 12 VSS bumps, or 45 and 36 feed points (``signoff/power_sources_1g2.toml``).
+Each register file gets M7 straps of its own on a 2.4 um pitch, and the M8 straps stand on a 6.4 um
+pitch, because the register files draw about 8.4 mW each at this clock and the nearest VSS bump
+column is 34 um west of them. At sign-off (run record *Speed grade chitose_sdh-1g2, first pass*)
+the workload drew 98.7 mW at the typical corner, and the static drop was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 0.70 V
+     - Limit
+     - Worst place
+   * - VSS
+     - 13.5 mV
+     - 1.94%
+     - 2.7% (18.9 mV)
+     - ``u_migrate_in.u_buffer_high.u_rf``
+   * - VDD
+     - 9.5 mV
+     - 1.35%
+     - 2.7% (18.9 mV)
+     - ``u_migrate_in.u_buffer_high.u_rf``
+
+The limit is 3% of the 0.63 V of the setup corner, and you must count the block at it in the chip's
+budget.
+
+ERROR.migration_aborted reaches the AHB side three ``hclk`` edges after ``rst_n`` falls, as in the
+released block (see *Chitose-SDH interface*, section Resets). At 833 ps a short ``rst_n`` pulse is
+more often read too early by software that reads ERROR at once, so wait at least three ``hclk``
+cycles after ``rst_n`` falls before reading it.
 
 Rebuilding the databases and views
 ----------------------------------
