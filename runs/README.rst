@@ -286,3 +286,60 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - the three final DEFs byte-identical to their records, 68 minutes
      - *Release 1.2*
+   * - Speed grade ``chitose_sdh-1g2``: the ECO database timed at 833 ps on the updated kit
+       (``make eco-retime``)
+     - timing of a routed database
+     - -132.8
+     - -191,094
+     - +17.4
+     - 0
+     - 0
+     - 3,277 failing endpoints in 119 classes
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Speed grade, first placement of the derived outline, without and with setup repair before
+       the tree
+     - detailed placement
+     - -82.2, then +26.2 (flow)
+     - -477.8, then 0
+     - not timed
+     - not routed
+     - not routed
+     - 42,978 synthesized, 53.0% at the start
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Speed grade, first routed layout, whole sign-off (failed ir and reset_clk)
+     - GDS, whole sign-off
+     - +30.6
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - VSS 22.8 mV (3.26%) at the upper register file
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Speed grade, register file M7 straps, sign-off of power and ir
+     - GDS, power and ir
+     - +32.8 (flow)
+     - 0
+     - +12.7 (flow)
+     - 0
+     - 0
+     - VSS 20.2 mV (2.89%)
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Speed grade, and M8 at 6.4 um, whole sign-off (failed reset_clk)
+     - GDS, whole sign-off
+     - +35.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - VSS 13.5 mV (1.93%), VDD 9.2 mV
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Speed grade, and LVT synchronizer stages, own checks and whole sign-off with record
+       (SIGNOFF OPEN, 25 passed)
+     - GDS, whole sign-off
+     - +29.9
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - 59,148 cells, 6.9% SLVT, VSS 13.5 mV; reset_clk, coverage and mutants pending
+     - *Speed grade chitose_sdh-1g2, first pass*
