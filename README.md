@@ -90,6 +90,42 @@ last column names another run.
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
+## Speed grade at 1.2 GHz
+
+`chitose_sdh-1g2` is the released RTL at `FENCE_DEPTH` 32 with `clk` at 1.2 GHz (833 ps), built
+from synthesis on the updated kit in an outline derived from its own netlist (specification, section
+Speed grade chitose_sdh-1g2). It is not part of release 1.2 and has no die area goal yet. The RTL is
+unchanged. Its own changes are in the layout: setup repair before the clock tree, LVT synchronizer
+stages, M7 straps over the register files and M8 straps on a 6.4 um pitch. Its whole sign-off gives
+SIGNOFF OPEN: every check passes but the bench's `reset_clk` run, and the gate-level `reset_clk`
+runs, coverage and mutants, which need it. That run fails because the locked bench reads ERROR one
+`hclk` cycle before a short `rst_n` can reach it, which the released bench does at 1.0 GHz too with
+other seeds; the four items are in `signoff/pending` with that reason.
+
+Measured by the recorded sign-off of the layout at commit ce07946 (final DEF `31a22534…`), run
+record *Speed grade chitose_sdh-1g2, first pass*, unless the last column names another run.
+
+| Target | Limit | Speed grade | Check or run |
+|---|---|---|---|
+| Interconnect clock, func | 1.2 GHz | setup +29.9 ps (SS), hold +35.8 ps (SS), +12.6 ps (FF) | sign-off, slack |
+| Scan shift | 100 MHz | setup +314.8 ps (SS), hold +12.6 ps (FF) | sign-off, slack |
+| `scan_en` in shift, 1.6 ns budget | settles in the cycle, holds at FF | setup +6.24 ns, hold +27.3 ps | flow's final shift report, `make 1g2-final` |
+| Placed timing, clk at SS | within 42 ps of the period | +26.6 ps | `make 1g2-place` at ce07946 |
+| Static IR drop per rail | at most 2.7% (18.9 mV) | 1.94% VSS (13.5 mV), 1.35% VDD | sign-off, ir |
+| SLVT share of cells | at most 32%, no SLVT sequential cell | 11.2% of 42,978 synthesized, 6.9% of 59,148 routed, none sequential | `make 1g2-slvt-share`, specification |
+| Banned cells of the updated kit | none | 0 in both netlists | `make 1g2-check-banned-synth 1g2-check-banned-final` |
+| Synchronizers into `clk` at SS | | MTBF of the seven 1.4e9 years at 125 MHz toggling (0.32 years with RVT stages) | specification, section Synchronizers at 833 ps (scratch simulation, no check) |
+| Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at 833 ps |
+| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.479 in, 2.409 out, accept ratio 1.000 | `+test=workload` at 833 ps |
+| Bench runs | all twelve pass | eleven pass; `reset_clk` fails (bench fault, pending) | sign-off, bench |
+| Mutants and coverage | as released | not measured at 833 ps (pending) | sign-off, mutants and coverage |
+| Starting utilization, 3:2 | 53% | 53.0%, core 1.496:1 | floorplan stage |
+| Die area | goal to be locked | 35,851 um2 (230.526 x 155.520 um) | sign-off, size |
+| Hand-off set | views check | passes: every arc within 1 ps of the router (worst 0.59 ps), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` |
+| Cells | | 42,978 synthesized, 59,148 routed | synthesis, layout summary |
+
+![Speed grade, routed](doc/images/chitose_sdh_1g2_routed.png)
+
 Closed in this release: the die area goal is locked and met, `make signoff` rebuilds, checks, hands
 off and signs off the derivative beside the two released databases, and `make d48-signoff` runs the
 derivative's part alone with no ECO.
@@ -99,15 +135,18 @@ derivative's part alone with no ECO.
 Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
 (design review, rows D1 to D8), so there is no functional ECO. These are known and left open:
 
-- The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). This was found by comparing the views with the router's timing of each database once, and no check repeats that comparison (design review, row F4; integration notes, section Hand-off views).
+- The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). The views check of every database now compares each functional arc at SS, TT and FF with the router's timing, with that derate, and fails beyond 1 ps; the worst difference was 0.85 ps, so a wider spread in a later layout will fail it (design review, row F4; integration notes, section Hand-off views). The shift views' arcs are not compared.
 - In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
-- The derivative's static drop on VSS, 19.5 mV, is 2.79% of the 0.70 V supply and within the 3% limit, but 3.1% of the 0.63 V of the setup corner, where the released block stays within 3%.
+- The derivative's static drop on VSS is 19.5 mV. It passes its locked limit, which the sign-off takes as 3% of the 0.70 V supply (2.79%). Read as 3% of the 0.63 V of the setup corner (18.9 mV, the reading that the speed grade's limit follows), it is a miss of 0.6 mV (3.1%). The released block (18.3 mV) stays within 18.9 mV.
 - The kept-entry writers raised the starting utilization of the released block at its frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%. The released design has 40,514 synthesized cells against the planned 50,000.
 - The pipeline protocol model covers the kept-entry writers at two banks of one set each, with one lookup and three allocations alongside the beats, or three lookups with no beats. Cases that need more of both, and the rate figures, are left to the testbench.
 - The order of two kept entries of one set depends, in one case, on when an entry is handed on, which the ports do not show. The bench then accepts either order (test plan, Known limits).
 - The sign-off takes twelve bench runs at most, so the replay run is a part of `+test=fence` and the kept-order runs a part of `+test=backinv`.
 - Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants). Seventeen mutants of the two draws are killed by a time-out alone. The time-out messages now name what the run waited for, but for the derivative's entry 36 the bench can say how many kept entries are stuck, not which (test plan, Kills by time-out).
 - Sign-off's DRC checks a sample of the die's windows in each run (74 of 368 in the released outline).
+- Speed grade: the locked bench's `reset_clk` run reads ERROR too early for a short `rst_n` pulse (design review, row H2), so its run, coverage and mutants stay pending and were not measured at 833 ps. The released configuration's coverage and mutants, at 1.0 GHz on the same RTL, pass in CI.
+- A `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface (design review, row H3). It concerns the released RTL at every clock and is open; no bench run reaches it.
+- The synchronizers' time constants come from scratch transistor-level runs, which no check repeats. The speed grade's die area goal is not locked yet, and its layout was not rebuilt in a clean clone.
 
 ## Using the project
 
@@ -120,6 +159,7 @@ Nothing is on the pending list. No bench run and no protocol model found a fault
 | `make signoff` | Rebuild the three databases from a clean checkout to GDS, the ECO included, run the own checks on each layout, build and check the three hand-off sets and run the three sign-offs at the release bars |
 | `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
 | `make handoff`, `make eco-handoff`, `make d48-handoff` | The hand-off views of the signed-off, the ECO and the derivative's database, functional and shift mode |
+| `make 1g2-TARGET`, `make 1g2-pass`, `make eco-retime` | Any target for the 1.2 GHz speed grade, in `build/1g2` on the updated kit; its layout with the own checks and one sign-off run; the ECO database timed against the speed grade's constraints |
 | `make d48-TARGET`, `make d48-signoff`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its release part alone with its sign-off at the release bars; its layout with the own checks and one sign-off run at the working bars |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
