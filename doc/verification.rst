@@ -582,3 +582,12 @@ Known limits of the bench:
 - The branches of ``sdh_migrate_in`` that guard against a pointer past the last entry (lines 440 and
   441) and the default branch of the kept writer's state machine in ``sdh_bank`` (lines 203 and 204)
   are never taken, so line coverage stays at 99.8% and branch coverage at 99.3%.
+- The ``reset_clk`` run reads ERROR as soon as ``rst_n`` rises and expects ERROR.migration_aborted,
+  which reaches the ``hclk`` side only at the third ``hclk`` edge after ``rst_n`` falls (*Chitose-SDH
+  interface*, section Resets). A ``rst_n`` pulse with no ``hclk`` edge in it then fails the run. At
+  the released 1.0 GHz the default seed passes and seeds 13, 16, 24, 26, 40 and 51 fail; at the speed
+  grade's 833 ps the default seed fails, so the speed grade's ``reset_clk``, coverage and mutants are
+  on the pending list (design review, row H2). The bench is locked and stays as it is.
+- No run puts ``rst_n`` within about 28 ns of a START_IN write, where the design reports
+  ERROR.cmd_dropped in place of migration_aborted (design review, row H3). The ``reset_clk`` run waits
+  at least 40 cycles.
