@@ -158,7 +158,7 @@ floorplan, chains (1,406 or 1,407 flops on chains 0 to 6, 99 on chain 7) and the
 scan flush of all eight chains, four-state runs of RTL, synthesized and routed netlists, SLVT share
 (11.2% of 42,978 synthesized, 6.9% of 59,148 routed), no banned cell in either netlist, and the
 hand-off set with its views check (pin spans, every arc within 1 ps of the router, worst 0.59 ps at
-SS) and its six bad cases.
+SS, 0.80 ps at TT and 0.31 ps at FF) and its six bad cases.
 
 .. code-block:: text
 

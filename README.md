@@ -121,7 +121,7 @@ record *Speed grade chitose_sdh-1g2, first pass*, unless the last column names a
 | Mutants and coverage | as released | not measured at 833 ps (pending) | sign-off, mutants and coverage |
 | Starting utilization, 3:2 | 53% | 53.0%, core 1.496:1 | floorplan stage |
 | Die area | goal to be locked | 35,851 um2 (230.526 x 155.520 um) | sign-off, size |
-| Hand-off set | views check | passes: every arc within 1 ps of the router (worst 0.59 ps), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` |
+| Hand-off set | views check | passes: every arc within 1 ps of the router (worst 0.80 ps, TT), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` |
 | Cells | | 42,978 synthesized, 59,148 routed | synthesis, layout summary |
 
 ![Speed grade, routed](doc/images/chitose_sdh_1g2_routed.png)
