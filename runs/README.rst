@@ -343,3 +343,14 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 59,148 cells, 6.9% SLVT, VSS 13.5 mV; reset_clk, coverage and mutants pending
      - *Speed grade chitose_sdh-1g2, first pass*
+   * - Release 1.2 databases after the speed grade's changes: ``make signoff`` from a clean clone of
+       608b6de (three configurations under ``--release``, SIGNOFF PASS each)
+     - GDS of the three layouts, three whole sign-offs, own checks, three hand-off sets with the arc
+       and pin-span checks
+     - +50.4, +41.8 and +44.4
+     - 0
+     - +12.5, +12.7 and +12.0
+     - 0
+     - 0
+     - the three final DEFs byte-identical to their records, 78 minutes
+     - *Speed grade chitose_sdh-1g2, first pass*

@@ -197,3 +197,15 @@ SS, 0.80 ps at TT and 0.31 ps at FF) and its six bad cases.
 
 Not run in this pass: a clean-clone rebuild of the speed grade, the protocol models, and the release
 bars (the speed grade has no die area goal yet and is not released).
+
+Released databases after this pass
+----------------------------------
+
+The constraints, the flow's grid, scan swap, placement and final report stages, the synthesis
+script and the hand-off target all changed in this pass, with the speed grade's changes behind its
+settings. ``make signoff`` from a clean clone of 608b6de, with an empty ``build/`` beside the lock,
+rebuilt the three released databases byte-identical (final DEFs ``82bd7541…``, ``dd232418…``,
+``893a5fc3…``), ran their own checks and their hand-off sets with the new arc and pin-span checks,
+and gave SIGNOFF PASS under ``--release`` for ``chitose_sdh``, ``chitose_sdh-eco`` and
+``chitose_sdh-d48``, in 78 minutes. The pending rows of the speed grade did not touch them. The
+commits after 608b6de change documents, records and the tools notes only.

@@ -12,7 +12,7 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze).
+**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze). After the speed grade's changes to the constraints and the flow, `make signoff` from a clean clone of 608b6de again rebuilt the three released DEFs byte-identical and gave SIGNOFF PASS under `--release` for all three (run record *Speed grade chitose_sdh-1g2, first pass*).
 
 ## Targets
 
