@@ -5,6 +5,15 @@ import re
 import sys
 
 
+def pin_arcs(text, pin, source):
+    """Return where pin's group starts in text, and its timing() groups as matches from there."""
+    start = text.find(f'\n    pin("{pin}") {{\n')
+    end = text.find("\n    }\n", start)
+    if start < 0 or end < 0:
+        sys.exit(f"no pin {pin} in {source}")
+    return start, list(re.finditer(r"\n      timing\(\) \{\n.*?\n      \}(?=\n)", text[start:end + 1], re.S))
+
+
 def main():
     if len(sys.argv) not in (3, 6):
         sys.exit("usage: dropped_arc.py LIBERTY BAD_LIBERTY [PIN RELATED_PIN TIMING_TYPE]")
@@ -13,14 +22,9 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    # find the pin
-    start = text.find(f'\n    pin("{pin}") {{\n')
-    end = text.find("\n    }\n", start)
-    if start < 0 or end < 0:
-        sys.exit(f"no pin {pin} in {source}")
-
     # remove the one arc of that type to that pin
-    arcs = [arc for arc in re.finditer(r"\n      timing\(\) \{\n.*?\n      \}(?=\n)", text[start:end + 1], re.S)
+    start, arcs = pin_arcs(text, pin, source)
+    arcs = [arc for arc in arcs
             if f'related_pin : "{related}";' in arc.group(0) and f"timing_type : {kind};" in arc.group(0)]
     if len(arcs) != 1:
         sys.exit(f"{pin} has {len(arcs)} {related} {kind} arcs in {source}")

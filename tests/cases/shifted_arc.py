@@ -4,6 +4,8 @@
 import re
 import sys
 
+from dropped_arc import pin_arcs
+
 
 def main():
     if len(sys.argv) not in (3, 4, 5):
@@ -14,14 +16,9 @@ def main():
     with open(source) as handle:
         text = handle.read()
 
-    # find the pin
-    start = text.find(f'\n    pin("{pin}") {{\n')
-    end = text.find("\n    }\n", start)
-    if start < 0 or end < 0:
-        sys.exit(f"no pin {pin} in {source}")
-
     # take its late clock-to-output arc, the one without an sdf_cond
-    arcs = [arc for arc in re.finditer(r"\n      timing\(\) \{\n.*?\n      \}(?=\n)", text[start:end + 1], re.S)
+    start, arcs = pin_arcs(text, pin, source)
+    arcs = [arc for arc in arcs
             if "timing_type : rising_edge;" in arc.group(0) and "sdf_cond" not in arc.group(0)]
     if len(arcs) != 1:
         sys.exit(f"{pin} has {len(arcs)} late rising_edge arcs in {source}")
