@@ -354,3 +354,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - the three final DEFs byte-identical to their records, 78 minutes
      - *Speed grade chitose_sdh-1g2, first pass*
+   * - Views check of the four databases: every functional arc against the router's timing, pin
+       spans against the notes
+     - hand-off views
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - worst arc difference 0.85 ps (ECO and d48, TT) against the 1 ps tolerance
+     - *Speed grade chitose_sdh-1g2, first pass*

@@ -198,6 +198,25 @@ SS, 0.80 ps at TT and 0.31 ps at FF) and its six bad cases.
 Not run in this pass: a clean-clone rebuild of the speed grade, the protocol models, and the release
 bars (the speed grade has no die area goal yet and is not released).
 
+Views check on the four databases
+---------------------------------
+
+The views check now compares every functional arc at SS, TT and FF with the router's timing of its
+database, with the chip's cell derate on clock-to-output, and fails beyond 1 ps. Its first runs on
+the four databases, in a scratch build of each hand-off set before the speed grade's last layout,
+gave these worst differences (ps); the recorded speed grade layout read -0.59, +0.80 and +0.31:
+
+.. code-block:: text
+
+   database     ss                           tt                          ff
+   signed-off   -0.53 mo_valid min fall      +0.84 fn_throttle max rise  +0.27 mo_data[113] max fall
+   ECO          -0.54 mo_valid min fall      +0.85 fn_throttle max rise  +0.28 mo_data[113] max fall
+   d48          +0.68 lk_req_ready max fall  +0.85 lk_req_ready max fall +0.32 lk_req_ready max fall
+   1g2          -0.56 lk_rsp_core_mask[3]    +0.79 lk_rsp_valid max fall +0.29 lk_rsp_core_mask[9]
+
+Without the derate the SS view misses by up to 36.65 ps (``fn_throttle``), and a copy of the SS
+view with ``fn_throttle`` 20 ps late fails at +21.18 ps. The margin under the tolerance is 0.15 ps.
+
 Released databases after this pass
 ----------------------------------
 
