@@ -204,17 +204,25 @@ if {"sdc_reread" in $views} {
   stage_note "$sdc_file times as the constraints that it was flattened from: [join [split $found \n] {, }]"
 }
 
-# Router figures for the functional arcs. Each port's budget is set to 0
+# Router figures for the arcs of the mode. Each port's budget is set to 0
 # against one clock at a time, so that every figure counts from that clock's
 # edge at the port, and only paths launched and captured by that clock are
 # kept, because a crossing would move the launch edge. An input's figures are
 # those of the model's arcs: data arrival less the capture clock's latency
-# plus the register's check, with no clock uncertainty.
+# plus the register's check, with no clock uncertainty. They are the worst of
+# the paths that the clock captures, so that a worse path into another
+# clock or into an output does not hide them. A path from an input to an
+# output is a combinational arc of the model, whose figure is the path's
+# delay; its row names the input in place of a clock.
 if {"reference" in $views} {
   set reference_file $work_dir/reference_$corner.tsv
+  if {$mode ne "func"} {
+    set reference_file $work_dir/reference_${mode}_$corner.tsv
+  }
   set output [open $reference_file w]
-  puts $output "# router figures of $design_top at corner $corner, from $source_db and $sdc_file"
+  puts $output "# router figures of $design_top at corner $corner in mode $mode, from $source_db and $sdc_file"
   puts $output "corner\t$corner"
+  puts $output "mode\t$mode"
   puts $output [join {port clock figure rise fall load} \t]
   set clock_ports [lmap clock [all_clocks] { get_full_name [get_property $clock sources] }]
   set inputs {}
@@ -227,6 +235,11 @@ if {"reference" in $views} {
   set rows 0
 
   # setup and hold of each input
+  # The outputs' budgets are taken off first, so that no output ends the
+  # paths that a clock captures.
+  foreach clock [all_clocks] {
+    unset_output_delay -clock $clock $outputs
+  }
   foreach clock [all_clocks] {
     set clock_name [get_full_name $clock]
     set_input_delay 0 -clock $clock $inputs
@@ -235,8 +248,8 @@ if {"reference" in $views} {
         set values {}
         foreach transition {rise fall} {
           set value -
-          foreach end [find_timing_paths -${transition}_from $port -path_delay $delay -group_path_count 1 \
-                         -endpoint_path_count 1] {
+          foreach end [find_timing_paths -${transition}_from $port -to $clock -path_delay $delay \
+                         -group_path_count 5 -endpoint_path_count 1] {
             if {![$end is_check] || [get_full_name [get_property $end endpoint_clock]] ne $clock_name
                 || [get_full_name [get_property $end startpoint_clock]] ne $clock_name} {
               continue
@@ -244,7 +257,12 @@ if {"reference" in $views} {
             set arrival [sta::time_sta_ui [$end data_arrival_time]]
             set latency [sta::time_sta_ui [$end target_clk_delay]]
             set margin [sta::time_sta_ui [$end margin]]
-            set value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
+            set figure_value [expr {$delay eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin}]
+            if {$value eq "-" || $figure_value > $value} {
+              set value $figure_value
+            }
+          }
+          if {$value ne "-"} {
             set value [format %.3f $value]
           }
           lappend values $value
@@ -258,6 +276,11 @@ if {"reference" in $views} {
   }
 
   # clock-to-output of each output at the constrained load
+  # The inputs' budgets are taken off first, so that only registers launch
+  # the paths to an output.
+  foreach clock [all_clocks] {
+    unset_input_delay -clock $clock $inputs
+  }
   foreach clock [all_clocks] {
     set clock_name [get_full_name $clock]
     set_output_delay 0 -clock $clock $outputs
@@ -280,6 +303,41 @@ if {"reference" in $views} {
         }
       }
     }
+  }
+
+  # delay of each path from an input to an output, both ports against the
+  # last clock at 0
+  set_input_delay 0 -clock $clock $inputs
+  set combinational {}
+  foreach delay {max min} {
+    foreach transition {rise fall} {
+      foreach end [find_timing_paths -from $inputs -${transition}_to $outputs -path_delay $delay \
+                     -group_path_count 100000 -endpoint_path_count [llength $inputs] -unique_paths_to_endpoint] {
+        set key [list [get_full_name [get_property $end endpoint]] [get_full_name [get_property $end startpoint]] \
+                   $delay]
+        set arrival [sta::time_sta_ui [$end data_arrival_time]]
+        if {![dict exists $combinational $key $transition]
+            || ($delay eq "max" ? $arrival > [dict get $combinational $key $transition]
+                                : $arrival < [dict get $combinational $key $transition])} {
+          dict set combinational $key $transition $arrival
+        }
+      }
+    }
+  }
+  dict for {key figures} $combinational {
+    lassign $key port related delay
+    set values {}
+    foreach transition {rise fall} {
+      if {[dict exists $figures $transition]} {
+        lappend values [format %.3f [dict get $figures $transition]]
+      } else {
+        lappend values -
+      }
+    }
+    set load [expr {[sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $port] $delay]]
+                    + [sta::capacitance_sta_ui [sta::port_ext_wire_cap [get_ports $port] $delay]]}]
+    puts $output [join [list $port $related $delay {*}$values [format %.4f $load]] \t]
+    incr rows
   }
   close $output
   if {$rows == 0} {

@@ -412,11 +412,11 @@ def compare_spans(label, column, spans, lef):
 
 
 # Arcs compared with the router's figures, and the figure that each stands
-# for: setup and hold as they are, clock-to-output after the chip's cell
-# derate. The clock pins' own arcs (period, pulse width, tree paths) have no
-# router figure here.
+# for: setup and hold as they are, clock-to-output and input-to-output after
+# the chip's cell derate. The clock pins' own arcs (period, pulse width, tree
+# paths) have no router figure here.
 ROUTER_FIGURES = {"setup_rising": ("setup", "constraint"), "hold_rising": ("hold", "constraint"),
-                  "rising_edge": (None, "cell")}
+                  "rising_edge": (None, "cell"), "combinational": (None, "cell")}
 CLOCK_PIN_ARCS = {"minimum_period", "min_pulse_width", "max_clock_tree_path", "min_clock_tree_path"}
 DERATE = re.compile(r"cell delay derate of ([0-9.]+) late and ([0-9.]+) early")
 
@@ -437,14 +437,17 @@ def noted_derate(path):
 
 
 def router_figures(path):
-    """Return the corner and {(port, clock, figure): {transition: value}, load} of a table of router figures."""
-    corner, figures, header = None, {}, None
+    """Return the corner, the mode and {(port, clock, figure): ({transition: value}, load)} of a table of router
+    figures."""
+    corner, mode, figures, header = None, None, {}, None
     for number, line in enumerate(read_text(path).splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         cells = line.split("\t")
         if cells[0] == "corner" and len(cells) == 2:
             corner = cells[1]
+        elif cells[0] == "mode" and len(cells) == 2:
+            mode = cells[1]
         elif header is None:
             header = cells
             if header != ["port", "clock", "figure", "rise", "fall", "load"]:
@@ -455,9 +458,9 @@ def router_figures(path):
             port, clock, figure, rise, fall, load = cells
             values = {edge: float(value) for edge, value in (("rise", rise), ("fall", fall)) if value != "-"}
             figures[(port, clock, figure)] = (values, None if load == "-" else float(load))
-    if corner is None or not figures:
-        raise ViewError(f"{path}: no corner or no figures")
-    return corner, figures
+    if corner is None or mode is None or not figures:
+        raise ViewError(f"{path}: no corner, no mode or no figures")
+    return corner, mode, figures
 
 
 def table_value(table, templates, point, where):
@@ -498,7 +501,7 @@ def table_value(table, templates, point, where):
 
 
 def compare_with_router(label, view, corner, figures, derate, tolerance):
-    """Return (passed, count, worst, where) for every arc of a functional view against the router's figures."""
+    """Return (passed, count, worst, where) for every arc of a view against the router's figures of its mode."""
     late, early = derate
     faults, compared, skipped, worst, where = [], 0, 0, 0.0, ""
     seen = set()
@@ -561,7 +564,7 @@ def compare_with_router(label, view, corner, figures, derate, tolerance):
     passed = not faults and compared > 0
     if passed:
         print(f"PASS {label}: {compared} arc tables within {tolerance} ps of the router at {corner}, clock-to-output "
-              f"derated by {late} late and {early} early, worst {worst:+.2f} ps at {where} ({skipped} clock pin arcs "
+              f"and input-to-output derated by {late} late and {early} early, worst {worst:+.2f} ps at {where} ({skipped} clock pin arcs "
               f"not compared)")
     return passed, compared, worst, where
 
@@ -572,8 +575,9 @@ def main():
                                                  "the edges as the integration notes give, that the timing models "
                                                  "have the reset arcs that the notes list, that the shift models "
                                                  "have the scan arcs that they list and that the functional models "
-                                                 "have none, and that every functional arc, with the cell derate "
-                                                 "that the notes ask of the chip, agrees with the router's figures.")
+                                                 "have none, and that every arc of both modes, with the cell "
+                                                 "derate that the notes ask of the chip, agrees with the router's "
+                                                 "figures.")
     parser.add_argument("--top", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--verilog", required=True)
@@ -583,6 +587,8 @@ def main():
                                                        "and of pin spans")
     parser.add_argument("--arc-reference", nargs="+", required=True,
                         help="router figures of the functional arcs, one table a corner")
+    parser.add_argument("--shift-arc-reference", nargs="+", required=True,
+                        help="router figures of the shift arcs, one table a corner")
     parser.add_argument("--pin-span-column", required=True,
                         help="column of the notes' pin span table that belongs to this database")
     args = parser.parse_args()
@@ -598,13 +604,17 @@ def main():
             for path in paths:
                 print(f"-- reading {path}")
                 target[path] = liberty_pins(path, args.top)
-        references = {}
-        for path in args.arc_reference:
-            print(f"-- reading {path}")
-            corner, figures = router_figures(path)
-            if corner in references:
-                raise ViewError(f"{path}: a second table of router figures at {corner}")
-            references[corner] = (path, figures)
+        # each mode's tables, by corner; a table of the other mode fails
+        references = {"func": {}, "shift": {}}
+        for paths, mode in ((args.arc_reference, "func"), (args.shift_arc_reference, "shift")):
+            for path in paths:
+                print(f"-- reading {path}")
+                corner, found, figures = router_figures(path)
+                if found != mode:
+                    raise ViewError(f"{path}: router figures of mode {found}, given as {mode}")
+                if corner in references[mode]:
+                    raise ViewError(f"{path}: a second table of {mode} router figures at {corner}")
+                references[mode][corner] = (path, figures)
         print(f"-- reading {args.notes}")
         reset_arcs = noted_arcs(args.notes, RESET_TABLE)
         scan_arcs = noted_arcs(args.notes, SCAN_TABLE)
@@ -647,33 +657,36 @@ def main():
     for path, view in shift_models.items():
         passed &= compare_arcs(f"Liberty {path}", "scan arcs", scan_arcs, view.arcs, listed=False)
 
-    # Every functional view is held to the router's figures of its own
-    # corner, which the library name gives.
-    worst, where, compared = 0.0, "", 0
-    matched = set()
-    for path, view in models.items():
-        corner = view.name[len(args.top) + 1:] if view.name.startswith(f"{args.top}_") else ""
-        if corner not in references:
-            print(f"FAIL Liberty {path}: no router figures for its corner '{corner}' (library {view.name})")
+    # Every view is held to the router's figures of its own mode and
+    # corner, which the library name gives: TOP_CORNER in functional mode,
+    # TOP_shift_CORNER in shift mode.
+    for mode, views, prefix in (("func", models, f"{args.top}_"), ("shift", shift_models, f"{args.top}_shift_")):
+        worst, where, compared = 0.0, "", 0
+        matched = set()
+        for path, view in views.items():
+            corner = view.name[len(prefix):] if view.name.startswith(prefix) else ""
+            if corner not in references[mode]:
+                print(f"FAIL Liberty {path}: no {mode} router figures for its corner '{corner}' (library {view.name})")
+                passed = False
+                continue
+            matched.add(corner)
+            reference_path, figures = references[mode][corner]
+            try:
+                agreed, count, difference, place = compare_with_router(
+                    f"Liberty {path} against {reference_path}", view, corner, figures, derate, ARC_TOLERANCE_PS)
+            except (ViewError, ValueError, IndexError, ZeroDivisionError) as error:
+                print(f"FAIL Liberty {path}: {error}")
+                agreed, count, difference, place = False, 0, 0.0, ""
+            passed &= agreed
+            compared += count
+            if abs(difference) > abs(worst):
+                worst, where = difference, f"{corner} {place}"
+        for corner in sorted(set(references[mode]) - matched):
+            print(f"FAIL views: {mode} router figures at {corner} ({references[mode][corner][0]}) but no {mode} view "
+                  f"of that corner")
             passed = False
-            continue
-        matched.add(corner)
-        reference_path, figures = references[corner]
-        try:
-            agreed, count, difference, place = compare_with_router(
-                f"Liberty {path} against {reference_path}", view, corner, figures, derate, ARC_TOLERANCE_PS)
-        except (ViewError, ValueError, IndexError, ZeroDivisionError) as error:
-            print(f"FAIL Liberty {path}: {error}")
-            agreed, count, difference, place = False, 0, 0.0, ""
-        passed &= agreed
-        compared += count
-        if abs(difference) > abs(worst):
-            worst, where = difference, f"{corner} {place}"
-    for corner in sorted(set(references) - matched):
-        print(f"FAIL views: router figures at {corner} ({references[corner][0]}) but no functional view of that corner")
-        passed = False
-    print(f"-- arcs against the router: {compared} tables, worst difference {worst:+.2f} ps at {where or 'none'}, "
-          f"tolerance {ARC_TOLERANCE_PS} ps")
+        print(f"-- {mode} arcs against the router: {compared} tables, worst difference {worst:+.2f} ps at "
+              f"{where or 'none'}, tolerance {ARC_TOLERANCE_PS} ps")
     print(f"check_views: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 
