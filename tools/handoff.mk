@@ -23,6 +23,7 @@ HANDOFF_SDCS      = $(foreach mode,func shift,$(HANDOFF_DIR)/$(TOP)_$(mode).sdc)
 HANDOFF_VIEWS     = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef \
                     $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS)
 HANDOFF_REFERENCES = $(foreach corner,ss tt ff,$(HANDOFF_WORK)/reference_$(corner).tsv)
+HANDOFF_SHIFT_REFERENCES = $(foreach corner,ss tt ff,$(HANDOFF_WORK)/reference_shift_$(corner).tsv)
 
 # column of the notes' pin span table that this database's LEF must match;
 # the ECO keeps the released pins
@@ -30,6 +31,7 @@ HANDOFF_PIN_SPAN_COLUMN ?= $(if $(VARIANT),$(TOP)-$(VARIANT),Released block)
 
 HANDOFF_CHECK     = python3 scripts/check_views.py --top $(TOP) --verilog $(HANDOFF_DIR)/$(TOP).v \
                     --notes doc/integration.rst --arc-reference $(HANDOFF_REFERENCES) \
+                    --shift-arc-reference $(HANDOFF_SHIFT_REFERENCES) \
                     --pin-span-column '$(HANDOFF_PIN_SPAN_COLUMN)'
 
 .PHONY: handoff check-views check-views-cases
@@ -101,13 +103,17 @@ $(HANDOFF_DIR)/$(TOP)_%.lib $(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_MODEL_SDC) $
 $(HANDOFF_SHIFT_LIBS): $(HANDOFF_DIR)/$(TOP)_shift_%.lib: $(HANDOFF_SHIFT_SDC) $(HANDOFF_FLOW)
 	$(call handoff_session,timing_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_SDC=$(HANDOFF_SHIFT_SDC) HANDOFF_VIEWS=liberty,$@)
 
-# The router's figures for the functional arcs, from the functional model
+# The router's figures for the arcs of each mode, from the mode's model
 # constraints without the reset exceptions, which only stand in for the
 # exceptions that the model writer leaves out.
-HANDOFF_REFERENCE_SDC = $(HANDOFF_WORK)/model/func/$(HANDOFF_SOURCE_SDC_func)
+HANDOFF_REFERENCE_SDC       = $(HANDOFF_WORK)/model/func/$(HANDOFF_SOURCE_SDC_func)
+HANDOFF_SHIFT_REFERENCE_SETTINGS = HANDOFF_SDC=$(HANDOFF_WORK)/model/shift/$(HANDOFF_SOURCE_SDC_shift) HANDOFF_VIEWS=reference
 
 $(HANDOFF_REFERENCES): $(HANDOFF_WORK)/reference_%.tsv: $(HANDOFF_MODEL_SDC) $(HANDOFF_FLOW)
 	$(call handoff_session,reference_$*,HANDOFF_CORNER=$* HANDOFF_SDC=$(HANDOFF_REFERENCE_SDC) HANDOFF_VIEWS=reference,$@)
+
+$(HANDOFF_SHIFT_REFERENCES): $(HANDOFF_WORK)/reference_shift_%.tsv: $(HANDOFF_SHIFT_SDC) $(HANDOFF_FLOW)
+	$(call handoff_session,reference_shift_$*,HANDOFF_CORNER=$* HANDOFF_MODE=shift $(HANDOFF_SHIFT_REFERENCE_SETTINGS),$@)
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v &: $(HANDOFF_FLOW)
 	$(call handoff_session,abstract,HANDOFF_CORNER=ss HANDOFF_SDC=$(HANDOFF_SOURCE_SDC_func) HANDOFF_VIEWS="lef verilog",$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v)
@@ -128,7 +134,7 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_ODB)
 	@echo "handoff gds: PASS, copied $(HANDOFF_GDS)"
 
 check-views: SHELL := /bin/bash
-check-views: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES)
+check-views: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SHIFT_REFERENCES)
 	@mkdir -p $(HANDOFF_WORK)
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) 2>&1 \
 	   | tee $(HANDOFF_WORK)/check_views.log; \
@@ -137,11 +143,13 @@ check-views: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES)
 # The check must fail on an abstract that has lost a pin, on a timing model
 # whose rst_n has an arc that the integration notes do not list, on a shift
 # model that has lost the setup arc of scan_en to clk, on a shift model given
-# as a functional one, on an SS model whose fn_throttle reads 20 ps late, and
-# on notes whose first lk_ pin stands 0.01 um off this database's LEF. That
-# last case gives the check a second --notes, which stands over the first.
+# as a functional one, on an SS model whose fn_throttle reads 20 ps late, on
+# an SS shift model whose scan_en to scan_out[2] arc reads 20 ps late, on
+# functional router figures given as the shift ones, and on notes whose first
+# lk_ pin stands 0.01 um off this database's LEF. That last case gives the
+# check a second --notes, which stands over the first.
 check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
-                   $(HANDOFF_REFERENCES)
+                   $(HANDOFF_REFERENCES) $(HANDOFF_SHIFT_REFERENCES)
 	@mkdir -p $(HANDOFF_WORK)/cases
 	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/cases/dropped_pin.lef 'lk_req_addr[7]'
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
@@ -179,6 +187,23 @@ check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_L
 	      $(HANDOFF_WORK)/cases/shifted_arc.log; then \
 	   echo "check-views-cases: PASS, the late fn_throttle arc fails the check (exit $$rc)"; \
 	 else echo "check-views-cases: FAIL, the late fn_throttle arc was not caught (exit $$rc)"; exit 1; fi
+	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_WORK)/cases/shifted_scan_arc.lib \
+	   'scan_out[2]' 20 combinational
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty \
+	   $(HANDOFF_WORK)/cases/shifted_scan_arc.lib $(filter-out %_ss.lib,$(HANDOFF_SHIFT_LIBS)) \
+	   > $(HANDOFF_WORK)/cases/shifted_scan_arc.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/shifted_scan_arc.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: scan_out\[2\] scan_en max rise is .* derated by 1.05, the router has" \
+	      $(HANDOFF_WORK)/cases/shifted_scan_arc.log; then \
+	   echo "check-views-cases: PASS, the late scan_en to scan_out[2] arc fails the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, the late scan_en to scan_out[2] arc was not caught (exit $$rc)"; exit 1; fi
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
+	   --shift-arc-reference $(HANDOFF_REFERENCES) > $(HANDOFF_WORK)/cases/functional_reference.log 2>&1; \
+	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/functional_reference.log; \
+	 if [ $$rc -ne 0 ] && grep -q "^FAIL views: .*reference_ss.tsv: router figures of mode func, given as shift" \
+	      $(HANDOFF_WORK)/cases/functional_reference.log; then \
+	   echo "check-views-cases: PASS, functional router figures given as shift ones fail the check (exit $$rc)"; \
+	 else echo "check-views-cases: FAIL, functional router figures given as shift ones were not caught (exit $$rc)"; exit 1; fi
 	@python3 tests/cases/moved_span.py doc/integration.rst $(HANDOFF_WORK)/cases/moved_span.rst '$(HANDOFF_PIN_SPAN_COLUMN)'
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
 	   --notes $(HANDOFF_WORK)/cases/moved_span.rst > $(HANDOFF_WORK)/cases/moved_span.log 2>&1; \
