@@ -468,8 +468,10 @@ of all three were compared with the router's timing of each database.
      - medium
      - The views are left as written. The integration notes require a cell delay derate of 1.05 and
        0.95 on the block's Liberty cell, with which the arcs agree with the router's timing to 1 ps.
-     - a comparison of view arcs with the router's timing of each database at SS and FF, made once
-       and not part of any check
+     - ``make check-views`` on each database: every arc of the functional and shift views at SS, TT
+       and FF against the router's timing of its mode, within 1 ps with the derate (worst 0.85 ps);
+       ``make check-views-cases`` (``fn_throttle`` 20 ps late in a functional view, ``scan_en`` to
+       ``scan_out[2]`` 20 ps late in a shift view, functional figures given as shift ones, all fail)
    * - F5
      - A mutant that hangs the design is caught by a wait's time-out, but the message named only
        the wait ("timed out waiting for phase 3"), so a hang could not be diagnosed from the log. In

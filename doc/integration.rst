@@ -425,10 +425,11 @@ every ``scan_out`` through the output gates.
      - port to port through the output gate
      - ``combinational`` from ``scan_en``
 
-The setup and hold arcs of the shift views agree with the router's shift timing of each database
-to 0.1 ps at SS and FF. Like every Liberty view, the shift views leave the block's derates out of
-the arcs of ``scan_out``, which are therefore optimistic by up to 25 ps at SS and 14 ps at FF unless
-you derate the block as described under Hand-off views.
+Like every Liberty view, the shift views leave the block's derates out of the arcs of ``scan_out``,
+which are therefore optimistic by up to 25 ps at SS and 14 ps at FF unless you derate the block as
+described under Hand-off views. With that derate every arc of the shift views, the combinational
+arcs from ``scan_en`` among them, agrees with the router's shift timing of its database within 1 ps,
+which the views check holds at SS, TT and FF (see Hand-off views).
 
 Keep ``scan_en`` and the scan ports within the budgets of Ports by edge at the block's pins. The
 final shift reports give the block the slacks below at those budgets, on the flow's extraction. The
@@ -585,19 +586,24 @@ block's derates of 1.05 late and 0.95 early, but their clock-to-output and combi
 not. You must therefore give the block's cell a cell delay derate of 1.05 late and 0.95 early at the
 chip level (``set_timing_derate -cell_delay`` on its Liberty cell). Without it an output reads early
 for setup and late for hold, by 37 ps on ``fn_throttle`` in the signed-off SS view. With it, every
-setup, hold and clock-to-output arc agrees with the router's timing of its database within 1 ps,
-which each hand-off target checks on its own database.
+setup, hold, clock-to-output and input-to-output arc of both modes agrees with the router's timing
+of its database within 1 ps, which each hand-off target checks on its own database.
 
-For that check, a router session of its own at each corner times the database on its extracted
-parasitics, with the functional constraints less the port drive cell, the block's derates and
-propagated clocks, and each port's budget set to 0 against its clock. The check then reads every
-setup, hold and clock-to-output arc of the SS, TT and FF functional views at zero input transition
-and, for an output, at the port's 5 fF load plus the pin's own capacitance, with the derate above
-applied to the clock-to-output arcs. It fails if an arc differs from the router by more than that,
-or if an arc or a router figure is missing. On the four databases the largest difference was
-0.85 ps, on the late ``fn_throttle`` arc at TT of the ECO database, and it comes from reading the
-views' tables linearly between their load points. Without the derate the same comparison misses by
-up to 37 ps, and even the shortest clock-to-output arc (95 ps at FF) misses by 4.8 ps.
+For that check, a router session of its own at each corner and mode times the database on its
+extracted parasitics, with the mode's constraints less the port drive cell, the block's derates and
+propagated clocks, and each port's budget set to 0 against its clock. An input's setup and hold
+figures are those of the worst path that the clock captures in a register or clock gate, a
+clock-to-output figure is that of the worst path that a register of the clock launches, and a path
+from an input to an output (in shift mode, ``scan_en`` through the output gates to ``scan_out``)
+gives its delay. The check then reads every setup, hold, clock-to-output and combinational arc of
+the SS, TT and FF views of both modes at zero input transition and, for an output, at the port's
+5 fF load plus the pin's own capacitance, with the derate above applied to the clock-to-output and
+combinational arcs. It fails if an arc differs from the router by more than that, if an arc or a
+router figure is missing, or if a table of router figures belongs to the other mode. On the four
+databases the largest difference was 0.85 ps in both modes, at TT of the ECO database
+(``fn_throttle``) and of the derivative (``lk_req_ready``), and it comes from reading the views'
+tables linearly between their load points. Without the derate the same comparison misses by up to
+37 ps, and even the shortest clock-to-output arc (95 ps at FF) misses by 4.8 ps.
 
 No port arc passes through a macro, because every path between a port and a macro has a register on
 it. The macros reach the views through two figures of ``clk``: its minimum period, which counts the

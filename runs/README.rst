@@ -364,3 +364,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - worst arc difference 0.85 ps (ECO and d48, TT) against the 1 ps tolerance
      - *Speed grade chitose_sdh-1g2, first pass*
+   * - Views check of the four databases with the shift views held to the router's shift timing
+       (495ce00, 91dc239)
+     - hand-off views
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - worst shift arc difference 0.85 ps (ECO and d48, TT), -0.81 ps at SS (d48, ``scan_out[3]``)
+     - *Speed grade chitose_sdh-1g2, first pass*

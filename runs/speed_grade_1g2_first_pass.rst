@@ -217,6 +217,42 @@ gave these worst differences (ps); the recorded speed grade layout read -0.59, +
 Without the derate the SS view misses by up to 36.65 ps (``fn_throttle``), and a copy of the SS
 view with ``fn_throttle`` 20 ps late fails at +21.18 ps. The margin under the tolerance is 0.15 ps.
 
+Shift views against the router
+------------------------------
+
+The views check then took the shift views in as well (495ce00, 91dc239): a router session of its
+own at each corner times each database in shift mode, and every arc of the SS, TT and FF shift
+views is held to those figures within 1 ps, with the same derate. A first shift session found no
+setup figure of ``scan_en`` to ``clk``: the worst paths from ``scan_en`` that ``clk`` captured all
+ended at the ``scan_out`` ports, whose budgets the session had kept, and those are no register
+check. The sessions now take the outputs' budgets off while they time the inputs, take the inputs'
+budgets off while they time the outputs (a path from an input through the output gate had stood as
+``hclk``'s clock-to-output figure of ``scan_out[0]``), and time the paths from an input to an
+output on their own, which gives the 16 combinational arcs from ``scan_en`` to ``scan_out``. The
+functional figures of the speed grade came out unchanged, row for row. ``make check-views`` and
+``make check-views-cases`` on the four databases, rebuilt at 5692989 from an empty build folder
+(final DEFs as recorded), gave these worst shift differences (ps), over 2,644 tables a corner:
+
+.. code-block:: text
+
+   database     ss                          tt                           ff
+   signed-off   -0.55 scan_out[2] min rise  +0.84 fn_throttle max rise   +0.27 mo_data[113] max fall
+   ECO          -0.65 scan_out[3] min fall  +0.85 fn_throttle max rise   +0.28 mo_data[113] max fall
+   d48          -0.81 scan_out[3] min rise  +0.85 lk_req_ready max fall  +0.32 lk_req_ready max fall
+   1g2          -0.76 scan_out[2] min rise  +0.80 fn_throttle max fall   +0.31 fn_throttle max fall
+
+The functional differences were those of the table above for the three released databases, and
+-0.59, +0.80 and +0.31 for the speed grade's recorded layout. An SS
+shift view with the late ``scan_en`` to ``scan_out[2]`` arc 20 ps later fails the check:
+
+.. code-block:: text
+
+   FAIL Liberty build/handoff/work/signoff/cases/shifted_scan_arc.lib against build/handoff/work/signoff/reference_shift_ss.tsv: scan_out[2] scan_en max rise is 304.32 ps derated by 1.05, the router has 283.44 ps (+20.89 ps)
+
+and so does the check given the functional figures as the shift ones
+(``router figures of mode func, given as shift``). The check-views-cases target ran on the
+signed-off database, the derivative and the speed grade.
+
 Released databases after this pass
 ----------------------------------
 

@@ -121,7 +121,7 @@ record *Speed grade chitose_sdh-1g2, first pass*, unless the last column names a
 | Mutants and coverage | as released | not measured at 833 ps (pending) | sign-off, mutants and coverage |
 | Starting utilization, 3:2 | 53% | 53.0%, core 1.496:1 | floorplan stage |
 | Die area | goal to be locked | 35,851 um2 (230.526 x 155.520 um) | sign-off, size |
-| Hand-off set | views check | passes: every arc within 1 ps of the router (worst 0.80 ps, TT), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` |
+| Hand-off set | views check | passes: every arc of both modes within 1 ps of the router (worst 0.80 ps, TT, in both), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` at 91dc239 |
 | Cells | | 42,978 synthesized, 59,148 routed | synthesis, layout summary |
 
 ![Speed grade, routed](doc/images/chitose_sdh_1g2_routed.png)
@@ -135,7 +135,7 @@ derivative's part alone with no ECO.
 Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
 (design review, rows D1 to D8), so there is no functional ECO. These are known and left open:
 
-- The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). The views check of every database now compares each functional arc at SS, TT and FF with the router's timing, with that derate, and fails beyond 1 ps; the worst difference was 0.85 ps, so a wider spread in a later layout will fail it (design review, row F4; integration notes, section Hand-off views). The shift views' arcs are not compared.
+- The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). The views check of every database compares each arc of the functional and shift views at SS, TT and FF with the router's timing of its mode, with that derate, and fails beyond 1 ps; the worst difference was 0.85 ps in both modes, so a wider spread in a later layout will fail it (design review, row F4; integration notes, section Hand-off views).
 - In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
 - The derivative's static drop on VSS is 19.5 mV. It passes its locked limit, which the sign-off takes as 3% of the 0.70 V supply (2.79%). Read as 3% of the 0.63 V of the setup corner (18.9 mV, the reading that the speed grade's limit follows), it is a miss of 0.6 mV (3.1%). The released block (18.3 mV) stays within 18.9 mV.
 - The kept-entry writers raised the starting utilization of the released block at its frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%. The released design has 40,514 synthesized cells against the planned 50,000.
