@@ -277,6 +277,17 @@ proc reroute_instances {insts tag} {
   stage_note "routed again with no violations"
 }
 
+# A synchronizer stage is known by its name, which synthesis keeps
+# (kept_register_patterns).
+proc is_synchronizer_stage {name} {
+  foreach pattern $::kept_register_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc find_macros {master_name} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {

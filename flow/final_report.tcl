@@ -31,14 +31,11 @@ if {$synchronizer_master ne ""} {
     if {![string match DFFHQN* [[$inst getMaster] getName]]} {
       continue
     }
-    foreach pattern $kept_register_patterns {
-      if {[string match $pattern $name]} {
-        if {[[$inst getMaster] getName] ne $synchronizer_master} {
-          stage_fail "synchronizer stage $name is [[$inst getMaster] getName], not $synchronizer_master"
-        }
-        incr stages
-        break
+    if {[is_synchronizer_stage $name]} {
+      if {[[$inst getMaster] getName] ne $synchronizer_master} {
+        stage_fail "synchronizer stage $name is [[$inst getMaster] getName], not $synchronizer_master"
       }
+      incr stages
     }
   }
   if {$stages == 0} {

@@ -25,10 +25,8 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  foreach pattern $kept_register_patterns {
-    if {[string match $pattern [$inst getName]]} {
-      stage_fail "synchronizer stage [$inst getName] is a scan flop"
-    }
+  if {[is_synchronizer_stage [$inst getName]]} {
+    stage_fail "synchronizer stage [$inst getName] is a scan flop"
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {

@@ -36,12 +36,7 @@ foreach inst [$block getInsts] {
   if {![$master isSequential]} {
     continue
   }
-  set is_synchronizer 0
-  foreach pattern $kept_register_patterns {
-    if {[string match $pattern $name]} {
-      set is_synchronizer 1
-    }
-  }
+  set is_synchronizer [is_synchronizer_stage $name]
   if {[string match DFFASRHQN* $master_name]} {
     foreach pin {SETN RESETN} {
       if {[[$inst findITerm $pin] getNet] eq $reset_net} {
