@@ -148,66 +148,52 @@ check-views: $(HANDOFF_VIEWS) $(HANDOFF_REFERENCES) $(HANDOFF_SHIFT_REFERENCES)
 # functional router figures given as the shift ones, and on notes whose first
 # lk_ pin stands 0.01 um off this database's LEF. That last case gives the
 # check a second --notes, which stands over the first.
+# $(1) the bad input, $(2) the case, whose check log is $(2).log in the cases
+# folder and whose failure pattern is HANDOFF_CASE_$(2). Follows the check's
+# command on the same shell line.
+HANDOFF_CASES = $(HANDOFF_WORK)/cases
+HANDOFF_CASE_dropped_pin          = "^FAIL .*not in the LEF: lk_req_addr\[7\]"
+HANDOFF_CASE_reset_arc            = "^FAIL .*rst_n has arcs that the notes do not list: clk setup_rising$$"
+HANDOFF_CASE_dropped_arc          = "^FAIL .*scan_en lacks arcs that the notes list: clk setup_rising$$"
+HANDOFF_CASE_functional_scan_arc  = "^FAIL .*scan_en has arcs in functional mode: clk hold_rising, clk setup_rising"
+HANDOFF_CASE_shifted_arc          = "^FAIL .*: fn_throttle clk max rise is .* derated by 1.05, the router has"
+HANDOFF_CASE_shifted_scan_arc     = "^FAIL .*: scan_out\[2\] scan_en max rise is .* derated by 1.05, the router has"
+HANDOFF_CASE_functional_reference = "^FAIL views: .*reference_ss.tsv: router figures of mode func, given as shift"
+HANDOFF_CASE_moved_span           = "^FAIL .*: \`\`lk_\*\`\` spans .* the notes' column"
+
+define view_case
+rc=$$?; grep -E "^FAIL" $(HANDOFF_CASES)/$(2).log; \
+ if [ $$rc -ne 0 ] && grep -q $(HANDOFF_CASE_$(2)) $(HANDOFF_CASES)/$(2).log; then \
+   echo "check-views-cases: PASS, $(1) fails the check (exit $$rc)"; \
+ else echo "check-views-cases: FAIL, $(1) was not caught (exit $$rc)"; exit 1; fi
+endef
+
 check-views-cases: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_LIBS) $(HANDOFF_SHIFT_LIBS) \
                    $(HANDOFF_REFERENCES) $(HANDOFF_SHIFT_REFERENCES)
-	@mkdir -p $(HANDOFF_WORK)/cases
-	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_WORK)/cases/dropped_pin.lef 'lk_req_addr[7]'
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_WORK)/cases/dropped_pin.lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
-	   > $(HANDOFF_WORK)/cases/dropped_pin.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/dropped_pin.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*not in the LEF: lk_req_addr\[7\]" $(HANDOFF_WORK)/cases/dropped_pin.log; then \
-	   echo "check-views-cases: PASS, the dropped pin fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the dropped pin was not caught (exit $$rc)"; exit 1; fi
-	@python3 tests/cases/reset_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/cases/reset_arc.lib
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_WORK)/cases/reset_arc.lib \
-	   --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_WORK)/cases/reset_arc.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/reset_arc.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*rst_n has arcs that the notes do not list: clk setup_rising$$" $(HANDOFF_WORK)/cases/reset_arc.log; then \
-	   echo "check-views-cases: PASS, the extra rst_n arc fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the extra rst_n arc was not caught (exit $$rc)"; exit 1; fi
-	@python3 tests/cases/dropped_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_WORK)/cases/dropped_arc.lib
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_WORK)/cases/dropped_arc.lib \
-	   > $(HANDOFF_WORK)/cases/dropped_arc.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/dropped_arc.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*scan_en lacks arcs that the notes list: clk setup_rising$$" $(HANDOFF_WORK)/cases/dropped_arc.log; then \
-	   echo "check-views-cases: PASS, the dropped scan_en setup arc fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the dropped scan_en setup arc was not caught (exit $$rc)"; exit 1; fi
+	@mkdir -p $(HANDOFF_CASES)
+	@python3 tests/cases/dropped_pin.py $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_CASES)/dropped_pin.lef 'lk_req_addr[7]'
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_CASES)/dropped_pin.lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
+	   > $(HANDOFF_CASES)/dropped_pin.log 2>&1; $(call view_case,the dropped pin,dropped_pin)
+	@python3 tests/cases/reset_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_CASES)/reset_arc.lib
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_CASES)/reset_arc.lib \
+	   --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_CASES)/reset_arc.log 2>&1; $(call view_case,the extra rst_n arc,reset_arc)
+	@python3 tests/cases/dropped_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_CASES)/dropped_arc.lib
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_CASES)/dropped_arc.lib \
+	   > $(HANDOFF_CASES)/dropped_arc.log 2>&1; $(call view_case,the dropped scan_en setup arc,dropped_arc)
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_DIR)/$(TOP)_shift_ss.lib --shift-liberty $(HANDOFF_SHIFT_LIBS) \
-	   > $(HANDOFF_WORK)/cases/functional_scan_arc.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/functional_scan_arc.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*scan_en has arcs in functional mode: clk hold_rising, clk setup_rising" \
-	      $(HANDOFF_WORK)/cases/functional_scan_arc.log; then \
-	   echo "check-views-cases: PASS, scan arcs in a functional view fail the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, scan arcs in a functional view were not caught (exit $$rc)"; exit 1; fi
-	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_WORK)/cases/shifted_arc.lib fn_throttle 20
-	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_WORK)/cases/shifted_arc.lib \
-	   $(filter-out %_ss.lib,$(HANDOFF_LIBS)) --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_WORK)/cases/shifted_arc.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/shifted_arc.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: fn_throttle clk max rise is .* derated by 1.05, the router has" \
-	      $(HANDOFF_WORK)/cases/shifted_arc.log; then \
-	   echo "check-views-cases: PASS, the late fn_throttle arc fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the late fn_throttle arc was not caught (exit $$rc)"; exit 1; fi
-	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_WORK)/cases/shifted_scan_arc.lib \
+	   > $(HANDOFF_CASES)/functional_scan_arc.log 2>&1; $(call view_case,a shift view given as a functional one,functional_scan_arc)
+	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_ss.lib $(HANDOFF_CASES)/shifted_arc.lib fn_throttle 20
+	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_CASES)/shifted_arc.lib \
+	   $(filter-out %_ss.lib,$(HANDOFF_LIBS)) --shift-liberty $(HANDOFF_SHIFT_LIBS) > $(HANDOFF_CASES)/shifted_arc.log 2>&1; \
+	 $(call view_case,the late fn_throttle arc,shifted_arc)
+	@python3 tests/cases/shifted_arc.py $(HANDOFF_DIR)/$(TOP)_shift_ss.lib $(HANDOFF_CASES)/shifted_scan_arc.lib \
 	   'scan_out[2]' 20 combinational
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty \
-	   $(HANDOFF_WORK)/cases/shifted_scan_arc.lib $(filter-out %_ss.lib,$(HANDOFF_SHIFT_LIBS)) \
-	   > $(HANDOFF_WORK)/cases/shifted_scan_arc.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/shifted_scan_arc.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: scan_out\[2\] scan_en max rise is .* derated by 1.05, the router has" \
-	      $(HANDOFF_WORK)/cases/shifted_scan_arc.log; then \
-	   echo "check-views-cases: PASS, the late scan_en to scan_out[2] arc fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the late scan_en to scan_out[2] arc was not caught (exit $$rc)"; exit 1; fi
+	   $(HANDOFF_CASES)/shifted_scan_arc.lib $(filter-out %_ss.lib,$(HANDOFF_SHIFT_LIBS)) > $(HANDOFF_CASES)/shifted_scan_arc.log 2>&1; \
+	 $(call view_case,the late scan_en to scan_out[2] arc,shifted_scan_arc)
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
-	   --shift-arc-reference $(HANDOFF_REFERENCES) > $(HANDOFF_WORK)/cases/functional_reference.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/functional_reference.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL views: .*reference_ss.tsv: router figures of mode func, given as shift" \
-	      $(HANDOFF_WORK)/cases/functional_reference.log; then \
-	   echo "check-views-cases: PASS, functional router figures given as shift ones fail the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, functional router figures given as shift ones were not caught (exit $$rc)"; exit 1; fi
-	@python3 tests/cases/moved_span.py doc/integration.rst $(HANDOFF_WORK)/cases/moved_span.rst '$(HANDOFF_PIN_SPAN_COLUMN)'
+	   --shift-arc-reference $(HANDOFF_REFERENCES) > $(HANDOFF_CASES)/functional_reference.log 2>&1; \
+	 $(call view_case,functional router figures as the shift ones,functional_reference)
+	@python3 tests/cases/moved_span.py doc/integration.rst $(HANDOFF_CASES)/moved_span.rst '$(HANDOFF_PIN_SPAN_COLUMN)'
 	@$(HANDOFF_CHECK) --lef $(HANDOFF_DIR)/$(TOP).lef --liberty $(HANDOFF_LIBS) --shift-liberty $(HANDOFF_SHIFT_LIBS) \
-	   --notes $(HANDOFF_WORK)/cases/moved_span.rst > $(HANDOFF_WORK)/cases/moved_span.log 2>&1; \
-	 rc=$$?; grep -E "^FAIL" $(HANDOFF_WORK)/cases/moved_span.log; \
-	 if [ $$rc -ne 0 ] && grep -q "^FAIL .*: \`\`lk_\*\`\` spans .* the notes' column" $(HANDOFF_WORK)/cases/moved_span.log; then \
-	   echo "check-views-cases: PASS, the moved lk_ span fails the check (exit $$rc)"; \
-	 else echo "check-views-cases: FAIL, the moved lk_ span was not caught (exit $$rc)"; exit 1; fi
+	   --notes $(HANDOFF_CASES)/moved_span.rst > $(HANDOFF_CASES)/moved_span.log 2>&1; $(call view_case,the moved lk_ span,moved_span)
