@@ -40,7 +40,7 @@ endif
 export TOP BUILD VARIANT
 
 .PHONY: all model bench lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
-        eco-excerpt clean
+        synchronizer-mtbf synchronizer-mtbf-cases eco-excerpt clean
 
 all: place
 
@@ -133,6 +133,23 @@ doc-picture: $(PNR_DIR)/13_finish.stamp flow/picture.tcl
 	   PICTURE_RESOLUTION=0.4 PNR_DIR=$(PNR_DIR) openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/doc_picture.log 2>&1 \
 	   && test -s doc/images/$(TOP)_$(VARIANT)_routed.png || { echo "doc-picture: FAIL, see $(PNR_DIR)/doc_picture.log"; exit 1; }
 	@echo "doc-picture: doc/images/$(TOP)_$(VARIANT)_routed.png"
+
+# Synchronizer settling at SS, from ngspice runs of the kit's DFFHQNx1
+# netlists, against the specification's failure-rate table
+SYNC_DIR = $(BUILD)/synchronizers
+
+synchronizer-mtbf:
+	@mkdir -p $(SYNC_DIR)/runs
+	@python3 scripts/synchronizer_mtbf.py --work $(SYNC_DIR)/runs --report $(SYNC_DIR)/synchronizer_mtbf.txt
+
+# The check must fail on a copy of the specification whose RVT tau is
+# 1.5 ps larger.
+synchronizer-mtbf-cases:
+	@mkdir -p $(SYNC_DIR)/cases/runs
+	@python3 tests/cases/changed_tau.py doc/specification.rst $(SYNC_DIR)/cases/changed_tau.rst
+	@python3 scripts/synchronizer_mtbf.py --work $(SYNC_DIR)/cases/runs --spec $(SYNC_DIR)/cases/changed_tau.rst \
+	   --report $(SYNC_DIR)/cases/changed_tau.txt > $(SYNC_DIR)/cases/changed_tau.log 2>&1; \
+	 $(call expect_failure,synchronizer-mtbf-cases,$(SYNC_DIR)/cases/changed_tau.log,^FAIL synchronizer-mtbf: RVT at 833 ps: tau .*not within)
 
 d48-%:
 	$(MAKE) VARIANT=d48 $*
