@@ -562,12 +562,13 @@ window that the plan asked for.
        released block and not part of the speed grade.
      - scratch bench runs with the wait before the reset forced to 30 to 38 cycles (no committed run)
    * - H4
-     - At 833 ps an RVT synchronizer into ``clk`` has 709 ps, 30 time constants of its first stage at
-       SS, to resolve. At a 125 MHz toggle rate each of the four then fails about once a year, and
-       the seven together once in four months (3.6e5 FIT), against 490 years at 1.0 GHz.
+     - At 833 ps an RVT synchronizer into ``clk`` has 707 ps, 31 time constants of its first stage at
+       SS, to resolve. At a 125 MHz toggle rate each of the four then fails about once in three
+       years, and the seven together once in eight months (1.7e5 FIT), against 1,200 years at
+       1.0 GHz.
      - high
-     - The speed grade's 14 synchronizer stages are LVT (tau 13.8 ps against 23.3 ps), which gives
-       the seven 1.4e9 years at the same rate, with no RTL change. The final timing report fails if
+     - The speed grade's 14 synchronizer stages are LVT (tau 13.3 ps against 23.0 ps), which gives
+       the seven 2.8e10 years at the same rate, with no RTL change. The final timing report fails if
        a stage has another cell (ce07946).
-     - specification, section Synchronizers at 833 ps; ``make 1g2-final`` (14 LVT stages), seen
-       failing on the derivative's RVT stages
+     - ``make synchronizer-mtbf`` and its bad case; ``make 1g2-final`` (14 LVT stages), seen failing
+       on the derivative's RVT stages

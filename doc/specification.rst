@@ -1020,39 +1020,96 @@ the cell's clock-to-output and setup from its SS Liberty view. The data rate is 
 half the sending clock (125 MHz from ``hclk``), although the command request and the resets toggle
 only on software commands and resets, and the status acknowledge at about 83 MHz.
 
-.. list-table::
+.. list-table:: Synchronizer failure rates at SS
    :header-rows: 1
 
-   * - First stage at SS
-     - tau, T0 (ps)
-     - t_r into ``clk`` at 833 ps
-     - MTBF of one synchronizer into ``clk``
+   * - First stage
+     - ``clk`` period
+     - Worse edge
+     - tau (ps)
+     - T0 (ps)
+     - t_r into ``clk``
+     - MTBF of one into ``clk``
      - MTBF of all seven
    * - DFFHQNx1 RVT (synthesis's choice)
-     - 23.3, 2.8
-     - 709 ps (30 tau)
-     - 1.3 years
-     - 0.32 years (3.6e5 FIT)
+     - 833 ps
+     - rise
+     - 22.97
+     - 1.80
+     - 706.8 ps (31 tau)
+     - 2.7 years
+     - 0.68 years (1.7e5 FIT)
    * - DFFHQNx1 LVT (the speed grade)
-     - 13.8, 3.9
-     - 732 ps (53 tau)
-     - 5.6e9 years
-     - 1.4e9 years (8e-5 FIT)
-   * - RVT at the released 1.0 GHz, for comparison
-     - 23.3, 2.8
-     - 876 ps (38 tau)
-     - 2,000 years
-     - 490 years (231 FIT)
+     - 833 ps
+     - fall
+     - 13.34
+     - 1.25
+     - 731.4 ps (55 tau)
+     - 1.1e11 years
+     - 2.8e10 years (4.1e-6 FIT)
+   * - DFFHQNx1 RVT at the released period
+     - 1,000 ps
+     - rise
+     - 22.97
+     - 1.80
+     - 873.8 ps (38 tau)
+     - 4,700 years
+     - 1,200 years (97 FIT)
+   * - DFFHQNx1 LVT at the released period
+     - 1,000 ps
+     - fall
+     - 13.34
+     - 1.25
+     - 898.4 ps (67 tau)
+     - 3.6e16 years
+     - 9.0e15 years
 
-The RVT synchronizers would fail about once in four months at 1.2 GHz, so the speed grade's layout
-makes all 14 synchronizer stages LVT (``DFFHQNx1_ASAP7_75t_L``), with no RTL change, and its final
-timing report fails if repair has given one another cell. The synchronizers into ``hclk`` have a
-4 ns cycle, over 160 time constants, and contribute nothing at either threshold voltage. tau is the
-slope of the latch's own divergence in runs that straddle the balance point (23.3 ps for RVT at the
-rising data edge, 13.8 ps for LVT at the falling one, the worse edge of each), and T0 the two-sided
-data window that leaves the output unresolved after the cell's normal clock-to-output. Both come
-from scratch ngspice runs of the kit's cell netlist with a second flop as the load, which are not
-part of the project's checks.
+The RVT synchronizers would fail about once in eight months at 1.2 GHz, against once in 1,200 years
+at the released clock, so the speed grade's layout makes all 14 synchronizer stages LVT
+(``DFFHQNx1_ASAP7_75t_L``), with no RTL change, and its final timing report fails if repair has
+given one another cell. The synchronizers into ``hclk`` have a 4 ns cycle, over 160 time constants,
+and contribute nothing at either threshold voltage. The speed grade's plan is an MTBF of at least
+1e6 years for all seven with LVT first stages at 833 ps. This is a planning figure, not a locked
+limit.
+
+The figures come from ``make synchronizer-mtbf``, which simulates the kit's DFFHQNx1 netlists in
+ngspice with the BSIM-CMG SS models at 0.63 V and 100 C, with a second flop of the same kind as the
+load and 20 ps (10 to 90%) edges on the clock and data. For each flavour and data edge it bisects the
+data edge against the clock edge to a bracket of 1e-6 ps. tau is the slope of the latch's own
+divergence in the bisection's two closest runs, which straddle the balance point and resolve to
+opposite values. The voltage between the first stage's two master storage nodes (the input and
+output of its forward inverter) differs between these runs by an amount that grows as exp(t / tau).
+Its logarithm is fitted against time by least squares while the difference grows from 1 mV to
+100 mV, which is 150 to 340 ps after the clock edge.
+
+T0 is fitted with tau held fixed. The data is swept from 1 ps down to 1e-4 ps ahead of the balance
+point, and only the intercept of clock-to-output = tcq + tau ln(T0 / 2 / offset) is fitted, to the
+runs at 1e-4 to 1e-3 ps. That is the deepest decade that the simulator resolves at its reltol of
+1e-4, and deeper runs scatter by a few ps. tcq is the clock-to-output with the data 60 ps early. T0
+is taken as twice the window of the side that captures, because the side that keeps the old value
+has no output edge to time. The worse edge is the one with the lower MTBF. Clock-to-output and setup come
+from the SS Liberty views (``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and its LVT counterpart) at a
+clock slew of 20 ps and a load of 0.72 fF, the table's first point, which covers the second stage's
+D pin (0.52 fF). Setup is taken at the first stage's own output slew. The worse of rise and fall is
+used for each. That gives 93.2 ps for RVT and 68.6 ps for LVT.
+
+The check fails unless tau is within 1% of the table, T0 within 10%, t_r within 0.5 ps and both
+MTBF figures within a factor of two. It also fails on a failed or unparsed ngspice run, on a
+divergence fit with an rms residual above 0.02 in the logarithm or fewer than 20 points, on an
+intercept fit more than 2 ps rms from the fixed slope, and on a divergence tau that moves by more
+than 2% when the window is halved (1 to 10 mV or 10 to 100 mV) or moved a decade lower (0.1 to
+10 mV). The largest such move is 0.7%. A window a decade higher cannot be used, because the
+difference saturates near the supply. If the two runs already differ by 0.1 mV within 50 ps of the
+clock edge, the bisection is tightened by a factor of 100, and the check fails if they still do
+after two such steps.
+
+Note that the clock-to-output slope approaches tau slowly. Over 1e-3 to 1e-2 ps from the balance
+point it is 21.2 ps for RVT and 11.55 ps for LVT at the worse edges, which would give 17.7 years
+for one RVT synchronizer at 833 ps. The check prints these figures and does not compare them. The
+same bend leaves the intercept fit about 1 ps rms from the fixed slope, and T0 fitted a decade
+higher is 17 to 33% larger (2.11 ps for RVT, rise). The other data edge gives 22.70 ps and 1.21 ps
+(RVT, fall) and 13.38 ps and 0.79 ps (LVT, rise). Earlier scratch runs outside the project's
+checks gave 23.3 ps and 13.8 ps.
 
 Verification
 ------------

@@ -374,3 +374,24 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - worst shift arc difference 0.85 ps (ECO and d48, TT), -0.81 ps at SS (d48, ``scan_out[3]``)
      - *Speed grade chitose_sdh-1g2, first pass*
+   * - Release 1.2 databases after the shift arc check and the synchronizer procedure: ``make
+       signoff`` from a clean clone of e123f73 (three configurations under ``--release``, SIGNOFF
+       PASS each)
+     - GDS of the three layouts, three whole sign-offs, own checks, three hand-off sets
+     - +50.4, +41.8 and +44.4
+     - 0
+     - +12.5, +12.7 and +12.0
+     - 0
+     - 0
+     - the three final DEFs byte-identical to their records, 87 minutes
+     - *Speed grade chitose_sdh-1g2, first pass*
+   * - Synchronizer check: tau from the latch's divergence in ngspice runs of the kit's DFFHQNx1 at
+       SS (``make synchronizer-mtbf``)
+     - transistor-level runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - tau 22.97 ps RVT, 13.34 ps LVT; the seven at 833 ps 0.68 years RVT, 2.8e10 years LVT
+     - *Speed grade chitose_sdh-1g2, first pass*

@@ -109,15 +109,76 @@ down from 10 um to 6.4 um (dba8d3a).
 Synchronizers
 -------------
 
-At 833 ps an RVT synchronizer into ``clk`` has 709 ps to resolve at SS. Scratch ngspice runs of the
-kit's DFFHQNx1 netlists at SS (0.63 V, 100 C), with a second flop as the load, gave the time
-constants below; they are runs outside the project and no check repeats them.
+At 833 ps an RVT synchronizer into ``clk`` has 706.8 ps to resolve at SS. ``make synchronizer-mtbf``
+simulates the kit's DFFHQNx1 netlists at SS (0.63 V, 100 C) in ngspice, with a second flop as the
+load, and holds the specification's table to its figures. It gave the time constants below at the
+worse data edge of each flavour:
 
 .. code-block:: text
 
    flavour  worse edge  tau (ps)  T0 (ps)  t_r at 833 ps  MTBF, one sync into clk at 125 MHz
-   RVT      rise        23.3      2.8      709.4 ps       1.27 years
-   LVT      fall        13.8      3.9      731.9 ps       5.6e9 years
+   RVT      rise        22.97     1.80     706.8 ps       2.72 years
+   LVT      fall        13.34     1.25     731.4 ps       1.1e11 years
+
+The check's first version took tau as the slope of clock-to-output against the logarithm of the
+data offset over 1e-3 to 1e-2 ps. That slope still rose by a few per cent a decade there, so tau came
+out low and every MTBF high, one RVT synchronizer at 833 ps by a factor of 6.5. tau is now the slope
+of the latch's own divergence. The bisection's two closest runs resolve to opposite values, and the
+voltage between the first stage's master storage nodes differs between them by an amount that grows
+as exp(t / tau). The fit takes that difference from 1 mV to 100 mV. Each node alone bends by a few
+per cent above 10 mV (23.8 ps for the RVT inverter's input over 10 to 100 mV), and the voltage
+between them stays linear. T0 is the intercept of clock-to-output at the divergence slope over 1e-4
+to 1e-3 ps from the balance point. With the window halved or a decade lower, tau moves by 0.7% at
+most:
+
+.. code-block:: text
+
+   case      1 to 100 mV  1 to 10 mV  10 to 100 mV  0.1 to 10 mV
+   rvt_rise  22.97        22.86       23.10         22.81
+   rvt_fall  22.70        22.69       22.68         22.60
+   lvt_rise  13.38        13.38       13.37         13.35
+   lvt_fall  13.34        13.37       13.31         13.36
+
+The runs part at a level set by the simulator rather than by the data offset. In a trial with the
+quiet time after the clock raised from 50 ps to 160 ps, tightening the RVT rising bracket from
+6.7e-7 ps to 4.1e-11 ps left the 0.1 mV point at 123 to 124 ps after the clock. The slope does not
+depend on that level, and LVT at the falling edge gave 13.38 ps with its bracket tightened to
+5.2e-9 ps, against 13.34 ps.
+
+The new t_r is 2.6 ps shorter than the scratch runs' for RVT and 0.5 ps for LVT, because setup is
+read at the first stage's output slew (30.6 ps and 24.2 ps). The old t_r matches setup at a data
+slew of 20 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Scratch runs
+     - Clock-to-output slope (first version)
+     - ``make synchronizer-mtbf``
+   * - RVT tau, T0
+     - 23.3 ps, 2.8 ps
+     - 21.24 ps, 3.39 ps
+     - 22.97 ps, 1.80 ps
+   * - LVT tau, T0
+     - 13.8 ps, 3.9 ps
+     - 11.55 ps, 3.82 ps
+     - 13.34 ps, 1.25 ps
+   * - RVT, all seven at 833 ps
+     - 0.32 years
+     - 4.4 years
+     - 0.68 years
+   * - LVT, all seven at 833 ps
+     - 1.4e9 years
+     - 4.3e13 years
+     - 2.8e10 years
+
+The check still prints the clock-to-output slope and does not compare it. T0 was not checked as
+closely as tau. At 1e-4 ps clock-to-output has not reached the divergence slope (21.8 ps for RVT,
+rise), so the intercept fit is about 1 ps rms from the fixed slope, and T0 fitted a decade higher is
+17 to 33% larger. Offsets below 1e-4 ps scatter by a few ps at the simulator's reltol of 1e-4, which
+the check keeps, and deeper runs at a tighter reltol were not made. T0 also assumes that both sides
+of the balance point have the same window.
 
 The 14 synchronizer stages are now LVT, set in the scan swap stage, and the final timing report
 fails if one has another cell. On the derivative's layout, whose stages are RVT, it stopped with:
@@ -264,3 +325,17 @@ rebuilt the three released databases byte-identical (final DEFs ``82bd7541…``,
 and gave SIGNOFF PASS under ``--release`` for ``chitose_sdh``, ``chitose_sdh-eco`` and
 ``chitose_sdh-d48``, in 78 minutes. The pending rows of the speed grade did not touch them. The
 commits after 608b6de change documents, records and the tools notes only.
+
+After the shift views joined the views check and the synchronizer stages were named in one
+procedure (360b582), ``make signoff`` ran again from a clean clone of e123f73 beside the lock, with
+an empty ``build/``, on a newly installed machine. It rebuilt the three released DEFs byte-identical
+again, passed their own checks and their hand-off sets with the shift arc comparison and its eight
+bad cases, and gave SIGNOFF PASS under ``--release`` for all three, in 87 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS chitose_sdh: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chitose_sdh-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS chitose_sdh-d48: 30 passed; not applicable: frozen, antenna, levels, faults
+
+A CI dry run of the same commit from a clean clone with an empty ``HOME`` passed in 23 minutes.

@@ -12,7 +12,7 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze). After the speed grade's changes to the constraints and the flow, `make signoff` from a clean clone of 608b6de again rebuilt the three released DEFs byte-identical and gave SIGNOFF PASS under `--release` for all three (run record *Speed grade chitose_sdh-1g2, first pass*).
+**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze). After the speed grade's changes to the constraints and the flow, `make signoff` from a clean clone of 608b6de again rebuilt the three released DEFs byte-identical and gave SIGNOFF PASS under `--release` for all three, and so did a clean clone of e123f73, after the shift views joined the views check (run record *Speed grade chitose_sdh-1g2, first pass*).
 
 ## Targets
 
@@ -114,7 +114,7 @@ record *Speed grade chitose_sdh-1g2, first pass*, unless the last column names a
 | Static IR drop per rail | at most 2.7% (18.9 mV) | 1.94% VSS (13.5 mV), 1.35% VDD | sign-off, ir |
 | SLVT share of cells | at most 32%, no SLVT sequential cell | 11.2% of 42,978 synthesized, 6.9% of 59,148 routed, none sequential | `make 1g2-slvt-share`, specification |
 | Banned cells of the updated kit | none | 0 in both netlists | `make 1g2-check-banned-synth 1g2-check-banned-final` |
-| Synchronizers into `clk` at SS | | MTBF of the seven 1.4e9 years at 125 MHz toggling (0.32 years with RVT stages) | specification, section Synchronizers at 833 ps (scratch simulation, no check) |
+| Synchronizers into `clk` at SS | plan: the seven at least 1e6 years | 2.8e10 years with LVT stages at 125 MHz toggling (0.68 years with RVT stages) | `make synchronizer-mtbf` (ngspice runs of the kit's cells against the specification's table, section Synchronizers at 833 ps) |
 | Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at 833 ps |
 | Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.479 in, 2.409 out, accept ratio 1.000 | `+test=workload` at 833 ps |
 | Bench runs | all twelve pass | eleven pass; `reset_clk` fails (bench fault, pending) | sign-off, bench |
@@ -146,7 +146,7 @@ Nothing is on the pending list. No bench run and no protocol model found a fault
 - Sign-off's DRC checks a sample of the die's windows in each run (74 of 368 in the released outline).
 - Speed grade: the locked bench's `reset_clk` run reads ERROR too early for a short `rst_n` pulse (design review, row H2), so its run, coverage and mutants stay pending and were not measured at 833 ps. The released configuration's coverage and mutants, at 1.0 GHz on the same RTL, pass in CI.
 - A `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface (design review, row H3). It concerns the released RTL at every clock and is open; no bench run reaches it.
-- The synchronizers' time constants come from scratch transistor-level runs, which no check repeats. The speed grade's die area goal is not locked yet, and its layout was not rebuilt in a clean clone.
+- The synchronizers' T0 is fitted at offsets of 1e-4 to 1e-3 ps from the balance point, where clock-to-output has not yet reached the latch's divergence slope, and is 17 to 33% larger a decade higher; tau itself moves by 0.7% at most with its window (run record *Speed grade chitose_sdh-1g2, first pass*, section Synchronizers). The speed grade's die area goal is not locked yet. Its layout rebuilt byte-identical (final DEF `31a22534…`) from an empty build folder in a fresh checkout of 5692989 and again at 360b582, but its whole sign-off was not run again after the recorded one.
 
 ## Using the project
 
@@ -161,10 +161,11 @@ Nothing is on the pending list. No bench run and no protocol model found a fault
 | `make handoff`, `make eco-handoff`, `make d48-handoff` | The hand-off views of the signed-off, the ECO and the derivative's database, functional and shift mode |
 | `make 1g2-TARGET`, `make 1g2-pass`, `make eco-retime` | Any target for the 1.2 GHz speed grade, in `build/1g2` on the updated kit; its layout with the own checks and one sign-off run; the ECO database timed against the speed grade's constraints |
 | `make d48-TARGET`, `make d48-signoff`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its release part alone with its sign-off at the release bars; its layout with the own checks and one sign-off run at the working bars |
+| `make synchronizer-mtbf` | The synchronizers' time constants and failure rates at SS from ngspice runs of the kit's flops, held to the specification's table (about four minutes) |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
-and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator and
+and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, ngspice and
 the ASAP7 kit of OpenROAD-flow-scripts (`$FLOW_HOME`). Build results go to `build/`.
 
 ## Documents
