@@ -7,6 +7,8 @@ import gzip
 import re
 import sys
 
+import rst_table
+
 
 class ViewError(Exception):
     pass
@@ -233,25 +235,10 @@ def expand_pins(name):
 
 def list_table(path, title, columns):
     """Return the header and rows of a titled list-table of the notes, each row a list of cells."""
-    lines = read_text(path).splitlines()
-    starts = [number for number, line in enumerate(lines) if line.strip() == f".. list-table:: {title}"]
-    if len(starts) != 1:
-        raise ViewError(f"{path}: {len(starts)} tables titled '{title}'")
-
-    # gather the rows of the table
-    rows = []
-    for line in lines[starts[0] + 1:]:
-        if line and not line[0].isspace():
-            break
-        words = line.strip()
-        if words.startswith("* - "):
-            rows.append([words[4:]])
-        elif words.startswith("- ") and rows:
-            rows[-1].append(words[2:])
-        elif words and rows and not words.startswith(":"):
-            rows[-1][-1] += " " + words
-    if len(rows) < 2:
-        raise ViewError(f"{path}: the table '{title}' has no rows")
+    try:
+        rows = [[text for number, text in row] for row in rst_table.list_table(path, title)[1]]
+    except rst_table.TableError as error:
+        raise ViewError(str(error))
     header = rows[0]
     missing = [column for column in columns if column not in header]
     if missing:

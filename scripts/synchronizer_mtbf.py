@@ -13,6 +13,8 @@ import subprocess
 import sys
 from bisect import bisect_left
 
+import rst_table
+
 CELL = "DFFHQNx1_ASAP7_75t_{}"
 FLAVOURS = {"RVT": "R", "LVT": "L"}
 EDGES = ("rise", "fall")
@@ -69,7 +71,7 @@ SLOPE_RESIDUAL = 0.5
 SPAN_POINTS = 7
 
 # agreement with the specification's table
-SPEC_TABLE = ".. list-table:: Synchronizer failure rates at SS"
+SPEC_TABLE = "Synchronizer failure rates at SS"
 TAU_TOLERANCE = 0.01
 T0_TOLERANCE = 0.10
 RESOLVE_TOLERANCE = 0.5
@@ -488,21 +490,10 @@ def years(value):
 
 # specification table
 def spec_rows(path):
-    lines = read_text(path).split("\n")
-    starts = [number for number, line in enumerate(lines) if line.strip() == SPEC_TABLE]
-    if len(starts) != 1:
-        raise CheckError(f"{len(starts)} tables '{SPEC_TABLE[16:]}' in {path}")
-    rows = []
-    for line in lines[starts[0] + 1:]:
-        if line and not line[0].isspace():
-            break
-        words = line.strip()
-        if words.startswith("* - "):
-            rows.append([words[4:]])
-        elif words.startswith("- ") and rows:
-            rows[-1].append(words[2:])
-    if len(rows) < 2:
-        raise CheckError(f"no rows in the table '{SPEC_TABLE[16:]}' of {path}")
+    try:
+        rows = [[text for number, text in row] for row in rst_table.list_table(path, SPEC_TABLE)[1]]
+    except rst_table.TableError as error:
+        raise CheckError(str(error))
     header = [re.sub(r"``", "", name) for name in rows[0]]
     names = ("First stage", "clk period", "Worse edge", "tau (ps)", "T0 (ps)", "t_r", "MTBF of one", "MTBF of all seven")
     columns = []

@@ -1,9 +1,13 @@
 #!/usr/bin/env python3
 # Changed synchronizer tau case
 
+import os
 import sys
 
-TITLE = ".. list-table:: Synchronizer failure rates at SS"
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from rst_table import TableError, list_table
+
+TITLE = "Synchronizer failure rates at SS"
 
 
 def main():
@@ -12,25 +16,10 @@ def main():
     source, target = sys.argv[1:3]
     flavour = sys.argv[3] if len(sys.argv) > 3 else "RVT"
     step = float(sys.argv[4]) if len(sys.argv) > 4 else 1.5
-    with open(source) as handle:
-        lines = handle.read().split("\n")
-
-    # find the table
-    starts = [number for number, line in enumerate(lines) if line.strip() == TITLE]
-    if len(starts) != 1:
-        sys.exit(f"{len(starts)} synchronizer tables in {source}")
-
-    # number the cells of each row, the header first
-    rows = []
-    for number in range(starts[0] + 1, len(lines)):
-        line = lines[number]
-        if line and not line[0].isspace():
-            break
-        words = line.strip()
-        if words.startswith("* - "):
-            rows.append([(number, words[4:])])
-        elif words.startswith("- ") and rows:
-            rows[-1].append((number, words[2:]))
+    try:
+        lines, rows = list_table(source, TITLE)
+    except TableError as error:
+        sys.exit(str(error))
     names = [text for number, text in rows[0]]
     if "tau (ps)" not in names:
         sys.exit(f"no column tau (ps) in the synchronizer table of {source}")

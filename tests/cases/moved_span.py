@@ -1,10 +1,14 @@
 #!/usr/bin/env python3
 # Moved pin span case
 
+import os
 import re
 import sys
 
-TITLE = ".. list-table:: Pin spans along the edges"
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from rst_table import TableError, list_table
+
+TITLE = "Pin spans along the edges"
 
 
 def main():
@@ -13,25 +17,10 @@ def main():
     source, target, column = sys.argv[1:4]
     pins = sys.argv[4] if len(sys.argv) > 4 else "``lk_*``"
     step = float(sys.argv[5]) if len(sys.argv) > 5 else 0.01
-    with open(source) as handle:
-        lines = handle.read().split("\n")
-
-    # find the table
-    starts = [number for number, line in enumerate(lines) if line.strip() == TITLE]
-    if len(starts) != 1:
-        sys.exit(f"{len(starts)} pin span tables in {source}")
-
-    # number the cells of each row, the header first
-    rows = []
-    for number in range(starts[0] + 1, len(lines)):
-        line = lines[number]
-        if line and not line[0].isspace():
-            break
-        words = line.strip()
-        if words.startswith("* - "):
-            rows.append([(number, words[4:])])
-        elif words.startswith("- ") and rows:
-            rows[-1].append((number, words[2:]))
+    try:
+        lines, rows = list_table(source, TITLE)
+    except TableError as error:
+        sys.exit(str(error))
     names = [re.sub(r"\s*\(um\)$", "", text.replace("``", "")) for number, text in rows[0]]
     if column not in names:
         sys.exit(f"no column {column} in the pin span table of {source}")
