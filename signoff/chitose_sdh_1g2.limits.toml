@@ -125,3 +125,9 @@ min = 1.0
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 5
+
+# outline at 53% starting utilization of this speed grade's netlist, 3:2,
+# fixed when the outline was derived (230.526 x 155.520 um, 35,851.4 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 35852
