@@ -425,9 +425,11 @@ Resets
   lookups take the banks). Lookups are accepted during this time. Commands wait until it ends.
 - A command waiting in the crossing is cancelled and sets ERROR.cmd_dropped. If a migration was
   open, ERROR.migration_aborted is set. The reset reaches the ``hclk`` domain through a two-flop
-  synchronizer, so both bits are set at the third ``hclk`` rising edge after ``rst_n`` falls. A
-  read of ERROR must be sampled at that edge or later, which for a short ``rst_n`` pulse can be
-  after ``rst_n`` has risen again. The AHB slave keeps working.
+  synchronizer, so migration_aborted is set at the third ``hclk`` rising edge after ``rst_n`` falls.
+  The cancel is registered on ``hclk`` once the reset has arrived, so cmd_dropped is set at the
+  fourth. A read of ERROR shows a bit when its address phase is sampled at that edge or later, which
+  for a short ``rst_n`` pulse can be after ``rst_n`` has risen again: software that reads ERROR after
+  a clk reset waits four ``hclk`` cycles from the fall of ``rst_n``. The AHB slave keeps working.
 
 ``hresetn`` alone (the ``hclk`` domain):
 

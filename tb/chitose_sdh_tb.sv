@@ -245,6 +245,31 @@ module chitose_sdh_tb;
   bit         rst_low_seen = 0;
   longint     rst_release = -100;
 
+  // hclk rising edges since rst_n last fell, strictly after the fall, for the
+  // reads that the interface times from it (section Resets): a read of ERROR
+  // sampled at the third edge shows migration_aborted, and at the fourth
+  // cmd_dropped of a command that the reset cancelled
+  localparam int ABORTED_RST_LATENCY = 3;
+  localparam int DROPPED_RST_LATENCY = 4;
+  realtime    rst_fell_at = 0;
+  int         hclk_since_rst_fall = 0;
+
+  always @(negedge rst_n) begin
+    rst_fell_at = $realtime;
+    hclk_since_rst_fall = 0;
+  end
+
+  always @(posedge hclk)
+    if ($realtime > rst_fell_at) hclk_since_rst_fall++;
+
+  int         hclk_in_rst_pulse = 0;
+  realtime    rst_low_ns = 0;
+
+  always @(posedge rst_n) begin
+    hclk_in_rst_pulse = hclk_since_rst_fall;
+    rst_low_ns = $realtime - rst_fell_at;
+  end
+
   // ready edges and taken back-invalidates
   bit         ready_prev = 0;
   longint     ready_fell = -1;
@@ -1103,6 +1128,23 @@ module chitose_sdh_tb;
     if (model.aborted_unknown) value[1] = model.migration_aborted;
     if (value != {30'b0, model.migration_aborted, model.cmd_dropped})
       model.fail($sformatf("ERROR %08h at %s, expected %08h", value, where, {30'b0, model.migration_aborted, model.cmd_dropped}));
+  endtask
+
+  // ERROR after rst_n: the clk reset reaches hclk through a two-flop synchronizer, and ERROR shows it
+  // from the hclk rising edge after rst_n falls that the interface gives for the bit (section Resets).
+  // read_reg's address phase is sampled at the second hclk rising edge after it starts, so the read
+  // starts two edges before the latency: it is then sampled at that edge, or at the first that it can
+  // reach after a longer pulse.
+  task automatic check_error_after_rst_n(input string where, input int latency);
+    int sampled;
+    wait (hclk_since_rst_fall >= latency - 2);
+    check_error_reg(where);
+    sampled = hclk_since_rst_fall;
+    $display("test %s: ERROR %s read at hclk edge %0d after rst_n fell, rst_n low %0.3f ns with %0d hclk edges",
+             test_name, where, sampled, rst_low_ns, hclk_in_rst_pulse);
+    if (sampled < latency)
+      model.fail($sformatf("bench: ERROR %s read at hclk edge %0d after rst_n fell, before the latency of %0d",
+                           where, sampled, latency));
   endtask
 
   task automatic clear_errors();
@@ -2868,7 +2910,7 @@ module chitose_sdh_tb;
       look(old_lines[0], rose + 1);
       snoop_lines = old_lines;
       snoop_gap = 1;
-      check_error_reg("after rst_n in a migration");
+      check_error_after_rst_n("after rst_n in a migration", ABORTED_RST_LATENCY);
       if (!model.migration_aborted) model.fail("bench: no migration was open in the model at the reset");
       write_reg(REG_ERROR, 32'h3);
       model.migration_aborted = 0;
@@ -2890,8 +2932,8 @@ module chitose_sdh_tb;
           end
         join
         model.cmd_dropped = 1;
+        check_error_after_rst_n("a command cancelled by rst_n", DROPPED_RST_LATENCY);
         wait_status(32'h0000_0040, 32'h0000_0040, "init_done");
-        check_error_reg("a command cancelled by rst_n");
         write_reg(REG_ERROR, 32'h1);
         model.cmd_dropped = 0;
       end
