@@ -40,7 +40,7 @@ endif
 export TOP BUILD VARIANT
 
 .PHONY: all model bench lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
-        synchronizer-mtbf synchronizer-mtbf-cases eco-excerpt clean
+        synchronizer-mtbf synchronizer-mtbf-cases seed-regression seed-regression-cases reset-clk-sweep eco-excerpt clean
 
 all: place
 
@@ -150,6 +150,45 @@ synchronizer-mtbf-cases:
 	@python3 scripts/synchronizer_mtbf.py --work $(SYNC_DIR)/cases/runs --spec $(SYNC_DIR)/cases/changed_tau.rst \
 	   --report $(SYNC_DIR)/cases/changed_tau.txt > $(SYNC_DIR)/cases/changed_tau.log 2>&1; \
 	 $(call expect_failure,synchronizer-mtbf-cases,$(SYNC_DIR)/cases/changed_tau.log,^FAIL synchronizer-mtbf: RVT at 833 ps: tau .*not within)
+
+# Bench runs over seeds on the RTL, outside CI
+# Each of the twelve bench runs with seeds 1 to 20 on the block at 1.0 ns,
+# the derivative at FENCE_DEPTH 48 and the speed grade at 833 ps, built
+# from their design descriptions; every failure is listed and fails the
+# target. The kit cells that the RTL instantiates take the zero-delay models
+# in tests/models.
+SEED_DIR    = build/seeds
+SEED_MODELS = tests/models/kit_cells.v $(sort $(wildcard macros/*.v))
+SEED_JOBS  ?= 12
+SEED_ARGS   = $(addprefix --models ,$(SEED_MODELS)) --build-cache $(SEED_DIR)/builds --jobs $(SEED_JOBS)
+
+seed-regression:
+	@python3 scripts/seed_regression.py --design $(TOP)=design.json --design $(TOP)-d48=designs/$(TOP)_d48.json \
+	   --design $(TOP)-1g2=designs/$(TOP)_1g2.json --seeds 1-20 $(SEED_ARGS) \
+	   --work $(SEED_DIR)/regression --report $(SEED_DIR)/regression/report.txt
+
+# The check must fail on a design description with a bench run that stops
+# the bench.
+seed-regression-cases:
+	@mkdir -p $(SEED_DIR)/cases
+	@python3 tests/cases/failing_run.py design.json $(SEED_DIR)/cases/failing_run.json
+	@python3 scripts/seed_regression.py --design failing_run=$(SEED_DIR)/cases/failing_run.json --seeds 1 \
+	   --runs "+test=no_such_run" $(SEED_ARGS) --work $(SEED_DIR)/cases \
+	   --report $(SEED_DIR)/cases/report.txt > $(SEED_DIR)/cases/failing_run.log 2>&1; \
+	 $(call expect_failure,seed-regression-cases,$(SEED_DIR)/cases/failing_run.log,^FAIL seed-regression: 1 of 1 runs failed)
+
+# The run that found row H2 of the design review: reset_clk with seeds 1 to
+# 40 at six clk periods, with the hclk edge at which each ERROR read after
+# rst_n was sampled; the summary fails when no read followed a 2-cycle pulse
+# with no hclk edge in it
+reset-clk-sweep: SHELL := /bin/bash
+reset-clk-sweep:
+	@python3 scripts/seed_regression.py --design $(TOP)=design.json --runs "+test=reset_clk" --seeds 1-40 \
+	   --periods 0.82,0.833,0.85,0.9,1.0,1.1 --note "reset of|read at hclk edge" $(SEED_ARGS) \
+	   --work $(SEED_DIR)/reset_clk_sweep --report $(SEED_DIR)/reset_clk_sweep/report.txt; rc=$$?; \
+	 python3 scripts/reset_sweep_summary.py $(SEED_DIR)/reset_clk_sweep/report.csv \
+	   | tee $(SEED_DIR)/reset_clk_sweep/summary.txt; summary=$${PIPESTATUS[0]}; \
+	 [ $$rc -eq 0 ] && [ $$summary -eq 0 ]
 
 d48-%:
 	$(MAKE) VARIANT=d48 $*
