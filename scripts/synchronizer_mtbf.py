@@ -22,6 +22,13 @@ PERIODS = (833.0, 1000.0)
 HCLK_PERIOD = 4000.0
 DATA_RATE = 125e6
 INTO_CLK, INTO_HCLK = 4, 3
+# toggle rates of the four crossings into clk, for the report alone: the
+# specification gives the status acknowledge's; the others toggle only on
+# software commands and resets, at rates assumed here
+EXPECTED_RATES = (("status acknowledge", 83.3e6, "the specification's figure"),
+                  ("command request", 2e6, "assumed: a command each microsecond, two transitions"),
+                  ("clk reset echo", 2e3, "assumed: a clk reset each millisecond"),
+                  ("host reset", 2e3, "assumed: an hresetn each millisecond"))
 UNCERTAINTY = 30.0
 WIRE = 3.0
 YEAR = 365.25 * 24 * 3600
@@ -584,6 +591,17 @@ def report(rows, cases, timings):
         lines.append(f"  {row['flavour']:9s}{row['period']:6.0f} ps{row['edge']:>12s}{row['tau']:10.2f}"
                      f"{row['window']:9.2f}{row['resolve']:10.1f}{row['resolve'] / row['tau']:9.1f}"
                      f"{years(row['one']):>22s}{years(row['seven']):>20s}{row['fit']:12.3g}")
+    lines.append("")
+    lines.append("at the toggle rates of each crossing into clk, not compared (the table above takes "
+                 f"{DATA_RATE / 1e6:g} MHz for every one):")
+    for name, rate, source in EXPECTED_RATES:
+        lines.append(f"  {name}: {rate / 1e6:g} MHz, {source}")
+    for row in rows:
+        each = [row["one"] * DATA_RATE / rate for name, rate, source in EXPECTED_RATES]
+        together = 1 / sum(1 / value for value in each)
+        shown = ", ".join(f"{name} {years(value)}" for (name, rate, source), value in zip(EXPECTED_RATES, each))
+        lines.append(f"  {row['flavour']} at {row['period']:.0f} ps: {shown}; the four together "
+                     f"{years(together)} ({1e9 / (together * YEAR / 3600):.3g} FIT)")
     lines.append("")
     lines.append(f"cross-check, not compared: clock-to-output slope over {SLOPE_SPAN[0]:g} to {SLOPE_SPAN[1]:g} ps")
     lines.append(f"  {'case':10s}{'tau (ps)':>10s}{'T0 (ps)':>10s}")
