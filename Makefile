@@ -40,7 +40,8 @@ endif
 export TOP BUILD VARIANT
 
 .PHONY: all model bench lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
-        synchronizer-mtbf synchronizer-mtbf-cases seed-regression seed-regression-cases reset-clk-sweep eco-excerpt clean
+        synchronizer-mtbf synchronizer-mtbf-cases seed-regression seed-regression-cases reset-clk-sweep \
+        reset-latency reset-latency-cases eco-excerpt clean
 
 all: place
 
@@ -189,6 +190,34 @@ reset-clk-sweep:
 	 python3 scripts/reset_sweep_summary.py $(SEED_DIR)/reset_clk_sweep/report.csv \
 	   | tee $(SEED_DIR)/reset_clk_sweep/summary.txt; summary=$${PIPESTATUS[0]}; \
 	 [ $$rc -eq 0 ] && [ $$summary -eq 0 ]
+
+# The hclk-side latencies of a clk reset against the interface (section
+# Resets): a directed bench of the block's RTL in Verilator, which reads
+# STATUS and ERROR at the edge before each latency and at it. The check must
+# fail on a copy of the RTL whose migration_aborted comes one edge late.
+LATENCY_DIR = build/reset_latency
+
+# $(1) file list, $(2) build folder, $(3) log
+define reset_latency_run
+mkdir -p $(2) && \
+ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(2) \
+   --top-module reset_latency_tb -o tb $(SEED_MODELS) $$(cat $(1)) tests/reset_latency_tb.sv > $(2)/build.log 2>&1 \
+   || { echo "reset-latency: FAIL, the bench did not build, see $(2)/build.log"; exit 1; }; \
+ $(2)/tb > $(3) 2>&1; rc=$$?
+endef
+
+reset-latency:
+	@$(call reset_latency_run,rtl/files.f,$(LATENCY_DIR)/rtl,$(LATENCY_DIR)/rtl.log); \
+	 grep -E "^reset_latency: FAIL" $(LATENCY_DIR)/rtl.log; \
+	 if [ $$rc -eq 0 ] && tail -n 20 $(LATENCY_DIR)/rtl.log | grep -qx "reset_latency: PASS"; then \
+	   echo "reset-latency: PASS, see $(LATENCY_DIR)/rtl.log"; \
+	 else echo "reset-latency: FAIL (exit $$rc), see $(LATENCY_DIR)/rtl.log"; exit 1; fi
+
+reset-latency-cases:
+	@python3 tests/cases/late_aborted.py rtl/files.f $(LATENCY_DIR)/cases/late_aborted
+	@$(call reset_latency_run,$(LATENCY_DIR)/cases/late_aborted/files.f,$(LATENCY_DIR)/cases/late_aborted/obj,$(LATENCY_DIR)/cases/late_aborted.log); \
+	 [ $$rc -eq 0 ] && grep -qx "reset_latency: PASS" $(LATENCY_DIR)/cases/late_aborted.log; \
+	 $(call expect_failure,reset-latency-cases,$(LATENCY_DIR)/cases/late_aborted.log,^reset_latency: FAIL ERROR.migration_aborted at hclk edge 3 reads 0)
 
 d48-%:
 	$(MAKE) VARIANT=d48 $*
