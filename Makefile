@@ -69,24 +69,27 @@ LAYOUT_CHECKS = final handoff check-views-cases check-floorplan check-scan check
 # Release, outside CI
 # Every database is rebuilt to GDS, checked and handed off, and then each
 # configuration is judged whole at the release bars, one run after the other.
-# All three runs are made even when one fails, and the target fails with
+# All four runs are made even when one fails, and the target fails with
 # any of them. A release run compares its figures with runs/signoff.csv and
 # cannot write them, so the record is renewed by a run of its own
 # (signoff run CONFIG --record).
 ECO_CONFIG ?= signoff/$(TOP)_eco.toml
 D48_CONFIG ?= signoff/$(TOP)_d48.toml
+1G2_CONFIG ?= signoff/$(TOP)_1g2.toml
 
 ifneq ($(VARIANT),)
 # A derivative or speed grade is a layout of its own on the updated kit, with
-# no ECO.
+# no ECO. The speed grade's part also holds its synchronizers' settling at
+# SS to the specification's table.
 signoff: release-parts
 	signoff run $(CONFIG) --release
 
-release-parts: $(LAYOUT_CHECKS) check-banned-synth check-banned-final power-sources
+release-parts: $(LAYOUT_CHECKS) check-banned-synth check-banned-final power-sources \
+               $(if $(filter 1g2,$(VARIANT)),synchronizer-mtbf)
 else
-signoff: release-parts d48-release-parts
+signoff: release-parts d48-release-parts 1g2-release-parts
 	@status=0; \
-	 for config in $(CONFIG) $(ECO_CONFIG) $(D48_CONFIG); do \
+	 for config in $(CONFIG) $(ECO_CONFIG) $(D48_CONFIG) $(1G2_CONFIG); do \
 	   echo "signoff run $$config --release"; \
 	   signoff run $$config --release; rc=$$?; \
 	   if [ $$rc -ne 0 ]; then status=1; echo "signoff: $$config did not pass (exit $$rc)"; fi; \
