@@ -2318,6 +2318,9 @@ module chitose_sdh_tb;
             covered[int'(written + delay - fell)] = 1;
             $display("test closing: D %0d, allocation %0d cycles into the closing step, held %0d, resident after %0d cycles",
                      drain, written + delay - fell, hold, rose - fell);
+            // COMMIT crosses from hclk, so its latency follows the two clocks' phase when clk is not a
+            // whole fraction of hclk: the next try aims with this round's latency
+            latency = int'(fell - written);
           end
           round++;
 
