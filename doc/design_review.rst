@@ -489,8 +489,9 @@ Speed grade review
 The plan of the speed grade ``chitose_sdh-1g2`` (specification, section Speed grade chitose_sdh-1g2)
 was read against its locked limits and the released block. Rows G1 to G4 are the findings of that
 review. Row H1 comes from a review of the plan's constraints before the first layout, rows H2 and
-H3 from the first sign-off run and the tracing that followed it, and row H4 from the settling
-window that the plan asked for.
+H3 from the first sign-off run and the tracing that followed it, row H4 from the settling
+window that the plan asked for, and rows H5 to H8 from the bench's fix for H2 and the seed
+regression that followed it.
 
 .. list-table::
    :header-rows: 1
@@ -541,16 +542,23 @@ window that the plan asked for.
        (3dd21d7).
      - sign-off, sdc and constrained; byte-identical rebuild of the released DEFs
    * - H2
-     - The bench's ``+test=reset_clk`` reads ERROR as soon as ``rst_n`` rises and expects
+     - The bench's ``+test=reset_clk`` read ERROR as soon as ``rst_n`` rose and expected
        ``migration_aborted``. The clk reset reaches ``hclk`` through a two-flop synchronizer, so the
        bit is set at the third ``hclk`` edge after ``rst_n`` falls, and a ``rst_n`` pulse with no
-       ``hclk`` edge in it is read one cycle early. The run fails at 833 ps, and also at 1.0 GHz with
+       ``hclk`` edge in it was read one cycle early. The run failed at 833 ps, and also at 1.0 GHz with
        seeds 13, 16, 24, 26, 40 and 51. The interface gave no latency for ERROR.
      - medium
-     - No RTL change. The interface now gives the latency. The bench is locked, so the speed grade's
-       ``reset_clk`` run, and with it coverage and mutants, stay on the pending list.
-     - trace in the run record *Speed grade chitose_sdh-1g2, first pass*; one ``hclk`` cycle of wait
-       before the read makes 0 of 40 seeds fail at 0.82 to 1.1 ns, in a scratch copy of the bench
+     - No RTL change. The interface gives each bit's latency (section Resets), and the bench counts
+       ``hclk`` rising edges from the fall of ``rst_n`` and samples each ERROR read after a clk reset at
+       that edge, or at the first that it can reach after a longer pulse; it fails if the bit is not
+       shown by then (091241d). The other reads that follow a clk reset in the bench were read: the
+       STATUS read 24 ``clk`` cycles into the 80-cycle pulse and the STATUS read after the ERROR clear
+       come, by the bench's own waits, at the sixth and the seventh ``hclk`` edge or later at every
+       period from 0.82 ns, past the third and fourth edges at which STATUS shows the reset; ``reset_hclk`` reads after ``hresetn``,
+       whose first transfer the interface serves at once.
+     - ``make reset-clk-sweep`` (seeds 1 to 40 at 0.82 to 1.1 ns: 63 of 240 runs failed before the fix,
+       none after, 35 reads after a 2-cycle pulse with no ``hclk`` edge in it); ``make reset-latency``
+       and its bad case; sign-off, bench (``reset_clk`` at 1.0 GHz and 833 ps)
    * - H3
      - A ``rst_n`` that falls within about 28 ns of a START_IN write can find the command executed and
        the migration open at the ports (``mi_ready`` high) while the ``hclk`` copy of STATUS still
@@ -572,3 +580,49 @@ window that the plan asked for.
        a stage has another cell (ce07946).
      - ``make synchronizer-mtbf`` and its bad case; ``make 1g2-final`` (14 LVT stages), seen failing
        on the derivative's RVT stages
+   * - H5
+     - The latency that the interface gained for H2 named the third ``hclk`` edge after the fall of
+       ``rst_n`` for both ERROR bits. The cancel of a waiting command is registered on ``hclk`` once the
+       reset has arrived, so cmd_dropped is set at the fourth edge. The bench, reading at the third,
+       failed every one of the 240 runs of the sweep.
+     - low
+     - No RTL change. The interface gives the fourth edge for cmd_dropped and tells software to wait
+       four ``hclk`` cycles after the fall of ``rst_n`` before it reads ERROR; the bench reads
+       cmd_dropped at the fourth edge (091241d).
+     - ``make reset-latency`` (cmd_dropped absent at the third edge and present at the fourth);
+       ``make reset-clk-sweep``
+   * - H6
+     - The sign-off runs each bench run once, with a fixed seed drawn from the run's name. That seed
+       passed ``reset_clk`` at 1.0 GHz through three releases, while 5 of the seeds 1 to 40 failed it
+       (H2), so a fault that only some draws reach can stay hidden.
+     - medium
+     - ``make seed-regression`` runs each of the twelve bench runs with seeds 1 to 20 on the RTL of the
+       block at 1.0 ns, the derivative at ``FENCE_DEPTH`` 48 and the speed grade at 833 ps, lists every
+       failure by configuration, run, seed and message, and fails on any. It runs before each release,
+       with its result in the release's run record.
+     - ``make seed-regression`` and its bad case (``make seed-regression-cases``)
+   * - H7
+     - The ``closing`` run places an allocation at each offset of the closing step from the COMMIT's
+       latency, which it measured once, in its first round. At 833 ps ``clk`` is not a whole fraction
+       of ``hclk``, so the COMMIT's crossing takes 11 or 12 cycles by the two clocks' phase. With seeds
+       4 and 9 the first round took 11 and the later ones 12, every aim landed one cycle late, and the
+       run failed with "D 0: allocation 2 cycles into the closing step could not be placed". A fault of
+       the bench's stimulus, not of the design.
+     - low
+     - The next try aims with the last round's latency (6a8be2b). Only the aim changed.
+     - ``closing`` with seeds 1 to 40 at 0.82, 0.833, 0.9 and 1.0 ns at ``FENCE_DEPTH`` 32 and 48: 320 of
+       320 runs passed (scratch run of ``scripts/seed_regression.py``); ``make seed-regression``
+   * - H8
+     - With seed 7 at 833 ps the ``workload`` run fills the fence table near the end of the inbound
+       stream: STATUS shows 31 entries, 16 of them active and the rest kept entries waiting for their
+       beats to merge, and ``fn_throttle`` is high for 3 cycles in cycle 6,792, so one snoop waits 3
+       cycles (3,044 of 3,045 snoops taken at once). Over seeds 1 to 20 the peak in STATUS is 24 to 30
+       entries at 1.0 ns and 24 to 31 at 833 ps, at depth 32. The specification counted the about 20
+       transactions in flight that the fenced workload holds as active entries, well inside the depth,
+       but kept entries count too, and they leave one or two entries of margin. A fault of the
+       released RTL at depth 32 against the workload's accept-ratio goal; the derivative at depth 48
+       does not throttle.
+     - medium
+     - Open. The RTL does not change in this release; the functional ECO that follows it takes this
+       row. The seed regression lists the run as a failure.
+     - ``make seed-regression`` (``chitose_sdh-1g2``, ``+test=workload``, seed 7)

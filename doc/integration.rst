@@ -7,12 +7,12 @@ fabric to the south. The die is 226.638 um by 153.360 um (34,757 um2), fixed sin
 and holds eight fakeram_256x128 SRAMs and two fakeregfile_64x64 register files. Every port and
 register is described in *Chitose-SDH interface*, and the block itself in *Chitose-SDH
 specification*. This page lists what you must provide around the block and what you receive from
-it. Three databases are delivered: the one signed off on the installed kit, the ECO database that
-closes the kit update on the same outline and pins (see Kit update and ECO database), and the
+it. Four databases are delivered: the one signed off on the installed kit, the ECO database that
+closes the kit update on the same outline and pins (see Kit update and ECO database), the
 derivative ``chitose_sdh-d48``, whose fence table is 48 entries deep and which is laid out on the
-updated kit in an outline of its own (see Derivative chitose_sdh-d48). A fourth database, the speed
-grade ``chitose_sdh-1g2`` with ``clk`` at 1.2 GHz, is built and checked the same way but is not part
-of the release (see Speed grade chitose_sdh-1g2).
+updated kit in an outline of its own (see Derivative chitose_sdh-d48), and, from release 1.3, the
+speed grade ``chitose_sdh-1g2`` with ``clk`` at 1.2 GHz, also on the updated kit in an outline of
+its own (see Speed grade chitose_sdh-1g2).
 
 Clocks
 ------
@@ -852,10 +852,11 @@ the workload drew 98.7 mW at the typical corner, and the static drop was:
 The limit is 3% of the 0.63 V of the setup corner, and you must count the block at it in the chip's
 budget.
 
-ERROR.migration_aborted reaches the AHB side three ``hclk`` edges after ``rst_n`` falls, as in the
-released block (see *Chitose-SDH interface*, section Resets). At 833 ps a short ``rst_n`` pulse is
-more often read too early by software that reads ERROR at once, so wait at least three ``hclk``
-cycles after ``rst_n`` falls before reading it.
+ERROR.migration_aborted reaches the AHB side at the third ``hclk`` edge after ``rst_n`` falls, and
+the cmd_dropped of a command that the reset cancelled at the fourth, as in the released block (see
+*Chitose-SDH interface*, section Resets). At 833 ps a short ``rst_n`` pulse is more often read too
+early by software that reads ERROR at once, so wait at least four ``hclk`` cycles after ``rst_n``
+falls before reading it.
 
 Rebuilding the databases and views
 ----------------------------------
@@ -894,8 +895,16 @@ A layout stage reruns only when its inputs have changed.
    * - ``make d48-signoff``
      - the derivative alone: its layout, own checks and views, then its sign-off at the release bars
      - ``build/signoff/chitose_sdh-d48``
+   * - ``make 1g2-final``, ``make 1g2-handoff``
+     - synthesis of the speed grade at 833 ps and its layout to GDS on its own copy of the updated
+       platform; the views of its database
+     - ``build/1g2/synth``, ``build/1g2/pnr``, ``build/1g2/handoff/signoff``
+   * - ``make 1g2-signoff``
+     - the speed grade alone: its layout, own checks, views and synchronizer check, then its
+       sign-off at the release bars
+     - ``build/signoff/chitose_sdh-1g2``
    * - ``make signoff``
-     - everything above and the project's own checks on the three layouts, then the three sign-offs
+     - everything above and the project's own checks on the four layouts, then the four sign-offs
        at their release bars, which compare their figures with ``runs/signoff.csv``
      - ``build/signoff/chitose_sdh``, ``build/signoff/chitose_sdh-eco``,
        ``build/signoff/chitose_sdh-d48``

@@ -429,7 +429,10 @@ Resets
   The cancel is registered on ``hclk`` once the reset has arrived, so cmd_dropped is set at the
   fourth. A read of ERROR shows a bit when its address phase is sampled at that edge or later, which
   for a short ``rst_n`` pulse can be after ``rst_n`` has risen again: software that reads ERROR after
-  a clk reset waits four ``hclk`` cycles from the fall of ``rst_n``. The AHB slave keeps working.
+  a clk reset waits four ``hclk`` cycles from the fall of ``rst_n``. STATUS follows the same
+  synchronizer: STATUS.clk_reset shows the reset to a read sampled at the third edge (after a short
+  pulse only for a few ``hclk`` cycles), and STATUS.phase reads INIT, with init_done low, from the
+  fourth. The AHB slave keeps working.
 
 ``hresetn`` alone (the ``hclk`` domain):
 

@@ -756,7 +756,9 @@ compares as follows, with the starting utilization that the netlist gives at the
 
 Depth 48 had been taken only to come near the planned cell count, and with the writers it no longer
 fits the frozen outline. ``FENCE_DEPTH`` is therefore 32, the planned depth, which starts at 53.1%.
-The fenced workload holds at most about 20 transactions in flight, well inside that depth. The
+The fenced workload holds at most about 20 transactions in flight, well inside that depth, but
+the kept entries that wait for their beats count towards it too: over seeds 1 to 20 the table's peak
+in STATUS is 24 to 31 entries, and one draw at 833 ps fills it (design review, row H8). The
 routed layout of the released RTL at depth 32 holds 55,739 standard cells (run record *Release 1.0*).
 
 The derivative at depth 48 on the updated kit (see Derivative outline) counts as follows by unit, from

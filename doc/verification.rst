@@ -16,11 +16,20 @@ the sign-off does, with ``+period_ns=1`` appended. It prints one line per run wi
 processor time and the figures, and exits with status 1 when any run fails or anything is missing.
 
 The RTL instantiates two kit cells (``ICGx1_ASAP7_75t_R`` and ``DFFASRHQNx1_ASAP7_75t_R``). The kit's own
-Verilog models do not build in Verilator, so you must point ``KIT_MODELS`` at a file with models of these
-two cells written from their Liberty functions (the default is ``build/tb/kit_cells.v``). These models are
-not part of the project, since the sign-off supplies the kit cells itself. To build the bench against a
+Verilog models take their inputs through the timing checks' delayed nets, which Verilator leaves
+undriven, so you must point ``KIT_MODELS`` at a file with models of these two cells written from their
+Liberty functions (the default is ``build/tb/kit_cells.v``). ``tests/models/kit_cells.v`` holds such
+models for the runs outside the sign-off (``make seed-regression``, ``make reset-clk-sweep``,
+``make reset-latency``); the sign-off supplies the kit cells itself. To build the bench against a
 copy of the RTL, point ``RTL_LIST`` at the copy's file list (the default is ``rtl/files.f``) and
 ``BUILD_DIR`` at a folder of its own.
+
+The sign-off runs each run once, with its fixed seed. ``make seed-regression`` runs each of the twelve
+runs with seeds 1 to 20 on the RTL of the block at 1.0 ns, the derivative at ``FENCE_DEPTH`` 48 and
+the speed grade at 833 ps, built from their design descriptions as the sign-off builds the bench. It
+lists every failure by configuration, run, seed, period and first message in
+``build/seeds/regression/report.txt`` and fails on any. It runs before each release (design review,
+row H6).
 
 To repeat one run by hand, you start ``build/tb/obj/bench +test=NAME +period_ns=1``. A run accepts
 ``+seed=N``. Without it each run uses a fixed seed of its own, and the second part of a run (see Runs)
@@ -300,8 +309,11 @@ document that the run covers, and the cases of its section Where requests meet.
      - ``rst_n`` at random phases during two inbound migrations and one outbound walk under snoops and
        fences, once for 80 cycles with a STATUS read inside, a lookup offered in the first cycle after
        ``rst_n`` rises, snoops in every cycle while the directory clears, and a command written while the
-       directory clears and then cancelled by a second reset. Each round ends with an empty image and a
-       walk of both clusters, which shows that nothing of the old directory survived.
+       directory clears and then cancelled by a second reset. ERROR is read at the ``hclk`` edge after
+       the fall of ``rst_n`` that the interface gives for each bit (third for migration_aborted, fourth
+       for cmd_dropped), or at the first edge that the read can reach after a longer pulse. Each
+       round ends with an empty image and a walk of both clusters, which shows that nothing of the old
+       directory survived.
      - Resets (``rst_n`` alone), Clocks and resets. Case: command while the directory is being
        cleared.
    * - ``reset_hclk``
@@ -582,12 +594,12 @@ Known limits of the bench:
 - The branches of ``sdh_migrate_in`` that guard against a pointer past the last entry (lines 440 and
   441) and the default branch of the kept writer's state machine in ``sdh_bank`` (lines 203 and 204)
   are never taken, so line coverage stays at 99.8% and branch coverage at 99.3%.
-- The ``reset_clk`` run reads ERROR as soon as ``rst_n`` rises and expects ERROR.migration_aborted,
-  which reaches the ``hclk`` side only at the third ``hclk`` edge after ``rst_n`` falls (*Chitose-SDH
-  interface*, section Resets). A ``rst_n`` pulse with no ``hclk`` edge in it then fails the run. At
-  the released 1.0 GHz the default seed passes and seeds 13, 16, 24, 26, 40 and 51 fail; at the speed
-  grade's 833 ps the default seed fails, so the speed grade's ``reset_clk``, coverage and mutants are
-  on the pending list (design review, row H2). The bench is locked and stays as it is.
+- The ``reset_clk`` run read ERROR as soon as ``rst_n`` rose, before a short pulse could reach the
+  ``hclk`` side, and its default seed passed at 1.0 GHz (design review, rows H2 and H6). It now reads
+  each bit at the interface's latency, counted in ``hclk`` edges from the fall of ``rst_n``. Its rounds
+  draw the pulse length, so whether a pulse holds an ``hclk`` edge depends on the seed: ``make
+  reset-clk-sweep`` shows, over 40 seeds at six periods, which cases the draws reached, and ``make
+  reset-latency`` reads each latency at the edge before it and at it in a directed bench.
 - No run puts ``rst_n`` within about 28 ns of a START_IN write, where the design reports
   ERROR.cmd_dropped in place of migration_aborted (design review, row H3). The ``reset_clk`` run waits
   at least 40 cycles.
