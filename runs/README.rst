@@ -395,3 +395,43 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - tau 22.97 ps RVT, 13.34 ps LVT; the seven at 833 ps 0.68 years RVT, 2.8e10 years LVT
      - *Speed grade chitose_sdh-1g2, first pass*
+   * - ``reset_clk`` with seeds 1 to 40 at 0.82 to 1.1 ns, before and after the bench's ERROR reads
+       at the interface's latency (``make reset-clk-sweep``)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 63 of 240 runs failed before, 0 after; 35 reads after a 2-cycle pulse with no ``hclk`` edge
+     - *Release 1.3*
+   * - Seed regression: twelve runs, seeds 1 to 20, three RTL configurations (``make
+       seed-regression``) at 091241d and at 6a8be2b
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 3 of 720 failed at the first run (``closing`` twice, a bench fault, fixed; ``workload`` seed 7 at
+       833 ps, an RTL fault, open), 1 of 720 at 6a8be2b
+     - *Release 1.3*
+   * - Speed grade, whole sign-off with the fixed bench (091241d), then with ``--record`` (6a8be2b)
+     - whole sign-off
+     - +29.9
+     - 0
+     - +12.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 and 29 checks; die 35,851 um2 against the goal of 35,852
+     - *Release 1.3*
+   * - Release 1.3: ``make signoff`` from a clean clone of 6a8be2b (four configurations under
+       ``--release``)
+     - GDS of the four layouts, four whole sign-offs, own checks, four hand-off sets
+     - +50.4, +41.8, +44.4 and +29.9
+     - 0
+     - +12.5, +12.7, +12.0 and +12.6
+     - 0
+     - 0
+     - the four final DEFs byte-identical to their records, 127 minutes
+     - *Release 1.3*

@@ -12,14 +12,16 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.2, commit 304effc.** From a clean clone of that commit, `make signoff` rebuilt the three databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`) and the derivative at `FENCE_DEPTH` 48 on the updated kit in its own outline (`chitose_sdh-d48`), with nothing on the pending list and every own check passing (run record *Release 1.2* in [runs/](runs/)). The two released databases rebuilt byte-identical to release 1.1. Release 1.2 adds the derivative with its locked die area goal, shift-mode timing views of all three databases, and bench time-out messages that name what a hung run waited for. The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze). After the speed grade's changes to the constraints and the flow, `make signoff` from a clean clone of 608b6de again rebuilt the three released DEFs byte-identical and gave SIGNOFF PASS under `--release` for all three, and so did a clean clone of e123f73, after the shift views joined the views check (run record *Speed grade chitose_sdh-1g2, first pass*).
+**Status: release 1.3, commit 6a8be2b.** From a clean clone of that commit, `make signoff` rebuilt the four databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`), the derivative at `FENCE_DEPTH` 48 (`chitose_sdh-d48`) and the 1.2 GHz speed grade (`chitose_sdh-1g2`), both on the updated kit and each in an outline of its own, with nothing on the pending list and every own check passing (run record *Release 1.3* in [runs/](runs/)). The four final DEFs rebuilt byte-identical to their records (`82bd7541…`, `dd232418…`, `893a5fc3…`, `31a22534…`). Release 1.3 adds the speed grade with its locked die area goal, the bench's ERROR reads after `rst_n` at the latency that the interface gives (design review, rows H2 and H5), a directed check of those latencies (`make reset-latency`), and a seed regression of the twelve bench runs on all three RTL configurations (`make seed-regression`, row H6), which lists one failure of the RTL (row H8, under Open points). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze); it did not change in release 1.3.
 
 ## Targets
 
 Measured by the release run of commit 1ee028e (release 1.1) on the signed-off database on the
-installed kit and on the ECO database on the updated kit. Release 1.2 rebuilt both byte-identical,
-and its release runs at 304effc gave the same sign-off figures. Every target is met in both. The last
-column names the check or run (records in [runs/](runs/)).
+installed kit and on the ECO database on the updated kit. Releases 1.2 and 1.3 rebuilt both
+byte-identical, and their release runs at 304effc and 6a8be2b gave the same sign-off figures. Every
+target is met in both by the sign-off's bench runs; the seed regression finds one draw of the
+speed grade that misses the accept ratio (Open points). The last column names the check or run
+(records in [runs/](runs/)).
 
 | Target | Limit | Signed-off database | ECO database | Check or run |
 |---|---|---|---|---|
@@ -90,63 +92,78 @@ last column names another run.
 
 ![Derivative, routed](doc/images/chitose_sdh_d48_routed.png)
 
+Closed in release 1.2: the derivative's die area goal is locked and met, `make signoff` rebuilds,
+checks, hands off and signs off the derivative beside the two released databases, and
+`make d48-signoff` runs the derivative's part alone with no ECO.
+
 ## Speed grade at 1.2 GHz
 
 `chitose_sdh-1g2` is the released RTL at `FENCE_DEPTH` 32 with `clk` at 1.2 GHz (833 ps), built
 from synthesis on the updated kit in an outline derived from its own netlist (specification, section
-Speed grade chitose_sdh-1g2). It is not part of release 1.2 and has no die area goal yet. The RTL is
-unchanged. Its own changes are in the layout: setup repair before the clock tree, LVT synchronizer
-stages, M7 straps over the register files and M8 straps on a 6.4 um pitch. Its whole sign-off gives
-SIGNOFF OPEN: every check passes but the bench's `reset_clk` run, and the gate-level `reset_clk`
-runs, coverage and mutants, which need it. That run fails because the locked bench reads ERROR one
-`hclk` cycle before a short `rst_n` can reach it, which the released bench does at 1.0 GHz too with
-other seeds; the four items are in `signoff/pending` with that reason.
+Speed grade chitose_sdh-1g2), and part of release 1.3. The RTL is unchanged. Its own changes are in
+the layout: setup repair before the clock tree, LVT synchronizer stages, M7 straps over the register
+files and M8 straps on a 6.4 um pitch. Its layout is that of its first pass (ce07946, final DEF
+`31a22534…`), which the release run rebuilt byte-identical, and its figures in `runs/signoff.csv` are
+those of a whole run with `--record` on that layout at 6a8be2b (run record *Release 1.3*). Its
+hand-off views and integration notes ship with the release (integration notes, section Speed grade chitose_sdh-1g2).
 
-Measured by the recorded sign-off of the layout at commit ce07946 (final DEF `31a22534…`), run
-record *Speed grade chitose_sdh-1g2, first pass*, unless the last column names another run.
+Measured by the release run of commit 6a8be2b on the speed grade rebuilt from that commit, unless the
+last column names another run.
 
 | Target | Limit | Speed grade | Check or run |
 |---|---|---|---|
 | Interconnect clock, func | 1.2 GHz | setup +29.9 ps (SS), hold +35.8 ps (SS), +12.6 ps (FF) | sign-off, slack |
 | Scan shift | 100 MHz | setup +314.8 ps (SS), hold +12.6 ps (FF) | sign-off, slack |
 | `scan_en` in shift, 1.6 ns budget | settles in the cycle, holds at FF | setup +6.24 ns, hold +27.3 ps | flow's final shift report, `make 1g2-final` |
-| Placed timing, clk at SS | within 42 ps of the period | +26.6 ps | `make 1g2-place` at ce07946 |
+| Placed timing, clk at SS | within 42 ps of the period | +26.6 ps | `make 1g2-place` at ce07946, which `make signoff` does not judge |
 | Static IR drop per rail | at most 2.7% (18.9 mV) | 1.94% VSS (13.5 mV), 1.35% VDD | sign-off, ir |
-| SLVT share of cells | at most 32%, no SLVT sequential cell | 11.2% of 42,978 synthesized, 6.9% of 59,148 routed, none sequential | `make 1g2-slvt-share`, specification |
-| Banned cells of the updated kit | none | 0 in both netlists | `make 1g2-check-banned-synth 1g2-check-banned-final` |
-| Synchronizers into `clk` at SS | plan: the seven at least 1e6 years | 2.8e10 years with LVT stages at 125 MHz toggling (0.68 years with RVT stages) | `make synchronizer-mtbf` (ngspice runs of the kit's cells against the specification's table, section Synchronizers at 833 ps) |
+| SLVT share of cells | at most 32%, no SLVT sequential cell | 11.2% of 42,978 synthesized, 6.9% of 59,148 routed, none sequential | `make slvt-share` in the speed grade's release part, specification |
+| Banned cells of the updated kit | none | 0 in both netlists | `check-banned-synth`, `check-banned-final` in the release part |
+| Synchronizers into `clk` at SS | plan: the seven at least 1e6 years | 2.8e10 years with LVT stages at 125 MHz toggling (0.68 years with RVT stages) | `make synchronizer-mtbf` in the release part (ngspice runs of the kit's cells against the specification's table, section Synchronizers at 833 ps) |
 | Lookup latency, uncontended | at most 5 cycles | 4 | `+test=latency` at 833 ps |
-| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.479 in, 2.409 out, accept ratio 1.000 | `+test=workload` at 833 ps |
-| Bench runs | all twelve pass | eleven pass; `reset_clk` fails (bench fault, pending) | sign-off, bench |
-| Mutants and coverage | as released | not measured at 833 ps (pending) | sign-off, mutants and coverage |
+| Migration in and out, every snoop fenced | at least 2.0 entries/cycle | 2.479 in, 2.409 out, accept ratio 1.000 | `+test=workload` at 833 ps; seed 7 of the seed regression takes 3,044 of 3,045 snoops at once (Open points) |
+| Bench runs | all twelve pass | twelve pass, and the 24 gate-level runs | sign-off, bench and gatesim |
+| Mutants, whole RTL and control | 26 of 30, 14 of 20 | 30 of 30, 18 of 20; the survivors are two of the released configuration's three equivalent ones, and the sign-off proved the third (`bi_count`) equivalent in this run (17 of 20 in the whole and `--record` runs) | sign-off, mutants |
+| Coverage, lines and branches | at least 90% each | 99.8% and 99.3%, as released | sign-off, coverage |
+| Die area (locked goal) | at most 35,852 um2 | 35,851 um2 (230.526 x 155.520 um) | sign-off, goals |
 | Starting utilization, 3:2 | 53% | 53.0%, core 1.496:1 | floorplan stage |
-| Die area | goal to be locked | 35,851 um2 (230.526 x 155.520 um) | sign-off, size |
-| Hand-off set | views check | passes: every arc of both modes within 1 ps of the router (worst 0.80 ps, TT, in both), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` at 91dc239 |
+| Hand-off set | views check | passes: every arc of both modes within 1 ps of the router (worst 0.80 ps, TT, in both), pin spans as the notes | `make 1g2-handoff 1g2-check-views-cases` in the release part |
 | Cells | | 42,978 synthesized, 59,148 routed | synthesis, layout summary |
 
 ![Speed grade, routed](doc/images/chitose_sdh_1g2_routed.png)
 
-Closed in this release: the die area goal is locked and met, `make signoff` rebuilds, checks, hands
-off and signs off the derivative beside the two released databases, and `make d48-signoff` runs the
-derivative's part alone with no ECO.
+Closed in release 1.3: the speed grade signs off under `--release` with its die area goal, which is
+now locked; the bench's ERROR reads follow the interface's latency; `make signoff` rebuilds, checks,
+hands off and signs off the speed grade as its fourth part, and `make 1g2-signoff` runs that part
+alone.
 
 ## Open points
 
-Nothing is on the pending list. No bench run and no protocol model found a fault of the released RTL
-(design review, rows D1 to D8), so there is no functional ECO. These are known and left open:
+Nothing is on the pending list. Two faults of the released RTL are known, and a functional ECO of
+the released block, after this release, is the next job; the RTL did not change in release 1.3:
 
+- Design review, row H3: a `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface. It concerns the released RTL at every clock. It was found by scratch bench runs with the wait before the reset forced to 30 to 38 cycles; no committed run reaches it, since the `reset_clk` run waits at least 40 cycles.
+- Design review, row H8: at depth 32 the fenced workload leaves the fence table one or two entries short of full, since kept entries waiting for their beats count towards it. `make seed-regression` lists one failure: `chitose_sdh-1g2`, `+test=workload`, seed 7, "workload: fn_throttle rose after initialization, with 16 active fence entries and 1180 kept entries not known to be written" (`fn_throttle` high for 3 cycles, 3,044 of 3,045 snoops taken at once, against the accept ratio of 1.0). The sign-off's default seeds pass, so the goal passes there. The derivative at depth 48 does not throttle.
+
+The seed regression of the release commit (`make seed-regression` at 6a8be2b, run record *Release
+1.3*) made 720 runs, the twelve runs with seeds 1 to 20 on each of the three RTL configurations, in
+2.9 minutes with six side by side and the bench builds already made (about 19 minutes with both
+builds). 719 passed; the one failure is that of row H8. Its other two failures at the first run
+were the `closing` run's aim at 833 ps, a fault of the bench that was fixed (row H7).
+
+These are known and left open too:
+
+- The released databases' synchronizers have RVT first stages (`DFFHQNx1_ASAP7_75t_R`). At 1.0 GHz at SS the seven give 1,200 years (97 FIT) with every crossing at the bound toggle rate of 125 MHz, against the speed grade's planning figure of 1e6 years (specification, section Synchronizers at 833 ps). At the rates that the specification expects, the status acknowledge at 83.3 MHz alone gives 7,046 years; with the command request at a command each microsecond and the two reset crossings at a reset each millisecond (assumed rates), the four into `clk` give 6,880 years (16.6 FIT) (`make synchronizer-mtbf`, report section at the toggle rates of each crossing). The speed grade's LVT stages give 2.8e10 years at the bound.
 - The hand-off Liberty views leave the block's cell derates (1.05 late, 0.95 early) out of their clock-to-output and combinational arcs, while their setup and hold arcs count them. The chip must derate the block's cell, or an output reads up to 37 ps early for setup (`fn_throttle`, SS). The views check of every database compares each arc of the functional and shift views at SS, TT and FF with the router's timing of its mode, with that derate, and fails beyond 1 ps; the worst difference was 0.85 ps in both modes, so a wider spread in a later layout will fail it (design review, row F4; integration notes, section Hand-off views).
 - In shift the chip must bring `hclk` to the block's registers with `clk`, because the `hclk` chain takes `scan_en` on the `clk` budget. `hresetn`'s bound into the `clk` synchronizer is left to the chip (integration notes, sections Scan and Resets).
 - The derivative's static drop on VSS is 19.5 mV. It passes its locked limit, which the sign-off takes as 3% of the 0.70 V supply (2.79%). Read as 3% of the 0.63 V of the setup corner (18.9 mV, the reading that the speed grade's limit follows), it is a miss of 0.6 mV (3.1%). The released block (18.3 mV) stays within 18.9 mV.
 - The kept-entry writers raised the starting utilization of the released block at its frozen outline to 54.4%, inside the floorplan check's band of 1.5 points around 53%. The released design has 40,514 synthesized cells against the planned 50,000.
 - The pipeline protocol model covers the kept-entry writers at two banks of one set each, with one lookup and three allocations alongside the beats, or three lookups with no beats. Cases that need more of both, and the rate figures, are left to the testbench.
 - The order of two kept entries of one set depends, in one case, on when an entry is handed on, which the ports do not show. The bench then accepts either order (test plan, Known limits).
-- The sign-off takes twelve bench runs at most, so the replay run is a part of `+test=fence` and the kept-order runs a part of `+test=backinv`.
-- Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants). Seventeen mutants of the two draws are killed by a time-out alone. The time-out messages now name what the run waited for, but for the derivative's entry 36 the bench can say how many kept entries are stuck, not which (test plan, Kills by time-out).
-- Sign-off's DRC checks a sample of the die's windows in each run (74 of 368 in the released outline).
-- Speed grade: the locked bench's `reset_clk` run reads ERROR too early for a short `rst_n` pulse (design review, row H2), so its run, coverage and mutants stay pending and were not measured at 833 ps. The released configuration's coverage and mutants, at 1.0 GHz on the same RTL, pass in CI.
-- A `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface (design review, row H3). It concerns the released RTL at every clock and is open; no bench run reaches it.
-- The synchronizers' T0 is fitted at offsets of 1e-4 to 1e-3 ps from the balance point, where clock-to-output has not yet reached the latch's divergence slope, and is 17 to 33% larger a decade higher; tau itself moves by 0.7% at most with its window (run record *Speed grade chitose_sdh-1g2, first pass*, section Synchronizers). The speed grade's die area goal is not locked yet. Its layout rebuilt byte-identical (final DEF `31a22534…`) from an empty build folder in a fresh checkout of 5692989 and again at 360b582, but its whole sign-off was not run again after the recorded one.
+- The sign-off takes twelve bench runs at most, so the replay run is a part of `+test=fence` and the kept-order runs a part of `+test=backinv`. It runs each with one fixed seed; the seed regression, outside CI, covers other draws before each release (design review, row H6).
+- Up to three mutants of the control draw survive, and the verification plan shows each one equivalent (section Mutants); the speed grade's draw at 833 ps leaves the same three. Seventeen mutants of the two draws are killed by a time-out alone. The time-out messages name what the run waited for, but for the derivative's entry 36 the bench can say how many kept entries are stuck, not which (test plan, Kills by time-out).
+- Sign-off's DRC checks a sample of the die's windows in each run (74 of 368 in the released outline, 77 of 384 in the speed grade's).
+- The synchronizers' T0 is fitted at offsets of 1e-4 to 1e-3 ps from the balance point, where clock-to-output has not yet reached the latch's divergence slope, and is 17 to 33% larger a decade higher; tau itself moves by 0.7% at most with its window (run record *Speed grade chitose_sdh-1g2, first pass*, section Synchronizers).
 
 ## Using the project
 
@@ -156,11 +173,13 @@ Nothing is on the pending list. No bench run and no protocol model found a fault
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
 | `make equivalence` | Equivalence of a netlist (`EQ_NETLIST`, the synthesized one by default) with the RTL |
-| `make signoff` | Rebuild the three databases from a clean checkout to GDS, the ECO included, run the own checks on each layout, build and check the three hand-off sets and run the three sign-offs at the release bars |
+| `make signoff` | Rebuild the four databases from a clean checkout to GDS, the ECO included, run the own checks on each layout, build and check the four hand-off sets, hold the speed grade's synchronizers to the specification and run the four sign-offs at the release bars |
 | `make kit-update`, `make eco`, `make eco-checks` | The updated platform, the ECO on the signed-off database, and the own checks on its layout (macro placement among them) |
 | `make handoff`, `make eco-handoff`, `make d48-handoff` | The hand-off views of the signed-off, the ECO and the derivative's database, functional and shift mode |
-| `make 1g2-TARGET`, `make 1g2-pass`, `make eco-retime` | Any target for the 1.2 GHz speed grade, in `build/1g2` on the updated kit; its layout with the own checks and one sign-off run; the ECO database timed against the speed grade's constraints |
+| `make 1g2-TARGET`, `make 1g2-signoff`, `make 1g2-pass`, `make eco-retime` | Any target for the 1.2 GHz speed grade, in `build/1g2` on the updated kit; its release part alone with its sign-off at the release bars; its layout with the own checks and one sign-off run; the ECO database timed against the speed grade's constraints |
 | `make d48-TARGET`, `make d48-signoff`, `make d48-pass` | Any target for the FENCE_DEPTH 48 derivative, in `build/d48` on the updated kit; its release part alone with its sign-off at the release bars; its layout with the own checks and one sign-off run at the working bars |
+| `make seed-regression` | The twelve bench runs with seeds 1 to 20 on the RTL of the block, the derivative and the speed grade, every failure listed (outside CI, about 20 minutes with 12 runs side by side); `make reset-clk-sweep` repeats the `reset_clk` sweep of design review row H2 |
+| `make reset-latency` | The `hclk`-side latencies of a clk reset, read at the edge before each and at it, against the interface |
 | `make synchronizer-mtbf` | The synchronizers' time constants and failure rates at SS from ngspice runs of the kit's flops, held to the specification's table (about four minutes) |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 
