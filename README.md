@@ -72,7 +72,8 @@ synthesized netlist `ec9edb1e…`), and its figures in `runs/signoff.csv` are th
 and integration notes ship with the release (integration notes, section Derivative chitose_sdh-d48).
 
 Measured by the release run of commit 304effc on the derivative rebuilt from that commit, unless the
-last column names another run.
+last column names another run. The release run of 6a8be2b rebuilt it byte-identical and gave the
+same sign-off figures.
 
 | Target | Limit | Derivative | Check or run |
 |---|---|---|---|
