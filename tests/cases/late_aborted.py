@@ -5,6 +5,8 @@
 import sys
 from pathlib import Path
 
+from rtl_copy import write_changed_copy
+
 SOURCE = "sdh_ahb_regs.sv"
 LINE = "  assign error_next  = (error & ~error_clear) | {aborted, dropped};\n"
 LATE = ("  logic aborted_late;\n"
@@ -12,27 +14,18 @@ LATE = ("  logic aborted_late;\n"
         "  assign error_next  = (error & ~error_clear) | {aborted_late, dropped};\n")
 
 
+def delay(text, source):
+    if text.count(LINE) != 1:
+        sys.exit(f"late_aborted: the ERROR update is found {text.count(LINE)} times in {source}, 1 expected")
+    return text.replace(LINE, LATE)
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: late_aborted.py FILE_LIST OUT_DIR")
-    file_list, out_dir = Path(sys.argv[1]), Path(sys.argv[2])
-    out_dir.mkdir(parents=True, exist_ok=True)
-
-    files = [line.split("#")[0].strip() for line in file_list.read_text().splitlines()]
-    files = [name for name in files if name]
-    matches = [name for name in files if Path(name).name == SOURCE]
-    if len(matches) != 1:
-        sys.exit(f"late_aborted: {SOURCE} is listed {len(matches)} times in {file_list}")
-    text = Path(matches[0]).read_text()
-    if text.count(LINE) != 1:
-        sys.exit(f"late_aborted: the ERROR update is found {text.count(LINE)} times in {matches[0]}, 1 expected")
-    target = out_dir / SOURCE
-    target.write_text(text.replace(LINE, LATE))
+    target = write_changed_copy("late_aborted", sys.argv[1], sys.argv[2], SOURCE, delay)
     print(f"late_aborted: migration_aborted one hclk register later in {target}")
-
-    listed = [str(target) if name == matches[0] else name for name in files]
-    (out_dir / "files.f").write_text("\n".join(listed) + "\n")
-    print(f"late_aborted: wrote {out_dir / 'files.f'}")
+    print(f"late_aborted: wrote {Path(sys.argv[2]) / 'files.f'}")
 
 
 if __name__ == "__main__":
