@@ -17,10 +17,10 @@ processor time and the figures, and exits with status 1 when any run fails or an
 
 The RTL instantiates two kit cells (``ICGx1_ASAP7_75t_R`` and ``DFFASRHQNx1_ASAP7_75t_R``). The kit's own
 Verilog models take their inputs through the timing checks' delayed nets, which Verilator leaves
-undriven, so you must point ``KIT_MODELS`` at a file with models of these two cells written from their
-Liberty functions (the default is ``build/tb/kit_cells.v``). ``tests/models/kit_cells.v`` holds such
-models for the runs outside the sign-off (``make seed-regression``, ``make reset-clk-sweep``,
-``make reset-latency``); the sign-off supplies the kit cells itself. To build the bench against a
+undriven, so the script takes ``KIT_MODELS``, a file with models of these two cells written from their
+Liberty functions, by default ``tests/models/kit_cells.v``. The same models serve the other runs
+outside the sign-off (``make seed-regression``, ``make reset-clk-sweep``, ``make reset-latency``); the
+sign-off supplies the kit cells itself. To build the bench against a
 copy of the RTL, point ``RTL_LIST`` at the copy's file list (the default is ``rtl/files.f``) and
 ``BUILD_DIR`` at a folder of its own.
 

@@ -6,7 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
 build=${BUILD_DIR:-build/tb}
-kit_models=${KIT_MODELS:-build/tb/kit_cells.v}
+kit_models=${KIT_MODELS:-tests/models/kit_cells.v}
 rtl_list=${RTL_LIST:-rtl/files.f}
 jobs=${JOBS:-4}
 
