@@ -405,6 +405,17 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 63 of 240 runs failed before, 0 after; 35 reads after a 2-cycle pulse with no ``hclk`` edge
      - *Release 1.3*
+   * - ``reset_clk``, seeds 1 to 40 at six periods, with both ERROR bits read at the third ``hclk``
+       edge (first version of the fix, failed)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 240 of 240 failed on the cancelled command's cmd_dropped, which comes at the fourth edge
+       (design review, row H5)
+     - *Release 1.3*
    * - Seed regression: twelve runs, seeds 1 to 20, three RTL configurations (``make
        seed-regression``) at 091241d and at 6a8be2b
      - RTL bench runs

@@ -203,6 +203,24 @@ The final DEFs, each byte-identical to its record:
    893a5fc3bb307be0b0490cdec2882e73  build/d48/pnr/final.def
    31a22534b6135520a48013b8bf2aca2e  build/1g2/pnr/final.def
 
+Excerpt of the speed grade's release report (``build/signoff/chitose_sdh-1g2/report.json`` of the
+release run, item texts shortened to their figures and end points):
+
+.. code-block:: text
+
+   PASS slack/setup/func/SS: 0.029944 ns (at least 0), u_xbar.read_head_index[0]$_DFFE_PP_/QN to u_xbar.bank[6].u_bank.u_sram.u_ram/addr_in[6]
+   PASS slack/hold/func/SS: 0.035797 ns (at least 0), u_fence.behind[10]$_SDFF_PP0_/QN to u_fence.entry[9].held_slot[2]$_DFF_P_/SI
+   PASS slack/hold/func/FF: 0.012613 ns (at least 0), u_xbar.bank[0].u_bank.result_mask[4]$_SDFF_PP0_/QN to u_lookup.lk_rsp_core_mask[2]$_SDFFE_PP0P_/SI
+   PASS ir/drop/VDD: 1.353 % (at most 2.7), 9.47 mV at clkbuf_5_6__f_clk (96.174, 144.45)
+   PASS ir/drop/VSS: 1.9356 % (at most 2.7), 13.5 mV at u_migrate_in.u_buffer_high.u_rf (224.176, 139.248)
+   PASS goals/die_area_um2: 35851 (at most 35852)
+   PASS goals/bench_snoop_accept_ratio: 1 (at least 1)
+   PASS mutants/all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   PASS mutants/control: 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
+   PASS coverage/lines: 99.794 % (at least 90), 968 of 970 covered; not rtl/sdh_bank.sv:203, rtl/sdh_bank.sv:204
+   PASS electrical/slew/func/SS: 0 pins over; worst rebuffer452/A 0.2504 ns (at most 0.32)
+   PASS drc/gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+
 The speed grade's release run caught 30 of 30 mutants and 18 of 20 of the control draw: the sign-off
 proved the ``bi_count`` survivor equivalent within its time limit in this run, as the verification
 plan says it does in some runs, and the other two survivors are the released configuration's. Its
