@@ -48,6 +48,9 @@ all: place
 # Tool-specific stages: synthesis, equivalence, layout
 include $(sort $(wildcard tools/*.mk))
 
+# Functional ECO and directed tests
+include $(sort $(wildcard eco/*.mk tests/*.mk))
+
 # Protocol models, outside CI
 # The five checks run side by side, three threads each, to stay within five
 # minutes.

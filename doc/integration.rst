@@ -674,6 +674,38 @@ and after (ECO database, updated kit). A removed instance is timed after at the 
 output net. The list counts 67 swapped instances, because the repair also changed one AO21x1 from
 RVT to LVT.
 
+Revision chitose_sdh-feco
+-------------------------
+
+The revision ``chitose_sdh-feco`` is the database that replaces the ECO database for integration once
+it is signed off. It is a functional ECO on the routed ECO database, on the updated platform, with
+the outline, ports, pins, pin order and macro placement of that database. The chip floorplan and the
+block's LEF abstract stay as they are. These rows differ from the ECO database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ECO database
+     - Revision
+   * - RTL
+     - Released
+     - Released with the patch in ``eco/`` (waiting-line queue, reset report, KEPT register, ID
+       0x5344_0002)
+   * - ``fn_throttle`` during an inbound migration
+     - Counts kept entries in the table
+     - Counts transactions in flight while the queue has room (*Chitose-SDH interface*, section
+       Revision chitose_sdh-feco)
+   * - ERROR after a ``clk`` reset
+     - migration_aborted at the third ``hclk`` edge, from the STATUS copy
+     - Both bits at the fourth edge, each from its own cause
+   * - Clock-domain crossings
+     - Seven two-flop synchronizers, RVT first stages
+     - Nine, with the reset evidence's request and acknowledge; every stage LVT
+   * - Views
+     - ``build/handoff/eco``
+     - ``build/handoff/feco``, with the list of changed instances
+
 Derivative chitose_sdh-d48
 --------------------------
 

@@ -601,3 +601,50 @@ Where requests meet
      - Rejected
    * - Command while the directory is being cleared
      - Waits in the crossing (cmd_pending)
+
+Revision chitose_sdh-feco
+-------------------------
+
+The revision ``chitose_sdh-feco`` has the ports, pins and timing budgets of the released block. It
+differs in what these rows give. Everything else on this page holds for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released block
+     - Revision
+   * - ``fn_throttle``
+     - High while ``FENCE_DEPTH`` or more table entries are held, active or kept
+     - The same rule, but a retire during an inbound migration leaves the table at once while the
+       waiting-line queue has room and the table holds no kept entry, so the throttle counts
+       transactions in flight only
+   * - STATUS.fence_count
+     - Active and kept entries in the table
+     - The same, and lines in the queue are not counted
+   * - Two kept entries of one set
+     - Lower line address first when both may be written while they are in the table
+     - In the order of their retires. A line kept in the table because the queue was full is
+       written ahead of the queue's lines
+   * - ERROR.migration_aborted
+     - A migration was open in the ``hclk`` copy of STATUS; set at the third ``hclk`` edge after
+       ``rst_n`` falls
+     - A migration (IN_STREAM, IN_DRAIN, WAIT_COMMIT, CLOSING or OUT_WALK) was open on ``clk`` at
+       the reset, also when a command opened it in the last cycle before; set at the fourth edge
+   * - ERROR.cmd_dropped after a ``clk`` reset
+     - A command not yet shown as executed by the STATUS copy; set at the fourth edge
+     - A command that ``clk`` had not taken; set at the fourth edge. A COMMIT cancelled during
+       WAIT_COMMIT sets both bits
+   * - ID (0x000)
+     - 0x5344_0001
+     - 0x5344_0002
+   * - KEPT (0x014)
+     - Unmapped, reads 0
+     - RO. [5:0] lines waiting in the queue, [15:8] ``KEPT_DEPTH`` (48). Renewed with STATUS
+   * - Synchronizer stages
+     - RVT first stages
+     - Every stage LVT
+
+A read of ERROR after a ``clk`` reset still shows both bits when its address phase is sampled at the
+fourth ``hclk`` edge after ``rst_n`` falls or later, so software that waits four ``hclk`` cycles
+needs no change. Software that tells the two blocks apart reads ID.

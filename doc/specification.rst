@@ -1113,6 +1113,125 @@ higher is 17 to 33% larger (2.11 ps for RVT, rise). The other data edge gives 22
 (RVT, fall) and 13.38 ps and 0.79 ps (LVT, rise). Earlier scratch runs outside the project's
 checks gave 23.3 ps and 13.8 ps.
 
+Revision chitose_sdh-feco
+-------------------------
+
+The revision ``chitose_sdh-feco`` is the released block at ``FENCE_DEPTH`` 32 and 1.0 GHz with three
+changes, made by a functional ECO on the routed ECO database (*Chitose-SDH integration notes*,
+section Kit update and ECO database). A queue of waiting lines takes retired transactions out of the
+fence table during an inbound migration, so that the throttle counts transactions in flight only.
+The reset report decides migration_aborted and cmd_dropped each from its own cause. Every
+synchronizer stage is LVT. The outline, ports, pin order and macro placement are those of the ECO
+database. The RTL of the revision is the released RTL with the patch in ``eco/``, which make applies
+to a copy, and the released databases are built from the released RTL as before.
+
+Waiting-line queue
+~~~~~~~~~~~~~~~~~~
+
+The released table counts a kept entry toward the throttle until it is handed on. At depth 32 one
+draw of the fenced workload at 833 ps raised ``fn_throttle`` with 16 transactions in flight and 15
+kept entries (*Chitose-SDH design review*, row H8), against the requirement to throttle the home node
+only beyond ``FENCE_DEPTH`` transactions in flight.
+
+The revision adds ``sdh_kept_store``, a queue of ``KEPT_DEPTH`` (48) waiting lines between the
+table's hand-on port and the crossbar's kept stage. Each entry holds the line, the slot of the newest
+inbound beat buffered at its retire and a behind mark, with the same meaning as in the table. The
+table itself is unchanged: its ``FENCE_DEPTH`` + 2 entries, its placement loop, its throttle and its
+own kept entries stay as released. Only its ``inbound_open`` input is gated.
+
+During an inbound migration a retire that finds its active entry is handled as follows:
+
+- If the queue has a free entry and the table holds no kept entry, the table sees ``inbound_open``
+  low in that cycle and frees the entry at once, as outside a migration. The line enters the tail of
+  the queue, marked behind when a beat of its set is still in the inbound buffer and does not merge
+  in the same cycle. STATUS.fence_count and the throttle no longer count it.
+- Otherwise the table keeps the entry as in the released block. A retire is never dropped and no
+  conservative write is lost, so a full queue costs only the throttle's margin, as in the released
+  block.
+
+The queue is judged full and the table's kept entries are looked at as they stand at the start of
+the cycle, before that cycle's hand-on. Free entries do not make room for a retire in the same cycle.
+
+The kept stage takes one line in each cycle in which it is free. A line that the table hands on goes
+first, with the table's released rule (lowest line not behind). Otherwise the stage takes the head of
+the queue once its mark is clear. A queue entry's mark clears when the row of the beat in its slot
+returns for its merge, as in the table. The queue hands its lines on in the order of their retires,
+so lines of one set are written in that order, which replaces the released rule of lowest line
+first for them. A queue is used because a second sorted selection over up to 48 ready lines (six
+dependent 34-bit compare-and-select levels) would not fit the period.
+
+The table holds kept entries only after the queue was full at a retire. Those entries are younger
+than every line in the queue, and every later retire stays in the table until it has handed all of
+them on. While both hold lines of one set, the table's line can be written first. This order is
+allowed because two conservative writes of one set differ only in which line a full set drops into
+a back-invalidate, and both outcomes keep the directory conservative.
+
+The closing step waits until the queue is empty, as it waits for the stage and the kept-entry
+writers. A ``clk`` reset empties the queue with the table. The queue is outside the lookup and head
+checks, like a kept entry, so a lookup to a waiting line is not fenced.
+
+The depth follows from how long a line can wait. A line waits at most until the newest beat buffered
+at its retire has merged, which is one drain of the inbound buffer, 64 beats at five beats in seven
+cycles, or 90 cycles. Lines behind it wait too, because the queue hands on in order. The specified
+workload retires at most one transaction every other cycle, so one drain holds at most 45 retires,
+and ``KEPT_DEPTH`` is 48. The seed regression's peak of waiting lines with the released table is 15
+at depth 32. The queue costs 1,968 flops and about 1,100 um2, which fits the frozen outline.
+
+STATUS keeps the table's count in fence_count. The queue's count is a register word of its own,
+KEPT at 0x014, because STATUS has four free bits. The count crosses to ``hclk`` in the status copy,
+which is six bits wider than released (28 bits), and is as old as STATUS.
+
+The pipeline protocol model holds the queue with two entries (*Chitose-SDH protocol models*). It
+checks that every retire during a migration gets exactly one conservative write after the beats of
+its set taken before it, that lines of one set leave the queue in the order of their retires, that a
+full queue leaves the retire in the table, and that nothing deadlocks.
+
+Reset report
+~~~~~~~~~~~~
+
+In the released block migration_aborted is taken from the ``hclk`` copy of STATUS, which is renewed
+every six or seven ``hclk`` cycles, and cmd_dropped from a command that the copy does not yet show as
+executed. A ``rst_n`` within about 28 ns of a START_IN write can therefore find the migration open
+on ``clk`` and report cmd_dropped in place of migration_aborted (*Chitose-SDH design review*, row
+H3). The copy can also be older than the end of a migration.
+
+In the revision each bit comes from the domain that knows it:
+
+- migration_aborted is set when a migration was open on ``clk`` at the reset: the control's phase at
+  the first ``clk`` edge of the reset is IN_STREAM, IN_DRAIN, WAIT_COMMIT, CLOSING or OUT_WALK. A
+  migration that a command opened in the last cycle before the reset counts. INIT, IDLE and
+  INVALIDATE are not a migration, so a rejected command, an INVALIDATE_SET or a command waiting
+  during the directory clear sets no migration_aborted.
+- cmd_dropped is set when a command was waiting in the crossing and ``clk`` never took it: the
+  request was raised on ``hclk`` and the ``clk`` end had not acknowledged it at the reset. A COMMAND
+  written during the reset is dropped as before. A COMMIT cancelled during WAIT_COMMIT sets both bits.
+
+The ``clk`` side records the evidence at the first edge of the reset, from the control's phase and
+the crossing's command acknowledge. Its registers are cleared by ``hresetn`` (through the host reset
+synchronizer) and not by ``rst``, so the evidence survives the reset that it reports. A
+four-phase handshake of its own carries it to ``hclk``: a request into ``hclk`` and an acknowledge
+back into ``clk``, each through a two-flop synchronizer, with the two data bits held from the request
+until the acknowledge returns. The ``hclk`` side decides both bits once the request has arrived and
+the reset has been seen there, from the evidence and from its own note of a request outstanding at
+the reset.
+
+Both bits are set at the fourth ``hclk`` rising edge after ``rst_n`` falls: the evidence is stored at
+the first ``clk`` edge, reaches the ``hclk`` side through two stages and is used in the cycle after
+the reset has been seen, which is one edge after STATUS.clk_reset. In the released block
+migration_aborted came at the third edge. Software that reads ERROR after a ``clk`` reset waits four
+``hclk`` cycles from the fall of ``rst_n``, as before. Two resets that both find a migration open
+are at least the time to open a migration apart, over ten ``hclk`` cycles, and the handshake is done
+within five, so a second report never meets the first in flight.
+
+Synchronizers
+~~~~~~~~~~~~~
+
+The revision has nine two-flop synchronizers: the released seven and the evidence request (into
+``hclk``) and acknowledge (into ``clk``). Every stage is ``DFFHQNx1_ASAP7_75t_L``, swapped in place
+by the ECO, with no RTL change. At 1.0 GHz with LVT first stages the released table above gives
+3.6e16 years for one synchronizer into ``clk``, and the new acknowledge adds a fifth such term. The
+figures of the revision come from ``make synchronizer-mtbf`` on its layout (*Runs*, Release 1.4).
+
 Verification
 ------------
 
