@@ -626,3 +626,143 @@ regression that followed it.
      - Open. The RTL does not change in this release; the functional ECO that follows it takes this
        row. The seed regression lists the run as a failure.
      - ``make seed-regression`` (``chitose_sdh-1g2``, ``+test=workload``, seed 7)
+
+Revision design
+---------------
+
+The plan of the functional ECO ``chitose_sdh-feco`` was read against the requirements, the released
+specification, interface and RTL, and the budgets. Rows E1 to E6 are its findings, which shaped the
+plan. The detailed design (specification, section Revision chitose_sdh-feco, and the interface's and
+integration notes' tables of the revision) was then read by a review that was given only the
+requirements and those documents, before the RTL patch was written. Rows R1 to R8 are that
+review's findings and how the design answered them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A second throttle bound on lines in flight plus waiting lines, sized from the waiting lines
+       alone, throttles the ordinary workload. H8's own moment holds 16 in flight and 15 waiting,
+       and the released table peaked at 24 to 30 entries at 1.0 GHz, so any bound from 16 to 30 is
+       reached.
+     - high
+     - No second bound. The table and its throttle stay as released. A retire enters the queue
+       only when it has room and the table holds no kept entry, and otherwise stays kept in the
+       table as released.
+     - ``make feco-seed-regression`` (no throttle in any draw, queue peak printed); bench run
+       ``kept_queue``
+   * - E2
+     - A queue with its own throttle overflows by two under the registered throttle, and a lost line
+       gets no conservative write: three legal allocations in cycles t, t+1 and t+2 whose retires
+       need two entries more than the queue has.
+     - high
+     - A full queue leaves the retire kept in the table, which always has its entry.
+     - bench run ``kept_queue``, which fills the queue, retires every line in flight and checks every
+       conservative write and the throttle; ``make feco-model``
+   * - E3
+     - The reset report keyed on the command is wrong. A START_IN waiting during the directory
+       clear, a rejected START_IN and an INVALIDATE_SET taken just before ``rst_n`` all reached
+       ``clk`` with no migration open. A COMMIT cancelled during WAIT_COMMIT must set both bits.
+       Evidence launched at the ``clk`` edge of the reset is lost to a register that the reset clears.
+     - medium
+     - Each bit from its own cause, the ``clk`` evidence held through the reset until ``hclk`` has
+       it, latencies derived again, every synchronizer stage LVT.
+     - ``make reset-report FILES=build/feco/src/files.f`` (each ``clk`` offset after each command, at
+       1.0 ns and 833 ps); ``make feco-reset-latency``
+   * - E4
+     - Changing how the table removes a retire changes the placement and shift of every entry, so
+       equivalence flags all 1,462 entry flops and 68 clock gates, about 11,500 cells, and the new
+       flops had no clock tree or scan step.
+     - medium
+     - The table's logic stays as released and only its ``inbound_open`` input is gated. The new
+       flops get clock gates and buffers of their own, are swapped to scan flops and stitched with
+       the chains' balance kept. Placed timing of the new paths is judged before routing.
+     - ``make feco-equivalence``; the ECO's list of changed instances; ``make feco-scan-flush``;
+       placed and routed timing
+   * - E5
+     - Handing on the lowest line first from a separate store needs a second sorted selection, six
+       dependent 34-bit compare-and-select levels, 0.9 to 1.2 ns at SS by estimate.
+     - medium
+     - The store is a queue, and lines of one set in it are written in the order of their retires.
+     - ``make feco-model`` (order); bench run ``kept_queue`` (two retires of one set during a stream)
+   * - E6
+     - STATUS cannot carry the queue's count in one field.
+     - low
+     - A new read-only register word, KEPT.
+     - bench run ``regs`` of the revision
+   * - R1
+     - ``rst`` rises asynchronously and reaches every ``clk`` register through an untimed tree, so
+       the control's phase register and the evidence register can first see the reset at different
+       edges. With IN_STREAM open, the phase is cleared at E1 while the capture fires at E2 and
+       stores INIT, and migration_aborted is lost. With the opposite skew a START_IN taken at E1 is
+       reported as cmd_dropped alone.
+     - high
+     - The control and the crossing's ``clk`` end take their reset from one register of ``rst``, and
+       the evidence is read from their registers at the edge at which that register first shows the
+       reset. All three then see the reset at one timed edge.
+     - By construction (one register), and ``make feco-equivalence``. Not simulated: no run sweeps
+       the arrival of ``rst`` at separate registers.
+   * - R2
+     - Two ``clk`` resets 12 ns apart: the second capture lands while the first report's request
+       is high, and either overwrites the held bits inside the ``hclk`` decision window or is lost.
+       The handshake takes six to eight ``hclk`` cycles, not the five first written.
+     - medium
+     - A capture during a report ORs into a pending pair, which is sent once the handshake is idle.
+       ``hclk`` ORs every report into ERROR. The handshake time is corrected.
+     - ``make reset-report`` (two resets close together)
+   * - R3
+     - At power-up or with both resets together, the evidence registers start unknown, and whether
+       migration_aborted shows depends on the order of the resets.
+     - medium
+     - The evidence is cleared by the host reset, which has priority over a capture. The interface
+       states the outcome, and the released rule that both clocks run while both resets are
+       asserted clears it at power-up.
+     - ``make feco-xcheck``; ``make reset-report`` (both resets)
+   * - R4
+     - With ``clk`` stopped at the reset, ``hclk`` cancels the command and cmd_pending falls, but no
+       evidence is recorded, so neither bit is set.
+     - medium
+     - cmd_pending stays high for a command in the crossing until the report for the reset has
+       been used. The interface gives the latency from the second ``clk`` edge of the reset.
+     - ``make reset-report`` (``clk`` held at the reset)
+   * - R5
+     - The queue hands on strictly in order, so a ready line waits behind a head that waits for its
+       beat, which the released table never did. One drain is about 96 cycles with the snoops' share,
+       and a fence stall at the merge head adds 10 to 20 lines, so 48 entries can fill, and a
+       full queue brings back the released throttle.
+     - medium
+     - ``KEPT_DEPTH`` 64, and the KEPT register gives the peak and a sticky bit for a full queue. The
+       rule that a retire stays in the table while it holds kept lines is kept, because the table
+       hands its kept lines on only while it sees the migration open, and gating that input by the
+       cycle's retire would put the retire compare in front of the table's removal logic. The
+       proposed split into a ready queue and a waiting queue is not taken.
+     - ``make feco-seed-regression`` (peak of waiting lines)
+   * - R6
+     - With the queue full, two lines of one set retire into the table, higher line first; the
+       table hands on the lower line first, against the first draft's rule of retire order. A table
+       line that waits for its beat goes after a clear queue head of its set, against "written ahead
+       of the queue's lines".
+     - low
+     - Lines in the queue go in retire order, lines in the table by the released rule, and the
+       order between a table line and a queue line of one set is free.
+     - The interface's table; bench run ``kept_queue``
+   * - R7
+     - About 2,000 new flops with no plan for scan and the clock tree: left off the chains the block
+       is no longer full scan, and stitched onto one chain that chain is 2.4 times the others.
+     - medium
+     - The ECO gives the new flops clock gates and buffers of their own and spreads them over the
+       ``clk`` chains with the balance kept (specification, section Revision chitose_sdh-feco; run
+       record *Functional ECO*).
+     - ``make feco-check-scan``; ``make feco-scan-flush``
+   * - R8
+     - The first draft said STATUS has four free bits. It has eight (7, 15, 22, 23 and 28 to 31), none
+       six in a row.
+     - low
+     - Text corrected.
+     - The specification's text

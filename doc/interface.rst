@@ -624,8 +624,8 @@ differs in what these rows give. Everything else on this page holds for it.
      - The same, and lines in the queue are not counted
    * - Two kept entries of one set
      - Lower line address first when both may be written while they are in the table
-     - In the order of their retires. A line kept in the table because the queue was full is
-       written ahead of the queue's lines
+     - Lines in the queue in the order of their retires, lines in the table by the released rule.
+       Between a line in the table and a line in the queue the order is free
    * - ERROR.migration_aborted
      - A migration was open in the ``hclk`` copy of STATUS; set at the third ``hclk`` edge after
        ``rst_n`` falls
@@ -635,16 +635,25 @@ differs in what these rows give. Everything else on this page holds for it.
      - A command not yet shown as executed by the STATUS copy; set at the fourth edge
      - A command that ``clk`` had not taken; set at the fourth edge. A COMMIT cancelled during
        WAIT_COMMIT sets both bits
+   * - STATUS.cmd_pending after a ``clk`` reset
+     - Falls when the reset reaches ``hclk``
+     - For a command in the crossing, stays high until both ERROR bits for the reset are decided
    * - ID (0x000)
      - 0x5344_0001
      - 0x5344_0002
+   * - PARAM[31:24]
+     - 0
+     - ``KEPT_DEPTH`` (64)
    * - KEPT (0x014)
      - Unmapped, reads 0
-     - RO. [5:0] lines waiting in the queue, [15:8] ``KEPT_DEPTH`` (48). Renewed with STATUS
+     - RO. [6:0] lines waiting in the queue, [14:8] their peak and [15] a retire kept in the table
+       because the queue was full, both of the current or last inbound migration (cleared when the
+       next one opens, and by a ``clk`` reset). Renewed with STATUS
    * - Synchronizer stages
      - RVT first stages
      - Every stage LVT
 
 A read of ERROR after a ``clk`` reset still shows both bits when its address phase is sampled at the
 fourth ``hclk`` edge after ``rst_n`` falls or later, so software that waits four ``hclk`` cycles
-needs no change. Software that tells the two blocks apart reads ID.
+needs no change. With ``clk`` stopped at the reset, the bits come four ``hclk`` edges after the second
+``clk`` edge of the reset. Software that tells the two blocks apart reads ID.

@@ -1119,11 +1119,12 @@ Revision chitose_sdh-feco
 The revision ``chitose_sdh-feco`` is the released block at ``FENCE_DEPTH`` 32 and 1.0 GHz with three
 changes, made by a functional ECO on the routed ECO database (*Chitose-SDH integration notes*,
 section Kit update and ECO database). A queue of waiting lines takes retired transactions out of the
-fence table during an inbound migration, so that the throttle counts transactions in flight only.
-The reset report decides migration_aborted and cmd_dropped each from its own cause. Every
-synchronizer stage is LVT. The outline, ports, pin order and macro placement are those of the ECO
-database. The RTL of the revision is the released RTL with the patch in ``eco/``, which make applies
-to a copy, and the released databases are built from the released RTL as before.
+fence table during an inbound migration, so that the throttle counts transactions in flight. The
+reset report decides migration_aborted and cmd_dropped each from its own cause. Every synchronizer
+stage is LVT. The outline, ports, pin order and macro placement are those of the ECO database. The
+RTL of the revision is the released RTL with the patch in ``eco/``, which make applies to a copy, and
+the released databases are built from the released RTL as before. The design was reviewed before its
+RTL was written (*Chitose-SDH design review*, section Revision design).
 
 Waiting-line queue
 ~~~~~~~~~~~~~~~~~~
@@ -1133,7 +1134,7 @@ draw of the fenced workload at 833 ps raised ``fn_throttle`` with 16 transaction
 kept entries (*Chitose-SDH design review*, row H8), against the requirement to throttle the home node
 only beyond ``FENCE_DEPTH`` transactions in flight.
 
-The revision adds ``sdh_kept_store``, a queue of ``KEPT_DEPTH`` (48) waiting lines between the
+The revision adds ``sdh_kept_store``, a queue of ``KEPT_DEPTH`` (64) waiting lines between the
 table's hand-on port and the crossbar's kept stage. Each entry holds the line, the slot of the newest
 inbound beat buffered at its retire and a behind mark, with the same meaning as in the table. The
 table itself is unchanged: its ``FENCE_DEPTH`` + 2 entries, its placement loop, its throttle and its
@@ -1146,40 +1147,53 @@ During an inbound migration a retire that finds its active entry is handled as f
   the queue, marked behind when a beat of its set is still in the inbound buffer and does not merge
   in the same cycle. STATUS.fence_count and the throttle no longer count it.
 - Otherwise the table keeps the entry as in the released block. A retire is never dropped and no
-  conservative write is lost, so a full queue costs only the throttle's margin, as in the released
-  block.
+  conservative write is lost.
 
-The queue is judged full and the table's kept entries are looked at as they stand at the start of
-the cycle, before that cycle's hand-on. Free entries do not make room for a retire in the same cycle.
+Both conditions are read from registers at the start of the cycle (the queue's count and the
+table's entry states), so the gate adds no path through the retire compare. A free entry does not
+make room for a retire in the same cycle.
 
 The kept stage takes one line in each cycle in which it is free. A line that the table hands on goes
-first, with the table's released rule (lowest line not behind). Otherwise the stage takes the head of
-the queue once its mark is clear. A queue entry's mark clears when the row of the beat in its slot
-returns for its merge, as in the table. The queue hands its lines on in the order of their retires,
-so lines of one set are written in that order, which replaces the released rule of lowest line
-first for them. A queue is used because a second sorted selection over up to 48 ready lines (six
-dependent 34-bit compare-and-select levels) would not fit the period.
+first, by the table's released rule (lowest line not behind). Otherwise the stage takes the head of
+the queue once its mark is clear. A queue entry's mark clears when the beat in its slot is consumed
+by the merge, which is also when the inbound buffer frees the slot, so a slot refilled later never
+clears an older mark. The queue hands its lines on in the order of their retires, and lines of one
+set in the queue are written in that order. A queue is used because a second sorted selection over
+up to 64 ready lines (six dependent 34-bit compare-and-select levels) would not fit the period.
 
-The table holds kept entries only after the queue was full at a retire. Those entries are younger
-than every line in the queue, and every later retire stays in the table until it has handed all of
-them on. While both hold lines of one set, the table's line can be written first. This order is
-allowed because two conservative writes of one set differ only in which line a full set drops into
-a back-invalidate, and both outcomes keep the directory conservative.
+The table holds kept entries only after the queue was full at a retire, and every retire then stays
+in the table until the table has handed its kept lines on. The order between a line of the table
+and a line of the queue of one set is free. Two conservative writes of one set differ only in which
+line a full set drops into a back-invalidate, and either outcome keeps the directory conservative.
+
+Retires go to the table while it holds kept lines, rather than to the queue as soon as it has room,
+because the table hands its kept lines on only while it sees ``inbound_open`` high. Gating that
+input by the cycle's retire as well would put the retire compare in front of the table's removal
+logic. The queue is sized so that the specified workload does not fill it, and the KEPT register
+records a full queue.
 
 The closing step waits until the queue is empty, as it waits for the stage and the kept-entry
-writers. A ``clk`` reset empties the queue with the table. The queue is outside the lookup and head
-checks, like a kept entry, so a lookup to a waiting line is not fenced.
+writers. A ``clk`` reset empties it with the table. The queue is outside the lookup and head
+checks, like a kept entry, so a lookup to a waiting line is not fenced, and during the migration it
+reports every core of the migrating cluster anyway.
 
 The depth follows from how long a line can wait. A line waits at most until the newest beat buffered
-at its retire has merged, which is one drain of the inbound buffer, 64 beats at five beats in seven
-cycles, or 90 cycles. Lines behind it wait too, because the queue hands on in order. The specified
-workload retires at most one transaction every other cycle, so one drain holds at most 45 retires,
-and ``KEPT_DEPTH`` is 48. The seed regression's peak of waiting lines with the released table is 15
-at depth 32. The queue costs 1,968 flops and about 1,100 um2, which fits the frozen outline.
+at its retire has merged, one drain of the inbound buffer: 64 beats at five beats in seven cycles,
+less the cycle in sixteen that snoops take from the engine, about 96 cycles. Lines behind it wait
+too, because the queue hands on in order, so unlike the table a ready line can wait behind a line
+that is still behind. The specified workload retires at most one transaction every other cycle, so
+one drain holds at most 48 retires, and a stall of the merge head on an active fence (20 to 40
+cycles) adds 10 to 20. ``KEPT_DEPTH`` is 64. The seed regression's peak of kept lines with the
+released table is 15 at depth 32, and the revision's peak is printed by the seed regression of its
+RTL. The queue adds 2,624 data flops (estimate, 1,500 um2 with their clock gates and read select),
+which fits the frozen outline.
 
-STATUS keeps the table's count in fence_count. The queue's count is a register word of its own,
-KEPT at 0x014, because STATUS has four free bits. The count crosses to ``hclk`` in the status copy,
-which is six bits wider than released (28 bits), and is as old as STATUS.
+STATUS keeps the table's count in fence_count. The queue has a register word of its own, KEPT at
+0x014, with the lines waiting now, the peak and a sticky bit for a retire that stayed in the table
+while the queue was full, both of the current or last inbound migration, because STATUS has no six
+contiguous free bits. These cross to ``hclk`` in the status copy, which is 15 bits wider than
+released (37 bits), and are as old as STATUS. PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads
+0x5344_0002.
 
 The pipeline protocol model holds the queue with two entries (*Chitose-SDH protocol models*). It
 checks that every retire during a migration gets exactly one conservative write after the beats of
@@ -1197,31 +1211,46 @@ H3). The copy can also be older than the end of a migration.
 
 In the revision each bit comes from the domain that knows it:
 
-- migration_aborted is set when a migration was open on ``clk`` at the reset: the control's phase at
-  the first ``clk`` edge of the reset is IN_STREAM, IN_DRAIN, WAIT_COMMIT, CLOSING or OUT_WALK. A
-  migration that a command opened in the last cycle before the reset counts. INIT, IDLE and
-  INVALIDATE are not a migration, so a rejected command, an INVALIDATE_SET or a command waiting
-  during the directory clear sets no migration_aborted.
+- migration_aborted is set when a migration was open on ``clk`` at the reset: the control's phase
+  at its reset edge is IN_STREAM, IN_DRAIN, WAIT_COMMIT, CLOSING or OUT_WALK. A migration that a
+  command opened in the last cycle before the reset counts. INIT, IDLE and INVALIDATE are not a
+  migration, so a rejected command, an INVALIDATE_SET or a command waiting during the directory
+  clear sets no migration_aborted.
 - cmd_dropped is set when a command was waiting in the crossing and ``clk`` never took it: the
   request was raised on ``hclk`` and the ``clk`` end had not acknowledged it at the reset. A COMMAND
   written during the reset is dropped as before. A COMMIT cancelled during WAIT_COMMIT sets both bits.
 
-The ``clk`` side records the evidence at the first edge of the reset, from the control's phase and
-the crossing's command acknowledge. Its registers are cleared by ``hresetn`` (through the host reset
-synchronizer) and not by ``rst``, so the evidence survives the reset that it reports. A
-four-phase handshake of its own carries it to ``hclk``: a request into ``hclk`` and an acknowledge
-back into ``clk``, each through a two-flop synchronizer, with the two data bits held from the request
-until the acknowledge returns. The ``hclk`` side decides both bits once the request has arrived and
-the reset has been seen there, from the evidence and from its own note of a request outstanding at
-the reset.
+``rst`` rises at any time in the cycle, so registers far apart can first see it at different edges.
+The control and the crossing's ``clk`` end therefore take their reset from one register of ``rst``,
+one edge after the rest of the ``clk`` domain, and the evidence is read from their registers at that
+edge, before either is cleared. The extra cycle changes nothing that can be seen at the ports,
+because every unit that the control drives is already in reset.
 
-Both bits are set at the fourth ``hclk`` rising edge after ``rst_n`` falls: the evidence is stored at
-the first ``clk`` edge, reaches the ``hclk`` side through two stages and is used in the cycle after
-the reset has been seen, which is one edge after STATUS.clk_reset. In the released block
-migration_aborted came at the third edge. Software that reads ERROR after a ``clk`` reset waits four
-``hclk`` cycles from the fall of ``rst_n``, as before. Two resets that both find a migration open
-are at least the time to open a migration apart, over ten ``hclk`` cycles, and the handshake is done
-within five, so a second report never meets the first in flight.
+The evidence registers are cleared by ``hresetn`` (through the host reset synchronizer) and not by
+``rst``, so the evidence survives the reset that it reports. A four-phase handshake of its own
+carries it to ``hclk``: a request into ``hclk`` and an acknowledge back into ``clk``, each through a
+two-flop synchronizer, with the two evidence bits held from the request until the acknowledge
+returns. This pair is not held in reset by a ``clk`` reset, unlike the released crossings. A reset
+that comes while a report is in flight ORs its evidence into a pending pair, which is sent once the
+handshake is idle. A full handshake takes six to eight ``hclk`` cycles.
+
+The ``hclk`` side notes at each sighting of a ``clk`` reset whether a command was in the crossing,
+and uses a report only after such a sighting. migration_aborted is the report's open bit, and
+cmd_dropped is set when the note shows a command and the report shows no acknowledge. STATUS.cmd_pending
+stays high until then for a command that was in the crossing, so a command is never shown as done
+before it is known to be dropped or taken.
+
+Both bits are set at the fourth ``hclk`` rising edge after ``rst_n`` falls, with ``clk`` running: the
+evidence is stored at the second ``clk`` edge, passes the two stages at the second and third
+``hclk`` edges and is used in the cycle after the sighting, which is one edge after
+STATUS.clk_reset. In the released block migration_aborted came at the third edge. Software that
+reads ERROR after a ``clk`` reset waits four ``hclk`` cycles from the fall of ``rst_n``, as before. If
+``clk`` is stopped when ``rst_n`` falls, both bits come four ``hclk`` edges after its second edge.
+
+``hresetn`` clears ERROR and any report in flight, and has priority over a capture. A ``clk`` reset
+whose second ``clk`` edge falls while the host reset is seen on ``clk`` is not reported. At power-up
+both clocks must run while both resets are asserted, as for the released block, so the host reset
+clears the evidence before ``hresetn`` is released.
 
 Synchronizers
 ~~~~~~~~~~~~~
@@ -1229,8 +1258,8 @@ Synchronizers
 The revision has nine two-flop synchronizers: the released seven and the evidence request (into
 ``hclk``) and acknowledge (into ``clk``). Every stage is ``DFFHQNx1_ASAP7_75t_L``, swapped in place
 by the ECO, with no RTL change. At 1.0 GHz with LVT first stages the released table above gives
-3.6e16 years for one synchronizer into ``clk``, and the new acknowledge adds a fifth such term. The
-figures of the revision come from ``make synchronizer-mtbf`` on its layout (*Runs*, Release 1.4).
+3.6e16 years for one synchronizer into ``clk``, and the five into ``clk`` give 7.2e15 years. The
+figures of the revision's layout come from ``make synchronizer-mtbf`` (*Runs*, Release 1.4).
 
 Verification
 ------------
