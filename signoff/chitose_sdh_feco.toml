@@ -1,0 +1,70 @@
+# Chitose-SDH revision chitose_sdh-feco
+#
+# The functional ECO on the ECO database, judged on the updated platform as
+# that database is. The RTL is the released RTL with the patch in eco/, which
+# make feco-src applies to a copy in build/feco/src.
+include = ["signoff/chitose_sdh.limits.toml", "signoff/power_sources.toml", "signoff/chitose_sdh_common.toml"]
+name = "chitose_sdh-feco"
+design = "designs/chitose_sdh_feco.json"
+
+[files]
+synth = "build/feco/synth/chitose_sdh.v"
+def = "build/feco/final.def"
+gds = "build/feco/final.gds"
+
+# outline, ports and pins of the ECO database; cells and wires may change
+[frozen]
+start = "build/eco/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the revision is a functional ECO on the routed ECO database, with its outline, pins and macros fixed"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/feco/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/feco/shift.sdc"]
+
+[[corner]]
+name = "SS"
+role = "slow"
+lib = ["build/kit_update/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_SS_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_SS_nldm_220122.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_SS_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_SS_nldm_220123.lib",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_SS_nldm_211120.lib.gz"]
+rcx = "build/kit_update/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+role = "typical"
+lib = ["build/kit_update/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_TT_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_TT_nldm_220122.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_TT_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_TT_nldm_211120.lib.gz"]
+rcx = "build/kit_update/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+role = "fast"
+lib = ["build/kit_update/asap7/lib/NLDM/asap7sc7p5t_AO_*VT_FF_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_OA_*VT_FF_nldm_211120.lib.gz",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib",
+       "build/kit_update/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_*VT_FF_nldm_211120.lib.gz"]
+rcx = "build/kit_update/asap7/rcx_patterns.rules"
+
+# reset evidence crossing of the revision
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.report_request", "u_cdc.report_ack"]
+gated_by = ["u_cdc.u_host_reset_sync.sync_stage2"]
+reason = "four-phase request and acknowledge levels of the reset evidence; both ends are cleared by hresetn, the clk end through the host reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.report_open", "u_cdc.report_taken"]
+to = ["u_regs.error", "u_regs.ahb_rdata"]
+reason = "the evidence bits are held from before their request until the acknowledge returns, and are used on the synchronized request"
