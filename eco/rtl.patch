@@ -356,7 +356,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
        status_hold_taken <= take_toggle;
      end
    end
-@@ -230,9 +239,119 @@
+@@ -230,9 +239,115 @@
    // first read after hresetn rises must show its state.
    always_ff @(posedge hclk) begin
      if (h_clk_reset)
@@ -371,7 +371,9 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +  // The first edge of each clk reset records whether a migration was open and
 +  // whether the crossing had acknowledged its command. The registers are
 +  // cleared by hresetn alone, so the evidence outlives the reset that it
-+  // reports. A capture while a report is in flight waits in the pending pair.
++  // reports. A report is a toggle of the request with both bits held until the
++  // acknowledge toggles back; a capture while one is in flight waits in the
++  // pending pair.
 +  localparam logic [2:0] PHASE_IN_STREAM = 3'd1;
 +  localparam logic [2:0] PHASE_OUT_WALK  = 3'd5;
 +
@@ -393,7 +395,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +
 +  assign capture        = rst_control & report_armed;
 +  assign migration_open = (status[10:8] >= PHASE_IN_STREAM) & (status[10:8] <= PHASE_OUT_WALK);
-+  assign report_load    = (pending | capture) & ~report_request & ~report_acked;
++  assign report_load    = (pending | capture) & (report_request == report_acked);
 +
 +  always_ff @(posedge clk) begin
 +    if (host_reset) begin
@@ -407,17 +409,13 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +      pending        <= 1'b0;
 +      pending_open   <= 1'b0;
 +      pending_taken  <= 1'b0;
-+      report_request <= 1'b1;
++      report_request <= ~report_request;
 +      report_open    <= pending_open | (capture & migration_open);
 +      report_taken   <= pending_taken | (capture & cmd_ack);
-+    end else begin
-+      if (capture) begin
-+        pending       <= 1'b1;
-+        pending_open  <= pending_open | migration_open;
-+        pending_taken <= pending_taken | cmd_ack;
-+      end
-+      if (report_request && report_acked)
-+        report_request <= 1'b0;
++    end else if (capture) begin
++      pending       <= 1'b1;
++      pending_open  <= pending_open | migration_open;
++      pending_taken <= pending_taken | cmd_ack;
 +    end
 +  end
 +
@@ -441,16 +439,16 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +
 +  // decide the ERROR bits on hclk
 +  // The hclk side notes at each sighting of a clk reset whether a command was
-+  // in the crossing, and uses a report only after such a sighting. cmd_pending
-+  // stays high until then, so a command is never shown as done before it is
-+  // known to be dropped or taken.
++  // in the crossing, and uses a report only once the reset has been sighted,
++  // while it is still seen or after. cmd_pending stays high until then, so a
++  // command is never shown as done before it is known to be dropped or taken.
 +  logic reset_sighted;
 +  logic reset_seen;
 +  logic first_sighting;
 +  logic report_use;
 +
 +  assign first_sighting = h_clk_reset & ~reset_seen;
-+  assign report_use     = report_seen & ~report_ack & reset_sighted;
++  assign report_use     = (report_seen != report_ack) & (reset_sighted | reset_seen);
 +
 +  always_ff @(posedge hclk) begin
 +    if (!hresetn) begin
@@ -468,9 +466,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +        report_waiting <= 1'b0;
 +      end
 +      if (report_use)
-+        report_ack <= 1'b1;
-+      else if (!report_seen)
-+        report_ack <= 1'b0;
++        report_ack <= report_seen;
 +    end
 +  end
 +
