@@ -1,6 +1,7 @@
 # Short checks
 
 CHECKS_DIR   ?= $(BUILD)/checks
+XCHECK_FILES ?= rtl/files.f
 CHECKS_SYNTH ?= $(BUILD)/synth/$(TOP).v
 CHECKS_FINAL ?= $(BUILD)/pnr/final.v
 CHECKS_DEF   ?= $(BUILD)/pnr/final.def
@@ -57,8 +58,8 @@ xcheck-rtl: SHELL := /bin/bash
 xcheck-rtl:
 	@mkdir -p $(CHECKS_DIR)/xcheck
 	@{ echo $(KIT_VERILOG)/asap7sc7p5t_SEQ_RVT_TT_220101.v; ls macros/*.v; \
-	   sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' rtl/files.f; echo tests/xcheck_tb.sv; } > $(CHECKS_DIR)/xcheck/rtl.f
-	@echo "xcheck-rtl: RTL from rtl/files.f"
+	   sed -e 's/#.*//' -e '/^[[:space:]]*$$/d' $(XCHECK_FILES); echo tests/xcheck_tb.sv; } > $(CHECKS_DIR)/xcheck/rtl.f
+	@echo "xcheck-rtl: RTL from $(XCHECK_FILES)"
 	@$(call run_bench,xcheck-rtl,$(CHECKS_DIR)/xcheck/rtl.f,xcheck_tb,$(CHECKS_DIR)/xcheck/rtl.log)
 
 xcheck-synth: SHELL := /bin/bash
