@@ -656,4 +656,5 @@ differs in what these rows give. Everything else on this page holds for it.
 A read of ERROR after a ``clk`` reset still shows both bits when its address phase is sampled at the
 fourth ``hclk`` edge after ``rst_n`` falls or later, so software that waits four ``hclk`` cycles
 needs no change. With ``clk`` stopped at the reset, the bits come four ``hclk`` edges after the second
-``clk`` edge of the reset. Software that tells the two blocks apart reads ID.
+``clk`` edge of the reset, and a reset within about five ``hclk`` cycles of the previous one is
+reported up to five cycles later. Software that tells the two blocks apart reads ID.

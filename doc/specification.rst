@@ -1227,12 +1227,13 @@ edge, before either is cleared. The extra cycle changes nothing that can be seen
 because every unit that the control drives is already in reset.
 
 The evidence registers are cleared by ``hresetn`` (through the host reset synchronizer) and not by
-``rst``, so the evidence survives the reset that it reports. A four-phase handshake of its own
-carries it to ``hclk``: a request into ``hclk`` and an acknowledge back into ``clk``, each through a
-two-flop synchronizer, with the two evidence bits held from the request until the acknowledge
-returns. This pair is not held in reset by a ``clk`` reset, unlike the released crossings. A reset
-that comes while a report is in flight ORs its evidence into a pending pair, which is sent once the
-handshake is idle. A full handshake takes six to eight ``hclk`` cycles.
+``rst``, so the evidence survives the reset that it reports. A two-phase handshake of its own
+carries it to ``hclk``: a request toggle into ``hclk`` and an acknowledge toggle back into ``clk``,
+each through a two-flop synchronizer, with the two evidence bits held from the request until the
+acknowledge returns. This pair is not held in reset by a ``clk`` reset, unlike the released
+crossings. A reset that comes while a report is in flight ORs its evidence into a pending pair,
+which is sent once the acknowledge has returned, about five ``hclk`` cycles after the first
+reset's ``rst_n`` fell. A four-phase handshake would take about twice as long.
 
 The ``hclk`` side notes at each sighting of a ``clk`` reset whether a command was in the crossing,
 and uses a report only after such a sighting. migration_aborted is the report's open bit, and
@@ -1245,7 +1246,9 @@ evidence is stored at the second ``clk`` edge, passes the two stages at the seco
 ``hclk`` edges and is used in the cycle after the sighting, which is one edge after
 STATUS.clk_reset. In the released block migration_aborted came at the third edge. Software that
 reads ERROR after a ``clk`` reset waits four ``hclk`` cycles from the fall of ``rst_n``, as before. If
-``clk`` is stopped when ``rst_n`` falls, both bits come four ``hclk`` edges after its second edge.
+``clk`` is stopped when ``rst_n`` falls, both bits come four ``hclk`` edges after its second edge. A reset
+whose ``rst_n`` falls within about five ``hclk`` cycles of the previous one's is reported after it,
+up to five cycles later.
 
 ``hresetn`` clears ERROR and any report in flight, and has priority over a capture. A ``clk`` reset
 whose second ``clk`` edge falls while the host reset is seen on ``clk`` is not reported. At power-up

@@ -35,7 +35,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
    logic [5:0]  merged_slot;
 +  logic        table_kw_valid;
 +  logic [33:0] table_kw_line;
-+  logic        table_open;
++  logic        fence_inbound_open;
    logic        kw_valid;
    logic [33:0] kw_line;
    logic        kw_take;
@@ -44,7 +44,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .hd_index        (hd_index),
        .hd_fenced       (hd_fenced),
 -      .inbound_open    (inbound_open),
-+      .inbound_open    (table_open),
++      .inbound_open    (fence_inbound_open),
        .retire_behind   (retire_behind),
        .retire_slot     (retire_slot),
        .merged_valid    (merged_valid),
@@ -75,7 +75,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
 +      .scan_en        (scan_en),
 +      .inbound_open   (inbound_open),
 +      .kept_any       (kept_any),
-+      .table_open     (table_open),
++      .table_open     (fence_inbound_open),
 +      .rt_valid       (rt_valid),
 +      .rt_line        (rt_line),
 +      .retire_behind  (retire_behind),
