@@ -356,7 +356,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
        status_hold_taken <= take_toggle;
      end
    end
-@@ -230,9 +239,115 @@
+@@ -230,9 +239,120 @@
    // first read after hresetn rises must show its state.
    always_ff @(posedge hclk) begin
      if (h_clk_reset)
@@ -448,16 +448,21 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +  logic report_use;
 +
 +  assign first_sighting = h_clk_reset & ~reset_seen;
-+  assign report_use     = (report_seen != report_ack) & (reset_sighted | reset_seen);
++  assign report_use     = (report_seen != report_ack) & (reset_sighted | reset_seen) & ~first_sighting;
++
++  // A clk reset that began under hresetn is not sighted again when hresetn
++  // rises: its evidence was cleared by the host reset, and a sighting with no
++  // report to follow would pair the next report with the wrong note.
++  always_ff @(posedge hclk) begin
++    reset_seen <= h_clk_reset;
++  end
 +
 +  always_ff @(posedge hclk) begin
 +    if (!hresetn) begin
-+      reset_seen     <= 1'b0;
 +      reset_sighted  <= 1'b0;
 +      report_waiting <= 1'b0;
 +      report_ack     <= 1'b0;
 +    end else begin
-+      reset_seen <= h_clk_reset;
 +      if (first_sighting) begin
 +        reset_sighted  <= 1'b1;
 +        report_waiting <= (report_waiting & ~report_use) | (request & ~request_acked);
