@@ -64,3 +64,12 @@ feco-xcheck-final:
 feco-scan-flush:
 	@$(MAKE) --no-print-directory scan-flush CHECKS_FINAL=$(FECO_DIR)/final.v SCAN_CHAINS=$(FECO_DIR)/scan_chains.txt \
 	   CHECKS_DIR=$(FECO_CHECKS)
+
+# Synchronizer settling of the revision: the released table's check, and the
+# failure rate of its nine synchronizers (five into clk, four into hclk)
+.PHONY: feco-synchronizer-mtbf
+
+feco-synchronizer-mtbf:
+	@mkdir -p $(FECO_DIR)/synchronizers/runs
+	@python3 scripts/synchronizer_mtbf.py --work $(FECO_DIR)/synchronizers/runs --design-counts 5,4 \
+	   --report $(FECO_DIR)/synchronizers/synchronizer_mtbf.txt

@@ -480,7 +480,7 @@ def figures(flavour, cases, timing):
         hclk = mtbf_years(resolve_hclk, worst.tau, worst.window, HCLK_PERIOD)
         seven = 1 / (INTO_CLK / one + INTO_HCLK / hclk)
         rows.append({"flavour": flavour, "period": period, "edge": worst.edge, "tau": worst.tau,
-                     "window": worst.window, "resolve": resolve, "one": one, "seven": seven,
+                     "window": worst.window, "resolve": resolve, "one": one, "hclk": hclk, "seven": seven,
                      "fit": 1e9 / (seven * YEAR / 3600), "slope_tau": worst.slope_tau,
                      "slope_window": worst.slope_window,
                      "slope_one": mtbf_years(resolve, worst.slope_tau, worst.slope_window, period)})
@@ -625,6 +625,9 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst")
     parser.add_argument("--report", help="text table, by default WORK/synchronizer_mtbf.txt")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--design-counts", metavar="CLK,HCLK",
+                        help="synchronizers into clk and into hclk of a design with more than the released seven, "
+                             "whose failure rate is reported beside the table")
     arguments = parser.parse_args()
     jobs = max(1, min(arguments.jobs, 4))
 
@@ -700,8 +703,20 @@ def main():
     else:
         print(f"PASS LVT MTBF of all seven at {PERIODS[0]:.0f} ps is {years(lvt['seven'])}, at least "
               f"{LVT_BOUND:.0e} years")
-    for fault in faults:
-        print(f"FAIL synchronizer-mtbf: {fault}")
+    if arguments.design_counts:
+        try:
+            into_clk, into_hclk = (int(value) for value in arguments.design_counts.split(","))
+        except ValueError:
+            fail(f"--design-counts {arguments.design_counts!r} is not CLK,HCLK")
+        with open(target, "a") as handle:
+            handle.write(f"\nthe design's {into_clk + into_hclk} synchronizers, {into_clk} into clk and {into_hclk} "
+                         f"into hclk, at the bound of {DATA_RATE / 1e6:g} MHz:\n")
+            for row in rows:
+                together = 1 / (into_clk / row["one"] + into_hclk / row["hclk"])
+                line = (f"  {row['flavour']} at {row['period']:.0f} ps: all {into_clk + into_hclk} "
+                        f"{years(together)} ({1e9 / (together * YEAR / 3600):.3g} FIT)")
+                handle.write(line + "\n")
+                print(f"synchronizer-mtbf: {line.strip()}")
     if faults:
         sys.exit(1)
     print("synchronizer-mtbf: PASS")
