@@ -49,12 +49,23 @@ that covers each case. Every testbench run named here passes, and both protocol 
        Kept entries (S2) close the remaining window.
      - ``+test=fence``, pipeline model
    * - R5
-     - An allocation at the port in cycle t is placed during t+1, but an inbound beat of the same set
-       at the merge head in t+1 checked only the table and passed.
-     - high
-     - The head check also compares the allocation register. Beats already past the head are ordered
-       before the allocation, and the conservative write follows them.
-     - ``+test=fence``, pipeline model
+     - The queue hands on strictly in order, so a ready line waits behind a head that waits for its
+       beat, which the released table never did. One drain is about 96 cycles with the snoops' share,
+       and a fence stall at the merge head adds 10 to 20 lines, so 48 entries can fill, and a
+       full queue brings back the released throttle.
+     - medium
+     - First answered with ``KEPT_DEPTH`` 64 in one queue. The directed ``fence-throttle-seed`` run
+       (``workload``, seed 7, 833 ps) on that RTL still failed: the queue filled in cycle 6,648 and
+       ``fn_throttle`` rose in cycle 6,792 with 16 transactions in flight and 16 kept lines. The
+       review's split was then taken: a waiting queue of 32 for lines that wait for a beat of their
+       set, and a ready queue of 32, served first, with a line of a set that has a line waiting sent
+       to the waiting queue to keep the order. The same run then passes. The KEPT register gives the
+       peak and a sticky bit for a full queue. The rule that a retire stays in the table while it holds
+       kept lines is kept, because the table hands its kept lines on only while it sees the migration
+       open, and gating that input by the cycle's retire would put the retire compare in front of the
+       table's removal logic.
+     - ``make fence-throttle-seed FILES=build/feco/src/files.f``; ``make feco-seed-regression``
+       (peak of waiting lines)
    * - R6
      - After a start command was acknowledged, a reset of the ``clk`` domain alone cleared the
        acknowledge, and the crossing started the same command again in mid-stream.

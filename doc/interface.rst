@@ -617,15 +617,15 @@ differs in what these rows give. Everything else on this page holds for it.
    * - ``fn_throttle``
      - High while ``FENCE_DEPTH`` or more table entries are held, active or kept
      - The same rule, but a retire during an inbound migration leaves the table at once while the
-       waiting-line queue has room and the table holds no kept entry, so the throttle counts
+       waiting-line queues have room and the table holds no kept entry, so the throttle counts
        transactions in flight only
    * - STATUS.fence_count
      - Active and kept entries in the table
-     - The same, and lines in the queue are not counted
+     - The same, and lines in the queues are not counted
    * - Two kept entries of one set
      - Lower line address first when both may be written while they are in the table
-     - Lines in the queue in the order of their retires, lines in the table by the released rule.
-       Between a line in the table and a line in the queue the order is free
+     - Lines in the queues in the order of their retires, lines in the table by the released rule.
+       Between a line in the table and a line in a queue the order is free
    * - ERROR.migration_aborted
      - A migration was open in the ``hclk`` copy of STATUS; set at the third ``hclk`` edge after
        ``rst_n`` falls
@@ -646,8 +646,8 @@ differs in what these rows give. Everything else on this page holds for it.
      - ``KEPT_DEPTH`` (64)
    * - KEPT (0x014)
      - Unmapped, reads 0
-     - RO. [6:0] lines waiting in the queue, [14:8] their peak and [15] a retire kept in the table
-       because the queue was full, both of the current or last inbound migration (cleared when the
+     - RO. [6:0] lines waiting in the queues, [14:8] their peak and [15] a retire kept in the table
+       because a queue was full, both of the current or last inbound migration (cleared when the
        next one opens, and by a ``clk`` reset). Renewed with STATUS
    * - Synchronizer stages
      - RVT first stages

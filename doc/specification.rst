@@ -1134,71 +1134,79 @@ draw of the fenced workload at 833 ps raised ``fn_throttle`` with 16 transaction
 kept entries (*Chitose-SDH design review*, row H8), against the requirement to throttle the home node
 only beyond ``FENCE_DEPTH`` transactions in flight.
 
-The revision adds ``sdh_kept_store``, a queue of ``KEPT_DEPTH`` (64) waiting lines between the
-table's hand-on port and the crossbar's kept stage. Each entry holds the line, the slot of the newest
-inbound beat buffered at its retire and a behind mark, with the same meaning as in the table. The
-table itself is unchanged: its ``FENCE_DEPTH`` + 2 entries, its placement loop, its throttle and its
-own kept entries stay as released. Only its ``inbound_open`` input is gated.
+The revision adds ``sdh_kept_store``, two queues of waiting lines between the table's hand-on port
+and the crossbar's kept stage, 64 entries in all (``KEPT_DEPTH``). The waiting queue (32 entries)
+holds lines that wait for an inbound beat, each with the slot of the newest beat buffered at its
+retire and a behind mark, with the same meaning as in the table. The ready queue (32 entries) holds
+lines that may be written at once. The table itself is unchanged: its ``FENCE_DEPTH`` + 2 entries,
+its placement loop, its throttle and its own kept entries stay as released. Only its
+``inbound_open`` input is gated.
 
 During an inbound migration a retire that finds its active entry is handled as follows:
 
-- If the queue has a free entry and the table holds no kept entry, the table sees ``inbound_open``
-  low in that cycle and frees the entry at once, as outside a migration. The line enters the tail of
-  the queue, marked behind when a beat of its set is still in the inbound buffer and does not merge
-  in the same cycle. STATUS.fence_count and the throttle no longer count it.
+- If both queues have a free entry and the table holds no kept entry, the table sees
+  ``inbound_open`` low in that cycle and frees the entry at once, as outside a migration.
+  STATUS.fence_count and the throttle no longer count it. The line enters the waiting queue when a
+  beat of its set is still in the inbound buffer and does not merge in the same cycle, or when a
+  line of its set is already in the waiting queue, and the ready queue otherwise.
 - Otherwise the table keeps the entry as in the released block. A retire is never dropped and no
   conservative write is lost.
 
-Both conditions are read from registers at the start of the cycle (the queue's count and the
+Both conditions are read from registers at the start of the cycle (the queues' counts and the
 table's entry states), so the gate adds no path through the retire compare. A free entry does not
 make room for a retire in the same cycle.
 
-The kept stage takes one line in each cycle in which it is free. A line that the table hands on goes
-first, by the table's released rule (lowest line not behind). Otherwise the stage takes the head of
-the queue once its mark is clear. A queue entry's mark clears when the beat in its slot is consumed
-by the merge, which is also when the inbound buffer frees the slot, so a slot refilled later never
-clears an older mark. The queue hands its lines on in the order of their retires, and lines of one
-set in the queue are written in that order. A queue is used because a second sorted selection over
-up to 64 ready lines (six dependent 34-bit compare-and-select levels) would not fit the period.
+The kept stage takes one line in each cycle in which it is free: a line that the table hands on
+first, by the table's released rule (lowest line not behind), then the head of the ready queue, then
+the head of the waiting queue once its mark is clear. A waiting entry's mark clears when the beat in
+its slot is consumed by the merge, which is also when the inbound buffer frees the slot, so a slot
+refilled later never clears an older mark. Slots rise with the order of the retires, so the waiting
+queue's head clears first.
 
-The table holds kept entries only after the queue was full at a retire, and every retire then stays
+Lines of one set in the queues are written in the order of their retires. Within each queue that is
+its order. A line never overtakes an older line of its set in the waiting queue, because it then
+enters the waiting queue behind it, and a line in the waiting queue leaves only while the ready queue
+is empty. A line that may be written is not held back by a line of another set that waits for its
+beat, as in the released table. Queues are used because a second sorted selection over up to 64
+ready lines (six dependent 34-bit compare-and-select levels) would not fit the period.
+
+The table holds kept entries only after a queue was full at a retire, and every retire then stays
 in the table until the table has handed its kept lines on. The order between a line of the table
-and a line of the queue of one set is free. Two conservative writes of one set differ only in which
+and a line of a queue of one set is free. Two conservative writes of one set differ only in which
 line a full set drops into a back-invalidate, and either outcome keeps the directory conservative.
 
-Retires go to the table while it holds kept lines, rather than to the queue as soon as it has room,
-because the table hands its kept lines on only while it sees ``inbound_open`` high. Gating that
-input by the cycle's retire as well would put the retire compare in front of the table's removal
-logic. The queue is sized so that the specified workload does not fill it, and the KEPT register
-records a full queue.
+Retires go to the table while it holds kept lines, rather than to the queues as soon as they have
+room, because the table hands its kept lines on only while it sees ``inbound_open`` high. Gating
+that input by the cycle's retire as well would put the retire compare in front of the table's
+removal logic. The queues are sized so that the specified workload does not fill them, and the KEPT
+register records a full queue.
 
-The closing step waits until the queue is empty, as it waits for the stage and the kept-entry
-writers. A ``clk`` reset empties it with the table. The queue is outside the lookup and head
+The closing step waits until both queues are empty, as it waits for the stage and the kept-entry
+writers. A ``clk`` reset empties them with the table. The queues are outside the lookup and head
 checks, like a kept entry, so a lookup to a waiting line is not fenced, and during the migration it
 reports every core of the migrating cluster anyway.
 
-The depth follows from how long a line can wait. A line waits at most until the newest beat buffered
-at its retire has merged, one drain of the inbound buffer: 64 beats at five beats in seven cycles,
-less the cycle in sixteen that snoops take from the engine, about 96 cycles. Lines behind it wait
-too, because the queue hands on in order, so unlike the table a ready line can wait behind a line
-that is still behind. The specified workload retires at most one transaction every other cycle, so
-one drain holds at most 48 retires, and a stall of the merge head on an active fence (20 to 40
-cycles) adds 10 to 20. ``KEPT_DEPTH`` is 64. The seed regression's peak of kept lines with the
-released table is 15 at depth 32, and the revision's peak is printed by the seed regression of its
-RTL. The queue adds 2,624 data flops (estimate, 1,500 um2 with their clock gates and read select),
-which fits the frozen outline.
+A single queue in the order of the retires was the first design. There a line that may be written
+waits behind a head that waits for its beat, up to one drain of the inbound buffer: 64 beats at five
+beats in seven cycles, less the cycle in sixteen that snoops take from the engine, about 96 cycles,
+in which the workload retires up to 48 transactions. In the workload at 833 ps with seed 7, a queue
+of 64 filled and the throttle rose with 16 transactions in flight (*Chitose-SDH design review*, row
+R5). With the two queues a line waits only for its own set's beats, as in the released table, whose
+kept lines peaked at 15 over the seed regression at depth 32. Each queue has twice that, and the
+revision's peaks are printed by the seed regression of its RTL. The queues add 2,432 data flops
+(estimate, about 1,400 um2 with their clock gates and read selects), which fits the frozen outline.
 
-STATUS keeps the table's count in fence_count. The queue has a register word of its own, KEPT at
-0x014, with the lines waiting now, the peak and a sticky bit for a retire that stayed in the table
-while the queue was full, both of the current or last inbound migration, because STATUS has no six
+STATUS keeps the table's count in fence_count. The queues have a register word of their own, KEPT
+at 0x014, with the lines waiting in both now, their peak and a sticky bit for a retire that stayed in
+the table while a queue was full, both of the current or last inbound migration, because STATUS has no six
 contiguous free bits. These cross to ``hclk`` in the status copy, which is 15 bits wider than
 released (37 bits), and are as old as STATUS. PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads
 0x5344_0002.
 
-The pipeline protocol model holds the queue with two entries (*Chitose-SDH protocol models*). It
-checks that every retire during a migration gets exactly one conservative write after the beats of
-its set taken before it, that lines of one set leave the queue in the order of their retires, that a
-full queue leaves the retire in the table, and that nothing deadlocks.
+The pipeline protocol model holds a queue of waiting lines (*Chitose-SDH protocol models*). It checks
+that every retire during a migration gets exactly one conservative write after the beats of its set
+taken before it, that lines of one set leave in the order of their retires, that a full queue leaves
+the retire in the table, and that nothing deadlocks.
 
 Reset report
 ~~~~~~~~~~~~

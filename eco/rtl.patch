@@ -1,17 +1,18 @@
 diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
 --- a/rtl/chitose_sdh.sv
 +++ b/rtl/chitose_sdh.sv
-@@ -7,7 +7,8 @@
+@@ -7,7 +7,9 @@
  `endif
  
  module chitose_sdh #(
 -    parameter int FENCE_DEPTH = `SDH_FENCE_DEPTH
 +    parameter int FENCE_DEPTH = `SDH_FENCE_DEPTH,
-+    parameter int KEPT_DEPTH  = 64
++    parameter int WAIT_DEPTH  = 32,
++    parameter int READY_DEPTH = 32
  ) (
      input  logic         clk,
      input  logic         rst_n,
-@@ -75,6 +76,17 @@
+@@ -75,6 +77,17 @@
        .rst    (rst)
    );
  
@@ -29,7 +30,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
    // cluster states and lookup control
    logic [5:0]  cluster_state;
    logic        lk_hold;
-@@ -142,6 +154,9 @@
+@@ -142,6 +155,9 @@
    logic [5:0]  retire_slot;
    logic        merged_valid;
    logic [5:0]  merged_slot;
@@ -39,7 +40,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
    logic        kw_valid;
    logic [33:0] kw_line;
    logic        kw_take;
-@@ -169,13 +184,13 @@
+@@ -169,13 +185,13 @@
        .hd_valid        (hd_valid),
        .hd_index        (hd_index),
        .hd_fenced       (hd_fenced),
@@ -56,7 +57,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .kw_take         (kw_take),
        .kept_any        (kept_any),
        .empty           (table_empty),
-@@ -184,11 +199,43 @@
+@@ -184,11 +200,44 @@
        .retire_miss     (retire_miss)
    );
  
@@ -68,7 +69,8 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
 +  logic       store_overflow;
 +
 +  sdh_kept_store #(
-+      .KEPT_DEPTH (KEPT_DEPTH)
++      .WAIT_DEPTH  (WAIT_DEPTH),
++      .READY_DEPTH (READY_DEPTH)
 +  ) u_store (
 +      .clk            (clk),
 +      .rst            (rst),
@@ -103,7 +105,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
  
    // engine row ports, one per engine, shared by the crossbar
    logic         in_rd_valid;
-@@ -357,7 +404,7 @@
+@@ -357,7 +406,7 @@
  
    sdh_control u_control (
        .clk            (clk),
@@ -112,7 +114,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .cmd_valid      (cmd_valid),
        .cmd_code       (cmd_code),
        .cmd_cluster    (cmd_cluster),
-@@ -394,11 +441,15 @@
+@@ -394,11 +443,15 @@
    logic        h_cmd_busy;
    logic        h_cmd_cancel;
    logic [21:0] h_status;
@@ -128,7 +130,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .hclk          (hclk),
        .hresetn       (hresetn),
        .h_cmd_valid   (h_cmd_valid),
-@@ -408,17 +459,22 @@
+@@ -408,17 +461,22 @@
        .h_cmd_busy    (h_cmd_busy),
        .h_cmd_cancel  (h_cmd_cancel),
        .h_status      (h_status),
@@ -149,11 +151,11 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
    sdh_ahb_regs #(
 -      .FENCE_DEPTH (FENCE_DEPTH)
 +      .FENCE_DEPTH (FENCE_DEPTH),
-+      .KEPT_DEPTH  (KEPT_DEPTH)
++      .KEPT_DEPTH  (WAIT_DEPTH + READY_DEPTH)
    ) u_regs (
        .hclk          (hclk),
        .hresetn       (hresetn),
-@@ -439,7 +495,10 @@
+@@ -439,7 +497,10 @@
        .cmd_busy      (h_cmd_busy),
        .cmd_cancel    (h_cmd_cancel),
        .status        (h_status),
@@ -482,11 +484,12 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 diff -ruN a/rtl/sdh_kept_store.sv b/rtl/sdh_kept_store.sv
 --- a/rtl/sdh_kept_store.sv
 +++ b/rtl/sdh_kept_store.sv
-@@ -0,0 +1,143 @@
-+// Waiting-line queue
+@@ -0,0 +1,221 @@
++// Waiting-line queues
 +
 +module sdh_kept_store #(
-+    parameter int KEPT_DEPTH = 64
++    parameter int WAIT_DEPTH  = 32,
++    parameter int READY_DEPTH = 32
 +) (
 +    input  logic        clk,
 +    input  logic        rst,
@@ -515,65 +518,110 @@ diff -ruN a/rtl/sdh_kept_store.sv b/rtl/sdh_kept_store.sv
 +    output logic        overflow
 +);
 +
-+  localparam int POINTER_BITS = $clog2(KEPT_DEPTH);
++  localparam int WAIT_BITS  = $clog2(WAIT_DEPTH);
++  localparam int READY_BITS = $clog2(READY_DEPTH);
 +
 +  // queue state
-+  logic [POINTER_BITS-1:0] write_pointer;
-+  logic [POINTER_BITS-1:0] read_pointer;
-+  logic [6:0]              held;
-+  logic                    full;
-+  logic [33:0]             line [KEPT_DEPTH];
-+  logic [5:0]              slot [KEPT_DEPTH];
-+  logic [KEPT_DEPTH-1:0]   behind;
++  logic [WAIT_BITS-1:0]  wait_write;
++  logic [WAIT_BITS-1:0]  wait_read;
++  logic [WAIT_BITS:0]    wait_held;
++  logic [READY_BITS-1:0] ready_write;
++  logic [READY_BITS-1:0] ready_read;
++  logic [READY_BITS:0]   ready_held;
++  logic                  full;
 +
-+  assign full = (held == 7'(KEPT_DEPTH));
++  logic [33:0]           wait_line [WAIT_DEPTH];
++  logic [5:0]            wait_slot [WAIT_DEPTH];
++  logic [WAIT_DEPTH-1:0] wait_valid;
++  logic [WAIT_DEPTH-1:0] wait_behind;
++  logic [33:0]           ready_line [READY_DEPTH];
++
++  assign full = (wait_held == (WAIT_BITS+1)'(WAIT_DEPTH)) | (ready_held == (READY_BITS+1)'(READY_DEPTH));
 +
 +  // gate the table's view of the migration
-+  // The table keeps a retire only while the queue is full or the table
-+  // already holds kept lines. Otherwise it sees no migration in that cycle
-+  // and frees the entry at once, and the line enters the queue.
++  // The table keeps a retire only while a queue is full or the table already
++  // holds kept lines. Otherwise it sees no migration in that cycle and frees
++  // the entry at once, and the line enters a queue. Both terms are registers
++  // or decoded from them, so the gate stays off the retire compare.
 +  assign table_open = inbound_open & (full | kept_any);
 +
-+  logic push;
++  // choose the queue
++  // A line whose set has a beat in the inbound buffer waits for it in the
++  // waiting queue. So does a line of a set that already has a line there, so
++  // that lines of one set leave in the order of their retires.
++  logic                  push;
++  logic                  set_waiting;
++  logic [WAIT_DEPTH-1:0] set_match;
++  logic                  merged_now;
++  logic                  push_wait;
++  logic                  push_ready;
 +
-+  assign push = rt_valid & inbound_open & ~full & ~kept_any;
++  for (genvar i = 0; i < WAIT_DEPTH; i++) begin : wait_compare
++    assign set_match[i] = wait_valid[i] & (wait_line[i][10:0] == rt_line[10:0]);
++  end
 +
-+  // hand on the table's kept line first, then the head once its beat merged
-+  logic head_ready;
-+  logic pop;
++  assign push        = rt_valid & inbound_open & ~full & ~kept_any;
++  assign set_waiting = |set_match;
++  assign merged_now  = merged_valid & (merged_slot == retire_slot);
++  assign push_wait   = push & ((retire_behind & ~merged_now) | set_waiting);
++  assign push_ready  = push & ~push_wait;
 +
-+  assign head_ready = (held != 7'd0) & ~behind[read_pointer];
-+  assign kw_valid   = table_kw_valid | head_ready;
-+  assign kw_line    = table_kw_valid ? table_kw_line : line[read_pointer];
-+  assign pop        = stage_take & ~table_kw_valid & head_ready;
++  // hand on the table's kept line first, then the ready queue, then the
++  // waiting queue's head once its beat has merged
++  logic wait_head_ready;
++  logic ready_any;
++  logic pop_ready;
++  logic pop_wait;
 +
-+  // pointers and count
++  assign ready_any       = (ready_held != '0);
++  assign wait_head_ready = wait_valid[wait_read] & ~wait_behind[wait_read];
++  assign kw_valid        = table_kw_valid | ready_any | wait_head_ready;
++  assign pop_ready       = stage_take & ~table_kw_valid & ready_any;
++  assign pop_wait        = stage_take & ~table_kw_valid & ~ready_any & wait_head_ready;
++
++  always_comb begin
++    if (table_kw_valid)
++      kw_line = table_kw_line;
++    else if (ready_any)
++      kw_line = ready_line[ready_read];
++    else
++      kw_line = wait_line[wait_read];
++  end
++
++  // pointers and counts
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
-+      write_pointer <= '0;
-+      read_pointer  <= '0;
-+      held          <= '0;
++      wait_write  <= '0;
++      wait_read   <= '0;
++      wait_held   <= '0;
++      ready_write <= '0;
++      ready_read  <= '0;
++      ready_held  <= '0;
 +    end else begin
-+      if (push)
-+        write_pointer <= write_pointer + 1'b1;
-+      if (pop)
-+        read_pointer <= read_pointer + 1'b1;
-+      held <= held + {6'd0, push} - {6'd0, pop};
++      if (push_wait)
++        wait_write <= wait_write + 1'b1;
++      if (pop_wait)
++        wait_read <= wait_read + 1'b1;
++      wait_held <= wait_held + (WAIT_BITS+1)'(push_wait) - (WAIT_BITS+1)'(pop_wait);
++      if (push_ready)
++        ready_write <= ready_write + 1'b1;
++      if (pop_ready)
++        ready_read <= ready_read + 1'b1;
++      ready_held <= ready_held + (READY_BITS+1)'(push_ready) - (READY_BITS+1)'(pop_ready);
 +    end
 +  end
 +
-+  // entries
-+  // A line is behind while the beat in its slot is still buffered, and the
-+  // beat merging in the cycle of the retire leaves it ready, as in the table.
-+  for (genvar i = 0; i < KEPT_DEPTH; i++) begin : entry
++  // waiting entries
++  // The mark clears when the beat in the entry's slot is consumed by the
++  // merge, as the table's does. Slots rise with the order of the retires, so
++  // the head clears first.
++  for (genvar i = 0; i < WAIT_DEPTH; i++) begin : wait_entry
 +    logic        write_here;
 +    logic        entry_clk;
-+    logic        merged_here;
 +    logic [33:0] held_line;
 +    logic [5:0]  held_slot;
 +
-+    assign write_here  = push & (write_pointer == POINTER_BITS'(i));
-+    assign merged_here = merged_valid & (merged_slot == slot[i]);
++    assign write_here = push_wait & (wait_write == WAIT_BITS'(i));
 +
 +    sdh_clock_gate u_entry_gate (
 +        .clk         (clk),
@@ -587,19 +635,51 @@ diff -ruN a/rtl/sdh_kept_store.sv b/rtl/sdh_kept_store.sv
 +      held_slot <= retire_slot;
 +    end
 +
-+    assign line[i] = held_line;
-+    assign slot[i] = held_slot;
++    assign wait_line[i] = held_line;
++    assign wait_slot[i] = held_slot;
 +
 +    always_ff @(posedge clk) begin
-+      if (rst)
-+        behind[i] <= 1'b0;
-+      else if (write_here)
-+        behind[i] <= retire_behind & ~(merged_valid & (merged_slot == retire_slot));
-+      else if (merged_here)
-+        behind[i] <= 1'b0;
++      if (rst) begin
++        wait_valid[i]  <= 1'b0;
++        wait_behind[i] <= 1'b0;
++      end else if (write_here) begin
++        wait_valid[i]  <= 1'b1;
++        wait_behind[i] <= retire_behind & ~merged_now;
++      end else begin
++        if (pop_wait && wait_read == WAIT_BITS'(i))
++          wait_valid[i] <= 1'b0;
++        if (merged_valid && merged_slot == held_slot)
++          wait_behind[i] <= 1'b0;
++      end
 +    end
 +  end
 +
++  // ready entries
++  for (genvar i = 0; i < READY_DEPTH; i++) begin : ready_entry
++    logic        write_here;
++    logic        entry_clk;
++    logic [33:0] held_line;
++
++    assign write_here = push_ready & (ready_write == READY_BITS'(i));
++
++    sdh_clock_gate u_entry_gate (
++        .clk         (clk),
++        .enable      (write_here),
++        .test_enable (scan_en),
++        .gated_clk   (entry_clk)
++    );
++
++    always_ff @(posedge entry_clk) begin
++      held_line <= rt_line;
++    end
++
++    assign ready_line[i] = held_line;
++  end
++
++  // lines waiting in both queues
++  logic [6:0] held;
++
++  assign held  = 7'(wait_held) + 7'(ready_held);
 +  assign busy  = (held != 7'd0);
 +  assign count = held;
 +
