@@ -726,7 +726,8 @@ review's findings and how the design answered them.
      - medium
      - A capture during a report ORs into a pending pair, which is sent once the handshake is idle.
        ``hclk`` ORs every report into ERROR. The handshake time is corrected.
-     - ``make reset-report`` (two resets close together)
+     - The bench's ``reset_clk`` run of the revision, whose second ``rst_n`` pulse follows the first by
+       about eight ``hclk`` cycles. No run places two pulses within the five-cycle round trip.
    * - R3
      - At power-up or with both resets together, the evidence registers start unknown, and whether
        migration_aborted shows depends on the order of the resets.
@@ -734,14 +735,15 @@ review's findings and how the design answered them.
      - The evidence is cleared by the host reset, which has priority over a capture. The interface
        states the outcome, and the released rule that both clocks run while both resets are
        asserted clears it at power-up.
-     - ``make feco-xcheck``; ``make reset-report`` (both resets)
+     - ``make feco-xcheck-rtl`` (power-up with both resets asserted). No run asserts the two resets
+       apart during a migration.
    * - R4
      - With ``clk`` stopped at the reset, ``hclk`` cancels the command and cmd_pending falls, but no
        evidence is recorded, so neither bit is set.
      - medium
      - cmd_pending stays high for a command in the crossing until the report for the reset has
        been used. The interface gives the latency from the second ``clk`` edge of the reset.
-     - ``make reset-report`` (``clk`` held at the reset)
+     - Not simulated: no run stops ``clk``.
    * - R5
      - The queue hands on strictly in order, so a ready line waits behind a head that waits for its
        beat, which the released table never did. One drain is about 96 cycles with the snoops' share,
