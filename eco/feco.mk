@@ -73,3 +73,47 @@ feco-synchronizer-mtbf:
 	@mkdir -p $(FECO_DIR)/synchronizers/runs
 	@python3 scripts/synchronizer_mtbf.py --work $(FECO_DIR)/synchronizers/runs --design-counts 5,4 \
 	   --report $(FECO_DIR)/synchronizers/synchronizer_mtbf.txt
+
+# Synthesis reads the patched sources.
+$(FECO_NET): $(FECO_SRC_STAMP)
+
+# Size of the patch
+# Registers pair by name with the routed ECO database's netlist. Each
+# register's next state, each clock gate enable, macro input and output is
+# compared with simulation and proved with SAT sweeping, with the fence
+# table's gated inbound_open as a cut point in place of the control's
+# register. The same run writes the edits that give the routed netlist the
+# patched function.
+FECO_REPORTS = $(FECO_DIR)/reports
+FECO_CUTS   ?= fence_inbound_open=u_control.inbound_open
+
+.PHONY: feco-measure
+
+feco-measure: $(FECO_EDITS)
+
+$(FECO_EDITS): $(FECO_NET) $(ECO_DIR)/final.v scripts/feco_patch.py scripts/netlist_cones.py
+	@mkdir -p $(FECO_REPORTS) $(@D)
+	@python3 scripts/feco_patch.py --routed $(ECO_DIR)/final.v --patched $(FECO_NET) \
+	   --lib-dir $(FECO_PLATFORM)/lib/NLDM $(addprefix --cut ,$(FECO_CUTS)) \
+	   --synchronizer '*sync_stage1*' --synchronizer '*sync_stage2*' \
+	   --report $(FECO_REPORTS)/patch_size.txt --json $(FECO_REPORTS)/patch_size.json \
+	   --patch $@.tmp --work $(@D)/proofs > $(@D)/feco_patch.log 2>&1 \
+	   || { tail -20 $(@D)/feco_patch.log; echo "feco-measure: FAIL, see $(@D)/feco_patch.log"; rm -f $@.tmp; exit 1; }
+	@grep "^feco-patch:" $(@D)/feco_patch.log
+	@mv $@.tmp $@
+	@echo "feco-measure: PASS, report in $(FECO_REPORTS)/patch_size.txt"
+
+# Directed runs of the reset report and the throttle on the revision's RTL;
+# the released RTL is their bad input and must fail both
+.PHONY: feco-directed feco-directed-cases
+
+feco-directed: feco-src
+	@$(MAKE) --no-print-directory reset-report FILES=$(FECO_SRC)/files.f
+	@$(MAKE) --no-print-directory fence-throttle FILES=$(FECO_SRC)/files.f
+
+feco-directed-cases:
+	@mkdir -p $(FECO_DIR)/cases
+	@$(MAKE) --no-print-directory reset-report FILES=rtl/files.f > $(FECO_DIR)/cases/reset_report_released.log 2>&1; \
+	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/reset_report_released.log,^reset-report: FAIL.* cases differ from the rule at 1.000 ns)
+	@$(MAKE) --no-print-directory fence-throttle FILES=rtl/files.f > $(FECO_DIR)/cases/fence_throttle_released.log 2>&1; \
+	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/fence_throttle_released.log,^fence_throttle: FAIL fn_throttle high in cycle [0-9]+ with [0-9]+ transactions in flight)
