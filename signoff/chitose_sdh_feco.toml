@@ -68,3 +68,9 @@ scheme = "qualified"
 from = ["u_cdc.report_open", "u_cdc.report_taken"]
 to = ["u_regs.error", "u_regs.ahb_rdata"]
 reason = "the evidence bits are held from before their request until the acknowledge returns, and are used on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.status_hold"]
+to = ["u_cdc.h_kept_status"]
+reason = "the queues' count, peak and full bit travel in the status copy, held until its acknowledge returns and taken on the synchronized status request"
