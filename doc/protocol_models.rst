@@ -460,3 +460,164 @@ These points are open:
   such as lookups to one bank in every cycle during a stream, are left to the testbench. The rate
   figures of the interface (Merge rate, one kept entry per bank in every four cycles) are not
   checked by the models.
+
+Revision chitose_sdh-feco
+-------------------------
+
+The pipeline model of the revision is ``model/pipeline.m`` with ``eco/model.patch`` applied. It adds
+the two queues of waiting lines of ``sdh_kept_store`` between the fence table's hand-on and the kept
+stage, and keeps every register and check of the released model. To check it, run::
+
+   make feco-model
+   make feco-model-variants
+
+Both targets apply the patches to a copy in ``build/feco/src`` and write the checkers and logs to
+``build/feco/model``. The checkers are compiled with ``-O3``, which runs them about a third faster
+than ``-O2``. ``feco-model`` runs the six sizes side by side with three threads each, and a size
+that runs past 300 seconds fails.
+
+The waiting queue holds ``WAIT_DEPTH`` lines, each with its behind mark and the slot of the newest
+beat buffered at its retire, and the ready queue holds ``READY_DEPTH`` lines. Each retire is
+numbered, and the number travels with the line to its writer, together with whether a beat of its
+set was taken at the port before the retire. Both are for the checks only. A retire leaves the table
+for a queue when both queues have room and the table holds no kept entry at the start of the cycle,
+and the line enters the waiting queue when a beat of its set is buffered and does not merge in the
+same cycle, or when the waiting queue held a line of its set. The kept stage takes the table's
+hand-on first, then the head of the ready queue, then the head of the waiting queue once its mark is
+clear. The closing step waits until both queues are empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Size
+     - ``WAIT_DEPTH``
+     - ``READY_DEPTH``
+     - What it is for
+   * - ``pipeline``, ``pipeline_rows``, ``pipeline_rows_marked``, ``pipeline_lookups``
+     - 2
+     - 2
+     - a full waiting queue, and a ready line beside a younger waiting line of its set
+   * - ``pipeline_queues_one``
+     - 1
+     - 1
+     - a full ready queue, and two kept entries of one set in the table
+
+With three allocations the ready queue of two never fills while a retire waits in the table,
+because that takes a fourth retire, so ``pipeline_queues_one`` has one entry in each queue. With one
+entry a ready line fills the ready queue and every later retire stays in the table, so the rule that
+the ready queue goes first is exercised only with two entries.
+
+The model checks these properties in addition to those of the released model:
+
+- Every retire is read by exactly one writer, and every retire has been read whenever the closing
+  step could end. A dropped entry counts as read.
+- A line from either queue is read only after every beat of its set taken at the port before its
+  retire.
+- A line leaves a queue only while no earlier retire of its set is in either queue, and a writer
+  reads a line from a queue only while no earlier retire of its set waits in the table, a queue or
+  the stage. A line kept in the table follows the released rule and may pass a queue line of its
+  set.
+- The marks of the waiting queue rise from its head.
+- The table holds a kept entry only after a retire has found a queue full since the table last held
+  none, and until then the fence count equals the transactions in flight.
+- A retire that finds a queue full stays in the table, and nothing deadlocks.
+
+These figures were taken with three sizes side by side, three threads each, while other jobs shared
+the machine (4 minutes 37 seconds for all six):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+   * - ``messages.m``
+     - 7,947,097
+     - 27,540,105
+     - 80 s
+   * - ``pipeline``
+     - 3,360,503
+     - 10,345,578
+     - 122 s
+   * - ``pipeline_rows``
+     - 2,805,613
+     - 7,846,961
+     - 103 s
+   * - ``pipeline_rows_marked``
+     - 1,785,875
+     - 5,018,614
+     - 56 s
+   * - ``pipeline_lookups``
+     - 3,888,933
+     - 14,955,405
+     - 120 s
+   * - ``pipeline_queues_one``
+     - 4,184,246
+     - 11,996,516
+     - 127 s
+
+Every variant below, and every released one, finds its error (2 minutes 42 seconds, three at a
+time). Cycles are port cycles, and the size is ``pipeline`` unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Failed check
+     - Events (cycle: ports and queues)
+   * - ``no_store`` (no queue)
+     - The table holds a kept entry only after a retire found a queue full
+     - 0: allocate 2, beat of set 1 taken. 1: retire 2, which stays kept in the table.
+   * - ``full_drop`` (a retire that finds a queue full is dropped)
+     - Every retire written once the closing step could end
+     - 1, 2: both beats taken. 5: retire 2 and 6: retire 0 fill the waiting queue behind the
+       beats. 8: the next retire of line 0 finds it full and is lost.
+   * - ``full_waiting_to_ready`` (a full waiting queue sends a line of another set to the ready
+       queue, ``WAIT_DEPTH`` 1)
+     - A kept entry written before a beat of its set taken ahead of its retire
+     - 1: allocate 2, beat of set 1 taken. 2: allocate 0, retire 2, which fills the waiting queue,
+       beat of set 0 taken. 3: retire 0, behind set 0's beat, into the ready queue. 4: allocate 0,
+       which holds the beat at the merge head. 7: writer 0 reads the row.
+   * - ``store_past_kept`` (a retire passes the table's kept entries, 1/1)
+     - A kept write ahead of an earlier retire of its set
+     - 2: retire 0 fills the ready queue. 3: retire 2 stays in the table behind set 1's beat. 9:
+       retire 2 again goes to the ready queue and is read at 14 while the first waits in the stage.
+   * - ``ready_past_waiting`` (a line of a set with a line waiting goes to the ready queue)
+     - A line leaves a queue ahead of an earlier retire of its set
+     - 1: beat of set 1 taken. 5: retire 2, which waits as set 1's row returns. 6: retire 2 in the
+       cycle that row merges, not behind, into the ready queue. 8: it is handed on first.
+   * - ``waiting_first`` (the waiting queue's head goes before the ready queue's)
+     - A line leaves a queue ahead of an earlier retire of its set
+     - 0: allocate 2, beat of set 1 taken. 1: retire 2, which waits. 6: retire 0, ready, beat of set
+       0 taken. 8: line 2 enters the stage and waits while set 1 is on the row list. 10: retire 0,
+       behind set 0's beat, and lookup 2, which holds set 1's write a cycle more. 13: the stage
+       takes the second retire of line 0 ahead of the first.
+   * - ``store_no_mark`` (the waiting queue ignores its mark)
+     - A kept entry written before a beat of its set taken ahead of its retire
+     - 0: allocate 2, beat of set 1 taken. 1: retire 2, behind the beat. 2: allocate 2, which holds
+       the beat at the head. 5: writer 1 reads the row.
+   * - ``store_first_ready`` (the waiting queue hands on its first clear line)
+     - A line leaves a queue ahead of an earlier retire of its set
+     - 4: beat of set 0 taken. 5: retire 2, which waits for set 0's beat. 6: retire 2, behind it
+       with a clear mark. 8: the second is handed on first.
+   * - ``close_without_store`` (the closing step ignores the queues)
+     - A line of the migrating cluster listed or back-invalidated once the closing step could end
+     - 10: allocate 0 after both beats are written. 11: retire 0. 12: line 0 is in the ready queue
+       and unlisted while everything else is empty.
+   * - ``all_writes_in_order`` (table lines held to retire order against queue lines)
+     - A kept write ahead of an earlier retire of its set
+     - 5: retire 2 and 7: retire 0 fill the waiting queue. 8: retire 2 stays in the table, ready,
+       and is handed on at 10 ahead of the first retire of line 2. The design allows this.
+   * - ``retire_order`` (two table lines of one set in retire order, 1/1)
+     - A kept entry handed on ahead of an earlier retire of its set
+     - 2: retire 2 fills the waiting queue. 3: retire 1 and 8: retire 0 stay in the table. 9: line
+       0, the lower, is handed on first. The design allows this.
+
+``no_set_behind`` and ``literal_order`` run at one entry each, because with two entries the queues
+take the retires that they need in the table. ``stage_write_queue`` runs with two lookups and two
+allocations, which its trace needs: with three allocations it took 690 seconds on the released
+model, over the time limit. The model leaves out the ``clk`` reset, retires with the inbound
+migration closed, STATUS.fence_count and the KEPT register. Its queues shift their entries where the
+RTL moves pointers, and each bank has one set, so the set compare is an equality of sets. Cases at
+the revision's depths of 32 and 32 are left to the testbench and the seed regression.

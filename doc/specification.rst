@@ -1161,7 +1161,8 @@ first, by the table's released rule (lowest line not behind), then the head of t
 the head of the waiting queue once its mark is clear. A waiting entry's mark clears when the beat in
 its slot is consumed by the merge, which is also when the inbound buffer frees the slot, so a slot
 refilled later never clears an older mark. Slots rise with the order of the retires, so the waiting
-queue's head clears first.
+queue's head clears first among its marked lines. A line that waits only because its set has a
+line in the waiting queue has a clear mark and leaves after that line.
 
 Lines of one set in the queues are written in the order of their retires. Within each queue that is
 its order. A line never overtakes an older line of its set in the waiting queue, because it then
@@ -1203,10 +1204,11 @@ contiguous free bits. These cross to ``hclk`` in the status copy, which is 15 bi
 released (37 bits), and are as old as STATUS. PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads
 0x5344_0002.
 
-The pipeline protocol model holds a queue of waiting lines (*Chitose-SDH protocol models*). It checks
-that every retire during a migration gets exactly one conservative write after the beats of its set
-taken before it, that lines of one set leave in the order of their retires, that a full queue leaves
-the retire in the table, and that nothing deadlocks.
+The pipeline protocol model holds both queues, with one or two entries each (*Chitose-SDH protocol
+models*, section Revision chitose_sdh-feco). It checks that every retire during a migration gets
+exactly one conservative write after the beats of its set taken before it, that lines of one set
+leave the queues in the order of their retires, that a full queue leaves the retire in the table,
+and that nothing deadlocks.
 
 Reset report
 ~~~~~~~~~~~~
