@@ -358,7 +358,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
        status_hold_taken <= take_toggle;
      end
    end
-@@ -230,9 +239,120 @@
+@@ -230,9 +239,123 @@
    // first read after hresetn rises must show its state.
    always_ff @(posedge hclk) begin
      if (h_clk_reset)
@@ -471,6 +471,9 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +      end else if (report_use) begin
 +        reset_sighted  <= 1'b0;
 +        report_waiting <= 1'b0;
++      end else begin
++        reset_sighted  <= reset_sighted;
++        report_waiting <= report_waiting;
 +      end
 +      if (report_use)
 +        report_ack <= report_seen;
