@@ -358,7 +358,7 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
        status_hold_taken <= take_toggle;
      end
    end
-@@ -230,9 +239,123 @@
+@@ -230,9 +239,115 @@
    // first read after hresetn rises must show its state.
    always_ff @(posedge hclk) begin
      if (h_clk_reset)
@@ -465,16 +465,8 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +      report_waiting <= 1'b0;
 +      report_ack     <= 1'b0;
 +    end else begin
-+      if (first_sighting) begin
-+        reset_sighted  <= 1'b1;
-+        report_waiting <= (report_waiting & ~report_use) | (request & ~request_acked);
-+      end else if (report_use) begin
-+        reset_sighted  <= 1'b0;
-+        report_waiting <= 1'b0;
-+      end else begin
-+        reset_sighted  <= reset_sighted;
-+        report_waiting <= report_waiting;
-+      end
++      reset_sighted  <= first_sighting | (reset_sighted & ~report_use);
++      report_waiting <= (report_waiting & ~report_use) | (first_sighting & request & ~request_acked);
 +      if (report_use)
 +        report_ack <= report_seen;
 +    end
