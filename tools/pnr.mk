@@ -3,9 +3,11 @@
 PNR_DIR     ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(BUILD)/synth/$(TOP).v
 PNR_SDC     ?= constraints/func.sdc
+PNR_SHIFT_SDC ?= constraints/shift.sdc
 CHECK_SCAN  ?= hooked
 PNR_KIT     ?=
-PNR_ENV      = TOP=$(TOP) BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PNR_ENV      = TOP=$(TOP) BUILD=$(BUILD) PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) \
+               PNR_SHIFT_SDC=$(PNR_SHIFT_SDC)
 PNR_SHARED   = flow/settings.tcl flow/common.tcl $(PNR_SDC) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl $(PNR_KIT)
 PNR_CHECK    = CHECK_DEF=$(PNR_DIR)/5_detail_place.def CHECK_FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def \
                CHECK_SCAN=$(CHECK_SCAN) PNR_DIR=$(PNR_DIR)
