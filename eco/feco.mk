@@ -117,3 +117,45 @@ feco-directed-cases:
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/reset_report_released.log,^reset-report: FAIL.* cases differ from the rule at 1.000 ns)
 	@$(MAKE) --no-print-directory fence-throttle FILES=rtl/files.f > $(FECO_DIR)/cases/fence_throttle_released.log 2>&1; \
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/fence_throttle_released.log,^fence_throttle: FAIL fn_throttle high in cycle [0-9]+ with [0-9]+ transactions in flight)
+
+# Layout of the revision
+# The stages run on a copy of the routed ECO database (their rules are
+# with the router's in tools/). The outline, pins and macros are held to
+# the signed-off layout, and the new scan flops to the chain checks.
+.PHONY: feco feco-checks feco-pictures feco-equivalence
+
+feco: feco-final $(FECO_DIR)/final.gds feco-pictures feco-changes feco-spef feco-checks
+
+$(FECO_DIR)/final.gds: $(FECO_DIR)/13_finish.stamp scripts/stream_gds.py
+	$(call stream_gds,$(FECO_DIR)/final.def,$@)
+
+feco-pictures: $(FECO_DIR)/routed.png $(FECO_DIR)/feco_area.png
+
+$(FECO_DIR)/routed.png: $(FECO_DIR)/13_finish.stamp flow/picture.tcl
+	$(call draw_picture,$(FECO_DIR)/final.def,$@,$(FECO_DIR)/routed_picture.log)
+
+$(FECO_DIR)/feco_area.png: $(FECO_DIR)/13_finish.stamp flow/feco_picture.tcl
+	@echo "picture: $@"
+	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FECO_DIR)/final.def PICTURE_FILE=$@ PNR_DIR=$(FECO_DIR) \
+	   openroad -exit -no_splash flow/feco_picture.tcl > $(FECO_DIR)/feco_area_picture.log 2>&1 \
+	   && test -s $@ || { echo "picture: FAIL, see $(FECO_DIR)/feco_area_picture.log"; exit 1; }
+	@echo "picture: PASS"
+
+feco-checks: $(FECO_DIR)/13_finish.stamp
+	@mkdir -p $(FECO_CHECKS)
+	@$(CHECK_MACROS) --layout $(FECO_DIR)/final.def
+	@python3 scripts/check_pins.py --reference $(PNR_DIR)/final.def --layout $(FECO_DIR)/final.def
+	@python3 scripts/check_banned.py --banned $(FECO_PLATFORM)/banned_cells.txt --netlist $(FECO_DIR)/final.v
+	@$(PNR_CHECK) CHECK_DEF=$(FECO_DIR)/final.def CHECK_SCAN=stitched bash -o pipefail -c \
+	   'openroad -exit -no_splash scripts/check_floorplan.tcl 2>&1 \
+	   | tee $(FECO_CHECKS)/check_floorplan.log | grep -E "^(FAIL|[0-9]+ passed)"'
+	@echo "feco-checks: PASS"
+
+# Equivalence of the final netlist with the patched RTL, without the
+# fillers and taps, which carry no logic
+feco-equivalence: $(FECO_DIR)/13_finish.stamp
+	@mkdir -p $(FECO_DIR)/netlist
+	@python3 scripts/strip_physical.py $(FECO_DIR)/final.v $(FECO_DIR)/netlist/final_logic.v
+	@$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(FECO_DIR)/netlist/final_logic.v \
+	   EQ_DIR=$(FECO_DIR)/equivalence SYNTH_FILES=$(FECO_SRC)/files.f SYNTH_DIR=$(FECO_SYNTH) \
+	   PLATFORM_DIR=$(FECO_PLATFORM)

@@ -44,7 +44,7 @@ foreach vt $vt_flavors {
   }
 }
 lappend fast_libs $platform_dir/lib/NLDM/$bank_master.lib $platform_dir/lib/NLDM/$regfile_master.lib
-set shift_sdc_file constraints/shift.sdc
+set shift_sdc_file [setting_from_env PNR_SHIFT_SDC constraints/shift.sdc]
 set extraction_rules $platform_dir/rcx_patterns.rules
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}
 

@@ -9,6 +9,12 @@ set report_capture [get_cells {u_cdc.u_report_req_sync.sync_stage1* u_regs.error
 set_max_delay $clk_cycle_bound -ignore_clock_latency -from $report_launch -to $report_capture
 set_false_path -hold -from $report_launch -to $report_capture
 
+# The status copy is six bits wider for the queues' count, peak and full bit,
+# held and taken as the released copy is.
+set kept_capture [get_cells u_cdc.h_kept_status*]
+set_max_delay $clk_cycle_bound -ignore_clock_latency -from [get_cells u_cdc.status_hold*] -to $kept_capture
+set_false_path -hold -from [get_cells u_cdc.status_hold*] -to $kept_capture
+
 # The acknowledge ends at a clk synchronizer.
 set report_ack_launch [get_cells u_cdc.report_ack*]
 set report_ack_capture [get_cells u_cdc.u_report_ack_sync.sync_stage1*]
