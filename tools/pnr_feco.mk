@@ -120,14 +120,18 @@ $(FECO_DIR)/7_feco_scan_hold.stamp: private PNR_STEP = feco_scan_hold
 $(FECO_DIR)/7_feco_scan_hold.stamp: $(FECO_DIR)/6_feco_route.stamp $(FECO_SHARED) flow/feco_scan_hold.tcl
 	$(pnr_stage)
 
+$(FECO_DIR)/9_feco_repair_final.stamp: private PNR_STEP = feco_repair_final
+$(FECO_DIR)/9_feco_repair_final.stamp: $(FECO_DIR)/8_feco_repair_routed.stamp $(FECO_SHARED) flow/feco_repair_final.tcl
+	$(pnr_stage)
+
 $(FECO_DIR)/8_feco_repair_routed.stamp: private PNR_STEP = feco_repair_routed
 $(FECO_DIR)/8_feco_repair_routed.stamp: $(FECO_DIR)/7_feco_scan_hold.stamp $(FECO_SHARED) flow/feco_repair_routed.tcl
 	$(pnr_stage)
 
 $(FECO_DIR)/13_finish.stamp: private PNR_STEP = finish
 $(FECO_DIR)/13_finish.stamp: private PNR_PRODUCT = $(FECO_DIR)/final.odb
-$(FECO_DIR)/13_finish.stamp: private PNR_STAGE_ENV = PLATFORM_DIR=$(FECO_PLATFORM) PNR_FINISH_FROM=8_feco_repair_routed
-$(FECO_DIR)/13_finish.stamp: $(FECO_DIR)/8_feco_repair_routed.stamp $(FECO_SHARED) flow/finish.tcl
+$(FECO_DIR)/13_finish.stamp: private PNR_STAGE_ENV = PLATFORM_DIR=$(FECO_PLATFORM) PNR_FINISH_FROM=9_feco_repair_final
+$(FECO_DIR)/13_finish.stamp: $(FECO_DIR)/9_feco_repair_final.stamp $(FECO_SHARED) flow/finish.tcl
 	$(pnr_stage)
 
 $(FECO_DIR)/14_report.stamp: private PNR_STEP = final_report
@@ -143,7 +147,7 @@ $(FECO_DIR)/14_shift_report.stamp: $(FECO_DIR)/13_finish.stamp $(FECO_SHARED) fl
 	$(pnr_stage)
 
 feco-place: $(FECO_DIR)/5_feco_timing.stamp
-feco-route: $(FECO_DIR)/8_feco_repair_routed.stamp
+feco-route: $(FECO_DIR)/9_feco_repair_final.stamp
 feco-layout: $(FECO_DIR)/13_finish.stamp
 feco-final: $(FECO_DIR)/14_report.stamp $(FECO_DIR)/14_shift_report.stamp
 
