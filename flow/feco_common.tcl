@@ -1,5 +1,8 @@
 # Functional ECO steps
 
+# setup margin of the last repair on the extracted routes (ps)
+set eco_final_setup_margin 50
+
 proc read_lines {file} {
   set channel [open $file]
   set lines [split [string trimright [read $channel] \n] \n]
