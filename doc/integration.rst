@@ -704,7 +704,11 @@ block's LEF abstract stay as they are. These rows differ from the ECO database:
      - Nine, with the reset evidence's request and acknowledge; every stage LVT
    * - Views
      - ``build/handoff/eco``
-     - ``build/handoff/feco``, with the list of changed instances
+     - Not yet written as a hand-off set. ``make feco`` writes the netlist, DEF, GDS, per-corner
+       SPEF and the list of changed instances in ``build/feco``; the LEF is the ECO database's
+   * - Queues' state
+     - None
+     - KEPT register (0x014): lines waiting, peak, full-queue bit
 
 Derivative chitose_sdh-d48
 --------------------------
