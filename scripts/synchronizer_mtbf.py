@@ -717,6 +717,8 @@ def main():
                         f"{years(together)} ({1e9 / (together * YEAR / 3600):.3g} FIT)")
                 handle.write(line + "\n")
                 print(f"synchronizer-mtbf: {line.strip()}")
+    for fault in faults:
+        print(f"FAIL synchronizer-mtbf: {fault}")
     if faults:
         sys.exit(1)
     print("synchronizer-mtbf: PASS")
