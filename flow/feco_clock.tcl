@@ -72,16 +72,17 @@ proc nearest_leaf {leaves x y} {
   return $best
 }
 
-# split sinks into groups of at most clock_sink_cluster, halving the longer
+# split sinks into groups of at most clock_sink_cluster within a box of at
+# most clock_sink_span (half perimeter), halving the longer
 # side each time
 proc split_sinks {sinks} {
-  if {[llength $sinks] <= $::clock_sink_cluster} {
-    return [list $sinks]
-  }
   set xs [lmap sink $sinks { lindex $sink 1 }]
   set ys [lmap sink $sinks { lindex $sink 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $::clock_sink_cluster && ($width + $height <= [dbu $::clock_sink_span] || [llength $sinks] < 2)} {
+    return [list $sinks]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
   set half [expr {[llength $sorted] / 2}]

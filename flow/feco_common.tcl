@@ -1,5 +1,10 @@
 # Functional ECO steps
 
+# widest box of one new clock buffer's sinks, half perimeter (um)
+# A buffer of 17 queue flops spread over a wider box gave 67 ps of clock
+# slew at TT, over the 60 ps limit, at sign-off.
+set clock_sink_span 30
+
 # setup margin of the last repair on the extracted routes (ps)
 set eco_final_setup_margin 50
 
