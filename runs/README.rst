@@ -446,3 +446,42 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - the four final DEFs byte-identical to their records, 127 minutes
      - *Release 1.3*
+   * - Revision ``chitose_sdh-feco``: reproducers on the released RTL (``make reset-report``,
+       ``make fence-throttle``, ``fence-throttle-seed``)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 543 and 664 of 2,058 reset cases differ (1.0 ns, 833 ps); ``fn_throttle`` high with 16 in
+       flight; all pass on the patched RTL
+     - *Functional ECO chitose_sdh-feco*
+   * - Revision, ECO runs A to K (``make feco``)
+     - routed ECO database, GDS
+     - +42.6 (flow, J), +14.4 (flow, K)
+     - 0
+     - +17.7 (J), +16.9 (K)
+     - 0
+     - 0
+     - 6,065 patch cells; 459 removed; 11,349 added at K (539 clock buffers)
+     - *Functional ECO chitose_sdh-feco*
+   * - Revision, first whole sign-off with ``--record`` (run J's database)
+     - whole sign-off
+     - +24.8
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - SIGNOFF FAIL: clock slew at TT (6 pins, 67 ps), cells_removed against the first bound; figures
+       not kept
+     - *Functional ECO chitose_sdh-feco*
+   * - Revision, second whole sign-off with ``--record`` (run K's database, 1f05667f)
+     - whole sign-off
+     - +13.6
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 checks; cells_added 11,349 against 10,245 on the pending list
+     - *Functional ECO chitose_sdh-feco*

@@ -12,7 +12,7 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.3, commit 6a8be2b.** From a clean clone of that commit, `make signoff` rebuilt the four databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`), the derivative at `FENCE_DEPTH` 48 (`chitose_sdh-d48`) and the 1.2 GHz speed grade (`chitose_sdh-1g2`), both on the updated kit and each in an outline of its own, with nothing on the pending list and every own check passing (run record *Release 1.3* in [runs/](runs/)). The four final DEFs rebuilt byte-identical to their records (`82bd7541…`, `dd232418…`, `893a5fc3…`, `31a22534…`). Release 1.3 adds the speed grade with its locked die area goal, the bench's ERROR reads after `rst_n` at the latency that the interface gives (design review, rows H2 and H5), a directed check of those latencies (`make reset-latency`), and a seed regression of the twelve bench runs on all three RTL configurations (`make seed-regression`, row H6), which lists one failure of the RTL (row H8, under Open points). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze); it did not change in release 1.3.
+**Status: release 1.3 (commit 6a8be2b), with the functional ECO `chitose_sdh-feco` built; its whole sign-off with `--record` gave SIGNOFF OPEN (28 checks passed, one goal on the pending list); release 1.4 is not yet made.** The revision's own sign-off and its checks are given below (section Revision chitose_sdh-feco). `make signoff` has not yet gained the revision as a fifth part, and no release run from a clean clone has been made for it, so the four released databases are as release 1.3 gave them. From a clean clone of that commit, `make signoff` rebuilt the four databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`), the derivative at `FENCE_DEPTH` 48 (`chitose_sdh-d48`) and the 1.2 GHz speed grade (`chitose_sdh-1g2`), both on the updated kit and each in an outline of its own, with nothing on the pending list and every own check passing (run record *Release 1.3* in [runs/](runs/)). The four final DEFs rebuilt byte-identical to their records (`82bd7541…`, `dd232418…`, `893a5fc3…`, `31a22534…`). Release 1.3 adds the speed grade with its locked die area goal, the bench's ERROR reads after `rst_n` at the latency that the interface gives (design review, rows H2 and H5), a directed check of those latencies (`make reset-latency`), and a seed regression of the twelve bench runs on all three RTL configurations (`make seed-regression`, row H6), which lists one failure of the RTL (row H8, under Open points). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze); it did not change in release 1.3.
 
 ## Targets
 
@@ -138,10 +138,62 @@ now locked; the bench's ERROR reads follow the interface's latency; `make signof
 hands off and signs off the speed grade as its fourth part, and `make 1g2-signoff` runs that part
 alone.
 
+## Revision chitose_sdh-feco (functional ECO)
+
+`chitose_sdh-feco` fixes the released RTL's two known faults and makes every synchronizer stage LVT,
+by a functional ECO on the routed ECO database with its outline, pins, pin order and macros held
+(specification, section Revision chitose_sdh-feco; run record *Functional ECO chitose_sdh-feco* in
+[runs/](runs/)). The released RTL, bench and scripts are unchanged: the revision's RTL, bench, model
+and directed-bench changes are patches in [eco/](eco/), which `make feco-src` applies to a copy in
+`build/feco/src`, and `make feco` builds the ECO from the routed ECO database.
+
+- **H8, the throttle.** Two queues of 32 waiting lines (`sdh_kept_store`) sit between the fence
+  table's hand-on and the kept stage. During an inbound migration a retire leaves the table at once
+  while both queues have room and the table holds no kept entry, so `fn_throttle` counts
+  transactions in flight. A full queue leaves the retire kept in the table as released, so no
+  conservative write is lost. The table's own logic is unchanged; only its `inbound_open` input is
+  gated.
+- **H3, the reset report.** migration_aborted comes from the control's phase at its reset edge and
+  cmd_dropped from a command that `clk` never acknowledged, carried by an evidence handshake of its
+  own that outlives the clk reset. Both bits are set at the fourth `hclk` edge after `rst_n` falls.
+- **Registers.** ID reads 0x5344_0002, PARAM[31:24] gives `KEPT_DEPTH` (64), and the new KEPT word
+  (0x014) gives the lines waiting, their peak and a full-queue bit.
+
+The design was reviewed before its RTL was written (design review, section Revision design, rows E1
+to E6 and R1 to R8). A single queue of 64 in retire order, the first design, filled in the workload
+at 833 ps, so the lines were split into a waiting and a ready queue (row R5).
+
+| Target or check | Limit | Revision | Check or run |
+|---|---|---|---|
+| Interconnect clock, func | 1.0 GHz | setup +13.6 ps (SS), hold +17.5 ps (FF) | sign-off, slack (whole run with `--record` at the commit that records it) |
+| Clock slew | Liberty and sign-off limits | passes, worst clock slew 35.9 ps (after the first whole run's 67 ps at TT was mended) | sign-off, clocks |
+| H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed`, `make fence-throttle-seed` on the patched RTL |
+| H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) |
+| Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` |
+| Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part) | sign-off, bench |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 109 of the control draw); 99.4% and 99.2% | sign-off, mutants and coverage |
+| Seed regression | no failure | not run to the end: stopped during its bench builds to leave the machine to the sign-off and CI runs | `make feco-seed-regression` |
+| Pipeline protocol model | every size passes, every variant fails | 6 sizes pass, 20 variants fail | `make feco-model`, `make feco-model-variants` (helper runs at three side by side) |
+| Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence`; sign-off, equiv and rtl |
+| Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
+| ECO's changed instances | removed at most 459, added at most 10,245, moved at most 587 | 459 removed, 11,349 added (over the bound: pending row), 35 moved, 872 resized | sign-off, goals; `build/feco/reports/feco_changes.csv` |
+| Synchronizers | every stage LVT | nine, 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
+| Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
+
+![Revision, routed](doc/images/chitose_sdh_feco_routed.png)
+
+The ECO'd area, where the new registers, clock gates and their repair buffers were placed (x 33 to
+140 um, y 0 to 91 um): ![ECO'd area](doc/images/chitose_sdh_feco_area.png)
+
+H3 and H8 are closed in the revision. The derivative `chitose_sdh-d48` and the speed grade
+`chitose_sdh-1g2` keep the released RTL in this release, with H3 and H8 as their known faults.
+
 ## Open points
 
-Nothing is on the pending list. Two faults of the released RTL are known, and a functional ECO of
-the released block, after this release, is the next job; the RTL did not change in release 1.3:
+The pending list holds one row: the revision's ECO added more cells than the bound set from its
+patch's size (section Revision chitose_sdh-feco). Two faults of the released RTL are known. They are
+closed in the revision `chitose_sdh-feco` and stay open in the released databases, the derivative
+and the speed grade, whose RTL did not change:
 
 - Design review, row H3: a `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface. It concerns the released RTL at every clock. It was found by scratch bench runs with the wait before the reset forced to 30 to 38 cycles; no committed run reaches it, since the `reset_clk` run waits at least 40 cycles.
 - Design review, row H8: at depth 32 the fenced workload leaves the fence table one or two entries short of full, since kept entries waiting for their beats count towards it. `make seed-regression` lists one failure: `chitose_sdh-1g2`, `+test=workload`, seed 7, "workload: fn_throttle rose after initialization, with 16 active fence entries and 1180 kept entries not known to be written" (`fn_throttle` high for 3 cycles, 3,044 of 3,045 snoops taken at once, against the accept ratio of 1.0). The sign-off's default seeds pass, so the goal passes there. The derivative at depth 48 does not throttle.
@@ -183,6 +235,8 @@ These are known and left open too:
 | `make reset-latency` | The `hclk`-side latencies of a clk reset, read at the edge before each and at it, against the interface |
 | `make synchronizer-mtbf` | The synchronizers' time constants and failure rates at SS from ngspice runs of the kit's flops, held to the specification's table (about four minutes) |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
+| `make feco-src`, `make feco`, `make feco-equivalence` | The revision's patched sources in `build/feco/src`; its synthesis, patch measure and ECO on the routed ECO database through GDS with its checks; the proof of its netlist against the patched RTL |
+| `make feco-directed`, `make feco-reset-latency`, `make feco-bench`, `make feco-seed-regression`, `make feco-model` | The revision's directed runs (and `-cases`, their bad inputs), its bench runs at seed 1, its seed regression at 1.0 ns, depth 48 and 833 ps, its protocol models |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
 and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, ngspice and
