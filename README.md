@@ -163,6 +163,8 @@ The design was reviewed before its RTL was written (design review, section Revis
 to E6 and R1 to R8). A single queue of 64 in retire order, the first design, filled in the workload
 at 833 ps, so the lines were split into a waiting and a ready queue (row R5).
 
+Measured on the revision's final database (DEF `1f05667f…`, ECO run K) by its whole sign-off with `--record` at commit ca04c29 (SIGNOFF OPEN, 28 checks passed), unless the last column names another run; the directed, bench, model, equivalence and synchronizer figures come from the runs at commits a6b10e9 to 6da8e85 that the run record *Functional ECO chitose_sdh-feco* gives. Closed in the revision: H3 and H8. Open: the ECO's cell count over its bound (pending), the revision's seed regression, hand-off views and release run (not made).
+
 | Target or check | Limit | Revision | Check or run |
 |---|---|---|---|
 | Interconnect clock, func | 1.0 GHz | setup +13.6 ps (SS), hold +17.5 ps (FF) | sign-off, slack (whole run with `--record` at the commit that records it) |
@@ -180,7 +182,7 @@ at 833 ps, so the lines were split into a waiting and a ready queue (row R5).
 | Synchronizers | every stage LVT | nine, 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
 | Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
 
-![Revision, routed](doc/images/chitose_sdh_feco_routed.png)
+![Revision, routed (ECO run K, DEF 1f05667f)](doc/images/chitose_sdh_feco_routed.png)
 
 The ECO'd area, where the new registers, clock gates and their repair buffers were placed (x 33 to
 140 um, y 0 to 91 um): ![ECO'd area](doc/images/chitose_sdh_feco_area.png)
