@@ -185,6 +185,18 @@ Splitting the new clock buffers' sinks by span took 539 clock buffers where the 
 and the repairs about 4,745 buffers. The bound stays as the patch's size set it, and the miss is on
 the pending list. ``make feco-equivalence`` gives EQUIVALENT (exit 0) on this netlist.
 
+On the same final netlist, ``make feco-scan-flush`` shifts a pattern through all eight chains (chains
+0 to 6 of 1,763 flops each, chain 7 of 117, 0 bits wrong) and ``make feco-xcheck-final`` finds every
+output known after reset (410 cycles). Run side by side, the two targets raced on the shared cell
+model list and the X check failed to start; run alone it passed.
+
+.. code-block:: text
+
+   scan_flush: chain 6, 1763 flops, inverting, 1800 bits compared, 0 wrong
+   scan_flush: chain 7, 117 flops, inverting, 3446 bits compared, 0 wrong
+   scan_flush: PASS, all 8 chains return the pattern after their length
+   xcheck: PASS, 410 cycles checked with every output known
+
 Not run
 -------
 

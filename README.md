@@ -178,6 +178,7 @@ Measured on the revision's final database (DEF `1f05667f…`, ECO run K) by its 
 | Pipeline protocol model | every size passes, every variant fails | 6 sizes pass, 20 variants fail | `make feco-model`, `make feco-model-variants` (helper runs at three side by side) |
 | Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence`; sign-off, equiv and rtl |
 | Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
+| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 1f05667f |
 | ECO's changed instances | removed at most 459, added at most 10,245, moved at most 587 | 459 removed, 11,349 added (over the bound: pending row), 35 moved, 872 resized | sign-off, goals; `build/feco/reports/feco_changes.csv` |
 | Synchronizers | every stage LVT | nine, 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
 | Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
