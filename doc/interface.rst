@@ -276,7 +276,8 @@ answered exactly once.
 - in the cycle before a woken lookup re-enters. A lookup woken in cycle w takes the first cycle
   after w that either follows a cycle with an accept at the port or comes two cycles after a cycle
   without one (w itself and the cycle before it count), so a home node that offers a lookup every
-  other cycle never finds ``lk_req_ready`` low for a re-entry,
+  other cycle never finds ``lk_req_ready`` low for a re-entry. Lookups woken together re-enter one
+  per such cycle, in a free order,
 - while the replay queue could overflow: the queue's occupancy plus every lookup that could still
   reach it (those in cycles 0, 1 and 2, and one more that may be accepted before the registered ready
   falls) would exceed 8,
@@ -395,7 +396,9 @@ Outbound (wake-up)
    parity is good. Its slots carry those ways as stored, other slots zero, and the row is written
    back without them. Ways with a parity error stay.
 3. The last beat is always the beat of set 2,047 with ``mo_last`` high, even if it carries no entry.
-   When it has been accepted, cluster c becomes AWAKE.
+   Cluster c is AWAKE from the third cycle after the cycle in which that beat is taken, so a lookup
+   accepted two or more cycles after the transfer reports no cores of c. STATUS.phase returns to
+   IDLE one or more cycles after c is AWAKE.
 
 Until it has accepted the beat with ``mo_last``, a waking cluster must treat a miss in its own
 snoop filter as a possible hit and check its L3, because the filter is still being refilled.
@@ -404,7 +407,9 @@ Other commands
 ~~~~~~~~~~~~~~
 
 - INVALIDATE_SET s, accepted when no migration is open, writes all four ways of set s to zero. It is
-  the only way to clear a parity error.
+  the only way to clear a parity error. STATUS.phase leaves INVALIDATE, and STATUS.cmd_pending falls,
+  once the write is queued at the set's bank. The write waits for a cycle in which no lookup takes
+  that bank, so until then a lookup can still read the old set. Later commands see the set cleared.
 - CLEAR_ERRORS clears the sticky error bits of the ``clk`` domain.
 
 A command that is not accepted (wrong state, cluster 3, unknown code) is dropped and sets
@@ -461,9 +466,10 @@ home node, the clusters and software keep these rules.
 Registers
 ---------
 
-The AHB-Lite slave has no wait states. Only 32-bit accesses to word addresses are served. Any other
-size or an unaligned address gives a two-cycle ERROR response and no effect. Unmapped words read 0,
-and writes to read-only words are ignored, both with an OKAY response.
+The AHB-Lite slave has no wait states. A read whose address phase is the data phase of a write sees
+that write. Only 32-bit accesses to word addresses are served. Any other size or an unaligned
+address gives a two-cycle ERROR response and no effect. Unmapped words read 0, and writes to
+read-only words are ignored, both with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +489,7 @@ and writes to read-only words are ignored, both with an OKAY response.
    * - 0x008
      - COMMAND
      - WO
-     - [2:0] code, [5:4] cluster, [26:16] argument. Reads 0.
+     - [2:0] code, [5:4] cluster, [26:16] argument. Other bits are ignored. Reads 0.
    * - 0x00C
      - STATUS
      - RO
@@ -500,7 +506,8 @@ COMMAND while an earlier command is still pending, or while the ``clk`` domain i
 
 STATUS is a copy of the ``clk`` domain's state, renewed every six or seven ``hclk`` cycles. STATUS.cmd_pending
 falls only once a copy taken after the command has reached ``hclk``, so STATUS then shows the
-command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT.
+command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT, STATUS bits 21 to 0
+otherwise read 0 (every cluster AWAKE) and KEPT reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -516,7 +523,8 @@ command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT.
      - The directory has been cleared since the last ``clk`` reset
    * - 10:8
      - phase
-     - 0 IDLE, 1 IN_STREAM, 2 IN_DRAIN, 3 WAIT_COMMIT, 4 CLOSING, 5 OUT_WALK, 6 INIT, 7 INVALIDATE
+     - 0 IDLE, 1 IN_STREAM, 2 IN_DRAIN (the beat with ``mi_last`` has been merged), 3 WAIT_COMMIT,
+       4 CLOSING, 5 OUT_WALK, 6 INIT, 7 INVALIDATE
    * - 11
      - fence_overflow
      - Sticky: an allocation was dropped
@@ -531,7 +539,8 @@ command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT.
      - Sticky: a retire matched no active entry
    * - 21:16
      - fence_count
-     - Entries held in the fence table (active, and kept entries not yet handed on)
+     - Entries held in the fence table (active, kept entries not yet handed on, and an allocation being
+       placed)
    * - 24
      - cmd_pending
      - A command written to COMMAND has not yet been taken (``hclk`` side)
@@ -540,7 +549,7 @@ command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT.
      - The ``clk`` domain is in reset, as seen from ``hclk``
    * - 27:26
      - errors
-     - ERROR[1:0]
+     - ERROR[1:0] as ERROR reads at the same time (not from the copy)
 
 Where requests meet
 -------------------
@@ -563,6 +572,8 @@ Where requests meet
        within a way. During the migration the migrating cluster is reported in every core anyway.
    * - Lookup and outbound walk of the same set
      - Order free, same reason
+   * - Lookup and INVALIDATE_SET of the same set
+     - The lookup reads the old set until the write is made (see Other commands)
    * - Inbound beat and allocation of a line in its set, beat at the merge head in the cycle after
      - The beat waits until the line retires
    * - Inbound beat already past the head when the allocation arrives
@@ -580,6 +591,8 @@ Where requests meet
    * - Kept entries of different sets
      - Order free, and so is the order of their back-invalidates against each other and against those
        of beats
+   * - Back-invalidates of a beat and of a kept entry of one set
+     - Order free, also when the beat was merged first
    * - Lookups of one bank in every other cycle during an inbound migration
      - The bank's free cycles serve the merge first and its kept entries next (see Merge rate)
    * - Lookups of one bank in every cycle during an inbound migration
@@ -655,6 +668,7 @@ differs in what these rows give. Everything else on this page holds for it.
 
 A read of ERROR after a ``clk`` reset still shows both bits when its address phase is sampled at the
 fourth ``hclk`` edge after ``rst_n`` falls or later, so software that waits four ``hclk`` cycles
-needs no change. With ``clk`` stopped at the reset, the bits come four ``hclk`` edges after the second
-``clk`` edge of the reset, and a reset within about five ``hclk`` cycles of the previous one is
-reported up to five cycles later. Software that tells the two blocks apart reads ID.
+needs no change. With ``clk`` stopped at the reset, the bits come no later than the fourth ``hclk``
+edge after the second ``clk`` edge of the reset, and a reset within about five ``hclk`` cycles of
+the previous one is reported up to five cycles later. Software that tells the two blocks apart reads
+ID.

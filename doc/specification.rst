@@ -1256,9 +1256,9 @@ evidence is stored at the second ``clk`` edge, passes the two stages at the seco
 ``hclk`` edges and is used in the cycle after the sighting, which is one edge after
 STATUS.clk_reset. In the released block migration_aborted came at the third edge. Software that
 reads ERROR after a ``clk`` reset waits four ``hclk`` cycles from the fall of ``rst_n``, as before. If
-``clk`` is stopped when ``rst_n`` falls, both bits come four ``hclk`` edges after its second edge. A reset
-whose ``rst_n`` falls within about five ``hclk`` cycles of the previous one's is reported after it,
-up to five cycles later.
+``clk`` is stopped when ``rst_n`` falls, the bits follow its second edge (*Chitose-SDH interface*,
+section Revision chitose_sdh-feco). A reset whose ``rst_n`` falls within about five ``hclk`` cycles
+of the previous one's is reported after it, up to five cycles later.
 
 ``hresetn`` clears ERROR and any report in flight, and has priority over a capture. A ``clk`` reset
 whose second ``clk`` edge falls while the host reset is seen on ``clk`` is not reported. At power-up

@@ -61,7 +61,7 @@ rcx = "build/kit_update/asap7/rcx_patterns.rules"
 scheme = "synchroniser"
 from = ["u_cdc.report_request", "u_cdc.report_ack"]
 gated_by = ["u_cdc.u_host_reset_sync.sync_stage2"]
-reason = "four-phase request and acknowledge levels of the reset evidence; both ends are cleared by hresetn, the clk end through the host reset synchronizer"
+reason = "two-phase request and acknowledge toggles of the reset evidence, one of each for a report; both toggles and their synchronizers are cleared together by hresetn, the clk end through the host reset synchronizer"
 
 [[crossing]]
 scheme = "qualified"
