@@ -8,15 +8,16 @@ DESIGN    ?= designs/$(TOP)_1g2.json
 REPRO_DIR  = build/repro
 REPRO_RTL  = $(REPRO_DIR)/$(subst /,_,$(basename $(FILES)))
 
-.PHONY: reset-report fence-throttle fence-throttle-seed
+.PHONY: reset-report fence-throttle fence-throttle-seed drain-progress
 
-# $(1) target, $(2) bench top, $(3) build folder
+# $(1) target, $(2) bench top, $(3) build folder, $(4) defines (none if
+# empty), $(5) Verilator jobs (4 if empty)
 define repro_build
 test -f $(FILES) || { echo "$(1): FAIL, no file list $(FILES)"; exit 1; }; \
  echo "$(1): building $(2) on $(FILES) in $(3)"; \
  mkdir -p $(3) && \
- verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 --Mdir $(3) \
-   --top-module $(2) -o tb $(SEED_MODELS) $$(sed -e 's/#.*//' $(FILES)) tests/$(2).sv > $(3)/build.log 2>&1 \
+ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(or $(5),4) --Mdir $(3) \
+   $(4) --top-module $(2) -o tb $(SEED_MODELS) $$(sed -e 's/#.*//' $(FILES)) tests/$(2).sv > $(3)/build.log 2>&1 \
    || { echo "$(1): FAIL, the bench did not build, see $(3)/build.log"; exit 1; }
 endef
 
@@ -75,3 +76,48 @@ fence-throttle-seed:
 	 if [ $$rc -eq 0 ]; then echo "fence-throttle-seed: PASS"; exit 0; fi; \
 	 first=$$(grep -s -m1 -E '^  .* seed 7 period' $(REPRO_RTL)/seed/report.txt | sed -e 's/^ *//'); \
 	 echo "fence-throttle-seed: FAIL, $${first:-no run was judged (exit $$rc)}, see $(REPRO_RTL)/seed/report.txt"; exit 1
+
+# Drain progress of an inbound migration under lookups, and the KEPT peak.
+# The bench builds at FENCE_DEPTH 32 and 48 side by side, two Verilator jobs
+# each. full_rate and rated_rate run at both depths with seeds 1 to 3, and
+# kept_peak at 32 with seeds 1 to 8, since a seed catches a new record of the
+# count only when its copy falls in it. The runs go one after the other, each
+# under DRAIN_TIMEOUT seconds.
+# The console shows one line per run and each run's log is in REPRO_RTL.
+DRAIN_DEPTHS   = 32 48
+DRAIN_TIMEOUT ?= 120
+DRAIN_RUNS     = $(foreach depth,$(DRAIN_DEPTHS),$(foreach scenario,full_rate rated_rate,$(foreach seed,1 2 3,$(depth):$(scenario):$(seed)))) \
+                 $(foreach seed,1 2 3 4 5 6 7 8,32:kept_peak:$(seed))
+
+drain-progress: SHELL := /bin/bash
+drain-progress:
+	@test -f $(FILES) || { echo "drain-progress: FAIL, no file list $(FILES)"; exit 1; }; \
+	 for depth in $(DRAIN_DEPTHS); do \
+	   ( $(call repro_build,drain-progress,drain_progress_tb,$(REPRO_RTL)/drain_progress_d$$depth,+define+SDH_FENCE_DEPTH=$$depth,2) ) & \
+	   pids="$$pids $$!"; \
+	 done; \
+	 built=0; for pid in $$pids; do wait $$pid || built=1; done; \
+	 [ $$built -eq 0 ] || { echo "drain-progress: FAIL, a build failed"; exit 1; }; \
+	 start=$$SECONDS; runs=0; failed=0; reasons=""; \
+	 for run in $(DRAIN_RUNS); do \
+	   IFS=: read depth scenario seed <<< "$$run"; \
+	   label="depth $$depth $$scenario seed $$seed"; \
+	   log=$(REPRO_RTL)/drain_progress_d$${depth}_$${scenario}_$$seed.log; \
+	   timeout $(DRAIN_TIMEOUT) $(REPRO_RTL)/drain_progress_d$$depth/tb +scenario=$$scenario +seed=$$seed > $$log 2>&1; rc=$$?; \
+	   runs=$$((runs + 1)); \
+	   fails=$$(grep -E '^drain_progress: FAIL, ' $$log | sed -e 's/^drain_progress: FAIL, //' | paste -s -d '|' | sed -e 's/|/; /g'); \
+	   if [ $$rc -eq 124 ]; then verdict="FAIL, timed out after $(DRAIN_TIMEOUT) s"; \
+	   elif [ -n "$$fails" ] && [ $$rc -eq 0 ]; then verdict="FAIL, exit 0 after: $$fails"; \
+	   elif [ -n "$$fails" ]; then verdict="FAIL, $$fails"; \
+	   elif ! grep -qx 'drain_progress: PASS' $$log; then verdict="FAIL, no verdict (exit $$rc)"; \
+	   elif [ $$rc -ne 0 ]; then verdict="FAIL, PASS printed but exit $$rc"; \
+	   else verdict=PASS; fi; \
+	   echo "drain-progress: $$label: $$verdict"; \
+	   if [ "$$verdict" != PASS ]; then \
+	     failed=$$((failed + 1)); \
+	     [ $$failed -le 3 ] && reasons="$$reasons$${reasons:+; }$$label: $${verdict#FAIL, }"; \
+	   fi; \
+	 done; \
+	 echo "drain-progress: $$runs runs in $$((SECONDS - start)) s, logs in $(REPRO_RTL)"; \
+	 if [ $$failed -eq 0 ]; then echo "drain-progress: PASS"; \
+	 else echo "drain-progress: FAIL, $$failed of $$runs runs failed: $$reasons"; exit 1; fi
