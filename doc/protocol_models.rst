@@ -464,9 +464,10 @@ These points are open:
 Revision chitose_sdh-feco
 -------------------------
 
-The pipeline model of the revision is ``model/pipeline.m`` with ``eco/model.patch`` applied. It adds
-the two queues of waiting lines of ``sdh_kept_store`` between the fence table's hand-on and the kept
-stage, and keeps every register and check of the released model. To check it, run::
+The models of the revision are those in ``model/`` with ``eco/model.patch`` applied. The pipeline
+model adds the two queues of waiting lines of ``sdh_kept_store`` between the fence table's hand-on and
+the kept stage, and keeps every register and check of the released model. The message model takes
+the revision's rule for WAIT_COMMIT. To check them, run::
 
    make feco-model
    make feco-model-variants
@@ -522,8 +523,37 @@ The model checks these properties in addition to those of the released model:
   none, and until then the fence count equals the transactions in flight.
 - A retire that finds a queue full stays in the table, and nothing deadlocks.
 
-These figures were taken with three sizes side by side, three threads each, while other jobs shared
-the machine (4 minutes 37 seconds for all six):
+In the message model of the revision the phase moves from IN_DRAIN to WAIT_COMMIT once the beat with
+``mi_last`` has been merged and the back-invalidate of its drops has been accepted. Kept entries may
+then still wait for their write, a dropped kept entry's back-invalidate may still wait for the port,
+and retires go on making kept entries. The model marks each back-invalidate that the cluster accepts
+before WAIT_COMMIT (``bi_early``), and COMMIT waits until the cluster has completed the marked ones.
+The closing step is that of the released model: it ends only once the table is empty, no kept entry
+waits or is being written and the cluster has completed every back-invalidate, including those
+accepted after WAIT_COMMIT (``CLOSE_WAITS_FOR_BI``).
+
+The closing step's wait, not the check before COMMIT, is what keeps the model correct. With COMMIT's
+condition taken out, the message model passes, and so does the released one. The beat's part of the
+WAIT_COMMIT rule is needed, because the model's closing step counts the back-invalidate of a dropped
+kept entry but not that of a beat: with WAIT_COMMIT on IN_DRAIN alone the model fails "resident
+cluster covered by the directory". These two trials were copies edited by hand and are not kept as
+variants. The budgets are finite, so the model cannot show that the released rule waits for as long
+as the home node snoops, nor that the revision's rule does not. The testbench's drain runs show both
+(*Chitose-SDH verification*, section Revision chitose_sdh-feco).
+
+In the revision, ``late_back_invalidate`` fails earlier in the drain (one thread). Cluster 0 reads
+line 0 shared, and the I/O agent starts a read of line 1. START_IN 1 is accepted, and the snoop of
+cluster 1 is fenced and retired, so line 0 is KEPT. The empty image is merged, the conservative
+entry for line 0 takes a way, and cluster 1 becomes RESIDENT. The I/O agent's lookup snoops cluster
+0, START_IN 0 is accepted, and that snoop is fenced and retired, so line 1 is KEPT. Cluster 0's image
+fills the second way, so the conservative entry for line 1 is dropped into a back-invalidate. The
+phase reaches WAIT_COMMIT while that transfer waits for the port. It is accepted, COMMIT is written,
+since no back-invalidate accepted before WAIT_COMMIT is outstanding, and the closing step ends.
+Cluster 0 is powered down with the back-invalidate not carried out. Cluster 0 does not hold line 1,
+so no ownership is lost.
+
+These figures were taken with two sizes side by side, three threads each (4 minutes 19 seconds for
+all six):
 
 .. list-table::
    :header-rows: 1
@@ -533,32 +563,33 @@ the machine (4 minutes 37 seconds for all six):
      - Rules fired
      - Time
    * - ``messages.m``
-     - 7,947,097
-     - 27,540,105
-     - 80 s
+     - 8,035,337
+     - 28,423,261
+     - 55 s
    * - ``pipeline``
      - 3,360,503
      - 10,345,578
-     - 122 s
+     - 83 s
    * - ``pipeline_rows``
      - 2,805,613
      - 7,846,961
-     - 103 s
+     - 69 s
    * - ``pipeline_rows_marked``
      - 1,785,875
      - 5,018,614
-     - 56 s
+     - 44 s
    * - ``pipeline_lookups``
      - 3,888,933
      - 14,955,405
-     - 120 s
+     - 91 s
    * - ``pipeline_queues_one``
      - 4,184,246
      - 11,996,516
-     - 127 s
+     - 96 s
 
-Every variant below, and every released one, finds its error (2 minutes 42 seconds, three at a
-time). Cycles are port cycles, and the size is ``pipeline`` unless noted.
+Every variant below, and every released one, finds its error (3 minutes 38 seconds, two at a time).
+With several threads the trace of a variant, and for ``close_without_store`` the check that fails
+first, can differ between runs. Cycles are port cycles, and the size is ``pipeline`` unless noted.
 
 .. list-table::
    :header-rows: 1

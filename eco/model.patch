@@ -72,6 +72,65 @@
 +
  clean:
  	rm -rf $(BUILD)
+--- a/model/messages.m
++++ b/model/messages.m
+@@ -87,6 +87,8 @@
+   filt: array [cluster_t] of array [line_t] of boolean;
+   refill: array [cluster_t] of boolean;
+   bi_pending: array [cluster_t] of array [line_t] of boolean;
++  -- pending and accepted before the phase reached WAIT_COMMIT
++  bi_early: array [cluster_t] of array [line_t] of boolean;
+   fill: array [cluster_t] of fill_t;
+ 
+   -- home node and software
+@@ -306,6 +308,7 @@
+       hold[c][l] := 0;
+       filt[c][l] := false;
+       bi_pending[c][l] := false;
++      bi_early[c][l] := false;
+     end;
+   end;
+   for w: way_t do clear_way(w); end;
+@@ -494,7 +497,10 @@
+ ==>
+   assert power[mig_cluster] = COLLAPSING "back-invalidate to a cluster that is not collapsing";
+   for l: line_t do
+-    if bi_lines[l] then bi_pending[mig_cluster][l] := true; end;
++    if bi_lines[l] then
++      bi_pending[mig_cluster][l] := true;
++      if phase = IN_STREAM | phase = IN_DRAIN then bi_early[mig_cluster][l] := true; end;
++    end;
+     bi_lines[l] := false;
+   end;
+   bi_valid := false;
+@@ -509,20 +515,23 @@
+     hold[c][l] := 0;
+     filt[c][l] := false;
+     bi_pending[c][l] := false;
++    bi_early[c][l] := false;
+   end;
+ end;
+ 
++-- The beat's drops must have been accepted. Kept entries and the
++-- back-invalidates of dropped kept entries may still wait, because steady
++-- retires would otherwise hold the phase in IN_DRAIN.
+ rule "WAIT_COMMIT"
+-  phase = IN_DRAIN & !bi_valid & !busy &
+-  forall l: line_t do kept[l] = 0 end
++  phase = IN_DRAIN & !(bi_valid & !bi_from_kept)
+ ==>
+   phase := WAIT_COMMIT;
+ end;
+ 
+--- software confirms every back-invalidate before it commits
++-- software confirms the back-invalidates accepted before WAIT_COMMIT
+ rule "COMMIT"
+   phase = WAIT_COMMIT &
+-  forall l: line_t do !bi_pending[mig_cluster][l] end
++  forall l: line_t do !bi_early[mig_cluster][l] end
+ ==>
+   phase := CLOSING;
+ end;
 --- a/model/pipeline.m
 +++ b/model/pipeline.m
 @@ -8,6 +8,8 @@
