@@ -690,12 +690,18 @@ block's LEF abstract stay as they are. These rows differ from the ECO database:
      - Revision
    * - RTL
      - Released
-     - Released with the patch in ``eco/`` (waiting-line queue, reset report, KEPT register, ID
-       0x5344_0002)
+     - Released with the patch in ``eco/`` (waiting-line queue, inbound drain, reset report, KEPT
+       register, ID 0x5344_0002)
    * - ``fn_throttle`` during an inbound migration
      - Counts kept entries in the table
      - Counts transactions in flight while the queue has room (*Chitose-SDH interface*, section
        Revision chitose_sdh-feco)
+   * - Inbound sequence, steps 4 and 5
+     - WAIT_COMMIT once every kept entry is written and every back-invalidate accepted, which steady
+       fenced snoops can put off indefinitely. Software waits for every back-invalidate
+     - WAIT_COMMIT once the beats are written and their back-invalidates accepted, while the lookups
+       go on. Software waits for the back-invalidates accepted before it read WAIT_COMMIT. Later
+       ones must be complete before the cluster powers down, as after COMMIT
    * - ERROR after a ``clk`` reset
      - migration_aborted at the third ``hclk`` edge, from the STATUS copy
      - Both bits at the fourth edge, each from its own cause

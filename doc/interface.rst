@@ -639,6 +639,15 @@ differs in what these rows give. Everything else on this page holds for it.
      - Lower line address first when both may be written while they are in the table
      - Lines in the queues in the order of their retires, lines in the table by the released rule.
        Between a line in the table and a line in a queue the order is free
+   * - WAIT_COMMIT (Inbound, step 4)
+     - Every beat written, every kept fence entry written and every back-invalidate accepted
+     - Every beat written and every back-invalidate of the beats accepted, also while the home node
+       goes on snooping. Kept entries and their back-invalidates may still wait or be made, and the
+       closing step waits for them (step 6)
+   * - Back-invalidates that software checks before COMMIT (Inbound, step 5)
+     - Every one
+     - Those that the cluster accepted before STATUS read WAIT_COMMIT. Later ones must be complete
+       before the cluster powers down, as those accepted after COMMIT (Obligations of the system)
    * - ERROR.migration_aborted
      - A migration was open in the ``hclk`` copy of STATUS; set at the third ``hclk`` edge after
        ``rst_n`` falls

@@ -1116,12 +1116,13 @@ checks gave 23.3 ps and 13.8 ps.
 Revision chitose_sdh-feco
 -------------------------
 
-The revision ``chitose_sdh-feco`` is the released block at ``FENCE_DEPTH`` 32 and 1.0 GHz with three
+The revision ``chitose_sdh-feco`` is the released block at ``FENCE_DEPTH`` 32 and 1.0 GHz with four
 changes, made by a functional ECO on the routed ECO database (*Chitose-SDH integration notes*,
 section Kit update and ECO database). A queue of waiting lines takes retired transactions out of the
-fence table during an inbound migration, so that the throttle counts transactions in flight. The
-reset report decides migration_aborted and cmd_dropped each from its own cause. Every synchronizer
-stage is LVT. The outline, ports, pin order and macro placement are those of the ECO database. The
+fence table during an inbound migration, so that the throttle counts transactions in flight. An
+inbound migration reaches WAIT_COMMIT while the home node goes on snooping, since the kept entries
+are left to the closing step. The reset report decides migration_aborted and cmd_dropped each from
+its own cause. Every synchronizer stage is LVT. The outline, ports, pin order and macro placement are those of the ECO database. The
 RTL of the revision is the released RTL with the patch in ``eco/``, which make applies to a copy, and
 the released databases are built from the released RTL as before. The design was reviewed before its
 RTL was written (*Chitose-SDH design review*, section Revision design).
@@ -1201,14 +1202,39 @@ STATUS keeps the table's count in fence_count. The queues have a register word o
 at 0x014, with the lines waiting in both now, their peak and a sticky bit for a retire that stayed in
 the table while a queue was full, both of the current or last inbound migration, because STATUS has no six
 contiguous free bits. These cross to ``hclk`` in the status copy, which is 15 bits wider than
-released (37 bits), and are as old as STATUS. PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads
-0x5344_0002.
+released (37 bits), and are as old as STATUS. The peak register takes a new record one edge after
+the count, so KEPT gives the larger of the two and never shows a count above its peak.
+PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads 0x5344_0002.
 
 The pipeline protocol model holds both queues, with one or two entries each (*Chitose-SDH protocol
 models*, section Revision chitose_sdh-feco). It checks that every retire during a migration gets
 exactly one conservative write after the beats of its set taken before it, that lines of one set
 leave the queues in the order of their retires, that a full queue leaves the retire in the table,
 and that nothing deadlocks.
+
+Inbound drain
+~~~~~~~~~~~~~
+
+Every fenced retire during an inbound migration makes a kept entry, and the lookups are held only
+in the closing step, after COMMIT. A phase change that waits for the kept entries to run out before
+COMMIT can therefore wait for as long as the home node snoops: with a fenced lookup in every cycle,
+or with kept entries dropped into back-invalidates faster than the port takes them, the released
+block stays in IN_DRAIN.
+
+In the revision IN_DRAIN moves to WAIT_COMMIT once the beat with ``mi_last`` has been written and
+every back-invalidate of the beats has been accepted. The inbound engine reports this on its own
+``drained`` output, which leaves out the kept entries in the table, the queues, the stage and the
+writers, the queue of dropped kept entries, and a transfer in the port register that carries a
+kept entry. The port register marks whether its transfer carries a beat's drops. Transfers of beats
+and of kept entries alternate while both wait, so a stream of kept entries never holds a beat's
+back-invalidate back.
+
+The closing step is unchanged. With ``lk_req_ready`` held low no new transaction reaches the
+cluster, and its count waits for every kept entry and every back-invalidate, including those made
+after WAIT_COMMIT. Before COMMIT, software checks the back-invalidates that the cluster accepted
+before STATUS read WAIT_COMMIT (*Chitose-SDH interface*, section Revision chitose_sdh-feco). The
+message protocol model holds the revision's rule (*Chitose-SDH protocol models*, section Revision
+chitose_sdh-feco).
 
 Reset report
 ~~~~~~~~~~~~

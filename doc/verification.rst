@@ -603,3 +603,46 @@ Known limits of the bench:
 - No run puts ``rst_n`` within about 28 ns of a START_IN write, where the design reports
   ERROR.cmd_dropped in place of migration_aborted (design review, row H3). The ``reset_clk`` run waits
   at least 40 cycles.
+
+Revision chitose_sdh-feco
+-------------------------
+
+The revision's bench is the bench above with the patch in ``eco/``, and ``make feco-bench`` runs its
+twelve runs. Any read of KEPT in it fails the run if it shows more lines waiting than their peak. These directed benches in ``tests/`` run on the revision's RTL (``make
+feco-directed``), and ``make feco-directed-cases`` shows each failing on its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+     - Bad input
+   * - ``reset-report``
+     - Each ERROR bit after a ``clk`` reset from its own cause, 2,058 cases at 1.0 ns and 833 ps
+     - The released RTL
+   * - ``fence-throttle``
+     - ``fn_throttle`` stays low with 16 transactions in flight and 16 waiting lines
+     - The released RTL
+   * - ``drain-progress``, ``full_rate``
+     - A lookup offered in every cycle from START_IN on, each a fenced transaction (``fn_alloc`` one
+       or two cycles after the response, never after a cycle of ``fn_throttle``, ``fn_retire`` 20 to
+       40 cycles later), 21 beats, ``bi_ready`` high. WAIT_COMMIT must be read within 20,000 cycles
+       while the lookups go on, and the closing step must end within a bound that the bench derives
+     - The released RTL
+   * - ``drain-progress``, ``rated_rate``
+     - A lookup every other cycle into 24 sets that another cluster fills, so every kept entry is
+       dropped into a back-invalidate, ``bi_ready`` high in 30% of the cycles, one beat 400 cycles
+       after START_IN. The same limits
+     - The released RTL
+   * - ``drain-progress``, ``kept_peak``
+     - Retires into two banks in growing bursts at a random phase of the STATUS copy, KEPT read back
+       to back. Every read has a peak at least its count, a count of at most 64, and a peak that
+       never falls
+     - A copy of the revision whose peak is the peak register alone (``lagging_peak``)
+
+``drain-progress`` builds the bench at ``FENCE_DEPTH`` 32 and 48 and runs ``full_rate`` and
+``rated_rate`` at both depths with seeds 1 to 3, and ``kept_peak`` at 32 with seeds 1 to 8. A new
+record of the count lasts only a few cycles against a STATUS copy renewed every 24 to 28 cycles, so
+a seed catches a lagging peak only when a copy falls in it: four of the eight seeds did on the
+revision before its mend. The ``full_rate`` and ``rated_rate`` loads are above the specified snoop
+rate, so ``fn_throttle`` may rise in them, and the runs report how long it was high.

@@ -103,20 +103,28 @@ $(FECO_EDITS): $(FECO_NET) $(ECO_DIR)/final.v scripts/feco_patch.py scripts/netl
 	@mv $@.tmp $@
 	@echo "feco-measure: PASS, report in $(FECO_REPORTS)/patch_size.txt"
 
-# Directed runs of the reset report and the throttle on the revision's RTL;
-# the released RTL is their bad input and must fail both
+# Directed runs of the reset report, the throttle and the inbound drain on
+# the revision's RTL; the released RTL is their bad input and must fail each,
+# and a copy of the revision with the KEPT peak one edge late fails the drain
+# runs' KEPT reads
 .PHONY: feco-directed feco-directed-cases
 
 feco-directed: feco-src
 	@$(MAKE) --no-print-directory reset-report FILES=$(FECO_SRC)/files.f
 	@$(MAKE) --no-print-directory fence-throttle FILES=$(FECO_SRC)/files.f
+	@$(MAKE) --no-print-directory drain-progress FILES=$(FECO_SRC)/files.f
 
-feco-directed-cases:
+feco-directed-cases: feco-src
 	@mkdir -p $(FECO_DIR)/cases
 	@$(MAKE) --no-print-directory reset-report FILES=rtl/files.f > $(FECO_DIR)/cases/reset_report_released.log 2>&1; \
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/reset_report_released.log,^reset-report: FAIL.* cases differ from the rule at 1.000 ns)
 	@$(MAKE) --no-print-directory fence-throttle FILES=rtl/files.f > $(FECO_DIR)/cases/fence_throttle_released.log 2>&1; \
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/fence_throttle_released.log,^fence_throttle: FAIL fn_throttle high in cycle [0-9]+ with [0-9]+ transactions in flight)
+	@$(MAKE) --no-print-directory drain-progress FILES=rtl/files.f > $(FECO_DIR)/cases/drain_progress_released.log 2>&1; \
+	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/drain_progress_released.log,^drain-progress: depth 32 full_rate seed 1: FAIL. WAIT_COMMIT not read within 20000 cycles)
+	@python3 tests/cases/lagging_peak.py $(FECO_SRC)/files.f $(FECO_DIR)/cases/lagging_peak
+	@$(MAKE) --no-print-directory drain-progress FILES=$(FECO_DIR)/cases/lagging_peak/files.f > $(FECO_DIR)/cases/drain_progress_lagging_peak.log 2>&1; \
+	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/drain_progress_lagging_peak.log,^drain-progress: depth 32 kept_peak seed [0-9]+: FAIL. [0-9]+ of [0-9]+ KEPT reads break peak >= count)
 
 # Layout of the revision
 # The stages run on a copy of the routed ECO database (their rules are

@@ -105,7 +105,23 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
  
    // engine row ports, one per engine, shared by the crossbar
    logic         in_rd_valid;
-@@ -357,7 +406,7 @@
+@@ -221,6 +270,7 @@
+   logic [1:0]   mig_cluster;
+   logic         in_written;
+   logic         in_idle;
++  logic         in_drained;
+   logic         inv_start;
+   logic [10:0]  inv_index;
+   logic         entry_error;
+@@ -245,6 +295,7 @@
+       .cluster      (mig_cluster),
+       .written      (in_written),
+       .idle         (in_idle),
++      .drained      (in_drained),
+       .inv_start    (inv_start),
+       .inv_index    (inv_index),
+       .entry_error  (entry_error),
+@@ -357,7 +408,7 @@
  
    sdh_control u_control (
        .clk            (clk),
@@ -114,7 +130,15 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .cmd_valid      (cmd_valid),
        .cmd_code       (cmd_code),
        .cmd_cluster    (cmd_cluster),
-@@ -394,11 +443,15 @@
+@@ -377,6 +428,7 @@
+       .in_start       (in_start),
+       .in_written     (in_written),
+       .in_idle        (in_idle),
++      .in_drained     (in_drained),
+       .inv_start      (inv_start),
+       .inv_index      (inv_index),
+       .entry_error    (entry_error),
+@@ -394,11 +446,15 @@
    logic        h_cmd_busy;
    logic        h_cmd_cancel;
    logic [21:0] h_status;
@@ -130,7 +154,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
        .hclk          (hclk),
        .hresetn       (hresetn),
        .h_cmd_valid   (h_cmd_valid),
-@@ -408,17 +461,22 @@
+@@ -408,17 +464,22 @@
        .h_cmd_busy    (h_cmd_busy),
        .h_cmd_cancel  (h_cmd_cancel),
        .h_status      (h_status),
@@ -155,7 +179,7 @@ diff -ruN a/rtl/chitose_sdh.sv b/rtl/chitose_sdh.sv
    ) u_regs (
        .hclk          (hclk),
        .hresetn       (hresetn),
-@@ -439,7 +497,10 @@
+@@ -439,7 +500,10 @@
        .cmd_busy      (h_cmd_busy),
        .cmd_cancel    (h_cmd_cancel),
        .status        (h_status),
@@ -476,10 +500,35 @@ diff -ruN a/rtl/sdh_cdc.sv b/rtl/sdh_cdc.sv
 +  assign h_report_dropped = report_use & report_waiting & ~report_taken;
 +
  endmodule
+diff -ruN a/rtl/sdh_control.sv b/rtl/sdh_control.sv
+--- a/rtl/sdh_control.sv
++++ b/rtl/sdh_control.sv
+@@ -26,6 +26,7 @@
+     output logic        in_start,
+     input  logic        in_written,
+     input  logic        in_idle,
++    input  logic        in_drained,
+     output logic        inv_start,
+     output logic [10:0] inv_index,
+     input  logic        entry_error,
+@@ -193,10 +194,10 @@
+       IN_STREAM:
+         if (settled & in_written)
+           phase_next = IN_DRAIN;
+-      // The inbound engine is never idle while a kept entry waits in the
+-      // table or is being written by a bank.
++      // Kept entries and their back-invalidates are left to the closing
++      // step, since fenced retires can go on making them until lk_hold.
+       IN_DRAIN:
+-        if (settled & in_written & in_idle)
++        if (settled & in_written & in_drained)
+           phase_next = WAIT_COMMIT;
+       WAIT_COMMIT:
+         if (do_commit)
 diff -ruN a/rtl/sdh_kept_store.sv b/rtl/sdh_kept_store.sv
 --- a/rtl/sdh_kept_store.sv
 +++ b/rtl/sdh_kept_store.sv
-@@ -0,0 +1,221 @@
+@@ -0,0 +1,226 @@
 +// Waiting-line queues
 +
 +module sdh_kept_store #(
@@ -679,25 +728,90 @@ diff -ruN a/rtl/sdh_kept_store.sv b/rtl/sdh_kept_store.sv
 +  assign count = held;
 +
 +  // peak and overflow of the current or last inbound migration
-+  logic open_before;
++  // The peak register takes a new record one edge after the count, so the
++  // larger of both is shown.
++  logic       open_before;
++  logic [6:0] peak_held;
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin
 +      open_before <= 1'b0;
-+      peak        <= '0;
++      peak_held   <= '0;
 +      overflow    <= 1'b0;
 +    end else begin
 +      open_before <= inbound_open;
 +      if (inbound_open & ~open_before) begin
-+        peak     <= '0;
-+        overflow <= 1'b0;
++        peak_held <= '0;
++        overflow  <= 1'b0;
 +      end else begin
-+        if (held > peak)
-+          peak <= held;
++        if (held > peak_held)
++          peak_held <= held;
 +        if (rt_valid & table_open)
 +          overflow <= 1'b1;
 +      end
 +    end
 +  end
 +
++  assign peak = (held > peak_held) ? held : peak_held;
++
 +endmodule
+diff -ruN a/rtl/sdh_migrate_in.sv b/rtl/sdh_migrate_in.sv
+--- a/rtl/sdh_migrate_in.sv
++++ b/rtl/sdh_migrate_in.sv
+@@ -20,6 +20,7 @@
+     input  logic [1:0]   cluster,
+     output logic         written,
+     output logic         idle,
++    output logic         drained,
+     input  logic         inv_start,
+     input  logic [10:0]  inv_index,
+     output logic         entry_error,
+@@ -972,30 +973,42 @@
+     end
+   end
+ 
++  // mark a held transfer that carries a beat's drops
++  logic bi_beat_held;
++
+   always_ff @(posedge clk) begin
+-    if (rst)
+-      bi_held <= 1'b0;
+-    else if (bi_load)
+-      bi_held <= send_any;
++    if (rst) begin
++      bi_held      <= 1'b0;
++      bi_beat_held <= 1'b0;
++    end else if (bi_load) begin
++      bi_held      <= send_any;
++      bi_beat_held <= send_queue | send_merge;
++    end
+   end
+ 
+   assign bi_valid = bi_held & ~rst;
+   assign bi_busy  = bi_held | (|kept_bi_valid) | (bi_count != 3'd0);
+ 
+   // report progress to the control
++  // drained leaves out the kept entries and their back-invalidates, which
++  // retires can go on making for as long as the home node snoops.
++  logic beats_busy;
+   logic busy;
+   logic quiet;
+ 
+-  assign busy = start | open_q | port_taken | (held != 7'd0) | front_valid | inv_start | inv_pending |
+-                (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_held | (|kept_bi_valid) | kept_open;
++  assign beats_busy = start | open_q | port_taken | (held != 7'd0) | front_valid | inv_start | inv_pending |
++                      (|row_valid) | (pending != 3'd0) | (bi_count != 3'd0) | bi_beat_held;
++  assign busy       = beats_busy | bi_held | (|kept_bi_valid) | kept_open;
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+       quiet       <= 1'b0;
++      drained     <= 1'b0;
+       written     <= 1'b0;
+       entry_error <= 1'b0;
+     end else begin
+       quiet       <= ~busy;
++      drained     <= ~beats_busy;
+       written     <= ~start & (written | (write_done & wr_last) | (settled_early & s3_last));
+       entry_error <= s3_valid & s3_foreign;
+     end
