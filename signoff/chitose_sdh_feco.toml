@@ -76,19 +76,19 @@ to = ["u_cdc.h_kept_status"]
 reason = "the queues' count, peak and full bit travel in the status copy, held until its acknowledge returns and taken on the synchronized status request"
 
 # the ECO's own targets, from the patch's size (make feco-measure)
-# The patch adds 6,065 cells and takes out 458 cells left dead and one
+# The patch adds 6,041 cells and takes out 475 cells left dead and one
 # register. New clock gates and flops take about one clock buffer for each
 # 20 new registers (137), and the repairs add buffers, mostly for hold on
-# the new scan links, up to two thirds of the patch again (4,043). Unchanged
+# the new scan links, up to two thirds of the patch again (4,027). Unchanged
 # cells stay locked while the new ones are placed; at most 1% of the ECO
 # database's 58,729 placed cells may move, as for the kit update.
 [[goal]]
 figure = "cells_removed"
-max = 459
+max = 476
 
 [[goal]]
 figure = "cells_added"
-max = 10245
+max = 10205
 
 [[goal]]
 figure = "cells_moved"
