@@ -485,3 +485,41 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - SIGNOFF OPEN, 28 checks; cells_added 11,349 against 10,245 on the pending list
      - *Functional ECO chitose_sdh-feco*
+   * - Revision, inbound drain and KEPT peak: ``make drain-progress`` before and after the mend
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 16 of 20 runs fail on the revision as laid out, 20 of 20 pass after the mend; the released
+       RTL fails all 20
+     - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
+   * - Revision, ECO of the mended RTL (``make feco``, DEF 6d33e80f)
+     - routed ECO database, GDS
+     - +43.0 (flow)
+     - 0
+     - +17.8 (flow)
+     - 0
+     - 0
+     - 6,041 patch cells; 476 removed; 10,351 added (431 clock buffers)
+     - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
+   * - Revision, whole sign-off with ``--record`` before the bench took the new rule (6d33e80f)
+     - whole sign-off
+     - +34.7
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - SIGNOFF FAIL: bench, gatesim, coverage and mutants on ``throttle`` and ``backinv``, which
+       encoded the released WAIT_COMMIT rule; figures not kept
+     - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
+   * - Revision, whole sign-off with ``--record`` (6d33e80f)
+     - whole sign-off
+     - +34.7
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 checks; cells_added 10,351 against 10,205 on the pending list
+     - *Revision chitose_sdh-feco: inbound drain and KEPT peak*

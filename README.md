@@ -12,7 +12,7 @@ four cycles at 1.0 GHz. It is implemented flat in ASAP7.
 The eight banks stand in a row along the north edge as four facing pairs with their slices in the
 channels, the two inbound buffer macros in the north-east corner, and the logic in the band below.
 
-**Status: release 1.3 (commit 6a8be2b), with the functional ECO `chitose_sdh-feco` built; its whole sign-off with `--record` gave SIGNOFF OPEN (28 checks passed, one goal on the pending list); release 1.4 is not yet made.** The revision's own sign-off and its checks are given below (section Revision chitose_sdh-feco). `make signoff` has not yet gained the revision as a fifth part, and no release run from a clean clone has been made for it, so the four released databases are as release 1.3 gave them. From a clean clone of that commit, `make signoff` rebuilt the four databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`), the derivative at `FENCE_DEPTH` 48 (`chitose_sdh-d48`) and the 1.2 GHz speed grade (`chitose_sdh-1g2`), both on the updated kit and each in an outline of its own, with nothing on the pending list and every own check passing (run record *Release 1.3* in [runs/](runs/)). The four final DEFs rebuilt byte-identical to their records (`82bd7541…`, `dd232418…`, `893a5fc3…`, `31a22534…`). Release 1.3 adds the speed grade with its locked die area goal, the bench's ERROR reads after `rst_n` at the latency that the interface gives (design review, rows H2 and H5), a directed check of those latencies (`make reset-latency`), and a seed regression of the twelve bench runs on all three RTL configurations (`make seed-regression`, row H6), which lists one failure of the RTL (row H8, under Open points). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze); it did not change in release 1.3.
+**Status: release 1.3 (commit 6a8be2b), with the functional ECO `chitose_sdh-feco` built from its mended RTL; its whole sign-off with `--record` gave SIGNOFF OPEN (28 checks passed, cells_added on the pending list); release 1.4 is not yet made.** The revision's own sign-off and its checks are given below (section Revision chitose_sdh-feco). `make signoff` has not yet gained the revision as a fifth part, and no release run from a clean clone has been made for it, so the four released databases are as release 1.3 gave them. From a clean clone of that commit, `make signoff` rebuilt the four databases and gave SIGNOFF PASS under `signoff run --release` for the signed-off database on the installed kit (`chitose_sdh`), the ECO database on the updated kit (`chitose_sdh-eco`), the derivative at `FENCE_DEPTH` 48 (`chitose_sdh-d48`) and the 1.2 GHz speed grade (`chitose_sdh-1g2`), both on the updated kit and each in an outline of its own, with nothing on the pending list and every own check passing (run record *Release 1.3* in [runs/](runs/)). The four final DEFs rebuilt byte-identical to their records (`82bd7541…`, `dd232418…`, `893a5fc3…`, `31a22534…`). Release 1.3 adds the speed grade with its locked die area goal, the bench's ERROR reads after `rst_n` at the latency that the interface gives (design review, rows H2 and H5), a directed check of those latencies (`make reset-latency`), and a seed regression of the twelve bench runs on all three RTL configurations (`make seed-regression`, row H6), which lists one failure of the RTL (row H8, under Open points). The RTL was frozen at b834b1f and changed after it for the reasons that the specification lists (section RTL freeze); it did not change in release 1.3.
 
 ## Targets
 
@@ -156,50 +156,68 @@ and directed-bench changes are patches in [eco/](eco/), which `make feco-src` ap
 - **H3, the reset report.** migration_aborted comes from the control's phase at its reset edge and
   cmd_dropped from a command that `clk` never acknowledged, carried by an evidence handshake of its
   own that outlives the clk reset. Both bits are set at the fourth `hclk` edge after `rst_n` falls.
+- **Inbound drain.** An inbound migration reaches WAIT_COMMIT once its beats are written and their
+  back-invalidates accepted, also while the home node goes on snooping. Kept entries and their
+  back-invalidates are left to the closing step, which holds the lookups and waits for them.
+  Software checks before COMMIT the back-invalidates that the cluster accepted before it read
+  WAIT_COMMIT (interface, section Revision chitose_sdh-feco).
 - **Registers.** ID reads 0x5344_0002, PARAM[31:24] gives `KEPT_DEPTH` (64), and the new KEPT word
-  (0x014) gives the lines waiting, their peak and a full-queue bit.
+  (0x014) gives the lines waiting, their peak (never below the count read with it) and a full-queue
+  bit.
 
 The design was reviewed before its RTL was written (design review, section Revision design, rows E1
 to E6 and R1 to R8). A single queue of 64 in retire order, the first design, filled in the workload
 at 833 ps, so the lines were split into a waiting and a ready queue (row R5).
 
-Measured on the revision's final database (DEF `1f05667f…`, ECO run K) by its whole sign-off with `--record` at commit ca04c29 (SIGNOFF OPEN, 28 checks passed), unless the last column names another run; the directed, bench, model, equivalence and synchronizer figures come from the runs at commits a6b10e9 to 6da8e85 that the run record *Functional ECO chitose_sdh-feco* gives. Closed in the revision: H3 and H8. Open: the ECO's cell count over its bound (pending), the revision's seed regression, hand-off views and release run (not made).
+The layout is the ECO of the mended RTL (run record *Revision chitose_sdh-feco: inbound drain and
+KEPT peak*, final DEF `6d33e80f…`). The revision's first layout (DEF `1f05667f…`, before the mend) is
+rebuilt by `make feco` at commit 38432b6 with the same scripts. Measured on the final DEF `6d33e80f…`
+by the whole sign-off with `--record` at commit 81ad6fb (SIGNOFF OPEN (28 checks passed, cells_added on the pending list)), unless the last column names
+another run. Closed in the revision: H3, H8, the inbound drain under steady snoops and the KEPT peak.
+Open: the ECO's cell count over its bound (pending), the revision's hand-off views and release run
+(not made).
 
 | Target or check | Limit | Revision | Check or run |
 |---|---|---|---|
-| Interconnect clock, func | 1.0 GHz | setup +13.6 ps (SS), hold +17.5 ps (FF) | sign-off, slack (whole run with `--record` at the commit that records it) |
-| Clock slew | Liberty and sign-off limits | passes, worst clock slew 35.9 ps (after the first whole run's 67 ps at TT was mended) | sign-off, clocks |
+| Interconnect clock, func | 1.0 GHz | setup +34.7 ps (SS), hold +17.5 ps (FF) | sign-off, slack |
+| Clock slew | Liberty and sign-off limits | passes, worst clock slew 37.5 ps at TT | sign-off, clocks |
 | H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed`, `make fence-throttle-seed` on the patched RTL |
 | H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) |
 | Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` |
-| Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part) | sign-off, bench |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 109 of the control draw); 99.4% and 99.2% | sign-off, mutants and coverage |
-| Seed regression | no failure | not run to the end: stopped during its bench builds to leave the machine to the sign-off and CI runs | `make feco-seed-regression` |
-| Pipeline protocol model | every size passes, every variant fails | 6 sizes pass, 20 variants fail | `make feco-model`, `make feco-model-variants` (helper runs at three side by side) |
+| Inbound drain under steady fenced snoops | WAIT_COMMIT within 20,000 cycles while the lookups go on | 12 of 12 at depths 32 and 48 (a lookup each cycle, or every other cycle with `bi_ready` at 30%); WAIT_COMMIT 256 cycles after START_IN in `full_rate`, depth 32, seed 1 (the released RTL and the revision before its mend stay in IN_DRAIN) | `make drain-progress` in `make feco-directed`, `-cases` |
+| KEPT peak | never below the count | 8 of 8 `kept_peak` seeds and every KEPT read of the other drain runs and of the bench (before the mend 4 of 8 seeds read count = peak + 1) | `make drain-progress`, sign-off bench |
+| Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part), and the 24 gate-level runs | sign-off, bench and gatesim |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 110 of the control draw; one more proved equivalent); 99.4% of lines and 99.2% of branches | sign-off, mutants and coverage |
+| Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 15.2 minutes with six side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` |
+| Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule | `make feco-model`, `make feco-model-variants` (runs two side by side, from copies of the patched models) |
 | Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence`; sign-off, equiv and rtl |
 | Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
-| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 1f05667f |
-| ECO's changed instances | removed at most 459, added at most 10,245, moved at most 587 | 459 removed, 11,349 added (over the bound: pending row), 35 moved, 872 resized | sign-off, goals; `build/feco/reports/feco_changes.csv` |
-| Synchronizers | every stage LVT | nine, 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
+| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 or 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 6d33e80f |
+| ECO's changed instances | removed at most 476, added at most 10,205, moved at most 587 | 476 removed, 10,351 added (431 of them clock buffers; over the bound: pending row), 53 moved by the sign-off's count, 698 resized, 1,167 swapped to another Vt | sign-off, goals; `build/feco/reports/feco_changes.csv` |
+| Synchronizers | every stage LVT | nine, all 18 stages LVT in the final netlist; 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
 | Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
 
-![Revision, routed (ECO run K, DEF 1f05667f)](doc/images/chitose_sdh_feco_routed.png)
+![Revision, routed (DEF 6d33e80f)](doc/images/chitose_sdh_feco_routed.png)
 
 The ECO'd area, where the new registers, clock gates and their repair buffers were placed (x 33 to
 140 um, y 0 to 91 um): ![ECO'd area](doc/images/chitose_sdh_feco_area.png)
 
-H3 and H8 are closed in the revision. The derivative `chitose_sdh-d48` and the speed grade
-`chitose_sdh-1g2` keep the released RTL in this release, with H3 and H8 as their known faults.
+H3, H8, the inbound drain and the KEPT peak are closed in the revision. The released databases, the
+signed-off database `chitose_sdh`, the ECO database `chitose_sdh-eco`, the derivative
+`chitose_sdh-d48` and the speed grade `chitose_sdh-1g2`, keep the released RTL, with H3, H8 and the
+inbound drain fault (Open points) as their known faults.
 
 ## Open points
 
 The pending list holds one row: the revision's ECO added more cells than the bound set from its
-patch's size (section Revision chitose_sdh-feco). Two faults of the released RTL are known. They are
-closed in the revision `chitose_sdh-feco` and stay open in the released databases, the derivative
-and the speed grade, whose RTL did not change:
+patch's size (section Revision chitose_sdh-feco). Three faults of the released RTL are known. They
+are closed in the revision `chitose_sdh-feco` and stay open in the four released databases
+(`chitose_sdh`, `chitose_sdh-eco`, `chitose_sdh-d48` and `chitose_sdh-1g2`), whose RTL did not
+change:
 
 - Design review, row H3: a `rst_n` within about 28 ns of a START_IN write can report ERROR.cmd_dropped in place of migration_aborted, against the interface. It concerns the released RTL at every clock. It was found by scratch bench runs with the wait before the reset forced to 30 to 38 cycles; no committed run reaches it, since the `reset_clk` run waits at least 40 cycles.
 - Design review, row H8: at depth 32 the fenced workload leaves the fence table one or two entries short of full, since kept entries waiting for their beats count towards it. `make seed-regression` lists one failure: `chitose_sdh-1g2`, `+test=workload`, seed 7, "workload: fn_throttle rose after initialization, with 16 active fence entries and 1180 kept entries not known to be written" (`fn_throttle` high for 3 cycles, 3,044 of 3,045 snoops taken at once, against the accept ratio of 1.0). The sign-off's default seeds pass, so the goal passes there. The derivative at depth 48 does not throttle.
+- Inbound drain: WAIT_COMMIT waits until no kept entry is left and no back-invalidate waits. Every fenced retire during the migration makes a kept entry and the lookups are held only after COMMIT, so with a fenced lookup in every cycle, or with dropped kept entries arriving faster than `bi_ready` takes them, the migration stays in IN_DRAIN until the snoops stop, and software waits at step 4 of the inbound sequence. `make drain-progress` on the released RTL: 12 of 12 `full_rate` and `rated_rate` runs at depths 32 and 48 fail (run record *Revision chitose_sdh-feco: inbound drain and KEPT peak*). The specified workload, with a lookup every other cycle and `bi_ready` high, reaches WAIT_COMMIT.
 
 The seed regression of the release commit (`make seed-regression` at 6a8be2b, run record *Release
 1.3*) made 720 runs, the twelve runs with seeds 1 to 20 on each of the three RTL configurations, in
@@ -239,7 +257,7 @@ These are known and left open too:
 | `make synchronizer-mtbf` | The synchronizers' time constants and failure rates at SS from ngspice runs of the kit's flops, held to the specification's table (about four minutes) |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
 | `make feco-src`, `make feco`, `make feco-equivalence` | The revision's patched sources in `build/feco/src`; its synthesis, patch measure and ECO on the routed ECO database through GDS with its checks; the proof of its netlist against the patched RTL |
-| `make feco-directed`, `make feco-reset-latency`, `make feco-bench`, `make feco-seed-regression`, `make feco-model` | The revision's directed runs (and `-cases`, their bad inputs), its bench runs at seed 1, its seed regression at 1.0 ns, depth 48 and 833 ps, its protocol models |
+| `make feco-directed`, `make feco-reset-latency`, `make feco-bench`, `make feco-seed-regression`, `make feco-model` | The revision's directed runs of the reset report, the throttle and the inbound drain (`make drain-progress`, at depths 32 and 48), and with `-cases` their bad inputs; its bench runs at seed 1, its seed regression at 1.0 ns, depth 48 and 833 ps, its protocol models |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
 and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, ngspice and
