@@ -75,7 +75,8 @@ The mended RTL (commit 17b9f3a) passes all 20 drain runs. In ``full_rate`` at de
 whose peak is the peak register alone (``tests/cases/lagging_peak.py``).
 
 The message protocol model takes the new rule (commit 9c88ed6). Its six sizes pass and every variant
-fails (protocol models, section Revision chitose_sdh-feco). Its budgets are finite, so it shows the
+fails (protocol models, section Revision chitose_sdh-feco); at commit 7fc6e89 ``make feco-model`` took
+1.9 minutes and ``make feco-model-variants`` 1.7 minutes. Its budgets are finite, so it shows the
 earlier WAIT_COMMIT safe but cannot show either rule's progress under steady snoops.
 
 Bench

@@ -189,7 +189,7 @@ Open: the ECO's cell count over its bound (pending), the revision's hand-off vie
 | Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part), and the 24 gate-level runs | sign-off, bench and gatesim |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 110 of the control draw; one more proved equivalent); 99.4% of lines and 99.2% of branches | sign-off, mutants and coverage |
 | Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 15.2 minutes with six side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` |
-| Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule | `make feco-model`, `make feco-model-variants` (runs two side by side, from copies of the patched models) |
+| Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule | `make feco-model`, `make feco-model-variants` at 7fc6e89 (1.9 and 1.7 minutes) |
 | Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence`; sign-off, equiv and rtl |
 | Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
 | Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 or 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 6d33e80f |
