@@ -504,6 +504,17 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - 6,041 patch cells; 476 removed; 10,351 added (431 clock buffers)
      - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
+   * - Revision, ``make feco-seed-regression`` of the mended RTL, before and after the bench took the
+       new rule (e5c89ac, 81ad6fb)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 120 of 720 failed (``throttle`` and ``backinv``, every draw, the bench's released rule at
+       WAIT_COMMIT); then 720 of 720 passed
+     - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
    * - Revision, whole sign-off with ``--record`` before the bench took the new rule (6d33e80f)
      - whole sign-off
      - +34.7

@@ -181,20 +181,20 @@ Open: the ECO's cell count over its bound (pending), the revision's hand-off vie
 |---|---|---|---|
 | Interconnect clock, func | 1.0 GHz | setup +34.7 ps (SS), hold +17.5 ps (FF) | sign-off, slack |
 | Clock slew | Liberty and sign-off limits | passes, worst clock slew 37.5 ps at TT | sign-off, clocks |
-| H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed`, `make fence-throttle-seed` on the patched RTL |
-| H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) |
-| Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` |
-| Inbound drain under steady fenced snoops | WAIT_COMMIT within 20,000 cycles while the lookups go on | 12 of 12 at depths 32 and 48 (a lookup each cycle, or every other cycle with `bi_ready` at 30%); WAIT_COMMIT 256 cycles after START_IN in `full_rate`, depth 32, seed 1 (the released RTL and the revision before its mend stay in IN_DRAIN) | `make drain-progress` in `make feco-directed`, `-cases` |
-| KEPT peak | never below the count | 8 of 8 `kept_peak` seeds and every KEPT read of the other drain runs and of the bench (before the mend 4 of 8 seeds read count = peak + 1) | `make drain-progress`, sign-off bench |
+| H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed` in the CI dry run at 27a6ff6; `make feco-seed-regression` at 81ad6fb, whose draws include the workload, seed 7, at 833 ps |
+| H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) in the CI dry run at 27a6ff6 |
+| Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` in the CI dry run at 27a6ff6 |
+| Inbound drain under steady fenced snoops | WAIT_COMMIT within 20,000 cycles while the lookups go on | 12 of 12 at depths 32 and 48 (a lookup each cycle, or every other cycle with `bi_ready` at 30%); WAIT_COMMIT 256 cycles after START_IN in `full_rate`, depth 32, seed 1 (the released RTL and the revision before its mend stay in IN_DRAIN) | `make drain-progress` at 6ac68c0 (before the mend) and 17b9f3a, and in `make feco-directed` and `-cases` in the CI dry run at 27a6ff6 |
+| KEPT peak | never below the count | 8 of 8 `kept_peak` seeds and every KEPT read of the other drain runs and of the bench (before the mend 4 of 8 seeds read count = peak + 1) | `make drain-progress` as above; sign-off bench at 81ad6fb |
 | Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part), and the 24 gate-level runs | sign-off, bench and gatesim |
 | Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 110 of the control draw; one more proved equivalent); 99.4% of lines and 99.2% of branches | sign-off, mutants and coverage |
-| Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 15.2 minutes with six side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` |
+| Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 15.2 minutes with six side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` at 81ad6fb |
 | Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule | `make feco-model`, `make feco-model-variants` at 7fc6e89 (1.9 and 1.7 minutes) |
-| Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence`; sign-off, equiv and rtl |
+| Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence` on DEF 6d33e80f (patch of 17b9f3a); sign-off, equiv and rtl |
 | Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
-| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 or 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 6d33e80f |
+| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 or 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 6d33e80f at e5c89ac |
 | ECO's changed instances | removed at most 476, added at most 10,205, moved at most 587 | 476 removed, 10,351 added (431 of them clock buffers; over the bound: pending row), 53 moved by the sign-off's count, 698 resized, 1,167 swapped to another Vt | sign-off, goals; `build/feco/reports/feco_changes.csv` |
-| Synchronizers | every stage LVT | nine, all 18 stages LVT in the final netlist; 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` |
+| Synchronizers | every stage LVT | nine, all 18 stages LVT in the final netlist; 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` at e5c89ac; stage masters read from the final netlist |
 | Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
 
 ![Revision, routed (DEF 6d33e80f)](doc/images/chitose_sdh_feco_routed.png)
