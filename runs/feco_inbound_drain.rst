@@ -216,6 +216,15 @@ Before and after, on the revision's own checks:
      - 2.61%
      - 2.61%
 
+Landing checks
+--------------
+
+A dry run of the landing checks from a clean clone of 27a6ff6, with an empty ``HOME``, passed all 20
+steps in 1,349 s. Its revision step ran ``make feco-directed`` (the reset report, the throttle and the
+20 drain runs on the revision), ``feco-directed-cases`` (each failing on its bad input, the released
+RTL and the lagging peak) and ``feco-reset-latency`` with its bad inputs, and its function step the
+revision's bench, coverage and mutants. The dry run of 7fc6e89 passed in 1,465 s.
+
 Not run
 -------
 
