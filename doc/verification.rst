@@ -639,10 +639,22 @@ feco-directed``), and ``make feco-directed-cases`` shows each failing on its bad
        to back. Every read has a peak at least its count, a count of at most 64, and a peak that
        never falls
      - A copy of the revision whose peak is the peak register alone (``lagging_peak``)
+   * - ``drain-progress``, ``kept_open``
+     - Clusters 0 and 1 are made resident, then each in turn is woken and collapsed again, 40 times.
+       Before each START_IN, lookups take one bank in every cycle and three INVALIDATE_SET commands
+       go to that bank, so START_IN waits in the crossing until the lookups stop 60 to 200 cycles
+       later. STATUS is read until cmd_pending falls and KEPT in the next transfer. Every KEPT read
+       after a STATUS read that shows the new migration open must read 0 until its first retire. Each
+       migration retires one line, and every fourth also fills a queue with 36 lines of one bank, so
+       KEPT must read 0x0000_0100 or 0x0000_A000 after RESIDENT
+     - The revision before the opening clear was moved to the opening edge
 
 ``drain-progress`` builds the bench at ``FENCE_DEPTH`` 32 and 48 and runs ``full_rate`` and
-``rated_rate`` at both depths with seeds 1 to 3, and ``kept_peak`` at 32 with seeds 1 to 8. A new
+``rated_rate`` at both depths with seeds 1 to 3, ``kept_peak`` at 32 with seeds 1 to 8, and
+``kept_open`` at both depths with ``clk`` at 1.0 ns and 833 ps (``+period_ns``) and seeds 1 to 8. A new
 record of the count lasts only a few cycles against a STATUS copy renewed every 24 to 28 cycles, so
 a seed catches a lagging peak only when a copy falls in it: four of the eight seeds did on the
-revision before its mend. The ``full_rate`` and ``rated_rate`` loads are above the specified snoop
-rate, so ``fn_throttle`` may rise in them, and the runs report how long it was high.
+revision before its mend. A stale KEPT shows in few of the openings of a ``kept_open`` run, and in
+none for some seeds, so that run takes eight seeds at each depth and period. The ``full_rate`` and
+``rated_rate`` loads are above the specified snoop rate, so ``fn_throttle`` may rise in them, and
+the runs report how long it was high.

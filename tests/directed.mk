@@ -77,17 +77,22 @@ fence-throttle-seed:
 	 first=$$(grep -s -m1 -E '^  .* seed 7 period' $(REPRO_RTL)/seed/report.txt | sed -e 's/^ *//'); \
 	 echo "fence-throttle-seed: FAIL, $${first:-no run was judged (exit $$rc)}, see $(REPRO_RTL)/seed/report.txt"; exit 1
 
-# Drain progress of an inbound migration under lookups, and the KEPT peak.
+# Drain progress of an inbound migration under lookups, and KEPT.
 # The bench builds at FENCE_DEPTH 32 and 48 side by side, two Verilator jobs
 # each. full_rate and rated_rate run at both depths with seeds 1 to 3, and
 # kept_peak at 32 with seeds 1 to 8, since a seed catches a new record of the
-# count only when its copy falls in it. The runs go one after the other, each
-# under DRAIN_TIMEOUT seconds.
+# count only when its copy falls in it. kept_open runs at both depths with
+# clk at 1.0 and 0.833 ns and seeds 1 to 8, since a stale KEPT shows in only
+# a few of the openings over all seeds, fewer at 0.833 ns. A run is
+# depth:scenario:seed, or depth:scenario:seed:period with the clk period in
+# ns (1.0 when left out). The runs go one after the other, each under
+# DRAIN_TIMEOUT seconds.
 # The console shows one line per run and each run's log is in REPRO_RTL.
 DRAIN_DEPTHS   = 32 48
 DRAIN_TIMEOUT ?= 120
 DRAIN_RUNS     = $(foreach depth,$(DRAIN_DEPTHS),$(foreach scenario,full_rate rated_rate,$(foreach seed,1 2 3,$(depth):$(scenario):$(seed)))) \
-                 $(foreach seed,1 2 3 4 5 6 7 8,32:kept_peak:$(seed))
+                 $(foreach seed,1 2 3 4 5 6 7 8,32:kept_peak:$(seed)) \
+                 $(foreach depth,$(DRAIN_DEPTHS),$(foreach period,1.0 0.833,$(foreach seed,1 2 3 4 5 6 7 8,$(depth):kept_open:$(seed):$(period))))
 
 drain-progress: SHELL := /bin/bash
 drain-progress:
@@ -100,10 +105,11 @@ drain-progress:
 	 [ $$built -eq 0 ] || { echo "drain-progress: FAIL, a build failed"; exit 1; }; \
 	 start=$$SECONDS; runs=0; failed=0; reasons=""; \
 	 for run in $(DRAIN_RUNS); do \
-	   IFS=: read depth scenario seed <<< "$$run"; \
-	   label="depth $$depth $$scenario seed $$seed"; \
-	   log=$(REPRO_RTL)/drain_progress_d$${depth}_$${scenario}_$$seed.log; \
-	   timeout $(DRAIN_TIMEOUT) $(REPRO_RTL)/drain_progress_d$$depth/tb +scenario=$$scenario +seed=$$seed > $$log 2>&1; rc=$$?; \
+	   IFS=: read depth scenario seed period <<< "$$run"; \
+	   label="depth $$depth $$scenario$${period:+ $$period ns} seed $$seed"; \
+	   log=$(REPRO_RTL)/drain_progress_d$${depth}_$${scenario}$${period:+_$$period}_$$seed.log; \
+	   timeout $(DRAIN_TIMEOUT) $(REPRO_RTL)/drain_progress_d$$depth/tb +scenario=$$scenario +seed=$$seed \
+	     $${period:++period_ns=$$period} > $$log 2>&1; rc=$$?; \
 	   runs=$$((runs + 1)); \
 	   fails=$$(grep -E '^drain_progress: FAIL, ' $$log | sed -e 's/^drain_progress: FAIL, //' | paste -s -d '|' | sed -e 's/|/; /g'); \
 	   if [ $$rc -eq 124 ]; then verdict="FAIL, timed out after $(DRAIN_TIMEOUT) s"; \

@@ -56,19 +56,22 @@ module drain_progress_tb;
   localparam logic [11:0] REG_STATUS  = 12'h00C;
   localparam logic [11:0] REG_KEPT    = 12'h014;
 
-  localparam logic [2:0] CMD_START_IN = 3'd1;
-  localparam logic [2:0] CMD_COMMIT   = 3'd3;
+  localparam logic [2:0] CMD_START_IN       = 3'd1;
+  localparam logic [2:0] CMD_START_OUT      = 3'd2;
+  localparam logic [2:0] CMD_COMMIT         = 3'd3;
+  localparam logic [2:0] CMD_INVALIDATE_SET = 3'd4;
 
   localparam int IDLE        = 0;
   localparam int IN_STREAM   = 1;
   localparam int IN_DRAIN    = 2;
   localparam int WAIT_COMMIT = 3;
+  localparam int CLOSING     = 4;
+  localparam int INVALIDATE  = 7;
 
   localparam logic [1:0] AWAKE        = 2'd0;
   localparam logic [1:0] MIGRATING_IN = 2'd1;
   localparam logic [1:0] RESIDENT     = 2'd2;
 
-  localparam real PERIOD      = 1.0;
   localparam real HCLK_PERIOD = 4.0;
   localparam int  KEPT_DEPTH  = 64;
 
@@ -80,6 +83,7 @@ module drain_progress_tb;
   localparam int EVERY_CYCLE = 1;
   localparam int EVERY_OTHER = 2;
 
+  real   period_ns = 1.0;
   string scenario = "full_rate";
   int    seed = 1;
   int    depth = 32;
@@ -104,14 +108,19 @@ module drain_progress_tb;
     $display("drain_progress: %s: %s", scenario, reason);
   endfunction
 
-  // clocks
+  // clocks, clk in whole picoseconds
   initial begin
-    #(PERIOD / 2);
+    int period_ps;
+    int high_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    #(high_ps / 1000.0);
     forever begin
       clk = 1;
-      #(PERIOD / 2);
+      #(high_ps / 1000.0);
       clk = 0;
-      #(PERIOD / 2);
+      #((period_ps - high_ps) / 1000.0);
     end
   end
 
@@ -139,6 +148,7 @@ module drain_progress_tb;
     longint      due;
     longint      response;
     bit          auto_retire;
+    int          retire_after;
   } alloc_t;
 
   typedef struct {
@@ -152,6 +162,7 @@ module drain_progress_tb;
 
   // lookup source
   int          lookup_mode = NO_LOOKUPS;
+  longint      lookups_stop_at = -1;
   logic [10:0] lookup_sets[$];
   bit          lookup_taken = 0;
   logic [33:0] lookup_line[int];
@@ -161,6 +172,7 @@ module drain_progress_tb;
   int          response_faults = 0;
 
   // home node
+  bit          lookup_transactions = 1;
   alloc_t      alloc_queue[$];
   logic [33:0] retire_at[longint];
   bit          throttle_last = 1;
@@ -193,6 +205,14 @@ module drain_progress_tb;
   longint      ready_fell_at = -1;
   longint      ready_rose_at = -1;
 
+  // KEPT at an inbound opening
+  bit          opening_watch = 0;
+  bit          clear_expected = 0;
+  int          opening_cluster = 0;
+  logic [31:0] status_last = '0;
+  int          stale_reads = 0;
+  string       stale_pairs[$];
+
   function automatic logic [33:0] random_line();
     logic [33:0] line;
     line = {$urandom(), $urandom()};
@@ -218,6 +238,10 @@ module drain_progress_tb;
 
   task automatic drive_cycle();
     // lookups
+    if (lookups_stop_at >= 0 && cycle >= lookups_stop_at) begin
+      lookup_mode = NO_LOOKUPS;
+      lookups_stop_at = -1;
+    end
     if (lookup_taken) lk_req_valid = 0;
     if (lookup_mode == NO_LOOKUPS) lk_req_valid = 0;
     else if (!lk_req_valid && (lookup_mode == EVERY_CYCLE || !lookup_taken)) begin
@@ -252,6 +276,11 @@ module drain_progress_tb;
         if (next.auto_retire) begin
           if (cycle - next.response > delay_peak) delay_peak = int'(cycle - next.response);
           retire_at[retire_slot(cycle)] = next.line;
+        end
+        else if (next.retire_after > 0) begin
+          if (retire_at.exists(cycle + next.retire_after))
+            fail($sformatf("two retires planned for cycle %0d", cycle + next.retire_after));
+          retire_at[cycle + next.retire_after] = next.line;
         end
       end
     end
@@ -288,12 +317,13 @@ module drain_progress_tb;
         outstanding.delete(int'(lk_rsp_txid));
         for (int c = 0; c < 3; c++)
           if (lk_rsp_core_mask[4*c +: 4] != 0 && !lk_rsp_wake[c]) migrating = 1;
-        if (migrating) begin
+        if (migrating && lookup_transactions) begin
           alloc_t next;
           next.line = lookup_line[int'(lk_rsp_txid)];
           next.due = cycle + longint'($urandom_range(2, 1));
           next.response = cycle;
           next.auto_retire = 1;
+          next.retire_after = 0;
           alloc_queue.push_back(next);
           transactions++;
           if (alloc_queue.size() > backlog_peak) backlog_peak = alloc_queue.size();
@@ -308,6 +338,8 @@ module drain_progress_tb;
       last_alloc_at = cycle;
     end
     if (fn_retire_valid) begin
+      opening_watch = 0;
+      clear_expected = 0;
       retires++;
       in_flight--;
       last_retire_at = cycle;
@@ -341,7 +373,7 @@ module drain_progress_tb;
     forever begin
       @(posedge clk);
       cycle++;
-      #(0.2 * PERIOD);
+      #(0.2 * period_ns);
       drive_cycle();
       @(negedge clk);
       sample_cycle();
@@ -395,8 +427,17 @@ module drain_progress_tb;
   task automatic read_kept(output logic [31:0] value);
     int count;
     int peak;
+    bit stale;
     string what = "";
     read_reg(REG_KEPT, value);
+    stale = clear_expected && value != '0;
+    if (stale) begin
+      stale_reads++;
+      if (stale_pairs.size() < 6)
+        stale_pairs.push_back($sformatf("STATUS 0x%08h then KEPT 0x%08h in cycle %0d", status_last, value, cycle));
+      $display("drain_progress: STATUS 0x%08h then KEPT 0x%08h in cycle %0d, not cleared at the opening of cluster %0d",
+               status_last, value, cycle, opening_cluster);
+    end
     kept_last = value;
     kept_reads++;
     count = int'(value[6:0]);
@@ -411,11 +452,16 @@ module drain_progress_tb;
       if (kept_bad_reads.size() < 6) kept_bad_reads.push_back($sformatf("0x%08h in cycle %0d (%s)", value, cycle, what));
       $display("drain_progress: KEPT 0x%08h in cycle %0d, %s", value, cycle, what);
     end
-    if (peak > kept_peak_last) kept_peak_last = peak;
+    // A stale read carries the last migration's peak, so it does not set this one's.
+    if (peak > kept_peak_last && !stale) kept_peak_last = peak;
   endtask
 
   task automatic read_status(output logic [31:0] status);
     read_reg(REG_STATUS, status);
+    status_last = status;
+    if (opening_watch && state_of(status, opening_cluster) == MIGRATING_IN && phase_of(status) >= IN_STREAM
+        && phase_of(status) <= CLOSING)
+      clear_expected = 1;
   endtask
 
   function automatic logic [1:0] state_of(input logic [31:0] status, input int cluster);
@@ -780,6 +826,7 @@ module drain_progress_tb;
         next.due = cycle;
         next.response = cycle;
         next.auto_retire = 0;
+        next.retire_after = 0;
         alloc_queue.push_back(next);
         lines.push_back(line);
       end
@@ -835,9 +882,225 @@ module drain_progress_tb;
   endtask
 
   // --------------------------------------------------------------------
+  // KEPT at the opening of an inbound migration
+
+  localparam int          OPENINGS      = 40;
+  localparam int          FILL_LINES    = 36;
+  localparam logic [31:0] KEPT_ONE_LINE = 32'h0000_0100;
+  localparam logic [31:0] KEPT_FILLED   = 32'h0000_A000;
+
+  int     migrations = 0;
+  int     openings = 0;
+  int     opening_reads = 0;
+  int     behind_invalidate = 0;
+  int     resident_wrong = 0;
+  string  resident_wrong_reads[$];
+
+  function automatic void bank_sets(input int bank, output logic [10:0] sets[$]);
+    sets.delete();
+    for (int set = bank; set < 2048; set += 8) sets.push_back(11'(set));
+  endfunction
+
+  // poll STATUS until cmd_pending falls
+  task automatic wait_taken(input string what, input int limit, output logic [31:0] status);
+    longint from = cycle;
+    do read_status(status);
+    while (status[24] && cycle - from < limit);
+    if (status[24]) begin
+      fail($sformatf("%s still pending %0d cycles after the write, STATUS 0x%08h", what, limit, status));
+      finish_run();
+    end
+    if (status[12]) begin
+      fail($sformatf("%s rejected, STATUS 0x%08h", what, status));
+      finish_run();
+    end
+  endtask
+
+  // START_IN, STATUS until cmd_pending falls, then KEPT in the next transfer
+  // stop_after > 0 stops the lookups that many cycles after the write.
+  task automatic open_inbound(input int cluster, input int stop_after, input string label);
+    logic [31:0] status;
+    logic [31:0] kept;
+    longint      written_at;
+    command(CMD_START_IN, cluster, 0);
+    written_at = cycle;
+    if (stop_after > 0) lookups_stop_at = written_at + stop_after;
+    new_migration();
+    opening_cluster = cluster;
+    opening_watch = 1;
+    clear_expected = 0;
+    wait_taken($sformatf("%s START_IN %0d", label, cluster), 2000, status);
+    if (clear_expected) opening_reads++;
+    read_kept(kept);
+    openings++;
+    $display("drain_progress: kept_open %s START_IN %0d written in cycle %0d, lookups stopped in cycle %0d, STATUS 0x%08h then KEPT 0x%08h in cycle %0d",
+             label, cluster, written_at, stop_after > 0 ? written_at + stop_after : -1, status, kept, cycle);
+    if (state_of(status, cluster) != MIGRATING_IN || phase_of(status) < IN_STREAM || phase_of(status) > CLOSING) begin
+      fail($sformatf("%s START_IN %0d taken but STATUS 0x%08h shows no inbound migration of it", label, cluster, status));
+      finish_run();
+    end
+  endtask
+
+  // three set invalidations under lookups to their bank, then the opening
+  task automatic open_behind_invalidations(input int cluster, input string label);
+    int          bank = $urandom_range(7);
+    int          stop_after = $urandom_range(200, 60);
+    logic [10:0] sets[$];
+    logic [31:0] status;
+
+    // lookups to the bank in every cycle
+    bank_sets(bank, lookup_sets);
+    lookup_mode = EVERY_CYCLE;
+    wait_cycles(10);
+
+    // invalidate three sets of the bank, each once the last is taken
+    while (sets.size() < 3) begin
+      logic [10:0] set = lookup_sets[$urandom_range(lookup_sets.size() - 1)];
+      bit          fresh = 1;
+      foreach (sets[i]) if (sets[i] == set) fresh = 0;
+      if (fresh) sets.push_back(set);
+    end
+    foreach (sets[i]) begin
+      command(CMD_INVALIDATE_SET, 0, int'(sets[i]));
+      wait_taken($sformatf("%s INVALIDATE_SET %03h", label, sets[i]), 2000, status);
+    end
+    if (phase_of(status) == INVALIDATE) behind_invalidate++;
+    $display("drain_progress: kept_open %s sets %03h %03h %03h of bank %0d invalidated by cycle %0d, phase %s",
+             label, sets[0], sets[1], sets[2], bank, cycle, phase_name(phase_of(status)));
+
+    open_inbound(cluster, stop_after, label);
+  endtask
+
+  // fill a queue with lines of one bank while lookups take the bank in every cycle
+  task automatic fill_queue(input string label);
+    int     bank = $urandom_range(7);
+    longint from;
+    bank_sets(bank, lookup_sets);
+    lookup_mode = EVERY_CYCLE;
+    wait_cycles(10);
+    from = cycle;
+    for (int i = 0; i < FILL_LINES; i++) begin
+      alloc_t next;
+      next.line = {$urandom(), $urandom()};
+      next.line[2:0] = 3'(bank);
+      next.due = from + 2 * i;
+      next.response = from;
+      next.auto_retire = 0;
+      next.retire_after = 3;
+      alloc_queue.push_back(next);
+    end
+    wait (alloc_queue.size() == 0 && retire_at.size() == 0);
+    wait_cycles(160);
+    lookup_mode = NO_LOOKUPS;
+    $display("drain_progress: kept_open %s %0d lines of bank %0d retired from cycle %0d, lookups stopped in cycle %0d",
+             label, FILL_LINES, bank, from, cycle);
+  endtask
+
+  // one line, a full queue in every fourth migration, one beat, COMMIT and RESIDENT
+  task automatic complete_inbound(input int cluster, input string label);
+    bit          fill;
+    logic [31:0] expected;
+    logic [31:0] status;
+    logic [31:0] kept;
+    logic [10:0] none[$];
+    logic [10:0] last_set[$];
+    beat_t       list[$];
+    alloc_t      next;
+    bit          reached;
+
+    migrations++;
+    fill = migrations % 4 == 0;
+    expected = fill ? KEPT_FILLED : KEPT_ONE_LINE;
+
+    // one line, retired 28 cycles after its allocation
+    next.line = {$urandom(), $urandom()};
+    next.due = cycle;
+    next.response = cycle;
+    next.auto_retire = 0;
+    next.retire_after = 28;
+    alloc_queue.push_back(next);
+    wait (alloc_queue.size() == 0 && retire_at.size() == 0);
+
+    if (fill) fill_queue(label);
+
+    // the image, one beat
+    random_sets(1, none, last_set);
+    image(last_set, cluster, 1, list);
+    offer_beats(list, cycle);
+    wait_state(cluster, MIGRATING_IN, WAIT_COMMIT, 5000, status, reached);
+    if (!reached) begin
+      fail($sformatf("%s WAIT_COMMIT not read after the beat, STATUS 0x%08h", label, status));
+      finish_run();
+    end
+
+    // close and read the migration's peak
+    ready_low_cycles = 0;
+    ready_fell_at = -1;
+    ready_rose_at = -1;
+    commit_and_close(cluster, 2, label);
+    if (reasons.size() != 0) finish_run();
+    read_kept(kept);
+    $display("drain_progress: kept_open %s KEPT 0x%08h after RESIDENT, expected 0x%08h", label, kept, expected);
+    if (kept != expected) begin
+      resident_wrong++;
+      if (resident_wrong_reads.size() < 6)
+        resident_wrong_reads.push_back($sformatf("0x%08h after migration %0d, not 0x%08h", kept, migrations, expected));
+    end
+  endtask
+
+  task automatic run_kept_open();
+    logic [31:0] status;
+    bit          reached;
+    lookup_transactions = 0;
+
+    // make both clusters resident
+    for (int cluster = 0; cluster < 2; cluster++) begin
+      string label = $sformatf("migration %0d", migrations + 1);
+      open_inbound(cluster, 0, label);
+      complete_inbound(cluster, label);
+    end
+
+    // wake a cluster and collapse it again behind three set invalidations
+    for (int i = 0; i < OPENINGS; i++) begin
+      int    cluster = i % 2;
+      string label = $sformatf("migration %0d", migrations + 1);
+      command(CMD_START_OUT, cluster, 0);
+      wait_state(cluster, AWAKE, IDLE, 20_000, status, reached);
+      if (!reached) begin
+        fail($sformatf("%s cluster %0d not AWAKE and IDLE after START_OUT, STATUS 0x%08h", label, cluster, status));
+        finish_run();
+      end
+      open_behind_invalidations(cluster, label);
+      complete_inbound(cluster, label);
+      if ((i + 1) % 5 == 0)
+        $display("drain_progress: kept_open %0d of %0d openings behind invalidations by cycle %0d, %0d stale KEPT reads",
+                 i + 1, OPENINGS, cycle, stale_reads);
+    end
+
+    finish_traffic("kept_open");
+    $display("drain_progress: kept_open summary: %0d openings behind invalidations (%0d with the phase at INVALIDATE at START_IN), %0d KEPT reads at an opening, %0d stale KEPT reads, %0d wrong after RESIDENT, %0d cycles at %.3f ns",
+             OPENINGS, behind_invalidate, opening_reads, stale_reads, resident_wrong, cycle, period_ns);
+    if (opening_reads != openings)
+      fail($sformatf("%0d of %0d openings gave no STATUS read with the migration open before KEPT", openings - opening_reads,
+                     openings));
+  endtask
+
+  // --------------------------------------------------------------------
   // verdict
 
   task automatic finish_run();
+    if (stale_reads != 0) begin
+      string list = "";
+      foreach (stale_pairs[i]) list = {list, i == 0 ? "" : ", ", stale_pairs[i]};
+      reasons.push_back($sformatf("%0d of %0d KEPT reads at an inbound opening not cleared: %s", stale_reads,
+                                  opening_reads, list));
+    end
+    if (resident_wrong != 0) begin
+      string list = "";
+      foreach (resident_wrong_reads[i]) list = {list, i == 0 ? "" : ", ", resident_wrong_reads[i]};
+      reasons.push_back($sformatf("%0d of %0d KEPT reads after RESIDENT give another peak: %s", resident_wrong,
+                                  migrations, list));
+    end
     if (kept_bad != 0) begin
       string list = "";
       foreach (kept_bad_reads[i]) list = {list, i == 0 ? "" : ", ", kept_bad_reads[i]};
@@ -863,6 +1126,7 @@ module drain_progress_tb;
       "full_rate":  run_full_rate();
       "rated_rate": run_rated_rate();
       "kept_peak":  run_kept_peak();
+      "kept_open":  run_kept_open();
       default:      fail($sformatf("unknown scenario %s", scenario));
     endcase
     finish_run();
