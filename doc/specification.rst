@@ -1202,8 +1202,10 @@ STATUS keeps the table's count in fence_count. The queues have a register word o
 at 0x014, with the lines waiting in both now, their peak and a sticky bit for a retire that stayed in
 the table while a queue was full, both of the current or last inbound migration, because STATUS has no six
 contiguous free bits. These cross to ``hclk`` in the status copy, which is 15 bits wider than
-released (37 bits), and are as old as STATUS. The peak register takes a new record one edge after
-the count, so KEPT gives the larger of the two and never shows a count above its peak.
+released (37 bits), and are as old as STATUS. The peak and the full bit clear at the edge that takes
+START_IN, which is the edge that moves the phase to IN_STREAM, so a copy that shows the new migration
+open also shows its KEPT values. The peak register takes a new record one edge after the count, so
+KEPT gives the larger of the two and never shows a count above its peak.
 PARAM[31:24] gives ``KEPT_DEPTH`` and ID reads 0x5344_0002.
 
 The pipeline protocol model holds both queues, with one or two entries each (*Chitose-SDH protocol

@@ -104,9 +104,10 @@ $(FECO_EDITS): $(FECO_NET) $(ECO_DIR)/final.v scripts/feco_patch.py scripts/netl
 	@echo "feco-measure: PASS, report in $(FECO_REPORTS)/patch_size.txt"
 
 # Directed runs of the reset report, the throttle and the inbound drain on
-# the revision's RTL; the released RTL is their bad input and must fail each,
-# and a copy of the revision with the KEPT peak one edge late fails the drain
-# runs' KEPT reads
+# the revision's RTL; the released RTL is their bad input and must fail each.
+# A copy of the revision with the KEPT peak one edge late fails the drain
+# runs' KEPT reads, and one whose peak and full bit clear one edge after the
+# opening fails kept_open.
 .PHONY: feco-directed feco-directed-cases
 
 feco-directed: feco-src
@@ -125,6 +126,9 @@ feco-directed-cases: feco-src
 	@python3 tests/cases/lagging_peak.py $(FECO_SRC)/files.f $(FECO_DIR)/cases/lagging_peak
 	@$(MAKE) --no-print-directory drain-progress FILES=$(FECO_DIR)/cases/lagging_peak/files.f > $(FECO_DIR)/cases/drain_progress_lagging_peak.log 2>&1; \
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/drain_progress_lagging_peak.log,^drain-progress: depth 32 kept_peak seed [0-9]+: FAIL. [0-9]+ of [0-9]+ KEPT reads break peak >= count)
+	@python3 tests/cases/late_open_clear.py $(FECO_SRC)/files.f $(FECO_DIR)/cases/late_open_clear
+	@$(MAKE) --no-print-directory drain-progress FILES=$(FECO_DIR)/cases/late_open_clear/files.f > $(FECO_DIR)/cases/drain_progress_late_open_clear.log 2>&1; \
+	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/drain_progress_late_open_clear.log,^drain-progress: depth 32 kept_open 1.0 ns seed [0-9]+: FAIL. [0-9]+ of [0-9]+ KEPT reads at an inbound opening not cleared)
 
 # Layout of the revision
 # The stages run on a copy of the routed ECO database (their rules are
