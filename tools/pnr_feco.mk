@@ -4,11 +4,14 @@ FECO_DIR      ?= build/feco
 FECO_SRC      ?= $(FECO_DIR)/src
 FECO_SYNTH    ?= $(FECO_DIR)/synth
 FECO_NET       = $(FECO_SYNTH)/$(TOP).v
-FECO_ROUTED   ?= $(ECO_DIR)/final.odb
+FECO_BASE_DIR ?= build/feco_base
+FECO_ROUTED   ?= $(FECO_BASE_DIR)/final.odb
 FECO_PLATFORM ?= $(ECO_PLATFORM)
 FECO_EDITS     = $(FECO_DIR)/patch/edits.txt
 FECO_SDC       = constraints/feco/func.sdc
 FECO_SHIFT_SDC = constraints/feco/shift.sdc
+FECO_NETLIST_SDC       ?= $(FECO_SDC)
+FECO_NETLIST_SHIFT_SDC ?= $(FECO_SHIFT_SDC)
 FECO_SHARED    = $(FECO_PLATFORM)/banned_cells.txt $(PNR_SHARED) $(wildcard constraints/feco/*.sdc) flow/feco_common.tcl
 # Worst setup slack of the new paths at placement, after their own repair,
 # beyond which the run stops before routing (ps)
@@ -44,9 +47,9 @@ $(FECO_NET): $(FECO_SRC_STAMP) tools/synth.tcl tools/synth_feco.tcl $(FECO_PLATF
 	 echo "$(FECO_SYNTH_HASH)" > $(FECO_SYNTH)/inputs.hash; \
 	 echo "feco-synth: PASS $@"
 
-# Layout stages on a copy of the routed ECO database. Each stage saves its
-# database and reruns when the hash of its inputs changes, the previous
-# stage's stamp among them.
+# Layout stages on a copy of the routed database that the round starts
+# from. Each stage saves its database and reruns when the hash of its
+# inputs changes, the previous stage's stamp among them.
 $(FECO_DIR)/0_eco.odb: $(FECO_ROUTED)
 	@mkdir -p $(@D)
 	@cp $< $@
@@ -60,10 +63,11 @@ $(FECO_DIR)/%.stamp: private PNR_LOG = $(PNR_STEP)
 $(FECO_DIR)/%.stamp: private PNR_STAGE_ENV = PLATFORM_DIR=$(FECO_PLATFORM) FECO_EDITS=$(FECO_EDITS)
 
 $(FECO_DIR)/1_feco_netlist.stamp: private PNR_STEP = feco_netlist
-# The netlist stage starts from the ECO database, which has none of the
-# revision's registers, so it reads the released constraints.
-$(FECO_DIR)/1_feco_netlist.stamp: private PNR_SDC = constraints/func.sdc
-$(FECO_DIR)/1_feco_netlist.stamp: private PNR_SHIFT_SDC = constraints/shift.sdc
+# The netlist stage reads the constraints of the database that it starts
+# from: the released ones on the ECO database, which has none of the
+# revision's registers, and the revision's on a round before.
+$(FECO_DIR)/1_feco_netlist.stamp: private PNR_SDC = $(FECO_NETLIST_SDC)
+$(FECO_DIR)/1_feco_netlist.stamp: private PNR_SHIFT_SDC = $(FECO_NETLIST_SHIFT_SDC)
 $(FECO_DIR)/1_feco_netlist.stamp: $(FECO_DIR)/0_eco.odb $(FECO_EDITS) $(FECO_SHARED) flow/feco_netlist.tcl
 	$(pnr_stage)
 
@@ -151,8 +155,8 @@ feco-route: $(FECO_DIR)/9_feco_repair_final.stamp
 feco-layout: $(FECO_DIR)/13_finish.stamp
 feco-final: $(FECO_DIR)/14_report.stamp $(FECO_DIR)/14_shift_report.stamp
 
-# Changed instances with their setup and hold slack before (routed ECO
-# database) and after, both on the updated kit. The released step reads its
+# Changed instances with their setup and hold slack before (the routed
+# database that the round starts from) and after, both on the updated kit. The released step reads its
 # starting database as 0_signoff.
 feco-changes: $(FECO_DIR)/reports/feco_changes.csv
 
