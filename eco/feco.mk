@@ -9,6 +9,16 @@ FECO_SRC_HASH := $(shell cat eco/feco.mk $(FECO_PATCHES) $$(git ls-files rtl tb 
                    | sha256sum | cut -c1-16)
 FECO_SRC_STAMP = $(FECO_SRC)/patched.$(FECO_SRC_HASH)
 
+# Layout rounds
+# The revision is laid out in two rounds. The first takes the patches of the
+# revision's earlier layout onto the routed ECO database, in build/feco_base.
+# The second takes the whole revision onto the first round's routed
+# database, so that the first round's cells keep their places and wires and
+# the later patches' cells and repairs come on top.
+FECO_LATER_PATCHES = eco/rtl_kept_open.patch
+FECO_BASE_PATCHES  = $(filter-out $(FECO_LATER_PATCHES),$(FECO_PATCHES))
+FECO_BASE_CUTS     = fence_inbound_open=u_control.inbound_open
+
 .PHONY: feco-src
 
 feco-src: $(FECO_SRC_STAMP)
@@ -78,30 +88,41 @@ feco-synchronizer-mtbf:
 $(FECO_NET): $(FECO_SRC_STAMP)
 
 # Size of the patch
-# Registers pair by name with the routed ECO database's netlist. Each
-# register's next state, each clock gate enable, macro input and output is
-# compared with simulation and proved with SAT sweeping, with the fence
-# table's gated inbound_open as a cut point in place of the control's
-# register. The same run writes the edits that give the routed netlist the
-# patched function.
+# Registers pair by name with the netlist of the routed database that the
+# round starts from. Each register's next state, each clock gate enable,
+# macro input and output is compared with simulation and proved with SAT
+# sweeping. In the first round the fence table's gated inbound_open is a cut
+# point in place of the control's register. The same run writes the edits
+# that give the routed netlist the patched function, and reruns only when
+# the content of its inputs changes. New cells and nets take a prefix of
+# their round's own.
 FECO_REPORTS = $(FECO_DIR)/reports
-FECO_CUTS   ?= fence_inbound_open=u_control.inbound_open
+FECO_CUTS   ?=
+FECO_PREFIX ?= feco2
 
 .PHONY: feco-measure
 
 feco-measure: $(FECO_EDITS)
 
-$(FECO_EDITS): $(FECO_NET) $(ECO_DIR)/final.v scripts/feco_patch.py scripts/netlist_cones.py
+FECO_ROUTED_NET   = $(FECO_ROUTED:.odb=.v)
+FECO_MEASURE_HASH = $(shell cat $(FECO_ROUTED_NET) $(FECO_NET) scripts/feco_patch.py scripts/netlist_cones.py 2>&1 \
+                      | { cat; echo $(FECO_CUTS) $(FECO_PREFIX); } | sha256sum | cut -c1-16)
+
+$(FECO_EDITS): $(FECO_NET) $(FECO_ROUTED_NET) scripts/feco_patch.py scripts/netlist_cones.py
 	@mkdir -p $(FECO_REPORTS) $(@D)
-	@python3 scripts/feco_patch.py --routed $(ECO_DIR)/final.v --patched $(FECO_NET) \
-	   --lib-dir $(FECO_PLATFORM)/lib/NLDM $(addprefix --cut ,$(FECO_CUTS)) \
+	@if [ -f $@ ] && [ "$$(cat $(@D)/inputs.hash 2>/dev/null)" = "$(FECO_MEASURE_HASH)" ]; then \
+	   echo "feco-measure: inputs unchanged, $@ kept"; touch $@; exit 0; fi; \
+	 rm -f $(@D)/inputs.hash; \
+	 python3 scripts/feco_patch.py --routed $(FECO_ROUTED_NET) --patched $(FECO_NET) \
+	   --lib-dir $(FECO_PLATFORM)/lib/NLDM $(addprefix --cut ,$(FECO_CUTS)) --name-prefix $(FECO_PREFIX) \
 	   --synchronizer '*sync_stage1*' --synchronizer '*sync_stage2*' \
 	   --report $(FECO_REPORTS)/patch_size.txt --json $(FECO_REPORTS)/patch_size.json \
 	   --patch $@.tmp --work $(@D)/proofs > $(@D)/feco_patch.log 2>&1 \
-	   || { tail -20 $(@D)/feco_patch.log; echo "feco-measure: FAIL, see $(@D)/feco_patch.log"; rm -f $@.tmp; exit 1; }
-	@grep "^feco-patch:" $(@D)/feco_patch.log
-	@mv $@.tmp $@
-	@echo "feco-measure: PASS, report in $(FECO_REPORTS)/patch_size.txt"
+	   || { tail -20 $(@D)/feco_patch.log; echo "feco-measure: FAIL, see $(@D)/feco_patch.log"; rm -f $@.tmp; exit 1; }; \
+	 grep "^feco-patch:" $(@D)/feco_patch.log; \
+	 mv $@.tmp $@; \
+	 echo "$(FECO_MEASURE_HASH)" > $(@D)/inputs.hash; \
+	 echo "feco-measure: PASS, report in $(FECO_REPORTS)/patch_size.txt"
 
 # Directed runs of the reset report, the throttle and the inbound drain on
 # the revision's RTL; the released RTL is their bad input and must fail each.
@@ -131,12 +152,28 @@ feco-directed-cases: feco-src
 	 $(call expect_failure,feco-directed-cases,$(FECO_DIR)/cases/drain_progress_late_open_clear.log,^drain-progress: depth 32 kept_open 1.0 ns seed [0-9]+: FAIL. [0-9]+ of [0-9]+ KEPT reads at an inbound opening not cleared)
 
 # Layout of the revision
-# The stages run on a copy of the routed ECO database (their rules are
-# with the router's in tools/). The outline, pins and macros are held to
-# the signed-off layout, and the new scan flops to the chain checks.
-.PHONY: feco feco-checks feco-pictures feco-equivalence
+# The stages of each round run on a copy of the routed database that the
+# round starts from (their rules are with the router's in tools/). The
+# outline, pins and macros are held to the signed-off layout, and the new
+# scan flops to the chain checks.
+.PHONY: feco feco-base feco-checks feco-pictures feco-equivalence
 
 feco: feco-final $(FECO_DIR)/final.gds feco-pictures feco-changes feco-spef feco-checks
+
+# The first round is a make of its own, with its patches, its cut and the
+# routed ECO database. Its stages rerun only when the content of their
+# inputs changes, so the second round's copy of its result is judged the
+# same way.
+ifneq ($(FECO_DIR),$(FECO_BASE_DIR))
+feco-base:
+	@echo "feco-base: first round in $(FECO_BASE_DIR) with $(FECO_BASE_PATCHES)"
+	@$(MAKE) --no-print-directory FECO_DIR=$(FECO_BASE_DIR) FECO_PATCHES="$(FECO_BASE_PATCHES)" \
+	   FECO_ROUTED=$(ECO_DIR)/final.odb FECO_CUTS=$(FECO_BASE_CUTS) FECO_PREFIX=feco FECO_NETLIST_SDC=constraints/func.sdc \
+	   FECO_NETLIST_SHIFT_SDC=constraints/shift.sdc feco-final feco-changes
+	@echo "feco-base: PASS"
+
+$(FECO_BASE_DIR)/final.odb $(FECO_BASE_DIR)/final.v: feco-base ;
+endif
 
 $(FECO_DIR)/final.gds: $(FECO_DIR)/13_finish.stamp scripts/stream_gds.py
 	$(call stream_gds,$(FECO_DIR)/final.def,$@)
@@ -149,6 +186,7 @@ $(FECO_DIR)/routed.png: $(FECO_DIR)/13_finish.stamp flow/picture.tcl
 $(FECO_DIR)/feco_area.png: $(FECO_DIR)/13_finish.stamp flow/feco_picture.tcl
 	@echo "picture: $@"
 	@QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FECO_DIR)/final.def PICTURE_FILE=$@ PNR_DIR=$(FECO_DIR) \
+	   PICTURE_CELLS="$(FECO_BASE_DIR)/1_feco_netlist.cells $(FECO_DIR)/1_feco_netlist.cells" \
 	   openroad -exit -no_splash flow/feco_picture.tcl > $(FECO_DIR)/feco_area_picture.log 2>&1 \
 	   && test -s $@ || { echo "picture: FAIL, see $(FECO_DIR)/feco_area_picture.log"; exit 1; }
 	@echo "picture: PASS"

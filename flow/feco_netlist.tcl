@@ -102,14 +102,23 @@ stage_note "edits read from $edits_file: $counts"
 
 # take removed registers off their chains
 # The next link's scan input takes the removed flop's scan input, so the
-# chain closes over the gap.
+# chain closes over the gap. A link that starts with a hold buffer, as on a
+# round before, takes it at that buffer's input. Other loads of the output
+# must be swept.
 foreach inst $removed {
   set si_net [[$inst findITerm SI] getNet]
   set qn_net [[$inst findITerm QN] getNet]
   if {$qn_net ne "NULL"} {
     foreach iterm [$qn_net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_* [[$iterm getInst] getName]]} {
+      set load [$iterm getInst]
+      if {$load eq $inst || [lsearch -exact $swept $load] >= 0 || [lsearch -exact $removed $load] >= 0} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_out_* [$load getName]]
+          || [regexp {^(BUF|HB[0-9])} [[$load getMaster] getName]]} {
         move_pin $iterm $si_net
+      } else {
+        stage_fail "removed register [$inst getName] still drives [$load getName]"
       }
     }
   }

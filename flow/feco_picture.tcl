@@ -12,12 +12,16 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $picture_def
 set block [ord::get_db_block]
 
-# frame the registers and clock gates that the ECO added, 10 um around them
+# frame the registers and clock gates that the ECO's rounds added, 10 um
+# around them
 # The buffers of repair spread over the whole die, so they are left out of
 # the frame.
-set channel [open $stage_dir/1_feco_netlist.cells]
-set names [split [string trim [read $channel]] \n]
-close $channel
+set names {}
+foreach cells_file [setting_from_env PICTURE_CELLS $stage_dir/1_feco_netlist.cells] {
+  set channel [open $cells_file]
+  lappend names {*}[split [string trim [read $channel]] \n]
+  close $channel
+}
 set box {}
 set found 0
 foreach name $names {

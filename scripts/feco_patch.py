@@ -65,7 +65,7 @@ class Patch:
 
     def name(self, kind):
         self.counter += 1
-        return f"feco_{kind}_{self.counter}"
+        return f"{self.args.name_prefix}_{kind}_{self.counter}"
 
     def add(self, *words):
         self.ops.append(" ".join(words))
@@ -274,6 +274,8 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--work", required=True, help="folder for the proofs")
+    parser.add_argument("--name-prefix", default="feco",
+                        help="prefix of new cell and net names, one for each round on one database")
     parser.add_argument("--inverter", default="INVx2_ASAP7_75t_R")
     parser.add_argument("--tie-high", default="TIEHIx1_ASAP7_75t_R")
     parser.add_argument("--tie-low", default="TIELOx1_ASAP7_75t_R")
