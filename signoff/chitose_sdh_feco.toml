@@ -75,20 +75,24 @@ from = ["u_cdc.status_hold"]
 to = ["u_cdc.h_kept_status"]
 reason = "the queues' count, peak and full bit travel in the status copy, held until its acknowledge returns and taken on the synchronized status request"
 
-# the ECO's own targets, from the patch's size (make feco-measure)
-# The patch adds 6,041 cells and takes out 475 cells left dead and one
-# register. New clock gates and flops take about one clock buffer for each
-# 20 new registers (137), and the repairs add buffers, mostly for hold on
-# the new scan links, up to two thirds of the patch again (4,027). Unchanged
-# cells stay locked while the new ones are placed; at most 1% of the ECO
-# database's 58,729 placed cells may move, as for the kit update.
+# the ECO's own targets, from the size of each round's patch (make
+# feco-measure)
+# The first round's patch adds 6,041 cells and takes out 475 cells left dead
+# and one register. New clock gates and flops take about one clock buffer
+# for each 20 new registers (137), and the repairs add buffers, mostly for
+# hold on the new scan links, up to two thirds of the patch again (4,027).
+# The second round's patch adds 9 cells and no register, with up to 6 repair
+# cells, and takes out 15 cells and one register that the first round added,
+# which the ECO database never held. Unchanged cells stay locked while the
+# new ones are placed; at most 1% of the ECO database's 58,729 placed cells
+# may move, as for the kit update.
 [[goal]]
 figure = "cells_removed"
 max = 476
 
 [[goal]]
 figure = "cells_added"
-max = 10205
+max = 10220
 
 [[goal]]
 figure = "cells_moved"
