@@ -120,16 +120,31 @@ $(FECO_DIR)/6_feco_route.stamp: $(FECO_DIR)/5_feco_timing.stamp $(FECO_DIR)/5_fe
                                 $(FECO_SHARED) flow/feco_route.tcl
 	$(pnr_stage)
 
+# The scope of the repairs on the routes is a file of the round, so that a
+# change of it reruns them: design on the routed ECO database, round on a
+# round before, where only the round's cells and nets and the old cells of
+# paths that miss are repaired.
+FECO_ROUND_SCOPE ?= round
+
+.PHONY: feco-round-scope
+
+$(FECO_DIR)/round_scope.txt: feco-round-scope
+	@mkdir -p $(@D)
+	@[ "$$(cat $@ 2>/dev/null)" = "$(FECO_ROUND_SCOPE)" ] || echo "$(FECO_ROUND_SCOPE)" > $@
+
 $(FECO_DIR)/7_feco_scan_hold.stamp: private PNR_STEP = feco_scan_hold
-$(FECO_DIR)/7_feco_scan_hold.stamp: $(FECO_DIR)/6_feco_route.stamp $(FECO_SHARED) flow/feco_scan_hold.tcl
+$(FECO_DIR)/7_feco_scan_hold.stamp: $(FECO_DIR)/6_feco_route.stamp $(FECO_DIR)/round_scope.txt $(FECO_SHARED) \
+                                    flow/feco_scan_hold.tcl
 	$(pnr_stage)
 
 $(FECO_DIR)/9_feco_repair_final.stamp: private PNR_STEP = feco_repair_final
-$(FECO_DIR)/9_feco_repair_final.stamp: $(FECO_DIR)/8_feco_repair_routed.stamp $(FECO_SHARED) flow/feco_repair_final.tcl
+$(FECO_DIR)/9_feco_repair_final.stamp: $(FECO_DIR)/8_feco_repair_routed.stamp $(FECO_DIR)/round_scope.txt \
+                                       $(FECO_SHARED) flow/feco_repair_final.tcl
 	$(pnr_stage)
 
 $(FECO_DIR)/8_feco_repair_routed.stamp: private PNR_STEP = feco_repair_routed
-$(FECO_DIR)/8_feco_repair_routed.stamp: $(FECO_DIR)/7_feco_scan_hold.stamp $(FECO_SHARED) flow/feco_repair_routed.tcl
+$(FECO_DIR)/8_feco_repair_routed.stamp: $(FECO_DIR)/7_feco_scan_hold.stamp $(FECO_DIR)/round_scope.txt \
+                                        $(FECO_SHARED) flow/feco_repair_routed.tcl
 	$(pnr_stage)
 
 $(FECO_DIR)/13_finish.stamp: private PNR_STEP = finish
