@@ -169,7 +169,7 @@ feco-base:
 	@echo "feco-base: first round in $(FECO_BASE_DIR) with $(FECO_BASE_PATCHES)"
 	@$(MAKE) --no-print-directory FECO_DIR=$(FECO_BASE_DIR) FECO_PATCHES="$(FECO_BASE_PATCHES)" \
 	   FECO_ROUTED=$(ECO_DIR)/final.odb FECO_CUTS=$(FECO_BASE_CUTS) FECO_PREFIX=feco FECO_NETLIST_SDC=constraints/func.sdc \
-	   FECO_NETLIST_SHIFT_SDC=constraints/shift.sdc feco-final feco-changes
+	   FECO_NETLIST_SHIFT_SDC=constraints/shift.sdc FECO_ROUND_SCOPE=design feco-final feco-changes
 	@echo "feco-base: PASS"
 
 $(FECO_BASE_DIR)/final.odb $(FECO_BASE_DIR)/final.v: feco-base ;

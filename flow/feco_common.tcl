@@ -259,3 +259,93 @@ proc instance_nets {insts} {
   }
   return $nets
 }
+
+# Hold every net and cell outside a later round against the repairs on the
+# routes, and return them for release_held. A round on the routed ECO
+# database repairs the whole design. A later round repairs its own cells and
+# nets, and old cells on paths that miss setup or hold on the extracted
+# routes, with their output nets; the rest met timing after the round before
+# and keeps its cells.
+proc hold_outside_round {round_cells} {
+  set scope [string trim [join [read_lines $::stage_dir/round_scope.txt]]]
+  if {$scope eq "design"} {
+    stage_note "repairs on the routes act on the whole design"
+    return {}
+  }
+  if {$scope ne "round"} {
+    stage_fail "unknown repair scope '$scope' in $::stage_dir/round_scope.txt"
+  }
+  set block [ord::get_db_block]
+  set free_insts [dict create]
+  foreach inst $round_cells {
+    dict set free_insts [$inst getName] 1
+  }
+  set free_nets [instance_nets $round_cells]
+  set failing 0
+  foreach delay {max min} {
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set cells [get_cells -quiet -of_objects [get_property $point pin]]
+        if {![llength $cells]} {
+          continue
+        }
+        set inst [$block findInst [get_full_name $cells]]
+        if {$inst eq "NULL" || [dict exists $free_insts [$inst getName]] || [[$inst getMaster] isBlock]
+            || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        dict set free_insts [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set free_nets [[$iterm getNet] getName] [$iterm getNet]
+          }
+        }
+        incr failing
+      }
+    }
+  }
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $free_nets [$net getName]] && ![$net isDoNotTouch] && [$net getSigType] ni {POWER GROUND}} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set held_cells 0
+  foreach inst [$block getInsts] {
+    if {![dict exists $free_insts [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+      incr held_cells
+    }
+  }
+  stage_note "repairs on the routes act on [dict size $free_insts] cells of the round or of failing paths\
+    ($failing old), [expr {[llength $held] - $held_cells}] nets and $held_cells cells held"
+  return $held
+}
+
+proc release_held {held} {
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+}
+
+# Signal nets of two pins or more without wires, such as those whose wires a
+# repair took away although it kept none of its changes (GRT-1347), so that
+# they are routed again with the changed ones
+proc unwired_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    dict set nets [$net getName] $net
+  }
+  if {[dict size $nets]} {
+    stage_note "[dict size $nets] nets without wires after the repair: [lrange [dict keys $nets] 0 4]"
+  }
+  return $nets
+}

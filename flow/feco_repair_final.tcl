@@ -17,14 +17,17 @@ set_routing_layers -signal $route_bottom_layer-$route_top_layer -clock $clock_la
 set over [time_routes feco_repair_final_before]
 set snapshot [placement_snapshot]
 global_route -start_incremental
+set held [hold_outside_round [feco_cells 8_feco_repair_routed]]
 repair_timing -setup -setup_margin $eco_final_setup_margin -skip_cell_moves -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -skip_buffer_removal
+release_held $held
 legalize_edit $snapshot
 check_placement -verbose
 set repaired [changed_instances $snapshot $report_dir/feco_repair_final_changes.rpt]
 stage_note "[llength $repaired] instances added, resized or moved by the last repair"
-if {[llength $repaired]} {
-  route_nets [instance_nets $repaired] feco_repair_final
+set to_route [dict merge [instance_nets $repaired] [unwired_nets]]
+if {[dict size $to_route]} {
+  route_nets $to_route feco_repair_final
 } else {
   global_route -end_incremental
 }

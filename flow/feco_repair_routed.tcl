@@ -17,18 +17,21 @@ set over [time_routes feco_repair_routed_before]
 stage_note "$over pins over a slew, load or fanout limit on the routes"
 set snapshot [placement_snapshot]
 global_route -start_incremental
+set held [hold_outside_round [feco_cells 7_feco_scan_hold]]
 with_scan_enable_free {
   repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 }
 repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+release_held $held
 legalize_edit $snapshot
 check_placement -verbose
 set repaired [changed_instances $snapshot $report_dir/feco_repair_routed_changes.rpt]
 stage_note "[llength $repaired] instances added, resized or moved by the repair on the routes,\
   $removed_instances removed"
-if {[llength $repaired] || $removed_instances} {
-  route_nets [instance_nets $repaired] feco_repair_routed
+set to_route [dict merge [instance_nets $repaired] [unwired_nets]]
+if {[dict size $to_route] || $removed_instances} {
+  route_nets $to_route feco_repair_routed
 } else {
   global_route -end_incremental
 }

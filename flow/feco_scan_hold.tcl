@@ -19,13 +19,16 @@ file mkdir $report_dir
 time_routes feco_scan_hold_before
 set snapshot [placement_snapshot]
 global_route -start_incremental
+set held [hold_outside_round [feco_cells 6_feco_route]]
 repair_timing -hold -hold_margin $hold_margin
+release_held $held
 legalize_edit $snapshot
 check_placement -verbose
 set changed [changed_instances $snapshot $report_dir/feco_scan_hold_changes.rpt]
 stage_note "[llength $changed] instances added, resized or moved by hold repair in shift, $removed_instances removed"
-if {[llength $changed] || $removed_instances} {
-  route_nets [instance_nets $changed] feco_scan_hold
+set to_route [dict merge [instance_nets $changed] [unwired_nets]]
+if {[dict size $to_route] || $removed_instances} {
+  route_nets $to_route feco_scan_hold
 } else {
   global_route -end_incremental
 }
