@@ -534,3 +534,62 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - SIGNOFF OPEN, 28 checks; cells_added 10,351 against 10,205 on the pending list
      - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
+   * - Revision, KEPT at the opening: ``make drain-progress`` before and after the mend (957548f,
+       41703c3)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 16 of 52 runs fail on the revision as laid out (``kept_open``, 6 of 8 seeds at 1.0 ns and 2 of
+       8 at 833 ps, both depths), 52 of 52 pass after the mend
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision with the mend, one round from the routed ECO database (``make feco`` as before;
+       discarded)
+     - routed ECO database, GDS; sign-off slack and electrical
+     - +7.0 (flow), +9.9 (sign-off)
+     - 0
+     - +17.6 (flow), +9.1 (sign-off)
+     - 0
+     - 0
+     - 6,022 patch cells; 482 removed, 11,755 added (535 clock buffers, 4,484 hold buffers) against
+       481 and 10,173
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision, two rounds, the second repairing the whole design (725f109)
+     - second round on DEF 6d33e80f, GDS, whole sign-off with ``--record``
+     - +43.0 (flow), +34.6 (sign-off)
+     - 0
+     - +17.8 (flow), +17.5 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 checks; 217 instances changed by the second round (9 patch cells, 118 hold
+       buffers); cells_added 10,462; figures not kept
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision, two rounds, the second held to its own cells (0ebb23b, DEF fc968172)
+     - second round on DEF 6d33e80f, GDS
+     - +43.0 (flow)
+     - 0
+     - +17.8 (flow)
+     - 0
+     - 0
+     - 25 instances changed by the second round (9 added, 16 of the first round removed)
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision, ``make feco-seed-regression`` on the RTL of 41703c3
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
+     - 720 of 720 pass, 17.1 minutes with five side by side
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision, whole sign-off with ``--record`` (395fc70, DEF fc968172)
+     - whole sign-off
+     - +34.7
+     - 0
+     - +17.5
+     - 0
+     - 0
+     - SIGNOFF OPEN, 28 checks; cells_added 10,344 against 10,220 on the pending list
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*

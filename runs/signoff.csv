@@ -71,7 +71,7 @@ chitose_sdh-feco,bench_lookup_latency_cycles,4
 chitose_sdh-feco,bench_migrate_in_entries_per_cycle,2.406
 chitose_sdh-feco,bench_migrate_out_entries_per_cycle,2.417
 chitose_sdh-feco,bench_snoop_accept_ratio,1
-chitose_sdh-feco,cell_area_um2,10250
+chitose_sdh-feco,cell_area_um2,10249.1
 chitose_sdh-feco,core_area_um2,33134.3
 chitose_sdh-feco,die_area_um2,34757.2
 chitose_sdh-feco,excepted_endpoints,284
@@ -79,8 +79,8 @@ chitose_sdh-feco,exceptions,15
 chitose_sdh-feco,hold_slack_ns,0.017486
 chitose_sdh-feco,max_delays_ns,4.5
 chitose_sdh-feco,period_ns,1
-chitose_sdh-feco,power_mw,84.0206
-chitose_sdh-feco,setup_slack_ns,0.034665
-chitose_sdh-feco,synth_cells,47559
-chitose_sdh-feco,timed_endpoints,66343
-chitose_sdh-feco,wire_length_um,610646
+chitose_sdh-feco,power_mw,84.0178
+chitose_sdh-feco,setup_slack_ns,0.034664
+chitose_sdh-feco,synth_cells,47651
+chitose_sdh-feco,timed_endpoints,66338
+chitose_sdh-feco,wire_length_um,610680

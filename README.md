@@ -145,7 +145,9 @@ by a functional ECO on the routed ECO database with its outline, pins, pin order
 (specification, section Revision chitose_sdh-feco; run record *Functional ECO chitose_sdh-feco* in
 [runs/](runs/)). The released RTL, bench and scripts are unchanged: the revision's RTL, bench, model
 and directed-bench changes are patches in [eco/](eco/), which `make feco-src` applies to a copy in
-`build/feco/src`, and `make feco` builds the ECO from the routed ECO database.
+`build/feco/src`. `make feco` lays the revision out in two rounds: the first takes the patches of
+its earlier layout onto the routed ECO database (`build/feco_base`), and the second takes the whole
+revision onto the first round's routed database and repairs only its own cells.
 
 - **H8, the throttle.** Two queues of 32 waiting lines (`sdh_kept_store`) sit between the fence
   table's hand-on and the kept stage. During an inbound migration a retire leaves the table at once
@@ -163,17 +165,20 @@ and directed-bench changes are patches in [eco/](eco/), which `make feco-src` ap
   WAIT_COMMIT (interface, section Revision chitose_sdh-feco).
 - **Registers.** ID reads 0x5344_0002, PARAM[31:24] gives `KEPT_DEPTH` (64), and the new KEPT word
   (0x014) gives the lines waiting, their peak (never below the count read with it) and a full-queue
-  bit.
+  bit. The peak and the bit clear at the edge that opens the next inbound migration, so the status
+  copy that first shows it open shows them cleared.
 
 The design was reviewed before its RTL was written (design review, section Revision design, rows E1
 to E6 and R1 to R8). A single queue of 64 in retire order, the first design, filled in the workload
 at 833 ps, so the lines were split into a waiting and a ready queue (row R5).
 
-The layout is the ECO of the mended RTL (run record *Revision chitose_sdh-feco: inbound drain and
-KEPT peak*, final DEF `6d33e80f…`). The revision's first layout (DEF `1f05667f…`, before the mend) is
-rebuilt by `make feco` at commit 38432b6 with the same scripts. Measured on the final DEF `6d33e80f…`
-by the whole sign-off with `--record` at commit 81ad6fb (SIGNOFF OPEN (28 checks passed, cells_added on the pending list)), unless the last column names
-another run. Closed in the revision: H3, H8, the inbound drain under steady snoops and the KEPT peak.
+The layout is the second round's (run record *Revision chitose_sdh-feco: KEPT at the opening of an
+inbound migration*, final DEF `fc968172…`), on the first round's DEF `6d33e80f…` (record *Revision
+chitose_sdh-feco: inbound drain and KEPT peak*), which `make feco` rebuilds byte-identical. The
+revision's first layout (DEF `1f05667f…`) is rebuilt by `make feco` at commit 38432b6. Measured on
+the final DEF `fc968172…` by the whole sign-off with `--record` at commit 395fc70 (SIGNOFF OPEN, 28
+checks passed, cells_added on the pending list), unless the last column names another run. Closed in
+the revision: H3, H8, the inbound drain under steady snoops, the KEPT peak and KEPT at an opening.
 Open: the ECO's cell count over its bound (pending), the revision's hand-off views and release run
 (not made).
 
@@ -181,28 +186,29 @@ Open: the ECO's cell count over its bound (pending), the revision's hand-off vie
 |---|---|---|---|
 | Interconnect clock, func | 1.0 GHz | setup +34.7 ps (SS), hold +17.5 ps (FF) | sign-off, slack |
 | Clock slew | Liberty and sign-off limits | passes, worst clock slew 37.5 ps at TT | sign-off, clocks |
-| H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed` in the CI dry run at 27a6ff6; `make feco-seed-regression` at 81ad6fb, whose draws include the workload, seed 7, at 833 ps |
-| H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) in the CI dry run at 27a6ff6 |
-| Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` in the CI dry run at 27a6ff6 |
-| Inbound drain under steady fenced snoops | WAIT_COMMIT within 20,000 cycles while the lookups go on | 12 of 12 at depths 32 and 48 (a lookup each cycle, or every other cycle with `bi_ready` at 30%); WAIT_COMMIT 256 cycles after START_IN in `full_rate`, depth 32, seed 1 (the released RTL and the revision before its mend stay in IN_DRAIN) | `make drain-progress` at 6ac68c0 (before the mend) and 17b9f3a, and in `make feco-directed` and `-cases` in the CI dry run at 27a6ff6 |
-| KEPT peak | never below the count | 8 of 8 `kept_peak` seeds and every KEPT read of the other drain runs and of the bench (before the mend 4 of 8 seeds read count = peak + 1) | `make drain-progress` as above; sign-off bench at 81ad6fb |
+| H8: throttle only beyond `FENCE_DEPTH` in flight | `fn_throttle` low below 32 in flight | 16 in flight with 16 waiting lines: low (released RTL: high in cycle 624); workload seed 7 at 833 ps passes | `make feco-directed` and `-cases` on the RTL of 41703c3; `make feco-seed-regression` on that RTL, whose draws include the workload, seed 7, at 833 ps |
+| H3: each ERROR bit from its own cause, fourth `hclk` edge | the interface's rule | 2,058 of 2,058 cases at 1.0 ns and at 833 ps (released RTL: 543 and 664 differ) | `make feco-directed` (`reset-report`) and `-cases` on the RTL of 41703c3 |
+| Reset latencies | fourth edge for both bits | pass; three bad inputs fail | `make feco-reset-latency`, `-cases` on the RTL of 41703c3 |
+| Inbound drain under steady fenced snoops | WAIT_COMMIT within 20,000 cycles while the lookups go on | 12 of 12 at depths 32 and 48 (a lookup each cycle, or every other cycle with `bi_ready` at 30%); WAIT_COMMIT 256 cycles after START_IN in `full_rate`, depth 32, seed 1 (the released RTL and the revision before its mend stay in IN_DRAIN) | `make drain-progress` at 6ac68c0 (before the mend) and 17b9f3a; `make feco-directed` and `-cases` on the RTL of 41703c3 |
+| KEPT peak | never below the count | 8 of 8 `kept_peak` seeds and every KEPT read of the other drain runs and of the bench (before the mend 4 of 8 seeds read count = peak + 1) | `make drain-progress` as above; sign-off bench |
+| KEPT at an opening | 0 in the copy that shows the new inbound migration open, until its first retire | 32 of 32 `kept_open` runs (42 openings each, 40 behind set invalidations; depths 32 and 48, 1.0 ns and 833 ps, seeds 1 to 8); before the mend 16 of 32 read the last migration's peak or full bit | `make drain-progress` at 957548f (before the mend) and on the RTL of 41703c3; `make feco-directed-cases` (copy that clears one edge late) |
 | Bench runs | all twelve pass | twelve pass (the throttle run with its `kept_queue` part), and the 24 gate-level runs | sign-off, bench and gatesim |
-| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 110 of the control draw; one more proved equivalent); 99.4% of lines and 99.2% of branches | sign-off, mutants and coverage |
-| Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 15.2 minutes with six side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` at 81ad6fb |
-| Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule | `make feco-model`, `make feco-model-variants` at 7fc6e89 (1.9 and 1.7 minutes) |
-| Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence` on DEF 6d33e80f (patch of 17b9f3a); sign-off, equiv and rtl |
+| Mutants, coverage | 26 of 30 and 14 of 20; 90% lines and branches | 30 of 30 and 18 of 20 (survivors 93 and 108 of the control draw, neither proved equivalent); 99.4% of lines and 99.2% of branches | sign-off, mutants and coverage |
+| Seed regression | no failure | 720 of 720 (the twelve runs with seeds 1 to 20 at 1.0 ns, depth 48 and 833 ps, 17.1 minutes with five side by side); the workload's peaks are 16 lines waiting, with the full-queue bit never set, and 20 transactions in flight | `make feco-seed-regression` on the RTL of 41703c3 |
+| Protocol models | every size passes, every variant fails | 6 sizes pass, every variant fails, the message model with the revision's WAIT_COMMIT rule (the models hold no KEPT word) | `make feco-model`, `make feco-model-variants` at 7fc6e89 (1.9 and 1.7 minutes) |
+| Equivalence of the ECO netlist with the patched RTL | exit 0 | EQUIVALENT (exit 0) | `make feco-equivalence` on DEF fc968172 (patches of 41703c3); sign-off, equiv and rtl |
 | Outline, ports, pins, macros | as the ECO database | held | sign-off, frozen; `make feco-checks` |
-| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,763 or 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF 6d33e80f at e5c89ac |
-| ECO's changed instances | removed at most 476, added at most 10,205, moved at most 587 | 476 removed, 10,351 added (431 of them clock buffers; over the bound: pending row), 53 moved by the sign-off's count, 698 resized, 1,167 swapped to another Vt | sign-off, goals; `build/feco/reports/feco_changes.csv` |
-| Synchronizers | every stage LVT | nine, all 18 stages LVT in the final netlist; 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` at e5c89ac; stage masters read from the final netlist |
+| Scan chains and reset state of the final netlist | every chain flushes; every output known after reset | 8 chains, 0 bits wrong (1,762 to 1,764 flops in chains 0 to 6, 117 in chain 7); 410 cycles known | `make feco-scan-flush`, `make feco-xcheck-final` on DEF fc968172 at 395fc70 |
+| ECO's changed instances | removed at most 476, added at most 10,220, moved at most 587 | 476 removed, 10,344 added (431 of them clock buffers of the first round; over the bound: pending row), 53 moved by the sign-off's count; the first round resized 698 and swapped 1,167 to another Vt, the second added 9 and took out 16 of the first round's | sign-off, goals; `build/feco_base/reports/feco_changes.csv`, `build/feco/reports/feco_changes.csv` |
+| Synchronizers | every stage LVT | nine, all 18 stages LVT in the final netlist; 7.2e15 years at 1.0 GHz and 125 MHz (939 years with RVT first stages) | `make feco-synchronizer-mtbf` at 395fc70; stage masters read from the final netlist |
 | Static IR drop, die area | at most 3%; at most 34,758 um2 | 2.61% (18.3 mV); 34,757 um2 | sign-off, ir and goals |
 
-![Revision, routed (DEF 6d33e80f)](doc/images/chitose_sdh_feco_routed.png)
+![Revision, routed (DEF fc968172)](doc/images/chitose_sdh_feco_routed.png)
 
-The ECO'd area, where the new registers, clock gates and their repair buffers were placed (x 33 to
-140 um, y 0 to 91 um): ![ECO'd area](doc/images/chitose_sdh_feco_area.png)
+The ECO'd area, where the first round's registers, clock gates and their repair buffers were placed
+and the second round's nine cells lie (x 36 to 143 um, y 0 to 92 um): ![ECO'd area](doc/images/chitose_sdh_feco_area.png)
 
-H3, H8, the inbound drain and the KEPT peak are closed in the revision. The released databases, the
+H3, H8, the inbound drain, the KEPT peak and KEPT at an opening are closed in the revision. The released databases, the
 signed-off database `chitose_sdh`, the ECO database `chitose_sdh-eco`, the derivative
 `chitose_sdh-d48` and the speed grade `chitose_sdh-1g2`, keep the released RTL, with H3, H8 and the
 inbound drain fault (Open points) as their known faults.
@@ -210,7 +216,7 @@ inbound drain fault (Open points) as their known faults.
 ## Open points
 
 The pending list holds one row: the revision's ECO added more cells than the bound set from its
-patch's size (section Revision chitose_sdh-feco). Three faults of the released RTL are known. They
+two rounds' patches (section Revision chitose_sdh-feco). Three faults of the released RTL are known. They
 are closed in the revision `chitose_sdh-feco` and stay open in the four released databases
 (`chitose_sdh`, `chitose_sdh-eco`, `chitose_sdh-d48` and `chitose_sdh-1g2`), whose RTL did not
 change:
@@ -256,8 +262,8 @@ These are known and left open too:
 | `make reset-latency` | The `hclk`-side latencies of a clk reset, read at the edge before each and at it, against the interface |
 | `make synchronizer-mtbf` | The synchronizers' time constants and failure rates at SS from ngspice runs of the kit's flops, held to the specification's table (about four minutes) |
 | `make model` | The two Murphi protocol models, five checks side by side (outside CI; needs the `rumur` package; under four minutes on 15 cores) |
-| `make feco-src`, `make feco`, `make feco-equivalence` | The revision's patched sources in `build/feco/src`; its synthesis, patch measure and ECO on the routed ECO database through GDS with its checks; the proof of its netlist against the patched RTL |
-| `make feco-directed`, `make feco-reset-latency`, `make feco-bench`, `make feco-seed-regression`, `make feco-model` | The revision's directed runs of the reset report, the throttle and the inbound drain (`make drain-progress`, at depths 32 and 48), and with `-cases` their bad inputs; its bench runs at seed 1, its seed regression at 1.0 ns, depth 48 and 833 ps, its protocol models |
+| `make feco-src`, `make feco`, `make feco-equivalence` | The revision's patched sources in `build/feco/src`; its synthesis, patch measures and ECO in two rounds (`make feco-base` for the first, on the routed ECO database; the second on the first's routed database) through GDS with its checks; the proof of its netlist against the patched RTL |
+| `make feco-directed`, `make feco-reset-latency`, `make feco-bench`, `make feco-seed-regression`, `make feco-model` | The revision's directed runs of the reset report, the throttle, the inbound drain and KEPT (`make drain-progress`, at depths 32 and 48), and with `-cases` their bad inputs; its bench runs at seed 1, its seed regression at 1.0 ns, depth 48 and 833 ps, its protocol models |
 
 The project needs the machine's `signoff` command (version 1.6d), which is the project's sign-off,
 and the tools listed in [tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator, ngspice and
