@@ -152,7 +152,8 @@ The control mutants that survive are 93 (the settle count's start value 4 made 6
 after a start) and 108 (``bi_count != 0`` taken out of the inbound engine's ``bi_busy``). 108 reads as
 equivalent: the queue of back-invalidates only fills or keeps an entry while the port register holds
 a transfer, so ``bi_count != 0`` implies ``bi_held``, which ``bi_busy`` already ORs in. Neither was
-proved. The draw follows the RTL, so 110 of the earlier run is not drawn.
+proved. This run's draw, made on the changed RTL, holds no mutant 110, the earlier run's other
+survivor.
 
 .. list-table::
    :header-rows: 1
@@ -175,6 +176,15 @@ proved. The draw follows the RTL, so 110 of the earlier run is not drawn.
    * - Static drop, VSS
      - 2.61%
      - 2.61%
+
+Landing checks
+--------------
+
+A dry run of the landing checks from a clean clone of 13f21b0, with an empty ``HOME``, passed all 20
+steps in 1,768 s. Its revision steps ran the revision's bench, coverage and mutants, ``make
+feco-directed`` (the reset report, the throttle and the 52 drain runs), ``feco-directed-cases``
+(each failing on its bad input, ``late_open_clear`` among them) and ``feco-reset-latency`` with its
+bad inputs.
 
 Not run
 -------
