@@ -1088,24 +1088,24 @@ module drain_progress_tb;
   // --------------------------------------------------------------------
   // verdict
 
+  function automatic string joined(input string items[$]);
+    string text = "";
+    foreach (items[i]) text = {text, i == 0 ? "" : ", ", items[i]};
+    return text;
+  endfunction
+
   task automatic finish_run();
     if (stale_reads != 0) begin
-      string list = "";
-      foreach (stale_pairs[i]) list = {list, i == 0 ? "" : ", ", stale_pairs[i]};
       reasons.push_back($sformatf("%0d of %0d KEPT reads at an inbound opening not cleared: %s", stale_reads,
-                                  opening_reads, list));
+                                  opening_reads, joined(stale_pairs)));
     end
     if (resident_wrong != 0) begin
-      string list = "";
-      foreach (resident_wrong_reads[i]) list = {list, i == 0 ? "" : ", ", resident_wrong_reads[i]};
       reasons.push_back($sformatf("%0d of %0d KEPT reads after RESIDENT give another peak: %s", resident_wrong,
-                                  migrations, list));
+                                  migrations, joined(resident_wrong_reads)));
     end
     if (kept_bad != 0) begin
-      string list = "";
-      foreach (kept_bad_reads[i]) list = {list, i == 0 ? "" : ", ", kept_bad_reads[i]};
       reasons.push_back($sformatf("%0d of %0d KEPT reads break peak >= count, count <= %0d or a peak that never falls: %s",
-                                  kept_bad, kept_reads, KEPT_DEPTH, list));
+                                  kept_bad, kept_reads, KEPT_DEPTH, joined(kept_bad_reads)));
     end
     if (reasons.size() == 0) begin
       $display("drain_progress: PASS");
