@@ -407,9 +407,10 @@ Other commands
 ~~~~~~~~~~~~~~
 
 - INVALIDATE_SET s, accepted when no migration is open, writes all four ways of set s to zero. It is
-  the only way to clear a parity error. STATUS.phase leaves INVALIDATE, and STATUS.cmd_pending falls,
-  once the write is queued at the set's bank. The write waits for a cycle in which no lookup takes
-  that bank, so until then a lookup can still read the old set. Later commands see the set cleared.
+  the only way to clear a parity error. STATUS.cmd_pending falls as for every command, and
+  STATUS.phase leaves INVALIDATE once the write is queued at the set's bank. A command written before
+  then waits in the crossing (cmd_pending). The write waits for a cycle in which no lookup takes that
+  bank, so until then a lookup can still read the old set. Later commands see the set cleared.
 - CLEAR_ERRORS clears the sticky error bits of the ``clk`` domain.
 
 A command that is not accepted (wrong state, cluster 3, unknown code) is dropped and sets
@@ -505,9 +506,9 @@ COMMAND while an earlier command is still pending, or while the ``clk`` domain i
 (STATUS.clk_reset), is dropped and sets ERROR.cmd_dropped.
 
 STATUS is a copy of the ``clk`` domain's state, renewed every six or seven ``hclk`` cycles. STATUS.cmd_pending
-falls only once a copy taken after the command has reached ``hclk``, so STATUS then shows the
-command's effect. While the ``clk`` domain is in reset, STATUS.phase reads INIT, STATUS bits 21 to 0
-otherwise read 0 (every cluster AWAKE) and KEPT reads 0.
+falls only once a copy taken after the ``clk`` domain took the command has reached ``hclk``, so STATUS
+then shows the command taken. While the ``clk`` domain is in reset, STATUS.phase reads INIT, STATUS
+bits 21 to 0 otherwise read 0 (every cluster AWAKE) and KEPT reads 0.
 
 .. list-table::
    :header-rows: 1
@@ -543,7 +544,8 @@ otherwise read 0 (every cluster AWAKE) and KEPT reads 0.
        placed)
    * - 24
      - cmd_pending
-     - A command written to COMMAND has not yet been taken (``hclk`` side)
+     - A command written to COMMAND has not yet been taken, or no copy taken since has reached
+       ``hclk`` (``hclk`` side)
    * - 25
      - clk_reset
      - The ``clk`` domain is in reset, as seen from ``hclk``
@@ -612,7 +614,7 @@ Where requests meet
      - Rejected, STATUS.cmd_rejected
    * - COMMIT before WAIT_COMMIT
      - Rejected
-   * - Command while the directory is being cleared
+   * - Command while the directory is being cleared or STATUS.phase reads INVALIDATE
      - Waits in the crossing (cmd_pending)
 
 Revision chitose_sdh-feco

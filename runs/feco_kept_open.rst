@@ -1,5 +1,5 @@
 Revision chitose_sdh-feco: KEPT at the opening of an inbound migration
-=====================================================================
+======================================================================
 
 One more fault of the revision's RTL (ID 0x5344_0002) was mended, and the mend was laid out as a
 second ECO round on the routed database of the revision's earlier layout (DEF ``6d33e80f``, record
@@ -176,6 +176,34 @@ survivor.
    * - Static drop, VSS
      - 2.61%
      - 2.61%
+
+The interface's INVALIDATE_SET sentence
+---------------------------------------
+
+The ``kept_open`` runs also showed that the interface's section Other commands misstated
+INVALIDATE_SET: it said that STATUS.phase leaves INVALIDATE and STATUS.cmd_pending falls together,
+once the write is queued at the set's bank. In the runs, cmd_pending falls as for every command, once
+a status copy taken after the ``clk`` domain took the command reaches ``hclk``, and that copy can
+still show INVALIDATE: the control holds the phase there until the write is queued, which lookups
+to the bank in every cycle delay. A command written meanwhile is not dropped. It waits in the
+crossing, since the control takes no command during INVALIDATE, and is taken once the lookups stop.
+The RTL was left as it is (no command or write is lost); the interface now says this in Other
+commands and in the row of Where requests meet on commands that wait, and the Registers paragraph
+and the cmd_pending field say that cmd_pending falls after the command is taken, not executed.
+
+``make drain-progress`` on the revision's sources at 4ad7795 (the RTL that the correction
+describes; 52 of 52 runs passed in 98 s) gave in each of its 32 ``kept_open`` runs 40 of 40 openings
+behind invalidations with the phase at INVALIDATE when the third INVALIDATE_SET's cmd_pending had
+fallen, and START_IN, written then, was taken in every one of them. From depth 32, 1.0 ns, seed 1:
+
+.. code-block:: text
+
+   drain_progress: kept_open migration 3 sets 57b 4db 07b of bank 3 invalidated by cycle 3485, phase INVALIDATE
+   drain_progress: kept_open migration 3 START_IN 0 written in cycle 3497, lookups stopped in cycle 3617,
+       STATUS 0x00000149 then KEPT 0x00000000 in cycle 3665
+
+The bench records the phase after the third invalidation of each opening only; single invalidations
+without lookups, and the STATUS values read while START_IN waited, are not recorded by it.
 
 Landing checks
 --------------
