@@ -593,3 +593,15 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - 0
      - SIGNOFF OPEN, 28 checks; cells_added 10,344 against 10,220 on the pending list
      - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Revision, ``make drain-progress`` on the sources of 4ad7795, read for STATUS after
+       INVALIDATE_SET (interface corrected in c0035c6)
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 52 of 52 pass; in each of the 32 ``kept_open`` runs, 40 of 40 openings found the phase at
+       INVALIDATE once the third INVALIDATE_SET's cmd_pending had fallen, and each START_IN written
+       then was taken
+     - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
