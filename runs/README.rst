@@ -392,7 +392,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - tau 22.97 ps RVT, 13.34 ps LVT; the seven at 833 ps 0.68 years RVT, 2.8e10 years LVT
      - *Speed grade chitose_sdh-1g2, first pass*
    * - ``reset_clk`` with seeds 1 to 40 at 0.82 to 1.1 ns, before and after the bench's ERROR reads
@@ -402,7 +402,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 63 of 240 runs failed before, 0 after; 35 reads after a 2-cycle pulse with no ``hclk`` edge
      - *Release 1.3*
    * - ``reset_clk``, seeds 1 to 40 at six periods, with both ERROR bits read at the third ``hclk``
@@ -412,7 +412,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 240 of 240 failed on the cancelled command's cmd_dropped, which comes at the fourth edge
        (design review, row H5)
      - *Release 1.3*
@@ -423,7 +423,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 3 of 720 failed at the first run (``closing`` twice, a bench fault, fixed; ``workload`` seed 7 at
        833 ps, an RTL fault, open), 1 of 720 at 6a8be2b
      - *Release 1.3*
@@ -453,7 +453,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 543 and 664 of 2,058 reset cases differ (1.0 ns, 833 ps); ``fn_throttle`` high with 16 in
        flight; all pass on the patched RTL
      - *Functional ECO chitose_sdh-feco*
@@ -491,7 +491,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 16 of 20 runs fail on the revision as laid out, 20 of 20 pass after the mend; the released
        RTL fails all 20
      - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
@@ -511,7 +511,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 120 of 720 failed (``throttle`` and ``backinv``, every draw, the bench's released rule at
        WAIT_COMMIT); then 720 of 720 passed
      - *Revision chitose_sdh-feco: inbound drain and KEPT peak*
@@ -541,7 +541,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 16 of 52 runs fail on the revision as laid out (``kept_open``, 6 of 8 seeds at 1.0 ns and 2 of
        8 at 833 ps, both depths), 52 of 52 pass after the mend
      - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
@@ -581,7 +581,7 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
      - not timed
      - not timed
      - not routed
-     - 0
+     - not routed
      - 720 of 720 pass, 17.1 minutes with five side by side
      - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
    * - Revision, whole sign-off with ``--record`` (395fc70, DEF fc968172)
