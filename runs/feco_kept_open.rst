@@ -214,6 +214,9 @@ feco-directed`` (the reset report, the throttle and the 52 drain runs), ``feco-d
 (each failing on its bad input, ``late_open_clear`` among them) and ``feco-reset-latency`` with its
 bad inputs.
 
+After the interface's INVALIDATE_SET sentence was corrected (c0035c6, documents only), a dry run
+from a clean clone of that commit, with an empty ``HOME``, passed all 20 steps in 1,831 s.
+
 Not run
 -------
 
