@@ -39,7 +39,7 @@ endif
 
 export TOP BUILD VARIANT
 
-.PHONY: all model bench lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
+.PHONY: all model bench bench-cases lock-check ci signoff release-parts pass check-designs check-designs-cases power-sources doc-picture \
         synchronizer-mtbf synchronizer-mtbf-cases seed-regression seed-regression-cases reset-clk-sweep \
         reset-latency reset-latency-cases eco-excerpt clean
 
@@ -60,6 +60,24 @@ model:
 # Testbench runs, built and judged by the sign-off command
 bench:
 	signoff run $(CONFIG) --only design,bench
+
+# The bench's check of HRDATA in reset must fail on a copy of the RTL whose
+# HRDATA register resets to 1: every run must fail with that check's message.
+BENCH_CASES = $(BUILD)/bench_cases
+
+bench-cases: SHELL := /bin/bash
+bench-cases:
+	@python3 tests/cases/rdata_reset_one.py rtl/files.f $(BENCH_CASES)/rdata_reset_one
+	@case=$(BENCH_CASES)/rdata_reset_one; rm -f $$case/tb/run.*.log; \
+	 BUILD_DIR=$$case/tb RTL_LIST=$$case/files.f JOBS=4 bash tb/run.sh > $$case.log 2>&1; rc=$$?; \
+	 runs=$$(sed -n 's/^\([0-9][0-9]*\) of \1 runs failed$$/\1/p' $$case.log); \
+	 caught=$$(grep -l '^ERROR cycle [0-9]*: AHB HRDATA 00000001 after an hclk edge with hresetn low' $$case/tb/run.*.log \
+	   2>/dev/null | wc -l); \
+	 grep -m1 -h '^ERROR cycle' $$case/tb/run.*.log 2>/dev/null | head -n 1; \
+	 if [ $$rc -ne 0 ] && [ -n "$$runs" ] && [ "$$caught" -eq "$$runs" ]; then \
+	   echo "bench-cases: PASS, the bad input fails all $$runs runs on the HRDATA reset check (exit $$rc)"; \
+	 else echo "bench-cases: FAIL, the bad input was not caught in every run ($${caught} runs show the check; exit $$rc), see $$case.log"; \
+	   exit 1; fi
 
 # Landing checks
 ci:

@@ -442,9 +442,9 @@ Resets
 
 ``hresetn`` alone (the ``hclk`` domain):
 
-- Clears the AHB registers and ERROR, and cancels a command still in the crossing, which is then
-  never executed. A command already taken by the ``clk`` domain runs to its end. Migrations, lookups
-  and the directory are not affected.
+- Clears the AHB registers and ERROR, drives ``ahb_rdata`` to zero, and cancels a command still in
+  the crossing, which is then never executed. A command already taken by the ``clk`` domain runs to
+  its end. Migrations, lookups and the directory are not affected.
 - The first transfer in the first ``hclk`` cycle after ``hresetn`` rises is served.
 
 Obligations of the system

@@ -88,7 +88,10 @@ table lists what it checks.
      - OKAY with no wait state, or the two-cycle ERROR response. Outside transfers, and in reset, HREADYOUT
        is high and HRESP is OKAY.
    * - ``ahb_rdata``
-     - Compared in the data phase of every read.
+     - Compared in the data phase of every read, and zero in every ``hclk`` cycle after an edge that
+       finds ``hresetn`` low. Between reads, and after ``hresetn`` rises until the first read, it is not
+       checked, since the interface gives it no value there. ``make bench-cases`` builds the bench on a
+       copy of the RTL whose HRDATA register resets to 1 and fails unless every run fails on this check.
 
 ``scan_out`` is not checked, and ``scan_en`` and ``scan_in`` are held low.
 

@@ -544,15 +544,19 @@ module chitose_sdh_tb;
   bit ahb_judging = 0;
   int hresetn_low_edges = 0;
 
-  // idle AHB responses
+  // idle AHB responses, and HRDATA cleared by an edge that finds hresetn low
   initial begin
+    bit reset_edge;
     forever begin
       @(posedge hclk);
-      if (!hresetn) hresetn_low_edges++;
+      reset_edge = !hresetn;
+      if (reset_edge) hresetn_low_edges++;
       if (hresetn_low_edges >= 2) ahb_judging = 1;
       #(HCLK_PERIOD - 0.4);
       if (ahb_judging && !ahb_data_phase && (ahb_readyout !== 1'b1 || ahb_resp !== 1'b0))
         model.fail($sformatf("AHB HREADYOUT %b HRESP %b outside a transfer", ahb_readyout, ahb_resp));
+      if (ahb_judging && reset_edge && ahb_rdata !== 32'd0)
+        model.fail($sformatf("AHB HRDATA %08h after an hclk edge with hresetn low, zero expected", ahb_rdata));
     end
   end
 

@@ -251,6 +251,7 @@ These are known and left open too:
 |---|---|
 | `make ci` | The landing checks that CI runs (`.ci/run` installs what they need and calls this) |
 | `make bench` | The twelve testbench runs, built and judged by the sign-off command |
+| `make bench-cases` | The twelve runs on a copy of the RTL whose HRDATA resets to 1, which every run must fail on the bench's HRDATA reset check (about seven minutes with four compile jobs) |
 | `make synth`, `make place`, `make final` | Synthesis, layout through placement, layout through GDS |
 | `make equivalence` | Equivalence of a netlist (`EQ_NETLIST`, the synthesized one by default) with the RTL |
 | `make signoff` | Rebuild the four databases from a clean checkout to GDS, the ECO included, run the own checks on each layout, build and check the four hand-off sets, hold the speed grade's synchronizers to the specification and run the four sign-offs at the release bars |
