@@ -605,3 +605,13 @@ diagnosis and the fix. Slacks are sign-off's where a sign-off ran, else the layo
        INVALIDATE once the third INVALIDATE_SET's cmd_pending had fallen, and each START_IN written
        then was taken
      - *Revision chitose_sdh-feco: KEPT at the opening of an inbound migration*
+   * - Bench with the HRDATA reset check (dab2569), on the RTL and on a copy whose HRDATA resets to 1
+     - RTL bench runs
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 12 of 12 pass on the RTL; 12 of 12 fail on the copy (all passed with the bench of 392307a);
+       landing checks 21 of 21 in 2,075 s
+     - *Bench: HRDATA in reset*
