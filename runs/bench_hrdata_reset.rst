@@ -66,6 +66,9 @@ bench, coverage and mutants with the new check, with the figures of their record
 and 4 for the block). Their mutant draws hold no mutant of the HRDATA reset, so the draw's figures do
 not show this check.
 
+A second dry run from a clean clone of e278ce3, which adds this record, passed 21 of 21 steps in
+1,953 s.
+
 Not run
 -------
 
